@@ -40,7 +40,7 @@ package acq_pkg;
     logic [2:0] a_unit;
     logic [1:0] b_channel;
     logic [2:0] b_unit;
-    logic       sequence;
+    logic       sequence_en;
   } source_cfg_t;
 
 endpackage
