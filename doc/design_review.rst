@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan of polecat-acq was reviewed before design work, by working concrete
+cases through it and recomputing its budgets. Findings R1 to R10 come from the
+first review of the plan, and S1 to S6 from a second review of the plan and
+the requirements. Each finding below gives the failing case, its severity, the
+fix now in the design, and the test or run that covers it. Test names are
+runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A-then-B in one slice word with B hits at 3 and 12 and an A hit at 7.
+       A slice that reports only its earliest B hit (3) loses the B at 12, so
+       the trigger comes a word late or not at all.
+     - high
+     - Each slice reports a 16-bit hit mask per unit. Stage 8 takes the
+       earliest B hit after the earliest A hit.
+     - test=sequence
+   * - R2
+     - Ring writes run ahead of the trigger decision, so a ring stops several
+       words after the trigger word. With one-word segments the trigger word
+       was not kept, and a pretrigger of the whole ring overwrote its oldest
+       words.
+     - high
+     - Ring lag L = 6 is derived from the pipeline. Posttrigger is at least 6,
+       pretrigger + 1 + posttrigger fits one segment, and there are at most
+       32 segments. The register block clamps other settings and reports them
+       in CLAMPS.
+     - test=segments
+   * - R3
+     - Entering state low, slice 1 sets at 16, clears at 18, sets at 20 and
+       clears at 30. A glitch narrower than 4 must fire at 18, but a summary
+       of only the first and last change loses it.
+     - medium
+     - The summary carries the first change with its value, the second change
+       and the last change. The top resolves the conditional hits at stage 7.
+     - test=triggers
+   * - R4
+     - High resolution or peak at d = 0 produces 256 bits per clock per slice,
+       twice what the ring takes, and half the data is dropped.
+     - medium
+     - These formats run from d = 1. The register block clamps d and reports
+       it in CLAMPS.
+     - test=decimation
+   * - R5
+     - One channel, sample format, d = 1. A slice word spans two clocks, and
+       reading slices 0 to 3 per address streams samples out of time order.
+     - medium
+     - The readout engine reads a channel's slices at one address and sends
+       their chunks interleaved in time order.
+     - test=readout
+   * - R6
+     - A toggle handshake for apply: after a sample domain reset the next apply
+       looks complete at once and the slices keep their defaults. A register
+       domain reset alone looks like an apply.
+     - high
+     - Four-phase level handshake. Each domain's reset state is seen by the
+       other, an apply is refused while the sample domain or a slice is in
+       reset, the configuration is reloaded when the sample domain leaves
+       reset, and a register domain reset leaves the running configuration
+       alone.
+     - test=resets
+   * - R7
+     - The slice registered ``rst_n``, ``scan_en`` and ``test_mode``, so a 0
+       shifting through a reset flop cleared the chains, and ``scan_en`` fell
+       a clock late at capture.
+     - medium
+     - These ports are not registered in the slice. The reset distribution
+       flops are bypassed by ``test_mode`` and kept off the chains.
+     - scan shift simulation of every chain (not yet run)
+   * - R8
+     - A north band of 170 um came to about 75% before the clock tree and
+       repair, and segment-table SRAMs over slice 2 left 46 um of Metal1 to
+       Metal4 for about 400 nets from slices 2 and 3.
+     - high
+     - North band of 245 um. The segment-table SRAMs stand over the SRAM
+       column of slices, never over a slice's pin strip.
+     - placement and global route of the top (runs/)
+   * - R9
+     - Stage 7 across the slice boundary: 1,380 um of wire, a four-slice state
+       join and a 16-bit run add came to about 3.1 ns derated against a
+       2.58 ns share.
+     - medium
+     - The slice ends at stage 5 and the top has four stages. The state join
+       is registered per slice at stage 6, before the width arithmetic. The
+       trigger summaries get 25% of the period on the slice side and 55% on
+       the top side, and slice north flops stay within 0.35 ns of the north
+       band.
+     - flat timing (not yet run)
+   * - R10
+     - SRAM clock-to-output is 5.13 to 5.30 ns at the slow corner, 5.8 to
+       5.9 ns derated. A DOUT register in the readout engine, far from the
+       SRAM, failed by about 0.25 ns.
+     - medium
+     - DOUT is captured in the pin channel beside the SRAM pins with no clock
+       gate in between, and the capture clock may be delayed. The two-cycle
+       fallback is dropped (S6).
+     - flat timing (not yet run)
+   * - S1
+     - Four channels, sample format, d = 4, where a ring word spans 16 clocks.
+       Triggers at position 3 in the third and in the fourteenth clock of the
+       word at address 40 gave the same segment entry, and the host misplaced
+       the trace by 11 stored samples (up to 15 at d = 16).
+     - high
+     - The ring tag carries the word address and the clock count within the
+       word with each clock. Entry A and the header beat hold the address,
+       the count, the position and the wrapped flag.
+     - test=segments
+   * - S2
+     - Four channels, d = 0, ``adc1_valid`` low for 3 clocks. Slice 1 wrote 3
+       fewer words, so channel 1 was read out 48 samples out of line. In one
+       channel mode no valid rule existed at all.
+     - high
+     - One common valid, the AND of the four converter valids, drives every
+       slice and the combiner. A clock without it changes no state.
+     - test=valids
+   * - S3
+     - A register domain reset in the middle of a copy reset the shadows
+       asynchronously, so later fields were copied as defaults or while
+       changing. The reload after a sample domain reset ran without a
+       handshake, and a host write could become active half old and half new.
+     - medium
+     - Shadow writes are held during any handshake. The shadows and the
+       request are not reset asynchronously and return to their defaults
+       synchronously once no handshake is in progress. The reload uses the
+       same handshake as an apply.
+     - test=resets
+   * - S4
+     - An apply during a running acquisition changed d in mid-record. An arm
+       just after an apply could start on partly old settings. An arm during
+       readout overwrote unread data. No outcome was defined for any of them.
+     - medium
+     - Apply is taken only in IDLE. An arm given with an apply waits until
+       loading ends, and an arm is otherwise taken only in IDLE with the
+       configuration loaded. It is therefore refused during readout. RESULT
+       shows each refusal.
+     - test=registers
+   * - S5
+     - d = 0, 16 segments of 16 words, pretrigger 10. A hit a few clocks after
+       the next segment's arm was accepted with stale pretrigger words, and at
+       pretrigger 0 a hit whose data lay in the old segment triggered the new
+       one. The first arm had the same fault.
+     - high
+     - Each word is accepted from its own clock's ring tag. The ring must be
+       armed, the word must lie in the current segment, and the segment must
+       have wrapped or hold at least the pretrigger count of words before it.
+     - test=segments
+   * - S6
+     - The two-cycle SRAM read fallback held the enable for two edges, so the
+       second read drove DOUT while the flop captured the first. The
+       exception hid a one-cycle path, also in capture mode.
+     - high
+     - The SRAM is enabled for one edge per read, a slice is never read in two
+       consecutive cycles (assertion in the readout engine), and the read is
+       timed as a single-cycle path with no multicycle exception.
+     - test=readout, flat timing (not yet run)

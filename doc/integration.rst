@@ -1,0 +1,222 @@
+=======================
+polecat-acq integration
+=======================
+
+``polecat_acq`` is a hard block of 3,740 x 1,870 um on IHP SG13G2. It takes the
+four converter buses on its south edge, gives trigger-out and the readout
+stream on its north edge, and is configured through the register port on its
+west edge. Scan and test ports are on the east edge. Its function, ports and
+registers are given in *polecat-acq specification* and *polecat-acq
+interface*.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Period
+     - What you must provide
+   * - ``clk_sample``
+     - 6.45 ns (155 MHz)
+     - The clock that launches the converter buses and captures trigger-out
+       and the readout stream. It enters at the centre of the south edge.
+   * - ``clk_reg``
+     - 20 ns (50 MHz)
+     - The clock of your register master, asynchronous to ``clk_sample``. It
+       enters on the west edge.
+   * - both, shift mode
+     - 40 ns (25 MHz)
+     - Both clocks at the shift period while ``scan_en`` is 1.
+
+The block has no generated clocks and needs no phase relation between its two
+clocks. It builds its own clock trees and holds the ``clk_sample`` skew inside
+it within 0.7 ns. Its insertion delay is in its Liberty views. Balance your
+tree to the block's ``clk_sample`` pin as to any other sink with that latency.
+Both clocks must run while their resets are asserted.
+
+
+Resets
+======
+
+``rst_sample_n`` and ``rst_reg_n`` are active low. You may assert each one at
+any time and on its own, and release it without regard to the clock, because
+the block synchronizes the release. Hold a reset low for at least two cycles
+of its clock with the clock running. When ``test_mode`` is 1 the block's reset
+synchronizers pass the reset ports straight through, so the tester must then
+drive them synchronously.
+
+A reset of one domain leaves the other working. After a sample domain reset
+the block reloads its configuration by itself, and your software must wait for
+STATUS[3] before it arms. After a register domain reset the settings return to
+their defaults while a running acquisition carries on. The outcomes at each
+port are listed in *polecat-acq interface*, section *Resets*.
+
+
+Port timing
+===========
+
+Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to
+drive 20 fF. Delays are relative to the clock edge at the block's clock pin.
+The maximum transition is 0.8 ns on data nets, and your own wires to and from
+the block must keep within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``adc*_data``, ``adc*_valid``
+     - ``clk_sample``
+     - arrive at most 2.6 ns after the edge, and no earlier than the edge
+   * - ``trig_*``
+     - ``clk_sample``
+     - 3.2 ns from the pins to your capturing register, setup included
+   * - ``rd_data``, ``rd_valid``, ``rd_last``
+     - ``clk_sample``
+     - 2.9 ns from the pins to your capturing register
+   * - ``rd_ready``
+     - ``clk_sample``
+     - arrive at most 2.9 ns after the edge
+   * - ``reg_*``
+     - ``clk_reg``
+     - 10 ns each way
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - shift clock
+     - 10 ns each way in shift mode
+
+The minimum delay outside the block is 0 on every port. Your paths into the
+block must therefore hold their value until after the clock edge at its pin.
+
+
+Converter buses
+===============
+
+Connect converter *c* to ``adcC_data`` and ``adcC_valid``, lane *n* to bits
+[8n+7:8n]. Bus 0 enters at the west end of the south edge, and each bus lies
+below the slice that takes it in four-channel mode, lanes in order. The block
+takes a clock only when all four valids are high, and drops the data of all
+four converters in any other clock. Align the four converters so that their
+valids rise and fall together, or each clock with one converter missing is
+lost for every channel. The block never holds a converter back.
+
+
+Trigger-out
+===========
+
+``trig_valid`` is a one-cycle pulse on ``clk_sample`` for each accepted
+trigger, 9 cycles after the converter word that holds the trigger sample was
+at the pins, in every channel mode. ``trig_position`` and ``trig_timestamp``
+are valid with it and hold their values in between.
+
+
+Readout consumer
+================
+
+The readout stream delivers one 128-bit beat per cycle while ``rd_ready`` is
+high, 19.8 Gbit/s at 155 MHz. A full readout is at most 1,024 data beats plus
+one header beat per segment, about 6.8 us at full rate. You may slow it down
+or stop it with ``rd_ready`` for any time, and nothing is lost. Take the beats
+on ``clk_sample``. A sample domain reset ends the stream at once without
+``rd_last``, so your consumer must drop a segment that has not ended when
+``rst_sample_n`` asserts.
+
+
+Register master
+===============
+
+The master runs on ``clk_reg``. It holds ``reg_req`` with its address,
+direction and data until ``reg_ack`` is high for one cycle, and then drives
+``reg_req`` low for at least one cycle. A COMMAND write is acknowledged only
+when the sample domain has acted on it. The master must therefore not time out
+on it while ``clk_sample`` runs. While the sample domain is in reset, a COMMAND
+write is acknowledged at once with RESULT[16] set. No transfer is acknowledged
+while the register domain itself is in reset.
+
+
+Scan and test
+=============
+
+The block has 20 scan chains. Chains 4\ *k* to 4\ *k* + 3 run through slice
+*k*, and chains 16 to 19 through the top, three of them on ``clk_sample`` and
+one on ``clk_reg``. No chain mixes clock domains. The chain order and lengths
+come with the netlist. Drive ``scan_en`` and ``test_mode`` from your test
+controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_sample``
+     - ``clk_reg``
+     - ``scan_en``
+     - ``test_mode``
+   * - functional
+     - 6.45 ns
+     - 20 ns
+     - 0
+     - 0
+   * - shift
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+   * - capture
+     - 6.45 ns
+     - 20 ns
+     - 0
+     - 1
+
+In shift and capture ``test_mode`` opens the clock gates and routes the reset
+ports straight to the flops. Shifting never resets a slice, because the reset
+distribution flops are off the chains.
+
+
+Supplies and layers
+===================
+
+The block has one supply, VDD at 1.2 V nominal with VSS, timed at 1.08 V for
+the slow corner and 1.32 V for the fast corner. Its supply pins are horizontal
+TopMetal2 straps across the whole block. Connect your grid to them where they
+reach the block's edges.
+
+The block uses every routing layer up to TopMetal2, so route nothing of your
+own across it. Static IR drop inside the block is held to 3% per rail, 1.5% in
+each slice and 1.5% in the top's grid. The drop in your grid up to the block's
+pins comes on top of that and belongs to your budget.
+
+
+Views delivered
+===============
+
+The build delivers, for ``polecat_acq`` and for ``acq_slice``, with the
+long-life grade applied:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - final layout with the SRAM macros merged
+   * - LEF
+     - abstract with pins, blockages and the TopMetal2 supply pins
+   * - Liberty
+     - timing views at the slow corner (1.08 V, 125 C, with the aging derate)
+       and the fast corner
+   * - netlist
+     - Verilog gate netlist with the scan chains stitched
+   * - SPEF
+     - extracted parasitics of the routed layout
+   * - SDC
+     - constraints of the functional, shift and capture modes
+
+``polecat_acq`` contains 18 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros from the
+IHP SG13G2 kit, 16 in the slice rings and 2 in the segment table. Their
+test ports are tied off, and no memory test controller reaches the SRAMs.
