@@ -1,0 +1,12 @@
+# acq_slice scan shift mode
+
+set timing_mode shift
+set sample_period 40.0
+set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder clocks.sdc]
+
+# Shift the chains at 25 MHz with scan enabled and test mode holding the clock gates open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join $sdc_folder ports.sdc]

@@ -1,0 +1,268 @@
+==========================
+polecat-acq timing budgets
+==========================
+
+polecat-acq is timed at two levels, ``acq_slice`` and ``polecat_acq``, in three
+modes each. The constraints of a level stand in ``constraints/<level>/`` and are
+arranged by clock and interface. ``clocks.sdc`` creates the clocks and reads the
+long-life grade, ``ports.sdc`` sets drivers, loads and the port budgets, and at
+the top ``crossings.sdc`` bounds the paths between the two clocks. A mode file
+sets the periods and the case analysis of its mode and then reads these files.
+The sign-off configuration of each level lists the three mode files, and the
+layout flow reads ``flow.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - clk_sample
+     - clk_reg
+     - scan_en
+     - test_mode
+   * - ``func.sdc``
+     - 6.45 ns
+     - 20 ns
+     - 0
+     - 0
+   * - ``capture.sdc``
+     - 6.45 ns
+     - 20 ns
+     - 0
+     - 1
+   * - ``shift.sdc``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+   * - ``flow.sdc``
+     - 6.45 ns
+     - 20 ns
+     - free
+     - free
+
+The slice has no ``clk_reg``. Every clock has a setup uncertainty of 0.2 ns and
+a hold uncertainty of 0.05 ns in every mode.
+
+The flow SDC leaves ``scan_en`` and ``test_mode`` free, so that placement and
+repair see the shift paths and fix their hold. Both controls stay still around
+every capture, so they are given the whole period of each clock they reach. At
+the top they are timed against both clocks, and two false paths keep a control
+that is launched on one clock from being timed against the other.
+
+
+Long-life grade
+===============
+
+The grade is written by ``flow/grade.tcl``, which reads the installed kit and
+only ever tightens it. You run it from the repository as
+``tclsh flow/grade.tcl``. It takes the kit from ``$PDK_ROOT/ihp-sg13g2``, and an
+optional first argument names another kit folder and a second one another output
+folder. It writes ``build/grade/grade.sdc`` (derates and transition limits) and
+``build/grade/grade.tcl`` (the clock trunk rule). It stops with a message and a
+non-zero exit when a Liberty file or the technology LEF is missing, or lacks a
+value it needs.
+
+Late delays of cells and nets are derated by 1.05 for on-chip variation times
+1.06 for aging, which is 1.113. Early delays are derated by 0.95. The kit's
+Liberty carries no derate of its own, and the script stops if it ever finds OCV
+tables there, because it does not combine them with the grade.
+
+The transition limit is the tighter of the grade's and the standard cells'
+Liberty limits at the slow, typical and fast corners. The kit allows 2.507 ns
+everywhere, so the grade's 0.8 ns on data nets and 0.4 ns on clock nets stand.
+The SRAM's own pin limits (0.595 ns on its inputs) stay in its Liberty and are
+checked at its pins.
+
+Every clock net above the leaf buffers is routed on Metal4 or higher with a
+non-default rule of twice the LEF width, and twice the smallest LEF spacing or
+the spacing that the LEF asks for a wire of that width, whichever is larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - LEF width
+     - trunk width
+     - LEF spacing
+     - trunk spacing
+   * - Metal4
+     - 0.20 um
+     - 0.40 um
+     - 0.21 um
+     - 0.42 um
+   * - Metal5
+     - 0.20 um
+     - 0.40 um
+     - 0.21 um
+     - 0.42 um
+   * - TopMetal1
+     - 1.64 um
+     - 3.28 um
+     - 1.64 um
+     - 3.28 um
+   * - TopMetal2
+     - 2.00 um
+     - 4.00 um
+     - 2.00 um
+     - 4.00 um
+
+The slice routes up to Metal5, so its trunks use the first two rows.
+``grade.tcl`` gives the rule as ``clock_ndr_name``, ``clock_ndr_layers``,
+``clock_ndr_width`` and ``clock_ndr_spacing`` (layer and value pairs, as
+``create_ndr`` takes them).
+
+
+Register to register
+====================
+
+A sample-clock path has 6.45 ns less 0.2 ns of uncertainty, 6.25 ns, for
+clock-to-output, logic, wire and setup at the slow corner (1.08 V, 125 C). With
+the late derate of 1.113 this leaves 5.62 ns of underated slow-corner delay. A
+register-clock path has 19.8 ns. Hold is checked with 0.05 ns of uncertainty at
+the fast corner as well.
+
+
+Port budgets
+============
+
+A port delay is the time spent outside the level. It counts from the mean
+arrival of the clock at the level's registers, so that the clock tree's
+insertion delay is not charged to the port. Before the tree is built the ideal
+clock edge stands in. The flow must read the SDC again once the tree is built
+and before timing repair, so that the budgets follow the tree. Every input is
+driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside
+     - inside, less uncertainty
+   * - converter buses
+     - ``adc*``
+     - clk_sample
+     - 2.6 ns
+     - 3.65 ns
+   * - trigger-out
+     - ``trig_*``
+     - clk_sample
+     - 3.2 ns
+     - 3.05 ns
+   * - readout
+     - ``rd_*`` (both ways)
+     - clk_sample
+     - 2.9 ns
+     - 3.35 ns
+   * - register port
+     - ``reg_*`` (both ways)
+     - clk_reg
+     - 10 ns
+     - 9.8 ns
+   * - scan, shift mode
+     - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 10 ns
+     - 29.8 ns
+   * - scan, other modes
+     - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 40% of the period
+     - 3.67 ns, 11.8 ns
+
+In shift mode every other port takes 40% of the 40 ns period. Scan chains 0 to
+15 run through the slices and chains 16 to 18 through top registers on
+``clk_sample``. Chain 19 is the top's chain on ``clk_reg``, and its ports are
+timed against that clock.
+
+The slice boundary is registered on both sides. A boundary path takes one
+sample period, shared out as a slice side, a top side and a fifth of the period
+for the wire between the slice pin and the top's logic. The trigger summaries
+give the top more, because the top joins the states of four slices before its
+register.
+
+.. list-table:: Slice boundary
+   :header-rows: 1
+
+   * - ports
+     - slice side
+     - top side
+     - slice port delay
+     - inside the slice, less uncertainty
+   * - ``tu_*`` outputs
+     - 25%, 1.61 ns
+     - 55%, 3.55 ns
+     - 4.84 ns
+     - 1.41 ns
+   * - ``smp_*``, ``cfg_*``, ``ctl_*``, ``rdo_read``, ``rdo_addr``, ``rst_n``
+     - 40%, 2.58 ns
+     - 40%, 2.58 ns
+     - 3.87 ns
+     - 2.38 ns
+   * - ``ring_*``, ``rdo_data`` outputs
+     - 40%, 2.58 ns
+     - 40%, 2.58 ns
+     - 3.87 ns
+     - 2.38 ns
+
+The slice's ``rst_n`` is timed as a synchronous input, because in functional
+mode the top releases it from its reset distribution registers on
+``clk_sample``, and every slice must leave reset in the same cycle. Its tree
+reaches every register of the slice within 2.38 ns less the recovery time, so
+it is the tightest input of the slice. These budgets stand as
+``[[timing.port]]`` entries in ``signoff/acq_slice.toml``.
+
+
+Resets and crossings
+====================
+
+The reset ports of the top are asynchronous. Each raw port is bounded to one
+sample period (6.45 ns) from the port, with the clock latency ignored and no
+removal check. In functional mode the port reaches only its reset
+synchronizer. In the test modes ``test_mode`` makes the synchronizers
+transparent, and the port then reaches every register of its domain within the
+same bound.
+
+``clk_reg`` and ``clk_sample`` have no fixed phase and cross only inside the
+configuration block. Every crossing is bounded to one sample period with
+``set_max_delay -ignore_clock_latency`` and has no hold check. No path between
+the clocks is cut entirely, and no clock group is declared, so a crossing that
+misses these exceptions shows as a failing path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+   * - handshake requests
+     - ``cmd_req``, ``status_req`` on ``clk_reg``
+     - ``*_req_sync.stage1*/D`` on ``clk_sample``
+   * - handshake acknowledges
+     - ``cmd_ack``, ``status_ack`` on ``clk_sample``
+     - ``*_ack_sync.stage1*/D`` on ``clk_reg``
+   * - reset state of the other domain
+     - each domain's synchronized reset
+     - ``RESET_B`` of ``u_sample_reset_view`` and ``u_reg_reset_view``
+   * - shadow registers and command bits
+     - ``*.shadow_*``, ``*.cmd_bits*``
+     - ``clk_sample`` registers that copy them
+   * - command result and status snapshot
+     - ``*.cmd_result*``, ``*.status_snapshot*``
+     - ``clk_reg`` registers that take them
+
+The held data is bounded like the request or acknowledge that qualifies it. It
+therefore settles before the two synchronizer stages let the other domain take
+it.
+
+
+Synthesis and layout
+====================
+
+The SDC files read ``build/grade/grade.sdc`` and ``/opt/signoff/sdc.tcl``, so
+run ``flow/grade.tcl`` before synthesis, and allow synthesis to read both
+folders. Register and pin names in ``crossings.sdc`` are those of the flat
+netlist (``u_config.u_reg_block.shadow_format[0]``, for example). If a register
+of the configuration block is renamed, check that every exception still matches
+its paths.

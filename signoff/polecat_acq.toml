@@ -1,0 +1,74 @@
+# polecat_acq: implementation settings for sign-off
+
+include = "signoff/polecat_acq.limits.toml"
+design = "designs/polecat_acq.json"
+
+[files]
+synth = "build/polecat_acq/1_synth.v"
+def = "build/polecat_acq/6_final.def"
+gds = "build/polecat_acq/6_final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/polecat_acq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/polecat_acq/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/polecat_acq/capture.sdc"]
+
+# Hardened slice, placed four times; the ring memories inside it stand in the included limits
+[[macro]]
+name = "acq_slice"
+lef = "build/acq_slice/abstract/acq_slice.lef"
+gds = "build/acq_slice/6_final.gds"
+lib = { slow = "build/acq_slice/abstract/acq_slice_slow.lib", typical = "build/acq_slice/abstract/acq_slice_typ.lib", fast = "build/acq_slice/abstract/acq_slice_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset straight from the port"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_sample.stage2*", "u_reset_sync_reg.stage2*"]
+modes = ["func"]
+reason = "each domain's synchronized reset clears a reset synchronizer of the other domain, which releases it on its own clock"
+
+# Configuration handshakes between clk_reg and clk_sample
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_reg_block.cmd_req*", "u_config.u_reg_block.status_req*", "u_config.u_cfg_sample.cmd_ack*", "u_config.u_cfg_sample.status_ack*"]
+reason = "four-phase level handshakes, each request and acknowledge through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_reg_block.shadow_*", "u_config.u_reg_block.cmd_bits*"]
+reason = "shadow registers and command bits hold still from the request's rise until the acknowledge falls, and the sample domain copies them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_cfg_sample.cmd_result*", "u_config.u_cfg_sample.status_snapshot*"]
+reason = "the command result and the status snapshot hold still while their acknowledge is high, and the register domain takes them only on its synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted and stitched after placement, and the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
