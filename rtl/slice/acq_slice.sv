@@ -53,15 +53,15 @@ module acq_slice
   logic                          word_done;
   logic                          halt;
   logic [127:0]                  decimated;
-  logic                          packing;
+  logic                          word_ready;
   logic                          write_enable;
   logic [7:0]                    write_addr;
   logic [127:0]                  write_data;
 
-  // Chains are stitched after synthesis
+  // Leave the chains to scan insertion
   assign scan_out = '0;
 
-  // Stage 3 input register
+  // Register the sample pins
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       samples       <= '0;
@@ -72,7 +72,7 @@ module acq_slice
     end
   end
 
-  // Valid of stages 4 and 5
+  // Carry the valid to stages 4 and 5
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -83,6 +83,7 @@ module acq_slice
     end
   end
 
+  // Decode the configuration bus
   slice_config #(
     .TRIGGER_UNITS (TRIGGER_UNITS)
   ) u_config (
@@ -101,7 +102,7 @@ module acq_slice
     .unit_config  (unit_config)
   );
 
-  // Trigger units
+  // Place the trigger units
   for (genvar u = 0; u < TRIGGER_UNITS; u++) begin : g_unit
     trig_unit u_unit (
       .clk_sample    (clk_sample),
@@ -123,6 +124,7 @@ module acq_slice
     );
   end
 
+  // Assign, decimate, pack and store the words
   slice_ring u_ring (
     .clk_sample      (clk_sample),
     .rst_n           (rst_n),
@@ -135,7 +137,7 @@ module acq_slice
     .ctl_last_offset (ctl_last_offset),
     .ctl_halt        (ctl_halt),
     .stage_valid     (stage_valid),
-    .packing         (packing),
+    .word_ready      (word_ready),
     .ring_armed      (ring_armed),
     .ring_addr       (ring_addr),
     .ring_count      (ring_count),
@@ -170,7 +172,7 @@ module acq_slice
     .word_done    (word_done),
     .halt         (halt),
     .decimated    (decimated),
-    .packing      (packing),
+    .word_ready   (word_ready),
     .write_enable (write_enable),
     .write_addr   (write_addr),
     .write_data   (write_data)

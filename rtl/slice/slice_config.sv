@@ -25,7 +25,7 @@ module slice_config
   logic [1:0]  format_clamped;
   logic [4:0]  ratio_clamped;
 
-  // Port registers
+  // Register the bus pins
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -47,7 +47,7 @@ module slice_config
     end
   end
 
-  // Word 0 and word 1
+  // Write the ring words
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       ratio    <= '0;
@@ -86,7 +86,7 @@ module slice_config
     end
   end
 
-  // Unit words at 8 + 4u
+  // Write the unit words
   for (genvar u = 0; u < TRIGGER_UNITS; u++) begin : g_unit
     localparam logic [5:0] Base = 6'(8 + 4 * u);
 

@@ -37,6 +37,7 @@ module slice_decimator
   logic [7:0]   min_total;
   logic [127:0] decimated_next;
 
+  // Split the word into samples
   for (genvar p = 0; p < 16; p++) begin : g_sample
     assign sample[p] = samples[8*p +: 8];
   end
@@ -87,7 +88,7 @@ module slice_decimator
     end
   end
 
-  // Stage 4 holds final outputs up to groups of four and quads beyond
+  // Keep final outputs up to groups of four, and quads for larger groups
   always_comb begin
     if (format == FORMAT_SAMPLE) begin
       early_next = first_samples;
@@ -98,6 +99,7 @@ module slice_decimator
     end
   end
 
+  // Register stage 4
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       early <= '0;
@@ -123,7 +125,7 @@ module slice_decimator
     word_min = (octet_min[0] <= octet_min[1]) ? octet_min[0] : octet_min[1];
   end
 
-  // Stage 5 holds the outputs of every ratio up to 16, and the word partial beyond
+  // Keep final outputs up to groups of sixteen, and the word's partial beyond
   always_comb begin
     late_next = early;
     if ((format == FORMAT_HIRES) && (ratio == 5'd3)) begin
@@ -137,6 +139,7 @@ module slice_decimator
     end
   end
 
+  // Register stage 5
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       late <= '0;
@@ -165,7 +168,7 @@ module slice_decimator
     end
   end
 
-  // Stage 6 register, advanced only by stored clocks
+  // Register stage 6 on stored clocks
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       decimated <= '0;

@@ -18,7 +18,7 @@ module slice_memory (
   logic [7:0]   memory_addr;
   logic [127:0] memory_data;
 
-  // Port registers
+  // Register the readout pins
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;
@@ -33,7 +33,7 @@ module slice_memory (
   assign memory_enable = write_enable | (read_request & ring_stopped);
   assign memory_addr   = write_enable ? write_addr : read_addr;
 
-  // Four SRAMs at one address
+  // Place four SRAMs at one address
   for (genvar i = 0; i < 4; i++) begin : g_sram
     sram_256x32 u_sram (
       .clk    (clk_sample),
@@ -45,7 +45,7 @@ module slice_memory (
     );
   end
 
-  // Capture DOUT every cycle without an enable to leave the whole cycle to the SRAM.
+  // Capture DOUT every cycle with no enable, to leave the whole cycle to the SRAM.
   // DOUT holds between reads, so the word stays until the next read.
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin

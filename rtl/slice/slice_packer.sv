@@ -15,7 +15,7 @@ module slice_packer
   input  logic         word_done,
   input  logic         halt,
   input  logic [127:0] decimated,
-  output logic         packing,
+  output logic         word_ready,
   output logic         write_enable,
   output logic [7:0]   write_addr,
   output logic [127:0] write_data
@@ -41,24 +41,25 @@ module slice_packer
     end
   end
 
-  // Stage 6 control
+  // Register the stage 6 control
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       lane_store <= 1'b0;
       slot       <= '0;
-      packing    <= 1'b0;
+      word_ready <= 1'b0;
       word_addr  <= '0;
     end else begin
       lane_store <= store & ((count[11:0] & group_mask) == group_mask);
       slot       <= slot_next;
-      packing    <= word_done & ~halt;
+      word_ready <= word_done & ~halt;
       word_addr  <= addr;
     end
   end
 
-  // Scale the group result of ratios above 16
+  // Scale group results above sixteen samples
   assign scaled_sum = 16'({decimated[23:0], 8'd0} >> ratio);
 
+  // Select the group output
   always_comb begin
     case (format)
       FORMAT_HIRES: group_value = scaled_sum;
@@ -67,9 +68,10 @@ module slice_packer
     endcase
   end
 
+  // Take the clock's outputs or the group output
   assign source = (ratio > 5'd4) ? {112'd0, group_value} : decimated;
 
-  // Repeat the clock's outputs across the word and enable the lanes of its slot
+  // Repeat the outputs across the word and enable the lanes of their slot
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       case (block_log2)
@@ -83,7 +85,7 @@ module slice_packer
     end
   end
 
-  // Write data register beside the SRAM pins
+  // Fill the write data register beside the SRAM pins
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= '0;
@@ -96,12 +98,13 @@ module slice_packer
     end
   end
 
+  // Request the write of a complete word
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
       write_addr   <= '0;
     end else begin
-      write_enable <= packing & ~halt;
+      write_enable <= word_ready & ~halt;
       write_addr   <= word_addr;
     end
   end

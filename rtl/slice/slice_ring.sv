@@ -12,7 +12,7 @@ module slice_ring (
   input  logic [7:0]  ctl_last_offset,
   input  logic        ctl_halt,
   input  logic        stage_valid,
-  input  logic        packing,
+  input  logic        word_ready,
   output logic        ring_armed,
   output logic [7:0]  ring_addr,
   output logic [15:0] ring_count,
@@ -46,7 +46,7 @@ module slice_ring (
   logic        stop;
   logic        armed_next;
 
-  // Port registers
+  // Register the command pins
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       arm_request    <= 1'b0;
@@ -67,7 +67,7 @@ module slice_ring (
     end
   end
 
-  // Delay arm and halt to the clock that was at the pins with them
+  // Delay arm and halt to stage 4, so that they act on the clock that was at the pins with them
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       arm_start <= 1'b0;
@@ -97,7 +97,7 @@ module slice_ring (
   assign stop       = complete & stopping & last_word;
   assign armed_next = current_armed & ~stop & ~halt;
 
-  // Ring state
+  // Advance the ring state
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       armed    <= 1'b0;
@@ -125,7 +125,7 @@ module slice_ring (
     end
   end
 
-  // Stage 5 tag, zero on an invalid clock
+  // Register the tag, zero on invalid clocks
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       ring_armed   <= 1'b0;
@@ -153,7 +153,7 @@ module slice_ring (
     if (!rst_n) begin
       ring_stopped <= 1'b1;
     end else begin
-      ring_stopped <= ~(armed_next | complete | ((word_done | packing) & ~halt));
+      ring_stopped <= ~(armed_next | complete | ((word_done | word_ready) & ~halt));
     end
   end
 

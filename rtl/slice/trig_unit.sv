@@ -26,10 +26,8 @@ module trig_unit
   logic [15:0] detect;
   logic [15:0] known_level [5];
   logic [15:0] state_level [5];
-  logic [15:1] change_next;
   logic [15:0] known;
   logic [15:0] local_state;
-  logic [15:1] change_stored;
   logic [15:0] change;
   logic        rise_enable;
   logic        fall_enable;
@@ -46,7 +44,8 @@ module trig_unit
   logic [15:1] hits_next;
   logic [15:1] hits_stored;
 
-  // Open the gate on valid clocks and for one clock after them to clear the summary
+  // Gate on valid clocks only, because the top needs the summary even when the type is off.
+  // The clock after a valid one opens the gate too, so that the summary clears.
   clock_gate u_gate (
     .clk       (clk_sample),
     .enable    (samples_valid | stage_valid | summary_valid),
@@ -79,26 +78,22 @@ module trig_unit
     end
   end
 
-  // Mark definite changes after the first decided position
-  for (genvar p = 1; p < 16; p++) begin : g_change
-    assign change_next[p] = detect[p] & known_level[4][p-1] & (above[p] ^ state_level[4][p-1]);
-  end
-
-  // Stage 4 registers
+  // Register the word state
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      known         <= '0;
-      local_state   <= '0;
-      change_stored <= '0;
+      known       <= '0;
+      local_state <= '0;
     end else begin
-      known         <= known_level[4];
-      local_state   <= state_level[4];
-      change_stored <= change_next;
+      known       <= known_level[4];
+      local_state <= state_level[4];
     end
   end
 
-  // Position 0 can never be a definite change
-  assign change = {change_stored, 1'b0};
+  // Mark definite changes after the first decided position
+  assign change[0] = 1'b0;
+  for (genvar p = 1; p < 16; p++) begin : g_change
+    assign change[p] = known[p-1] & (local_state[p] ^ local_state[p-1]);
+  end
 
   // Decode the type
   assign rise_enable   = (unit_config.kind == TYPE_RISING) | (unit_config.kind == TYPE_EDGE);
@@ -112,8 +107,7 @@ module trig_unit
                        | (width_enable & (unit_config.width_a <= 16'(w)) & (unit_config.width_b >= 16'(w)));
   end
 
-  // Find pulses that start and end at definite changes inside the word, the earliest
-  // ending at position 2
+  // Find pulses between two definite changes
   for (genvar b = 2; b < 16; b++) begin : g_end
     logic [b-1:1] start;
     for (genvar a = 1; a < b; a++) begin : g_start
@@ -159,7 +153,7 @@ module trig_unit
     end
   end
 
-  // Stage 5 registers, all zero on an invalid clock
+  // Register the summary, zero on invalid clocks
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       hits_stored  <= '0;
@@ -191,7 +185,7 @@ module trig_unit
     end
   end
 
-  // Position 0 is never a hit of the word alone
+  // Tie position 0 low, a word never decides its first position alone
   assign hits = {hits_stored, 1'b0};
 
 endmodule
