@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Equivalence of a netlist with the RTL
+
+set -euo pipefail
+level=$1
+netlist=$2
+stages=$3
+work=$(realpath -m "$4")
+
+# Stage the inputs one folder below the real working folder, since eqcheck refuses links
+rm -rf "$work"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/netlist.v"
+if [ -d "$stages" ]; then
+  cp -r "$stages" "$work/in/stages"
+fi
+echo "equivalence: $level, $(basename "$netlist") in $work"
+
+# Write the reference from the RTL, with boxes and scan outputs as the netlist has them
+ref_args=(--top "$level" --threads "${THREADS:-4}" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
+for lib in $EQUIV_LIBS; do ref_args+=(--lib "$lib"); done
+for box in ${EQUIV_BLACKBOXES:-}; do ref_args+=(--blackbox "$box"); done
+for dir in ${RTL_INCLUDE:-}; do ref_args+=(-I "$dir"); done
+for port in ${EQUIV_REMOVE_PORTS:-}; do ref_args+=(--remove-port "$port"); done
+gatesyn ref "${ref_args[@]}" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+
+# Write the job
+quoted() { local out=""; for word in "$@"; do out+="${out:+, }'$word'"; done; echo "[$out]"; }
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: $(quoted $EQUIV_LIBS)"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: $(quoted $EQUIV_CLOCKS)"
+  if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
+  if [ -n "${EQUIV_CONSTANTS:-}" ]; then
+    pairs=""
+    for pair in $EQUIV_CONSTANTS; do pairs+="${pairs:+, }${pair%%=*}: ${pair#*=}"; done
+    echo "constants: {$pairs}"
+  fi
+  if [ -d "$work/in/stages" ]; then
+    echo "hints: ['in/stages']"
+  fi
+  echo "threads: ${THREADS:-4}"
+  echo "budget_wall_s: ${EQUIV_WALL_S:-1800}"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$work/job.yaml"
+
+# Run the proof; only exit 0 is a pass
+cd "$work"
+set +e
+eqcheck --config job.yaml > run.log 2>&1
+status=$?
+set -e
+tail -5 run.log
+case $status in
+  0) echo "equivalence: $level PASS" ;;
+  1) echo "equivalence: $level FAIL, not equivalent" ;;
+  2) echo "equivalence: $level FAIL, no answer" ;;
+  *) echo "equivalence: $level FAIL, eqcheck exit $status" ;;
+esac
+exit $status

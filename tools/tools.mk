@@ -1,0 +1,10 @@
+# Tools of the flow and their options
+
+# Synthesis
+SYNTH_RUN  = gatesyn tools/synth.tcl
+
+# Layout: every stage script runs in one session of its own
+PNR_RUN    = laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence of a netlist with the RTL
+EQUIV_RUN  = bash tools/equivalence.sh
