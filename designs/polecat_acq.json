@@ -23,6 +23,7 @@
     "rtl/top/rd_reorder.sv",
     "rtl/top/readout_engine.sv",
     "rtl/top/reg_block.sv",
+    "rtl/top/reg_shadow.sv",
     "rtl/top/reset_dist.sv",
     "rtl/top/seg_table.sv",
     "rtl/top/trig_carry.sv",

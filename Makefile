@@ -1,0 +1,195 @@
+# polecat-acq build
+
+LEVELS  := acq_slice polecat_acq
+THREADS ?= 4
+SHELL   := /bin/bash
+
+include tools/tools.mk
+include flow/settings.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn scan place abstract images check-floorplan equivalence early ci clean FORCE
+
+all: place
+
+# Run a target at every level in turn
+synth floorplan pdn scan place images:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || exit 1; done
+
+# Check every level, and fail at the end if any failed
+check-floorplan:
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || status=1; done; exit $$status
+
+abstract:
+	@$(MAKE) --no-print-directory LEVEL=acq_slice level-abstract
+
+equivalence:
+	@for level in $(or $(EQUIV_LEVEL),$(LEVELS)); do $(MAKE) --no-print-directory LEVEL=$$level level-equivalence || exit 1; done
+
+# Hold each placed level's constraints and taps to the sign-off limits
+early: place
+	@for level in $(LEVELS); do signoff run -j $(THREADS) signoff/$$level.toml --early build/$$level/3_place.def || exit 1; done
+
+ci: place check-floorplan equivalence early
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))
+
+# Long-life grade from the kit
+$(GRADE_SDC): flow/grade.tcl
+	tclsh flow/grade.tcl
+
+ifdef LEVEL
+include flow/$(LEVEL).mk
+
+B           := build/$(LEVEL)
+DESIGNS_DIR ?= designs
+DESIGN_JSON := $(DESIGNS_DIR)/$(LEVEL).json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing)
+endif
+json_list    = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d$(2) or []))' $(1))
+RTL_FILES   := $(call json_list,$(DESIGN_JSON),["files"])
+RTL_INCLUDE := $(call json_list,$(DESIGN_JSON),.get("inc"))
+FLOW_SDC    := $(call json_list,$(DESIGN_JSON),["flow"]["sdc"])
+
+# Views of each corner, with the slice's own at the top
+ifeq ($(LEVEL),polecat_acq)
+SLICE_VIEWS := build/acq_slice/abstract
+MACRO_LEFS  := $(SRAM_LEF) $(SLICE_VIEWS)/acq_slice.lef
+LIBS_SLOW   := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(SLICE_VIEWS)/acq_slice_slow.lib
+LIBS_TYP    := $(CELL_LIB_TYP) $(SRAM_LIB_TYP) $(SLICE_VIEWS)/acq_slice_typ.lib
+LIBS_FAST   := $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(SLICE_VIEWS)/acq_slice_fast.lib
+SYNTH_BLACKBOXES := acq_slice
+SLICE_INPUTS := $(SLICE_VIEWS)/acq_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/acq_slice_$(corner).lib)
+
+$(SLICE_INPUTS): FORCE
+	@$(MAKE) --no-print-directory LEVEL=acq_slice level-abstract
+else
+MACRO_LEFS  := $(SRAM_LEF)
+LIBS_SLOW   := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+LIBS_TYP    := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
+LIBS_FAST   := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+SYNTH_BLACKBOXES :=
+SLICE_INPUTS :=
+endif
+
+CONSTRAINTS := $(wildcard constraints/$(LEVEL)/*.sdc) $(GRADE_SDC)
+
+export LEVEL THREADS SDC_READ_DIRS TECH_LEF CELL_LEF MACRO_LEFS LIBS_SLOW LIBS_TYP LIBS_FAST PLATFORM_DIR FLOW_SDC
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_MASTER
+export BUILD_DIR := $(B)
+
+# Rewrite a stage's stamp only when the content of its inputs or settings changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(sort $(1)); echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(LEVEL): $(basename $(notdir $@)) inputs changed"; fi
+endef
+
+# Run one stage script and keep its log
+define run_stage
+	@mkdir -p $(B)/logs
+	@echo "$(LEVEL): $(1) started"
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/$(1).tcl > $(B)/logs/$(2).log 2>&1 || { tail -20 $(B)/logs/$(2).log; exit 1; }; \
+	echo "$(LEVEL): $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+COMMON_INPUTS := Makefile tools/tools.mk flow/settings.mk flow/$(LEVEL).mk flow/common.tcl $(FLOW_SDC) $(CONSTRAINTS)
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(CONSTRAINTS) tools/synth.tcl $(COMMON_INPUTS)
+$(B)/stamps/synth.md5: FORCE $(GRADE_SDC)
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(RTL_INCLUDE))
+
+$(B)/1_synth.v: $(B)/stamps/synth.md5
+	@mkdir -p $(B)/logs
+	@echo "$(LEVEL): synthesis started"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(LEVEL) SYNTH_NETLIST=$@ SYNTH_STAGES=$(B)/1_synth.stages \
+	SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_INCLUDES="$(RTL_INCLUDE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC="$(FLOW_SDC)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) > $(B)/logs/1_synth.log 2>&1 || { tail -20 $(B)/logs/1_synth.log; exit 1; }; \
+	echo "$(LEVEL): synthesis done in $$(( $$(date +%s) - start )) s"
+
+# Floorplan
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO DIE_SIZE CORE_MARGIN MACRO_HALO SRAM_PIN_CHANNEL \
+  SRAM_PAIR_GAP SRAM_NORTH_CLEARANCE SRAM_CHANNEL_DENSITY PINS_SOUTH PINS_NORTH PIN_LAYER_HORIZONTAL \
+  PIN_LAYER_VERTICAL SOUTH_BAND NORTH_BAND SLICE_CHANNEL SLICE_MASTER SEGMENT_SRAM_SLICES PINS_WEST PINS_EAST \
+  DIE_ASPECT_RATIO PINS_SOUTH_CENTRE PIN_PITCH_MIN
+export $(FLOORPLAN_VARS)
+$(B)/stamps/floorplan.md5: FORCE $(B)/1_synth.v $(SLICE_INPUTS)
+	$(call stamp,$(B)/1_synth.v $(SLICE_INPUTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(COMMON_INPUTS),$(foreach v,$(FLOORPLAN_VARS),$($(v))))
+
+$(B)/2_floorplan.odb: $(B)/stamps/floorplan.md5
+	$(call run_stage,floorplan,2_floorplan)
+
+# Power grid
+PDN_VARS := PDN_STRAP_PITCH
+export $(PDN_VARS)
+$(B)/stamps/pdn.md5: FORCE $(B)/2_floorplan.odb
+	$(call stamp,$(B)/2_floorplan.odb flow/pdn.tcl $(COMMON_INPUTS),$(foreach v,$(PDN_VARS),$($(v))))
+
+$(B)/2_pdn.odb: $(B)/stamps/pdn.md5
+	$(call run_stage,pdn,2_pdn)
+
+# Scan
+SCAN_VARS := SCAN_CELL_MAP SCAN_CHAINS SCAN_EXCLUDE SCAN_OUT_BUFFER
+export $(SCAN_VARS)
+$(B)/stamps/scan.md5: FORCE $(B)/2_pdn.odb
+	$(call stamp,$(B)/2_pdn.odb flow/scan.tcl $(COMMON_INPUTS),$(foreach v,$(SCAN_VARS),$($(v))))
+
+$(B)/3_scan.odb: $(B)/stamps/scan.md5
+	$(call run_stage,scan,3_scan)
+
+# Placement
+PLACE_VARS := PLACE_DENSITY DONT_USE_CELLS
+export $(PLACE_VARS) PLACED_UTILIZATION_MAX DIE_AREA_MAX SCAN_ENABLE_FANOUT_MAX
+$(B)/stamps/place.md5: FORCE $(B)/3_scan.odb
+	$(call stamp,$(B)/3_scan.odb flow/place.tcl $(COMMON_INPUTS),$(foreach v,$(PLACE_VARS),$($(v))))
+
+$(B)/3_place.odb: $(B)/stamps/place.md5
+	$(call run_stage,place,3_place)
+
+$(B)/3_place.def: $(B)/3_place.odb
+	@test -f $@ && touch $@
+
+# Slice views for the top, one session a corner
+$(B)/stamps/abstract.md5: FORCE $(B)/3_place.odb
+	$(call stamp,$(B)/3_place.odb flow/abstract.tcl $(COMMON_INPUTS),)
+
+$(B)/abstract/acq_slice.lef: $(B)/stamps/abstract.md5
+	@mkdir -p $(B)/abstract
+	$(foreach corner,$(CORNERS),$(call run_abstract,$(corner)))
+
+define run_abstract
+	@echo "$(LEVEL): views at the $(1) corner"
+	@ABSTRACT_CORNER=$(1) $(PNR_RUN) flow/abstract.tcl > $(B)/logs/abstract_$(1).log 2>&1 || { tail -20 $(B)/logs/abstract_$(1).log; exit 1; }
+
+endef
+
+$(foreach corner,$(CORNERS),$(B)/abstract/acq_slice_$(corner).lib): $(B)/abstract/acq_slice.lef
+
+# Picture of the placed level
+doc/images/$(LEVEL)_placed.png: $(B)/3_place.def flow/image.tcl flow/$(LEVEL).mk
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(B)/logs/image.log 2>&1
+
+# Level targets
+level-synth: $(B)/1_synth.v
+level-floorplan: $(B)/2_floorplan.odb
+level-pdn: $(B)/2_pdn.odb
+level-scan: $(B)/3_scan.odb
+level-place: $(B)/3_place.odb $(B)/3_place.def
+level-abstract: $(B)/abstract/acq_slice.lef
+level-images: doc/images/$(LEVEL)_placed.png
+level-check-floorplan: $(B)/3_place.def
+	@CHECK_DEF=$< LEVEL_LIMITS=signoff/$(LEVEL).limits.toml openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+level-equivalence: $(B)/1_synth.v
+	@RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	$(EQUIV_RUN) $(LEVEL) $(B)/1_synth.v $(B)/1_synth.stages $(B)/equivalence
+
+endif

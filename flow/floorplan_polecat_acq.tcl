@@ -1,0 +1,76 @@
+# Top macros and pins
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the slices and the segment table memories
+set slices   [find_macros $::env(SLICE_MASTER)]
+set memories [find_macros $::env(SRAM_MASTER)]
+if {[llength $slices] != 4 || [llength $memories] != 2} {
+  error "floorplan: expected 4 slices and 2 memories, found [llength $slices] and [llength $memories]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+
+# Stand the slices side by side over the south band, in order from the west
+set channel [expr {double($::env(SLICE_CHANNEL))}]
+set span    [expr {4 * $slice_width + 3 * $channel}]
+if {$span > $core_ux - $core_lx} {
+  error "floorplan: the slices need [format %.1f $span] um, the core has [format %.1f [expr {$core_ux - $core_lx}]] um"
+}
+set slice_y [snap_down [expr {$::env(SOUTH_BAND)}] $core_ly $row_height]
+set slice_x {}
+set x [snap_down [expr {($die_width - $span) / 2.0}] $core_lx $site_width]
+foreach slice $slices {
+  place_macro -macro_name [$slice getName] -location [list $x $slice_y] -orientation R0 -exact
+  $slice setPlacementStatus FIRM
+  lappend slice_x $x
+  set x [expr {$x + $slice_width + $channel}]
+}
+set north_band [expr {$core_uy - $slice_y - $slice_height}]
+puts "floorplan: slices at y [format %.1f $slice_y] um, north band [format %.1f $north_band] um"
+
+# Keep the channels between slices plain
+for {set k 0} {$k < 3} {incr k} {
+  set west [expr {[lindex $slice_x $k] + $slice_width}]
+  create_blockage -region [list $west $slice_y [expr {$west + $channel}] [expr {$slice_y + $slice_height}]]
+}
+
+# Put the memories at the north edge over the slices' memory columns, pins facing south
+set master [[lindex $memories 0] getMaster]
+set sram_height [expr {double([$master getHeight]) / $dbu}]
+set sram_y [snap_down [expr {$core_uy - $sram_height}] $core_ly $row_height]
+foreach memory $memories k $::env(SEGMENT_SRAM_SLICES) {
+  place_macro -macro_name [$memory getName] -location [list [lindex $slice_x $k] $sram_y] -orientation R0 -exact
+  $memory setPlacementStatus FIRM
+}
+
+# Put the sample clock and reset at the middle of the south edge
+set centre [expr {$die_width / 2.0}]
+set centre_pins [ordered_ports $::env(PINS_SOUTH_CENTRE)]
+spread_pins $centre_pins bottom [expr {$centre - 10}] [expr {$centre + 10}] $::env(PIN_LAYER_VERTICAL)
+
+# Spread each converter bus under the slice that takes it in four-channel mode
+set placed $centre_pins
+for {set k 0} {$k < 4} {incr k} {
+  set bus [ordered_ports [list adc${k}_data* adc${k}_valid]]
+  set west [lindex $slice_x $k]
+  spread_pins $bus bottom $west [expr {$west + $slice_width}] $::env(PIN_LAYER_VERTICAL)
+  set placed [concat $placed $bus]
+}
+
+# Put trigger and readout north over the middle slices, the register port west by the north band, scan east
+set north [ordered_ports $::env(PINS_NORTH)]
+set west  [ordered_ports $::env(PINS_WEST)]
+set east  [ordered_ports $::env(PINS_EAST)]
+spread_pins $north top [lindex $slice_x 1] [expr {[lindex $slice_x 2] + $slice_width}] $::env(PIN_LAYER_VERTICAL)
+spread_pins $west left [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYER_HORIZONTAL)
+spread_pins $east right [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYER_HORIZONTAL)
+
+set unplaced [ordered_ports *]
+foreach name [concat $placed $north $west $east] {
+  set unplaced [lsearch -all -inline -not -exact $unplaced $name]
+}
+if {[llength $unplaced] > 0} {
+  error "floorplan: no side is given for [join $unplaced {, }]"
+}

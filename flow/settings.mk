@@ -1,0 +1,65 @@
+# Flow settings shared by both levels
+
+# Kit, with the platform's technology, cells and Liberty that sign-off reads, and the kit's memory
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_MASTER  := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEF     := $(KIT)/sg13g2_sram/lef/$(SRAM_MASTER).lef
+
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_SLOW := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+SRAM_LIB_TYP  := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+CORNERS       := slow typ fast
+
+# Constraints, which read the grade and the sign-off helper
+GRADE_SDC     := build/grade/grade.sdc
+SDC_READ_DIRS := /opt/signoff build/grade
+
+# Synthesis
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* \
+                  sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# Floorplan, where each level sets what it uses
+CORE_UTILIZATION     :=
+CORE_ASPECT_RATIO    :=
+DIE_ASPECT_RATIO     :=
+DIE_SIZE             :=
+SRAM_PIN_CHANNEL     :=
+SRAM_PAIR_GAP        :=
+SRAM_NORTH_CLEARANCE :=
+SRAM_CHANNEL_DENSITY :=
+PIN_PITCH_MIN        :=
+SLICE_MASTER         :=
+SOUTH_BAND           :=
+NORTH_BAND           :=
+SLICE_CHANNEL        :=
+SEGMENT_SRAM_SLICES  :=
+PINS_SOUTH           :=
+PINS_SOUTH_CENTRE    :=
+PINS_NORTH           :=
+PINS_WEST            :=
+PINS_EAST            :=
+CORE_MARGIN          := 3.78
+MIN_ROUTING_LAYER    := Metal2
+PIN_LAYER_HORIZONTAL := Metal3
+PIN_LAYER_VERTICAL   := Metal4
+
+# Scan
+SCAN_CELL_MAP := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+SCAN_OUT_BUFFER := sg13g2_buf_2
+
+# Placement
+PLACE_DENSITY  := 0.70
+DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+                  sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*
+
+# Floorplan check
+PLACED_UTILIZATION_MAX := 75
+DIE_AREA_MAX           := 7000000
+SCAN_ENABLE_FANOUT_MAX := 16
