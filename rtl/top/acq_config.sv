@@ -132,6 +132,7 @@ module acq_config import acq_pkg::*; (
   reg_block u_reg_block (
     .clk                (clk_reg),
     .rst_n              (rst_reg_n),
+    .test_mode          (test_mode),
     .sample_up          (sample_up),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
@@ -160,6 +161,7 @@ module acq_config import acq_pkg::*; (
   cfg_sample u_cfg_sample (
     .clk                (clk_sample),
     .rst_n              (rst_sample_n),
+    .test_mode          (test_mode),
     .reg_up             (reg_up),
     .cmd_req            (cmd_req_sample),
     .cmd_bits           (cmd_bits),

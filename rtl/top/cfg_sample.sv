@@ -3,6 +3,7 @@
 module cfg_sample import acq_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic reg_up,
 
   // command handshake
@@ -82,8 +83,26 @@ module cfg_sample import acq_pkg::*; (
     end
   end
 
+  // Capture the command bits once the request is seen
+  logic       fetch;
+  logic       take;
+  logic [3:0] command;
+
+  assign fetch = ready && cmd_req && !cmd_ack && !loading && !take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take    <= 1'b0;
+      command <= '0;
+    end else begin
+      take <= fetch;
+      if (fetch) begin
+        command <= cmd_bits;
+      end
+    end
+  end
+
   // Judge the command against the state it arrives in
-  logic take;
   logic user_ok;
   logic apply_asked;
   logic arm_asked;
@@ -93,11 +112,10 @@ module cfg_sample import acq_pkg::*; (
   logic abort_take;
   logic seq_idle;
 
-  assign take        = ready && cmd_req && !cmd_ack && !loading;
-  assign user_ok     = cmd_bits[3] || reg_up;
-  assign apply_asked = cmd_bits[0] && user_ok;
-  assign arm_asked   = cmd_bits[1] && user_ok;
-  assign abort_asked = cmd_bits[2] && user_ok;
+  assign user_ok     = command[3] || reg_up;
+  assign apply_asked = command[0] && user_ok;
+  assign arm_asked   = command[1] && user_ok;
+  assign abort_asked = command[2] && user_ok;
   assign seq_idle    = seq_state == STATE_IDLE;
   assign apply_take  = apply_asked && seq_idle;
   assign arm_take    = arm_asked && !apply_take && seq_idle && loaded;
@@ -161,7 +179,16 @@ module cfg_sample import acq_pkg::*; (
   logic [7:0] raw_pretrigger;
   logic [7:0] raw_posttrigger;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (take && apply_take),
+    .test_mode (test_mode),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_chan_mode   <= MODE_ONE;
       raw_format      <= FORMAT_SAMPLE;
@@ -175,7 +202,7 @@ module cfg_sample import acq_pkg::*; (
           unit_cfg[c][u] <= UNIT_DEFAULT;
         end
       end
-    end else if (take && apply_take) begin
+    end else begin
       raw_chan_mode   <= shadow_chan_mode;
       raw_format      <= shadow_format;
       raw_decimation  <= shadow_decimation;

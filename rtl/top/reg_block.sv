@@ -3,6 +3,7 @@
 module reg_block import acq_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic sample_up,
 
   // register port
@@ -53,15 +54,6 @@ module reg_block import acq_pkg::*; (
   // Snapshot of a sample domain just out of reset (pretrigger 128, posttrigger 127)
   localparam logic [41:0] SNAPSHOT_IN_RESET = {6'd0, 5'd0, 4'd0, 8'd127, 8'd128, 11'd0};
 
-  localparam unit_cfg_t UNIT_DEFAULT = '{
-    upper:    8'h90,
-    lower:    8'h70,
-    kind:     TYPE_OFF,
-    polarity: 1'b0,
-    width_a:  16'd0,
-    width_b:  16'd0
-  };
-
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_COMMAND,
@@ -74,10 +66,12 @@ module reg_block import acq_pkg::*; (
   logic        reload_pending;
   logic [31:0] result;
   logic [41:0] status_copy;
+  logic        status_known;
   logic [31:0] read_data;
 
   // Decode the address
   logic       is_command;
+  logic       is_status;
   logic       is_unit;
   logic       is_shadow;
   logic [1:0] unit_channel;
@@ -89,6 +83,9 @@ module reg_block import acq_pkg::*; (
   assign unit_field   = reg_addr[1:0];
 
   assign is_command = reg_addr == ADDR_COMMAND;
+  assign is_status  = reg_addr == ADDR_STATUS
+                   || reg_addr == ADDR_EFFECTIVE
+                   || reg_addr == ADDR_CLAMPS;
   assign is_unit    = reg_addr[15:7] == 9'h002
                    && {1'b0, unit_index} < 4'(TRIGGER_UNITS)
                    && unit_field != 2'd3;
@@ -161,62 +158,109 @@ module reg_block import acq_pkg::*; (
     end
   end
 
-  // Pack SOURCE in field order, the sequence enable last
+  // Hold the shadow registers
+  // They have no asynchronous reset. A register domain reset returns them to
+  // their defaults only once no handshake is in progress.
+  logic        clear_shadows;
+  logic [8:0]  control_q;
+  logic [15:0] record_q;
   source_cfg_t source_wdata;
 
-  assign source_wdata = {reg_wdata[1:0], reg_wdata[6:4], reg_wdata[9:8], reg_wdata[14:12], reg_wdata[16]};
+  assign clear_shadows = (!running || restore) && !command_busy;
 
-  // Hold the shadow registers
-  always_ff @(posedge clk) begin
-    if ((!running || restore) && !command_busy) begin
-      shadow_chan_mode   <= MODE_ONE;
-      shadow_format      <= FORMAT_SAMPLE;
-      shadow_decimation  <= 5'd0;
-      shadow_seg_log2    <= 4'd0;
-      shadow_pretrigger  <= 8'd128;
-      shadow_posttrigger <= 8'd127;
-      shadow_source      <= '0;
-      for (int c = 0; c < 4; c++) begin
-        for (int u = 0; u < TRIGGER_UNITS; u++) begin
-          shadow_unit_cfg[c][u] <= UNIT_DEFAULT;
-        end
-      end
-    end else if (shadow_write) begin
-      if (reg_addr == ADDR_CONTROL) begin
-        shadow_chan_mode  <= reg_wdata[1:0];
-        shadow_format     <= reg_wdata[5:4];
-        shadow_decimation <= reg_wdata[12:8];
-      end
-      if (reg_addr == ADDR_SEGMENTS) begin
-        shadow_seg_log2 <= reg_wdata[3:0];
-      end
-      if (reg_addr == ADDR_RECORD) begin
-        shadow_pretrigger  <= reg_wdata[7:0];
-        shadow_posttrigger <= reg_wdata[23:16];
-      end
-      if (reg_addr == ADDR_SOURCE) begin
-        shadow_source <= source_wdata;
-      end
-      for (int c = 0; c < 4; c++) begin
-        for (int u = 0; u < TRIGGER_UNITS; u++) begin
-          if (is_unit && unit_channel == 2'(c) && unit_index == 3'(u)) begin
-            case (unit_field)
-              2'd0: begin
-                shadow_unit_cfg[c][u].lower <= reg_wdata[7:0];
-                shadow_unit_cfg[c][u].upper <= reg_wdata[15:8];
-              end
-              2'd1: begin
-                shadow_unit_cfg[c][u].kind     <= reg_wdata[2:0];
-                shadow_unit_cfg[c][u].polarity <= reg_wdata[4];
-              end
-              default: begin
-                shadow_unit_cfg[c][u].width_a <= reg_wdata[15:0];
-                shadow_unit_cfg[c][u].width_b <= reg_wdata[31:16];
-              end
-            endcase
-          end
-        end
-      end
+  reg_shadow #(.WIDTH(9), .DEFAULT('0)) u_control (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clear     (clear_shadows),
+    .write     (shadow_write && reg_addr == ADDR_CONTROL),
+    .wdata     ({reg_wdata[12:8], reg_wdata[5:4], reg_wdata[1:0]}),
+    .q         (control_q)
+  );
+
+  assign shadow_decimation = control_q[8:4];
+  assign shadow_format     = control_q[3:2];
+  assign shadow_chan_mode  = control_q[1:0];
+
+  reg_shadow #(.WIDTH(4), .DEFAULT('0)) u_segments (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clear     (clear_shadows),
+    .write     (shadow_write && reg_addr == ADDR_SEGMENTS),
+    .wdata     (reg_wdata[3:0]),
+    .q         (shadow_seg_log2)
+  );
+
+  reg_shadow #(.WIDTH(16), .DEFAULT({8'd127, 8'd128})) u_record (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clear     (clear_shadows),
+    .write     (shadow_write && reg_addr == ADDR_RECORD),
+    .wdata     ({reg_wdata[23:16], reg_wdata[7:0]}),
+    .q         (record_q)
+  );
+
+  assign shadow_posttrigger = record_q[15:8];
+  assign shadow_pretrigger  = record_q[7:0];
+
+  assign source_wdata.a_channel   = reg_wdata[1:0];
+  assign source_wdata.a_unit      = reg_wdata[6:4];
+  assign source_wdata.b_channel   = reg_wdata[9:8];
+  assign source_wdata.b_unit      = reg_wdata[14:12];
+  assign source_wdata.sequence_en = reg_wdata[16];
+
+  reg_shadow #(.WIDTH($bits(source_cfg_t)), .DEFAULT('0)) u_source (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clear     (clear_shadows),
+    .write     (shadow_write && reg_addr == ADDR_SOURCE),
+    .wdata     (source_wdata),
+    .q         (shadow_source)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    for (genvar u = 0; u < TRIGGER_UNITS; u++) begin : g_unit
+      logic        selected;
+      logic [15:0] levels_q;
+      logic [3:0]  trigger_q;
+      logic [31:0] width_q;
+
+      assign selected = shadow_write && is_unit && unit_channel == 2'(c) && unit_index == 3'(u);
+
+      reg_shadow #(.WIDTH(16), .DEFAULT(16'h9070)) u_levels (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .clear     (clear_shadows),
+        .write     (selected && unit_field == 2'd0),
+        .wdata     (reg_wdata[15:0]),
+        .q         (levels_q)
+      );
+
+      reg_shadow #(.WIDTH(4), .DEFAULT('0)) u_trigger (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .clear     (clear_shadows),
+        .write     (selected && unit_field == 2'd1),
+        .wdata     ({reg_wdata[4], reg_wdata[2:0]}),
+        .q         (trigger_q)
+      );
+
+      reg_shadow #(.WIDTH(32), .DEFAULT('0)) u_width (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .clear     (clear_shadows),
+        .write     (selected && unit_field == 2'd2),
+        .wdata     (reg_wdata),
+        .q         (width_q)
+      );
+
+      assign shadow_unit_cfg[c][u] = '{
+        upper:    levels_q[15:8],
+        lower:    levels_q[7:0],
+        kind:     trigger_q[2:0],
+        polarity: trigger_q[3],
+        width_a:  width_q[15:0],
+        width_b:  width_q[31:16]
+      };
     end
   end
 
@@ -241,7 +285,7 @@ module reg_block import acq_pkg::*; (
       ADDR_CONTROL:   read_data = {19'd0, shadow_decimation, 2'd0, shadow_format, 2'd0, shadow_chan_mode};
       ADDR_SEGMENTS:  read_data = {28'd0, shadow_seg_log2};
       ADDR_RECORD:    read_data = {8'd0, shadow_posttrigger, 8'd0, shadow_pretrigger};
-      ADDR_SOURCE:    read_data = {15'd0, shadow_source[0],
+      ADDR_SOURCE:    read_data = {15'd0, shadow_source.sequence_en,
                                    1'b0, shadow_source.b_unit, 2'd0, shadow_source.b_channel,
                                    1'b0, shadow_source.a_unit, 2'd0, shadow_source.a_channel};
       ADDR_RESULT:    read_data = result;
@@ -263,26 +307,29 @@ module reg_block import acq_pkg::*; (
   // Serve the register port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_state  <= PORT_IDLE;
-      reg_ack     <= 1'b0;
-      reg_rdata   <= '0;
-      result      <= '0;
-      status_copy <= SNAPSHOT_IN_RESET;
+      port_state   <= PORT_IDLE;
+      reg_ack      <= 1'b0;
+      reg_rdata    <= '0;
+      result       <= '0;
+      status_copy  <= SNAPSHOT_IN_RESET;
+      status_known <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
 
       // Drop the old snapshot while the sample domain is in reset
       if (!sample_up) begin
-        status_copy <= SNAPSHOT_IN_RESET;
+        status_copy  <= SNAPSHOT_IN_RESET;
+        status_known <= 1'b1;
       end else if (status_capture) begin
-        status_copy <= status_snapshot;
+        status_copy  <= status_snapshot;
+        status_known <= 1'b1;
       end
 
       case (port_state)
         PORT_IDLE: begin
           if (access) begin
             if (!reg_write) begin
-              if (!(is_shadow && restore)) begin
+              if (!(is_shadow && restore) && !(is_status && !status_known)) begin
                 reg_ack   <= 1'b1;
                 reg_rdata <= read_data;
               end

@@ -26,6 +26,12 @@ module seg_table (
   logic [31:0] sram_entry_out;
   logic [31:0] sram_timestamp_out;
   logic        sram_read;
+  logic        capture_now;
+  logic        access_allowed;
+
+  // Block any access on the edge after a read, so that DOUT holds still for the
+  // two-cycle capture below. The rule sits in logic to keep it true in every mode.
+  assign access_allowed = ~sram_read;
 
   // Register the macro inputs beside the macros
   always_ff @(posedge clk_sample or negedge rst_n) begin
@@ -33,8 +39,8 @@ module seg_table (
       sram_enable <= 1'b0;
       sram_write  <= 1'b0;
     end else begin
-      sram_enable <= write_enable | read_enable;
-      sram_write  <= write_enable;
+      sram_enable <= (write_enable | read_enable) & access_allowed;
+      sram_write  <= write_enable & access_allowed;
     end
   end
 
@@ -64,22 +70,44 @@ module seg_table (
     .rdata (sram_timestamp_out)
   );
 
-  // Mark the cycle after a macro read
+  // Mark the two cycles after a macro read
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
-      sram_read  <= 1'b0;
-      read_valid <= 1'b0;
+      sram_read   <= 1'b0;
+      capture_now <= 1'b0;
+      read_valid  <= 1'b0;
     end else begin
-      sram_read  <= sram_enable & ~sram_write;
-      read_valid <= sram_read;
+      sram_read   <= sram_enable & ~sram_write;
+      capture_now <= sram_read;
+      read_valid  <= capture_now;
     end
   end
 
-  // Capture DOUT every cycle, with no enable, to leave the whole cycle to the macro.
-  // DOUT holds between reads, so the entry stays until the next lookup.
+  // Capture DOUT on the second edge after the read. The macro's clock to output
+  // is close to a whole period at the slow corner, so this path is timed as a
+  // two-cycle path; no access is allowed on the edge in between.
   always_ff @(posedge clk_sample) begin
-    read_entry     <= sram_entry_out;
-    read_timestamp <= sram_timestamp_out;
+    if (capture_now) begin
+      read_entry     <= sram_entry_out;
+      read_timestamp <= sram_timestamp_out;
+    end
   end
+
+  // Check the spacing that the two-cycle path relies on
+  property read_spacing;
+    @(posedge clk_sample) disable iff (!rst_n)
+      (sram_enable & ~sram_write) |=> ~sram_enable;
+  endproperty
+
+  assert property (read_spacing)
+    else $error("segment table accessed on the edge after a read");
+
+  property write_kept;
+    @(posedge clk_sample) disable iff (!rst_n)
+      write_enable |-> access_allowed;
+  endproperty
+
+  assert property (write_kept)
+    else $error("segment table write blocked by a read");
 
 endmodule
