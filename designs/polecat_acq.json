@@ -62,15 +62,17 @@
   "bench": {
     "top": "polecat_acq_tb",
     "files": [
+      "model/acq_model_pkg.sv",
       "model/sample_history_pkg.sv",
       "model/trigger_model_pkg.sv",
       "model/sequence_model_pkg.sv",
       "model/record_model_pkg.sv",
-      "model/acq_model_pkg.sv",
       "tb/acq_tb_pkg.sv",
       "tb/acq_scoreboard_pkg.sv",
-      "tb/adc_driver.sv",
+      "tb/acq_tb_if.sv",
       "tb/reg_driver.sv",
+      "tb/acq_tests_pkg.sv",
+      "tb/adc_driver.sv",
       "tb/readout_monitor.sv",
       "tb/trigger_monitor.sv",
       "tb/polecat_acq_tb.sv"
@@ -96,14 +98,15 @@
   },
   "spec": "doc/specification.rst",
   "model": [
+    "model/acq_model_pkg.sv",
     "model/sample_history_pkg.sv",
     "model/trigger_model_pkg.sv",
     "model/sequence_model_pkg.sv",
-    "model/record_model_pkg.sv",
-    "model/acq_model_pkg.sv"
+    "model/record_model_pkg.sv"
   ],
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "acq_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,1549 @@
+// Testbench tests
+
+package acq_tests_pkg;
+
+  import acq_model_pkg::*;
+  import sample_history_pkg::*;
+  import trigger_model_pkg::*;
+  import sequence_model_pkg::*;
+  import record_model_pkg::*;
+  import acq_tb_pkg::*;
+  import acq_scoreboard_pkg::*;
+  import reg_driver_pkg::*;
+
+  class acq_tests;
+
+    // Levels used by the trigger scenarios
+    localparam int LOW = 8'h20;
+    localparam int HIGH = 8'he0;
+    localparam int LOWER = 8'h60;
+    localparam int UPPER = 8'ha0;
+
+    virtual acq_tb_if pins;
+    reg_driver registers;
+    acq_scoreboard scoreboard;
+
+    // Register values last written, to skip writes that change nothing
+    settings_t shadow;
+    int next_tag = 1;
+
+    // Arm window of the last ARM
+    longint unsigned arm_request;
+    longint unsigned arm_ack;
+
+    function new(virtual acq_tb_if pins);
+      this.pins = pins;
+      registers = new(pins);
+      scoreboard = new();
+      shadow = default_settings();
+    endfunction
+
+    // Basic steps
+
+    task clocks(int count);
+      repeat (count) @(posedge pins.clk_sample);
+    endtask
+
+    task reg_clocks(int count);
+      repeat (count) @(posedge pins.clk_reg);
+    endtask
+
+    task drain();
+      int waited;
+      waited = 0;
+      while (frames.size() > 0) begin
+        @(posedge pins.clk_sample);
+        waited++;
+        if (waited > 2000000) begin
+          fail("stimulus queue never drained");
+          break;
+        end
+      end
+    endtask
+
+    // Release the sample-domain reset half a cycle away from an edge
+    task sample_reset(int length);
+      @(posedge pins.clk_sample);
+      #(acq_tb_pkg::period_ns / 4.0 * 1ns);
+      pins.rst_sample_n = 1'b0;
+      triggers.reset();
+      clocks(length);
+      #(acq_tb_pkg::period_ns / 4.0 * 1ns);
+      pins.rst_sample_n = 1'b1;
+      timestamp_zero = cycle + 2;
+    endtask
+
+    task reg_reset(int length);
+      @(posedge pins.clk_reg);
+      #3ns;
+      pins.rst_reg_n = 1'b0;
+      pins.reg_req = 1'b0;
+      pins.reg_write = 1'b0;
+      reg_clocks(length);
+      #3ns;
+      pins.rst_reg_n = 1'b1;
+      shadow = default_settings();
+    endtask
+
+    function unit_setting_t make_unit(int kind, int polarity = 0, int lower = LOWER, int upper = UPPER,
+                                                int width_a = 0, int width_b = 0);
+      unit_setting_t unit;
+      unit.kind = 3'(kind);
+      unit.polarity = 1'(polarity);
+      unit.lower = 8'(lower);
+      unit.upper = 8'(upper);
+      unit.width_a = 16'(width_a);
+      unit.width_b = 16'(width_b);
+      return unit;
+    endfunction
+
+    function int pick_unit(int unit);
+      return unit % trigger_units;
+    endfunction
+
+    function settings_t make_settings(int mode, int format, int decimation, int seg_log2,
+                                                int pretrigger, int posttrigger);
+      settings_t settings;
+      settings = default_settings();
+      settings.chan_mode = mode;
+      settings.format = format;
+      settings.decimation = decimation;
+      settings.seg_log2 = seg_log2;
+      settings.pretrigger = pretrigger;
+      settings.posttrigger = posttrigger;
+      return settings;
+    endfunction
+
+    // Write the register fields that differ from the last written values
+    task write_settings(settings_t settings);
+      if (control_word(settings) != control_word(shadow)) registers.write(REG_CONTROL, control_word(settings));
+      if (settings.seg_log2 != shadow.seg_log2) registers.write(REG_SEGMENTS, 32'(settings.seg_log2 & 15));
+      if (record_word(settings) != record_word(shadow)) registers.write(REG_RECORD, record_word(settings));
+      if (source_word(settings) != source_word(shadow)) registers.write(REG_SOURCE, source_word(settings));
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < trigger_units; u++) begin
+          unit_setting_t now;
+          unit_setting_t was;
+          now = settings.units[c][u];
+          was = shadow.units[c][u];
+          if (now.lower != was.lower || now.upper != was.upper) registers.write(unit_address(c, u, 0), {16'h0, now.upper, now.lower});
+          if (now.kind != was.kind || now.polarity != was.polarity) registers.write(unit_address(c, u, 1), {27'h0, now.polarity, 1'b0, now.kind});
+          if (now.width_a != was.width_a || now.width_b != was.width_b) registers.write(unit_address(c, u, 2), {now.width_b, now.width_a});
+        end
+      end
+      shadow = settings;
+    endtask
+
+    task command(int bits, output logic [31:0] result);
+      registers.write(REG_COMMAND, 32'(bits));
+      registers.read(REG_RESULT, result);
+    endtask
+
+    task read_status(output logic [31:0] status);
+      registers.read(REG_STATUS, status);
+      if (status[4]) fail("STATUS reports slices out of step");
+    endtask
+
+    // Poll STATUS until the state is reached with the configuration loaded
+    task wait_state(int state, int timeout_reg_clocks = 20000);
+      logic [31:0] status;
+      int waited;
+      waited = 0;
+      forever begin
+        read_status(status);
+        if (int'(status[2:0]) == state && status[3]) break;
+        waited += 8;
+        if (waited > timeout_reg_clocks) begin
+          fail($sformatf("STATUS stays 0x%08h, state %0d expected", status, state));
+          break;
+        end
+        reg_clocks(4);
+      end
+    endtask
+
+    // Apply settings while the converters carry zeros. The trigger state then does not depend on the moment of the copy.
+    task apply(settings_t settings, bit with_arm = 0);
+      logic [31:0] result;
+      int saved;
+      saved = background;
+      drain();
+      background = BACKGROUND_CONSTANT;
+      background_level = 0;
+      clocks(12);
+      write_settings(settings);
+      applied = settings;
+      triggers.configure(settings);
+      registers.write(REG_COMMAND, with_arm ? CMD_APPLY | CMD_ARM : CMD_APPLY);
+      arm_request = registers.request_cycle;
+      arm_ack = registers.ack_cycle;
+      registers.read(REG_RESULT, result);
+      check_value("RESULT after APPLY", result, with_arm ? 3 : 1);
+      if (!with_arm) begin
+        wait_state(STATE_IDLE);
+      end
+      background = saved;
+    endtask
+
+    task arm();
+      logic [31:0] result;
+      registers.write(REG_COMMAND, CMD_ARM);
+      arm_request = registers.request_cycle;
+      arm_ack = registers.ack_cycle;
+      registers.read(REG_RESULT, result);
+      check_value("RESULT after ARM", result, 2);
+    endtask
+
+    task wait_beats(int count, int timeout);
+      int waited;
+      waited = 0;
+      while (beats.size() < count) begin
+        @(posedge pins.clk_sample);
+        waited++;
+        if (waited > timeout) begin
+          fail($sformatf("readout gave %0d beats of %0d", beats.size(), count));
+          break;
+        end
+      end
+    endtask
+
+    // Check an acquisition that was armed, once it has been read out
+    task finish(settings_t settings, bit count_samples = 0, bit full_rate = 0, int timeout = 200000);
+      effective_t eff;
+      int total;
+      eff = effective_of(settings);
+      total = eff.segments * (1 + 4 * eff.record_words);
+      wait_beats(total, timeout);
+      if (full_rate) begin
+        for (int i = 1; i < beats.size() && i < total; i++) begin
+          if (beats[i].cycle != beats[i - 1].cycle + 1) begin
+            fail($sformatf("readout paused between beats %0d and %0d with rd_ready high", i - 1, i));
+            break;
+          end
+        end
+      end
+      scoreboard.check_acquisition(settings, eff, arm_request, arm_ack, count_samples);
+      clocks(30);
+      if (beats.size() != 0) fail($sformatf("%0d beats after the last segment", beats.size()));
+      if (trigger_events.size() != 0) fail($sformatf("%0d trig_valid pulses more than segments", trigger_events.size()));
+      if (intended.size() != 0) fail($sformatf("%0d placed triggers did not happen", intended.size()));
+      beats.delete();
+      trigger_events.delete();
+      intended.delete();
+      wait_state(STATE_IDLE);
+      note($sformatf("acquisition checked: mode %0d format %0d d %0d, %0d segments of %0d words",
+                     eff.chan_mode, eff.format, eff.decimation, eff.segments, eff.record_words));
+    endtask
+
+    // Arm, wait without a trigger, then abort
+    task expect_no_trigger(int wait_clocks);
+      logic [31:0] result;
+      clocks(wait_clocks);
+      drain();
+      if (trigger_events.size() != 0) fail("trigger from a source that must never hit");
+      command(CMD_ABORT, result);
+      check_value("RESULT after ABORT in WAIT", result, 4);
+      wait_state(STATE_IDLE);
+      clocks(50);
+      if (beats.size() != 0) fail("readout after ABORT");
+      beats.delete();
+      trigger_events.delete();
+      intended.delete();
+    endtask
+
+    // Stimulus builders
+
+    function int per_channel();
+      return 64 / channels_in_mode(effective_of(applied).chan_mode);
+    endfunction
+
+    function void push_noise_clocks(int count);
+      for (int i = 0; i < count; i++) begin
+        frame_t frame;
+        for (int c = 0; c < 4; c++) begin
+          for (int n = 0; n < 16; n++) frame.data[c][8*n +: 8] = random_between(noise_low, noise_high);
+        end
+        frame.valid = 4'hf;
+        frame.tag = 0;
+        frames.push_back(frame);
+      end
+    endfunction
+
+    function void push_gap_frames(int count, int converter);
+      for (int i = 0; i < count; i++) begin
+        frame_t frame;
+        for (int c = 0; c < 4; c++) frame.data[c] = random_word();
+        frame.valid = (converter >= 0) ? ~(4'b1 << converter) : 4'b0000;
+        frame.tag = 0;
+        frames.push_back(frame);
+      end
+    endfunction
+
+    // Sample index of the next sample put on a channel
+    function int here(int channel);
+      return pending[channel].size();
+    endfunction
+
+    // Place the expected trigger at a sample index of the pending samples
+    int aim_index;
+
+    function void aim_at(int index);
+      aim_index = index;
+    endfunction
+
+    // Flush the pending samples with the placed trigger tagged
+    function void flush_aimed();
+      intended_t aim;
+      aim.tag = next_tag++;
+      aim.position = aim_index % per_channel();
+      intended.push_back(aim);
+      flush(aim.tag, aim_index / per_channel());
+    endfunction
+
+    // Tests
+
+    // Sustained one-channel acquisition at full rate
+    task test_workload();
+      settings_t settings;
+      background = BACKGROUND_WAVE;
+      ready_mode = READY_HIGH;
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 128, 127);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      for (int pass = 0; pass < 3; pass++) begin
+        if (pass == 1) begin
+          settings.seg_log2 = 2;
+          settings.pretrigger = 20;
+          settings.posttrigger = 40;
+          settings.units[0][0] = make_unit(TYPE_EDGE);
+        end
+        if (pass == 2) begin
+          settings.seg_log2 = 5;
+          settings.pretrigger = 1;
+          settings.posttrigger = 6;
+          settings.units[0][0] = make_unit(TYPE_FALLING);
+        end
+        apply(settings);
+        arm();
+        finish(settings, 1, 1);
+      end
+      if (spanned_clocks > 0) $display("FIGURE samples_per_cycle %0d", matched_samples / spanned_clocks);
+      else fail("no stored samples measured");
+      if (matched_samples % spanned_clocks != 0 || matched_samples / spanned_clocks != 64) begin
+        fail($sformatf("%0d stored samples over %0d clocks", matched_samples, spanned_clocks));
+      end
+    endtask
+
+    // Edges on every channel of each mode, and sources the mode lacks
+    task test_channel_modes();
+      settings_t settings;
+      background = BACKGROUND_NOISE;
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      for (int pass = 0; pass < 4; pass++) begin
+        int mode;
+        int channel;
+        int spc;
+        mode = (pass == 3) ? 3 : pass;
+        settings = make_settings(mode, FORMAT_SAMPLE, 0, 2, 2, 6);
+        for (int c = 0; c < 4; c++) settings.units[c][0] = make_unit(TYPE_RISING);
+        channel = (pass == 0) ? 0 : (pass == 1) ? 1 : (pass == 2) ? 3 : 2;
+        settings.a_channel = channel;
+        apply(settings);
+        arm();
+        spc = per_channel();
+        push_noise_clocks(20);
+        for (int s = 0; s < 4; s++) begin
+          int position;
+          position = (s == 0) ? 0 : (s == 1) ? 15 : (s == 2) ? spc / 2 : spc - 1;
+          for (int c = 0; c < channels_in_mode(effective_of(settings).chan_mode); c++) begin
+            put(c, LOW, spc);
+            if (c != channel) begin
+              put_noise(c, 3);
+              put(c, HIGH, 2);
+              put(c, LOW, 2);
+            end
+          end
+          put_noise(channel, position);
+          aim_at(here(channel));
+          put(channel, HIGH, 3);
+          flush_aimed();
+          push_noise_clocks(40);
+        end
+        finish(settings);
+      end
+
+      // Sources naming a channel or unit the mode lacks
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 0, 6);
+      for (int c = 0; c < 4; c++) settings.units[c][0] = make_unit(TYPE_EDGE);
+      settings.a_channel = 1;
+      apply(settings);
+      arm();
+      for (int i = 0; i < 20; i++) begin
+        for (int c = 0; c < 4; c++) put(c, (i % 2) ? HIGH : LOW, 64);
+        flush();
+      end
+      expect_no_trigger(100);
+      settings.chan_mode = MODE_TWO;
+      settings.a_channel = 2;
+      apply(settings);
+      arm();
+      for (int i = 0; i < 20; i++) begin
+        for (int c = 0; c < 2; c++) put(c, (i % 2) ? HIGH : LOW, 32);
+        flush();
+      end
+      expect_no_trigger(100);
+      if (trigger_units < 8) begin
+        settings.chan_mode = MODE_FOUR;
+        settings.a_channel = 0;
+        settings.a_unit = trigger_units;
+        apply(settings);
+        arm();
+        for (int i = 0; i < 20; i++) begin
+          for (int c = 0; c < 4; c++) put(c, (i % 2) ? HIGH : LOW, 16);
+          flush();
+        end
+        expect_no_trigger(100);
+      end
+    endtask
+
+    // One acquisition of four placed triggers with one unit type
+    task trigger_set(settings_t settings, int scenario_kind);
+      int spc;
+      apply(settings);
+      arm();
+      spc = per_channel();
+      push_noise_clocks(12);
+      for (int s = 0; s < 4; s++) begin
+        case (scenario_kind)
+
+          // Rising edges with hysteresis, at slice and clock boundaries
+          0: begin
+            put(0, LOW, 8);
+            put(0, UPPER - 1, 3);
+            put(0, LOWER + 1, 2);
+            put_noise(0, 20);
+            if (s == 1) put_noise(0, 80 - here(0));
+            if (s == 2) put_noise(0, 128 - here(0));
+            if (s == 3) put_noise(0, 191 - here(0));
+            aim_at(here(0));
+            put(0, UPPER, 1);
+            put_noise(0, 30);
+            flush_aimed();
+          end
+
+          // Falling edges with hysteresis
+          1: begin
+            put(0, HIGH, 8);
+            put(0, LOWER + 1, 2);
+            put(0, UPPER - 1, 1);
+            for (int i = 0; i < 6 * s; i++) put(0, (i % 2) ? LOWER + 1 : UPPER - 1, 1);
+            if (s == 1) put_noise(0, 79 - here(0));
+            if (s == 2) put_noise(0, 96 - here(0));
+            aim_at(here(0));
+            put(0, LOWER, 1);
+            put_noise(0, 30);
+            flush_aimed();
+          end
+
+          // Either edge: rise, rise and stay, fall, rise
+          2: begin
+            if (s == 0 || s == 3) begin
+              put_noise(0, 40 + 23 * s);
+              aim_at(here(0));
+              put(0, HIGH, 1);
+              put_noise(0, 6);
+              put(0, s == 0 ? LOW : HIGH, 1);
+            end else if (s == 1) begin
+              put_noise(0, 48);
+              aim_at(here(0));
+              put(0, HIGH, 1);
+            end else begin
+              put_noise(0, 64);
+              aim_at(here(0));
+              put(0, LOW, 1);
+            end
+            put_noise(0, 20);
+            flush_aimed();
+          end
+
+          // Positive glitch narrower than 4: R3 case, widths 4 and 5, across slices and clocks
+          3: begin
+            put(0, LOW, 16);
+            if (s == 0) begin
+              put(0, HIGH, 2);
+              aim_at(here(0));
+              put(0, LOW, 2);
+              put(0, HIGH, 10);
+              put(0, LOW, 2);
+            end else if (s == 1) begin
+              put(0, HIGH, 4);
+              put(0, LOW, 10);
+              put(0, HIGH, 5);
+              put(0, LOW, 10);
+              put(0, HIGH, 3);
+              aim_at(here(0));
+              put(0, LOW, 2);
+            end else if (s == 2) begin
+              put(0, LOW, 14 + 64 - here(0));
+              put(0, HIGH, 2);
+              aim_at(here(0));
+              put(0, LOW, 2);
+            end else begin
+              put(0, LOW, 62 + 64 - here(0));
+              put(0, HIGH, 3);
+              aim_at(here(0));
+              put(0, LOW, 3);
+            end
+            put_noise(0, 10);
+            flush_aimed();
+          end
+
+          // Negative glitch with the state high entering the word
+          4: begin
+            put(0, HIGH, 16 + 64 * (s % 2));
+            put(0, LOW, 2 + s % 2);
+            aim_at(here(0));
+            put(0, HIGH, 20);
+            put_noise(0, 10);
+            flush_aimed();
+          end
+
+          // Pulse width between 10 and 20
+          5: begin
+            put(0, LOW, 10);
+            if (s == 0) begin
+              put(0, HIGH, 9);
+              put(0, LOW, 5);
+              put(0, HIGH, 21);
+              put(0, LOW, 5);
+              put(0, HIGH, 10);
+            end else if (s == 1) begin
+              put(0, HIGH, 20);
+            end else if (s == 2) begin
+              put(0, LOW, 55 - here(0));
+              put(0, HIGH, 15);
+            end else begin
+              put(0, LOW, 16 + 64 - here(0));
+              put(0, HIGH, 15);
+            end
+            aim_at(here(0));
+            put(0, LOW, 20);
+            flush_aimed();
+          end
+
+          // Four channels: narrow pulses at word starts and across clocks, on channel 2
+          6: begin
+            put(2, LOW, 16);
+            if (s == 0) begin
+              put(2, HIGH, 2);
+            end else if (s == 1) begin
+              put(2, LOW, 14);
+              put(2, HIGH, 2);
+            end else if (s == 2) begin
+              put(2, LOW, 15);
+              put(2, HIGH, 3);
+            end else begin
+              put(2, LOW, 13);
+              put(2, HIGH, 1);
+            end
+            aim_at(here(2));
+            put(2, LOW, 20);
+            flush_aimed();
+          end
+
+          // Four channels: negative glitch with the state high entering, on channel 3
+          7: begin
+            put(3, HIGH, 16 * (1 + s % 2));
+            put(3, LOW, 1 + s);
+            aim_at(here(3));
+            put(3, HIGH, 20);
+            put_noise(3, 5);
+            flush_aimed();
+          end
+
+          // Positive glitch narrower than 4 inside one slice word
+          8: begin
+            if (s == 0) begin
+              put(0, LOW, 18);
+              put(0, HIGH, 4);
+              put(0, LOW, 2);
+              put(0, HIGH, 3);
+            end else if (s == 1) begin
+              put(0, LOW, 34);
+              put(0, HIGH, 4);
+              put(0, LOW, 1);
+              put(0, HIGH, 2);
+            end else if (s == 2) begin
+              put(0, LOW, 50);
+              put(0, HIGH, 3);
+            end else begin
+              put(0, LOW, 5);
+              put(0, HIGH, 1);
+            end
+            aim_at(here(0));
+            put(0, LOW, 20);
+            flush_aimed();
+          end
+
+          // Pulse width between 3 and 5 wholly inside a slice word
+          9: begin
+            if (s == 0) begin
+              put(0, LOW, 1);
+              put(0, HIGH, 2);
+              put(0, LOW, 1);
+              put(0, HIGH, 6);
+              put(0, LOW, 1);
+              put(0, HIGH, 3);
+            end else if (s == 1) begin
+              put(0, LOW, 17);
+              put(0, HIGH, 5);
+            end else if (s == 2) begin
+              put(0, LOW, 49);
+              put(0, HIGH, 4);
+            end else begin
+              put(0, LOW, 33);
+              put(0, HIGH, 6);
+              put(0, LOW, 1);
+              put(0, HIGH, 3);
+            end
+            aim_at(here(0));
+            put(0, LOW, 20);
+            flush_aimed();
+          end
+
+          // Negative glitch narrower than 3 wholly inside a slice word
+          10: begin
+            put(0, HIGH, 16 * s + 1);
+            put(0, LOW, 3);
+            put(0, HIGH, 2);
+            put(0, LOW, 2);
+            aim_at(here(0));
+            put(0, HIGH, 20);
+            flush_aimed();
+          end
+
+          default: ;
+        endcase
+        push_noise_clocks(40);
+      end
+      finish(settings);
+    endtask
+
+    task test_trigger_types();
+      settings_t settings;
+      background = BACKGROUND_NOISE;
+      ready_mode = READY_HIGH;
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 2, 0, 6);
+
+      settings.units[0][pick_unit(0)] = make_unit(TYPE_RISING);
+      settings.a_unit = pick_unit(0);
+      trigger_set(settings, 0);
+      settings.units[0][pick_unit(1)] = make_unit(TYPE_FALLING);
+      settings.a_unit = pick_unit(1);
+      trigger_set(settings, 1);
+      settings.units[0][pick_unit(2)] = make_unit(TYPE_EDGE);
+      settings.a_unit = pick_unit(2);
+      trigger_set(settings, 2);
+      settings.units[0][pick_unit(3)] = make_unit(TYPE_GLITCH, 0, LOWER, UPPER, 4);
+      settings.a_unit = pick_unit(3);
+      trigger_set(settings, 3);
+      settings.units[0][pick_unit(3)] = make_unit(TYPE_GLITCH, 1, LOWER, UPPER, 4);
+      trigger_set(settings, 4);
+      settings.units[0][pick_unit(0)] = make_unit(TYPE_WIDTH, 0, LOWER, UPPER, 10, 20);
+      settings.a_unit = pick_unit(0);
+      trigger_set(settings, 5);
+      settings.units[0][pick_unit(0)] = make_unit(TYPE_GLITCH, 0, LOWER, UPPER, 4);
+      trigger_set(settings, 8);
+      settings.units[0][pick_unit(0)] = make_unit(TYPE_WIDTH, 0, LOWER, UPPER, 3, 5);
+      trigger_set(settings, 9);
+      settings.units[0][pick_unit(0)] = make_unit(TYPE_GLITCH, 1, LOWER, UPPER, 3);
+      trigger_set(settings, 10);
+
+      // Four channels
+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 0, 2, 0, 6);
+      settings.units[2][pick_unit(1)] = make_unit(TYPE_GLITCH, 0, LOWER, UPPER, 4);
+      settings.a_channel = 2;
+      settings.a_unit = pick_unit(1);
+      trigger_set(settings, 6);
+      settings.units[3][pick_unit(2)] = make_unit(TYPE_GLITCH, 1, LOWER, UPPER, 5);
+      settings.a_channel = 3;
+      settings.a_unit = pick_unit(2);
+      trigger_set(settings, 7);
+
+      // Saturated widths: a run longer than 65535, then 65534 (no hit) and 65535
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 1, 0, 6);
+      settings.units[0][0] = make_unit(TYPE_WIDTH, 1, LOWER, UPPER, 65535, 65535);
+      apply(settings);
+      arm();
+      put(0, LOW, 64 * 1100);
+      aim_at(here(0));
+      put(0, HIGH, 64);
+      flush_aimed();
+      push_noise_clocks(40);
+      put(0, LOW, 65534);
+      put(0, HIGH, 64);
+      put(0, LOW, 65535);
+      aim_at(here(0));
+      put(0, HIGH, 64);
+      flush_aimed();
+      finish(settings);
+
+      // Types that are off
+      for (int pass = 0; pass < 3; pass++) begin
+        settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 0, 6);
+        settings.units[0][0] = make_unit(pass == 0 ? TYPE_OFF : 5 + pass, 0, LOWER, UPPER, 16'hffff, 16'hffff);
+        apply(settings);
+        arm();
+        for (int i = 0; i < 20; i++) begin
+          put(0, LOW, 3 + i);
+          put(0, HIGH, 2 + i);
+          flush();
+        end
+        expect_no_trigger(60);
+      end
+    endtask
+
+    // A-then-B (R1) in one- and four-channel modes
+    task test_sequence();
+      settings_t settings;
+      background = BACKGROUND_NOISE;
+      ready_mode = READY_TOGGLE;
+
+      // One channel: A and B on units of channel 0 with separate levels
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 2, 0, 6);
+      settings.a_then_b = 1;
+      settings.a_unit = pick_unit(0);
+      settings.b_unit = pick_unit(1);
+      if (trigger_units > 1) begin
+        settings.units[0][settings.a_unit] = make_unit(TYPE_RISING, 0, 8'hd0, 8'hf0);
+        settings.units[0][settings.b_unit] = make_unit(TYPE_RISING, 0, 8'h70, 8'h90);
+        noise_low = 8'h74;
+        noise_high = 8'h8c;
+        apply(settings);
+        arm();
+        push_noise_clocks(12);
+
+        // B at 3, A at 7, B at 12
+        put(0, 8'h40, 3);
+        put(0, 8'h98, 2);
+        put(0, 8'h40, 2);
+        put(0, 8'hf8, 2);
+        put(0, 8'h40, 3);
+        aim_at(here(0));
+        put(0, 8'h98, 3);
+        put(0, 8'h40, 10);
+        flush_aimed();
+        push_noise_clocks(40);
+
+        // A alone, then B in a later word
+        put(0, 8'h40, 40);
+        put(0, 8'hf8, 2);
+        put(0, 8'h40, 22 + 64 * 2 + 5);
+        aim_at(here(0));
+        put(0, 8'h98, 2);
+        put(0, 8'h40, 3);
+        flush_aimed();
+        push_noise_clocks(40);
+
+        // B alone does nothing after a trigger; then A at 30 and B at 50
+        put(0, 8'h40, 20);
+        put(0, 8'h98, 2);
+        put(0, 8'h40, 64 * 2 + 8);
+        put(0, 8'hf8, 2);
+        put(0, 8'h40, 18);
+        aim_at(here(0));
+        put(0, 8'h98, 2);
+        put(0, 8'h40, 3);
+        flush_aimed();
+        push_noise_clocks(40);
+
+        // A at the end of slice 0, B in slice 1
+        put(0, 8'h40, 15);
+        put(0, 8'hf8, 1);
+        put(0, 8'h40, 1);
+        aim_at(here(0));
+        put(0, 8'h98, 1);
+        put(0, 8'h40, 6);
+        flush_aimed();
+        push_noise_clocks(40);
+        finish(settings);
+        noise_low = 8'h68;
+        noise_high = 8'h98;
+      end
+
+      // Four channels: A on channel 0, B on channel 2
+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 0, 2, 0, 6);
+      settings.a_then_b = 1;
+      settings.a_channel = 0;
+      settings.a_unit = pick_unit(0);
+      settings.b_channel = 2;
+      settings.b_unit = pick_unit(0);
+      settings.units[0][settings.a_unit] = make_unit(TYPE_RISING);
+      settings.units[2][settings.b_unit] = make_unit(TYPE_RISING);
+      apply(settings);
+      arm();
+      push_noise_clocks(12);
+      for (int s = 0; s < 4; s++) begin
+        put(0, LOW, 16);
+        put(2, LOW, 16);
+        case (s)
+          0: begin
+            put(2, LOW, 3);
+            put(2, HIGH, 2);
+            put(2, LOW, 7);
+            put(0, LOW, 7);
+            put(0, HIGH, 2);
+            aim_at(here(2));
+            put(2, HIGH, 2);
+          end
+          1: begin
+            put(0, LOW, 14);
+            put(0, HIGH, 2);
+            put(2, LOW, 14);
+            put(2, HIGH, 1);
+            put(2, LOW, 3);
+            aim_at(here(2));
+            put(2, HIGH, 2);
+          end
+          2: begin
+            put(0, LOW, 5);
+            put(0, HIGH, 3);
+            put(2, LOW, 16 * 5 + 9);
+            aim_at(here(2));
+            put(2, HIGH, 2);
+          end
+          default: begin
+            put(2, LOW, 2);
+            put(2, HIGH, 2);
+            put(2, LOW, 2);
+            put(0, LOW, 8);
+            put(0, HIGH, 2);
+            put(2, LOW, 16 - here(2) + 16 + 4);
+            aim_at(here(2));
+            put(2, HIGH, 2);
+          end
+        endcase
+        put(0, LOW, 4);
+        put(2, LOW, 4);
+        flush_aimed();
+        push_noise_clocks(40);
+      end
+      finish(settings);
+
+      // A and B on a running waveform with a pretrigger, checked by the model
+      background = BACKGROUND_WAVE;
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 1, 8, 6);
+      settings.a_then_b = 1;
+      settings.a_unit = pick_unit(0);
+      settings.b_unit = pick_unit(1);
+      settings.units[0][settings.a_unit] = make_unit(TYPE_FALLING, 0, 8'h50, 8'hc0);
+      settings.units[0][settings.b_unit] = make_unit(TYPE_RISING, 0, 8'h90, 8'ha0);
+      apply(settings);
+      arm();
+      finish(settings);
+    endtask
+
+    // Every format at d = 0, 1 and 16, with the clamps
+    task test_formats();
+      settings_t settings;
+      logic [31:0] value;
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      for (int pass = 0; pass < 7; pass++) begin
+        int format;
+        int decimation;
+        format = (pass < 3) ? pass : (pass < 6) ? pass - 3 : 3;
+        decimation = (pass < 3) ? 0 : 1;
+        background = BACKGROUND_WALK;
+        settings = make_settings(MODE_ONE, format, decimation, 3, 3, 6);
+        settings.units[0][0] = make_unit(TYPE_RISING);
+        apply(settings);
+        registers.read(REG_CLAMPS, value);
+        check_value("CLAMPS", value, effective_of(settings).clamps);
+        arm();
+        push_noise_clocks(10);
+        for (int s = 0; s < 8; s++) begin
+          put(0, LOW, 64);
+          put(0, HIGH, 64);
+          flush();
+          push_noise_clocks(20 + 4 * effective_of(settings).record_words * effective_of(settings).clocks_per_word);
+        end
+        finish(settings);
+      end
+
+      // d = 16 in one channel, the shortest record
+      for (int format = 0; format < 3; format++) begin
+        background = BACKGROUND_WALK;
+        settings = make_settings(MODE_ONE, format, (format == 1) ? 31 : 16, 0, 0, 6);
+        settings.units[0][0] = make_unit(TYPE_RISING);
+        apply(settings);
+        registers.read(REG_EFFECTIVE, value);
+        check_value("EFFECTIVE d", value[28:24], 16);
+        registers.read(REG_CLAMPS, value);
+        check_value("CLAMPS", value, effective_of(settings).clamps);
+        arm();
+        push_noise_clocks(10);
+        put(0, LOW, 64);
+        put(0, HIGH, 64);
+        flush();
+        finish(settings, 0, 0, 200000);
+      end
+    endtask
+
+    // Readout order at d = 1 to 4 in one and two channels (R5), and host groups above 4
+    task test_readout_order();
+      settings_t settings;
+      background = BACKGROUND_WAVE;
+      for (int mode = 0; mode < 2; mode++) begin
+        for (int pass = 0; pass < 8; pass++) begin
+          int format;
+          int decimation;
+          format = (pass < 4) ? 0 : (pass % 2) ? 2 : 1;
+          decimation = (pass < 4) ? pass + 1 : pass - 3;
+          ready_mode = (pass % 2) ? READY_TOGGLE : READY_RANDOM;
+          ready_percent = 40;
+          settings = make_settings(mode, format, decimation, 0, 2, 6);
+          settings.units[0][0] = make_unit(TYPE_RISING);
+          apply(settings);
+          arm();
+          finish(settings);
+        end
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        settings = make_settings(MODE_ONE, pass, (pass == 0) ? 5 : 6, 0, 1, 6);
+        settings.units[0][0] = make_unit(TYPE_RISING);
+        apply(settings);
+        arm();
+        finish(settings);
+      end
+      settings = make_settings(MODE_TWO, FORMAT_HIRES, 7, 0, 1, 6);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      apply(settings);
+      arm();
+      finish(settings);
+    endtask
+
+    // Segments, pretrigger 0 and maximum, triggers right after each arm (R2, pretrigger respected)
+    task test_segments();
+      settings_t settings;
+      logic [31:0] value;
+      ready_mode = READY_HIGH;
+      background = BACKGROUND_NOISE;
+      for (int pass = 0; pass < 6; pass++) begin
+        case (pass)
+          0: settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 0, 0);
+          1: settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 255, 6);
+          2: settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 7, 0, 6);
+          3: settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 5, 255, 3);
+          4: settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 2, 5, 0, 255);
+          default: settings = make_settings(MODE_TWO, FORMAT_PEAK, 3, 4, 200, 7);
+        endcase
+        settings.units[0][0] = make_unit(TYPE_RISING);
+        apply(settings);
+        registers.read(REG_EFFECTIVE, value);
+        check_value("EFFECTIVE", value, {3'b0, 5'(effective_of(settings).decimation), 4'b0,
+                                        4'(effective_of(settings).seg_log2), 8'(effective_of(settings).posttrigger),
+                                        8'(effective_of(settings).pretrigger)});
+        registers.read(REG_CLAMPS, value);
+        check_value("CLAMPS", value, effective_of(settings).clamps);
+
+        // Hits on every clock from before the arm
+        background = BACKGROUND_WAVE;
+        wave_phase = 0;
+        background = BACKGROUND_CONSTANT;
+        background_level = 0;
+        begin
+          int per_clock;
+          per_clock = per_channel();
+          for (int i = 0; i < 4; i++) begin
+            put(0, LOW, 10);
+            put(0, HIGH, per_clock - 10);
+            flush();
+          end
+        end
+        arm();
+        square_until_readout(settings);
+        finish(settings);
+      end
+
+      // Triggers long after the arm, so that the records run across the wrap of their segment
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 3, 20, 6);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      background = BACKGROUND_NOISE;
+      apply(settings);
+      arm();
+      for (int s = 0; s < 8; s++) begin
+        push_noise_clocks(70 + 9 * s);
+        put(0, LOW, 5 + s);
+        aim_at(here(0));
+        put(0, HIGH, 3);
+        flush_aimed();
+      end
+      finish(settings);
+
+      // d = 16 with pretrigger 0
+      settings = make_settings(MODE_ONE, FORMAT_HIRES, 16, 0, 0, 6);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      apply(settings);
+      arm();
+      square_until_readout(settings);
+      finish(settings, 0, 0, 200000);
+    endtask
+
+    // Rising edge at position 10 of every clock until the readout starts
+    task square_until_readout(settings_t settings);
+      int spc;
+      spc = per_channel();
+      while (beats.size() == 0) begin
+        if (frames.size() < 4) begin
+          for (int c = 0; c < channels_in_mode(effective_of(settings).chan_mode); c++) begin
+            for (int p = 0; p < spc; p++) put(c, (p < 10) ? random_between(8'h10, 8'h30) : random_between(8'hd0, 8'hf0), 1);
+          end
+          flush();
+        end
+        @(posedge pins.clk_sample);
+      end
+      background = BACKGROUND_NOISE;
+    endtask
+
+    // Readout with rd_ready toggling, random and held low, and commands during readout
+    task test_readout_flow();
+      settings_t settings;
+      logic [31:0] value;
+      background = BACKGROUND_WAVE;
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 3, 4, 10);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      ready_mode = READY_TOGGLE;
+      apply(settings);
+      arm();
+      finish(settings);
+
+      settings = make_settings(MODE_TWO, FORMAT_HIRES, 2, 2, 3, 8);
+      settings.units[0][0] = make_unit(TYPE_EDGE);
+      ready_mode = READY_LOW;
+      apply(settings);
+      arm();
+      wait_state(STATE_READOUT);
+      read_status(value);
+      check_value("STATUS segments completed", value[13:8], 4);
+      command(CMD_APPLY, value);
+      check_value("RESULT after APPLY in READOUT", value, 32'h100);
+      command(CMD_ARM, value);
+      check_value("RESULT after ARM in READOUT", value, 32'h200);
+      command(CMD_ABORT, value);
+      check_value("RESULT after ABORT in READOUT", value, 32'h400);
+      clocks(2000);
+      if (beats.size() != 0) fail("beat taken while rd_ready was low");
+      if (!pins.rd_valid) fail("pins.rd_valid low in READOUT with rd_ready held low");
+      ready_mode = READY_RANDOM;
+      ready_percent = 20;
+      finish(settings);
+
+      settings = make_settings(MODE_FOUR, FORMAT_PEAK, 1, 1, 5, 6);
+      settings.units[1][0] = make_unit(TYPE_RISING);
+      settings.a_channel = 1;
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      apply(settings);
+      arm();
+      finish(settings);
+    endtask
+
+    // Every register, the clamps and the command outcomes
+    task test_registers();
+      settings_t settings;
+      logic [31:0] value;
+      logic [31:0] unit_defaults [3];
+      logic [31:0] unit_masks [3];
+      logic [15:0] unmapped [$];
+      unit_defaults = '{32'h9070, 32'h0, 32'h0};
+      unit_masks = '{32'hffff, 32'h17, 32'hffffffff};
+      background = BACKGROUND_NOISE;
+      ready_mode = READY_HIGH;
+
+      // Identity and defaults
+      registers.read(REG_ID, value);
+      check_value("ID", value, {16'h5043, 8'h01, 8'(acq_pkg::TRIGGER_UNITS)});
+      registers.read(REG_CONTROL, value);
+      check_value("CONTROL default", value, 0);
+      registers.read(REG_SEGMENTS, value);
+      check_value("SEGMENTS default", value, 0);
+      registers.read(REG_RECORD, value);
+      check_value("RECORD default", value, 32'h007f0080);
+      registers.read(REG_SOURCE, value);
+      check_value("SOURCE default", value, 0);
+      registers.read(REG_EFFECTIVE, value);
+      check_value("EFFECTIVE default", value, 32'h00007f80);
+      registers.read(REG_CLAMPS, value);
+      check_value("CLAMPS default", value, 0);
+      read_status(value);
+      check_value("STATUS default", value & 32'h1001f, 32'h8);
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < trigger_units; u++) begin
+          for (int r = 0; r < 3; r++) begin
+            registers.read(unit_address(c, u, r), value);
+            check_value($sformatf("unit register %0d of channel %0d unit %0d default", r, c, u), value, unit_defaults[r]);
+          end
+        end
+      end
+
+      // Write patterns and read back the fields
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        logic [31:0] data;
+        data = pattern ? 32'h5555aaaa : 32'haaaa5555;
+        registers.write(REG_CONTROL, data);
+        registers.read(REG_CONTROL, value);
+        check_value("CONTROL", value, data & 32'h1f33);
+        registers.write(REG_SEGMENTS, data);
+        registers.read(REG_SEGMENTS, value);
+        check_value("SEGMENTS", value, data & 32'hf);
+        registers.write(REG_RECORD, data);
+        registers.read(REG_RECORD, value);
+        check_value("RECORD", value, data & 32'hff00ff);
+        registers.write(REG_SOURCE, data);
+        registers.read(REG_SOURCE, value);
+        check_value("SOURCE", value, data & 32'h17373);
+        for (int c = 0; c < 4; c++) begin
+          for (int u = 0; u < trigger_units; u++) begin
+            for (int r = 0; r < 3; r++) begin
+              logic [31:0] word;
+              word = data ^ {c[7:0], u[7:0], r[7:0], 8'h3c};
+              registers.write(unit_address(c, u, r), word);
+            end
+          end
+        end
+        for (int c = 0; c < 4; c++) begin
+          for (int u = 0; u < trigger_units; u++) begin
+            for (int r = 0; r < 3; r++) begin
+              logic [31:0] word;
+              word = data ^ {c[7:0], u[7:0], r[7:0], 8'h3c};
+              registers.read(unit_address(c, u, r), value);
+              check_value($sformatf("unit register %0d of channel %0d unit %0d", r, c, u), value, word & unit_masks[r]);
+            end
+          end
+        end
+      end
+
+      // Read-only registers ignore writes, unmapped addresses read 0
+      registers.write(REG_ID, 32'hffffffff);
+      registers.read(REG_ID, value);
+      check_value("ID after a write", value, {16'h5043, 8'h01, 8'(acq_pkg::TRIGGER_UNITS)});
+      registers.write(REG_EFFECTIVE, 32'hffffffff);
+      registers.read(REG_EFFECTIVE, value);
+      check_value("EFFECTIVE after a write", value, 32'h00007f80);
+      registers.write(REG_CLAMPS, 32'hffffffff);
+      registers.read(REG_CLAMPS, value);
+      check_value("CLAMPS after a write", value, 0);
+      unmapped = '{16'h005, 16'h006, 16'h007, 16'h00d, 16'h00f, 16'h0ff, 16'h103, 16'h17f, 16'h180, 16'h200, 16'hffff};
+      if (trigger_units < 5) unmapped.push_back(unit_address(1, trigger_units, 0));
+      foreach (unmapped[i]) begin
+        registers.write(unmapped[i], 32'hffffffff);
+        registers.read(unmapped[i], value);
+        check_value($sformatf("unmapped 0x%04h", unmapped[i]), value, 0);
+      end
+      registers.read(REG_CONTROL, value);
+      check_value("CONTROL after unmapped writes", value, 32'h5555aaaa & 32'h1f33);
+      registers.read(unit_address(3, trigger_units - 1, 2), value);
+      check_value("last unit register after unmapped writes", value,
+                  (32'h5555aaaa ^ {8'd3, 8'(trigger_units - 1), 8'd2, 8'h3c}) & 32'hffffffff);
+
+      // Back to known shadows
+      shadow.chan_mode = -1;
+      shadow.seg_log2 = -1;
+      shadow.pretrigger = -1;
+      shadow.a_channel = -1;
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < trigger_units; u++) begin
+          shadow.units[c][u].lower = ~shadow.units[c][u].lower;
+          shadow.units[c][u].kind = ~shadow.units[c][u].kind;
+          shadow.units[c][u].width_a = ~shadow.units[c][u].width_a;
+        end
+      end
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 0, 6);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+
+      // Clamps of every field
+      settings.chan_mode = 3;
+      settings.format = 3;
+      settings.decimation = 20;
+      settings.seg_log2 = 9;
+      settings.posttrigger = 2;
+      settings.pretrigger = 250;
+      apply(settings);
+      registers.read(REG_CLAMPS, value);
+      check_value("CLAMPS", value, 32'h3f);
+      check_value("CLAMPS model", effective_of(settings).clamps, 32'h3f);
+      registers.read(REG_EFFECTIVE, value);
+      check_value("EFFECTIVE", value, {3'b0, 5'd16, 4'b0, 4'd5, 8'd6, 8'd1});
+      settings = make_settings(MODE_ONE, FORMAT_PEAK, 0, 2, 100, 100);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      apply(settings);
+      registers.read(REG_CLAMPS, value);
+      check_value("CLAMPS", value, (1 << CLAMP_DECIMATION) | (1 << CLAMP_POSTTRIGGER) | (1 << CLAMP_PRETRIGGER));
+      registers.read(REG_EFFECTIVE, value);
+      check_value("EFFECTIVE", value, {3'b0, 5'd1, 4'b0, 4'd2, 8'd63, 8'd0});
+
+      // ABORT refused in IDLE, taken in WAIT; APPLY and ARM refused in WAIT
+      command(CMD_ABORT, value);
+      check_value("RESULT after ABORT in IDLE", value, 32'h400);
+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 4, 0, 0, 200);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      apply(settings);
+      arm();
+      wait_state(STATE_WAIT);
+      command(CMD_APPLY, value);
+      check_value("RESULT after APPLY in WAIT", value, 32'h100);
+      command(CMD_ARM, value);
+      check_value("RESULT after ARM in WAIT", value, 32'h200);
+      command(CMD_APPLY | CMD_ARM, value);
+      check_value("RESULT after APPLY and ARM in WAIT", value, 32'h300);
+      command(CMD_ABORT, value);
+      check_value("RESULT after ABORT in WAIT", value, 32'h4);
+      wait_state(STATE_IDLE);
+      read_status(value);
+      check_value("STATUS segments completed after ABORT in WAIT", value[2:0], 0);
+
+      // ABORT taken in POST, nothing read out
+      arm();
+      put(0, LOW, 64);
+      put(0, HIGH, 64);
+      flush();
+      wait_state(STATE_POST);
+      command(CMD_APPLY, value);
+      check_value("RESULT after APPLY in POST", value, 32'h100);
+      command(CMD_ARM, value);
+      check_value("RESULT after ARM in POST", value, 32'h200);
+      command(CMD_ABORT, value);
+      check_value("RESULT after ABORT in POST", value, 32'h4);
+      wait_state(STATE_IDLE);
+      clocks(3500);
+      if (beats.size() != 0) fail("readout after ABORT in POST");
+      beats.delete();
+      trigger_events.delete();
+
+      // APPLY with ARM in one write: the arm waits for the loading
+      settings = make_settings(MODE_TWO, FORMAT_HIRES, 2, 3, 2, 7);
+      settings.units[1][pick_unit(1)] = make_unit(TYPE_FALLING);
+      settings.a_channel = 1;
+      settings.a_unit = pick_unit(1);
+      background = BACKGROUND_WAVE;
+      apply(settings, 1);
+      finish(settings);
+
+      // ARM in IDLE after a completed acquisition
+      arm();
+      finish(settings);
+    endtask
+
+    // Each reset alone in mid-traffic, accesses right after each reset, odd and even applies (R6)
+    task test_resets();
+      settings_t settings;
+      settings_t previous;
+      logic [31:0] value;
+      bit done;
+      background = BACKGROUND_NOISE;
+      ready_mode = READY_HIGH;
+
+      // Register reset in mid-acquisition leaves the running configuration alone
+      settings = make_settings(MODE_FOUR, FORMAT_PEAK, 2, 1, 3, 9);
+      settings.units[2][0] = make_unit(TYPE_RISING);
+      settings.a_channel = 2;
+      background = BACKGROUND_WAVE;
+      apply(settings);
+      arm();
+      clocks(20);
+      reg_reset(5);
+      registers.access(1'b0, REG_ID, '0, value, done);
+      if (!done) fail("read of ID in the first cycle after the register reset not completed");
+      check_value("ID read in the first cycle after the register reset", value, {16'h5043, 8'h01, 8'(acq_pkg::TRIGGER_UNITS)});
+      registers.read(REG_CONTROL, value);
+      check_value("CONTROL after the register reset", value, 0);
+      registers.read(REG_RESULT, value);
+      check_value("RESULT after the register reset", value, 0);
+      finish(settings);
+      arm();
+      finish(settings);
+
+      // Register reset in mid-readout
+      ready_mode = READY_RANDOM;
+      ready_percent = 30;
+      arm();
+      wait_beats(10, 100000);
+      reg_reset(3);
+      registers.access(1'b1, REG_SEGMENTS, 32'h3, value, done);
+      if (!done) fail("write in the first cycle after the register reset not completed");
+      registers.read(REG_SEGMENTS, value);
+      check_value("SEGMENTS written in the first cycle after the register reset", value, 3);
+      finish(settings);
+      ready_mode = READY_HIGH;
+
+      // Register reset during an APPLY handshake: the copy is whole
+      previous = settings;
+      settings = make_settings(MODE_ONE, FORMAT_HIRES, 3, 2, 5, 11);
+      settings.units[0][pick_unit(1)] = make_unit(TYPE_FALLING, 0, 8'h58, 8'hb0);
+      settings.a_unit = pick_unit(1);
+      drain();
+      background = BACKGROUND_CONSTANT;
+      background_level = 0;
+      clocks(12);
+      write_settings(settings);
+      fork
+        begin
+          registers.access(1'b1, REG_COMMAND, CMD_APPLY, value, done);
+        end
+        begin
+          reg_clocks(3);
+          applied = settings;
+          triggers.configure(settings);
+          reg_reset(4);
+        end
+      join
+      wait_state(STATE_IDLE);
+      registers.read(REG_EFFECTIVE, value);
+      if (value != {3'b0, 5'd3, 4'b0, 4'd2, 8'd11, 8'd5}) begin
+        fail($sformatf("EFFECTIVE 0x%08h after a register reset during APPLY: the copy was not completed whole", value));
+      end
+      background = BACKGROUND_WAVE;
+      arm();
+      finish(settings);
+
+      // APPLY in the first cycle after a register reset copies the default shadows
+      drain();
+      background = BACKGROUND_CONSTANT;
+      background_level = 0;
+      clocks(12);
+      reg_reset(4);
+      applied = default_settings();
+      triggers.configure(applied);
+      registers.access(1'b1, REG_COMMAND, CMD_APPLY, value, done);
+      if (!done) fail("APPLY in the first cycle after the register reset not completed");
+      registers.read(REG_RESULT, value);
+      check_value("RESULT of APPLY in the first cycle after the register reset", value, 1);
+      wait_state(STATE_IDLE);
+      registers.read(REG_EFFECTIVE, value);
+      check_value("EFFECTIVE after applying the default shadows", value, 32'h00007f80);
+
+      // Sample reset in mid-acquisition after one and two applies, then ARM or APPLY at once
+      for (int applies = 1; applies <= 2; applies++) begin
+        settings = make_settings(MODE_TWO, FORMAT_SAMPLE, applies, 2, 2, 6 + applies);
+        settings.units[1][0] = make_unit(TYPE_RISING);
+        settings.a_channel = 1;
+        for (int i = 0; i < applies; i++) apply(settings);
+        background = BACKGROUND_WAVE;
+        arm();
+        clocks(40);
+        background = BACKGROUND_CONSTANT;
+        background_level = 0;
+        clocks(10);
+        fork
+          sample_reset(100);
+          begin
+            reg_clocks(4);
+            read_status(value);
+            check_value("STATUS sample domain in reset", value[16], 1);
+            command(CMD_APPLY, value);
+            check_value("RESULT of APPLY during the sample reset", value & 32'h10007, 32'h10000);
+          end
+        join
+        beats.delete();
+        trigger_events.delete();
+        triggers.configure(settings);
+        @(posedge pins.clk_reg);
+        registers.write(REG_COMMAND, applies == 1 ? CMD_ARM : CMD_APPLY);
+        arm_request = registers.request_cycle;
+        arm_ack = registers.ack_cycle;
+        registers.read(REG_RESULT, value);
+        note($sformatf("%s in the first cycle after the sample reset: RESULT 0x%08h", applies == 1 ? "ARM" : "APPLY", value));
+        background = BACKGROUND_WAVE;
+        if (applies == 2) begin
+
+          // Whatever the APPLY met, the slices must run the shadow settings afterwards
+          if (value != 32'h1 && value != 32'h10000 && value != 32'h100) fail($sformatf("APPLY in the first cycle after the sample reset: RESULT 0x%08h", value));
+          wait_state(STATE_IDLE);
+          arm();
+          finish(settings);
+        end else if (value == 32'h2) begin
+
+          // Taken once the reload had loaded the configuration
+          finish(settings);
+        end else begin
+          if (value != 32'h10000 && value != 32'h200) fail($sformatf("ARM in the first cycle after the sample reset: RESULT 0x%08h", value));
+          wait_state(STATE_IDLE);
+          arm();
+          finish(settings);
+        end
+      end
+
+      // Sample reset in mid-readout
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+      arm();
+      wait_beats(8, 100000);
+      background = BACKGROUND_CONSTANT;
+      background_level = 0;
+      sample_reset(6);
+      clocks(1);
+      if (pins.rd_valid) fail("pins.rd_valid high right after the sample reset");
+      clocks(100);
+      if (pins.rd_valid) fail("readout resumed after the sample reset");
+      beats.delete();
+      trigger_events.delete();
+      triggers.configure(settings);
+      wait_state(STATE_IDLE);
+      ready_mode = READY_HIGH;
+
+      // Shadow write in the first cycle after a sample reset: the reload is one whole copy
+      sample_reset(20);
+      @(posedge pins.clk_reg);
+      registers.write(REG_RECORD, 32'h000a0004);
+      wait_state(STATE_IDLE);
+      registers.read(REG_EFFECTIVE, value);
+      if (value[15:0] != 16'h0a04 && value[15:0] != {8'(effective_of(settings).posttrigger), 8'(effective_of(settings).pretrigger)}) begin
+        fail($sformatf("EFFECTIVE 0x%08h after a shadow write during the reload mixes old and new fields", value));
+      end
+      settings.pretrigger = 4;
+      settings.posttrigger = 10;
+      shadow = settings;
+      apply(settings);
+      background = BACKGROUND_WAVE;
+      arm();
+      finish(settings);
+
+      // A run in progress at reset counts as 65535 long
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 0, 6);
+      settings.units[0][0] = make_unit(TYPE_WIDTH, 1, LOWER, UPPER, 65535, 65535);
+      background = BACKGROUND_NOISE;
+      apply(settings);
+      put(0, HIGH, 64 * 4);
+      put(0, LOW, 64 * 4);
+      flush();
+      drain();
+      background = BACKGROUND_CONSTANT;
+      background_level = 0;
+      clocks(10);
+      sample_reset(10);
+      triggers.configure(settings);
+      wait_state(STATE_IDLE);
+      background = BACKGROUND_NOISE;
+      arm();
+      push_noise_clocks(20);
+      put(0, LOW, 10);
+      aim_at(here(0));
+      put(0, HIGH, 20);
+      flush_aimed();
+      finish(settings);
+    endtask
+
+    // Gaps on one converter and on several (common valid)
+    task test_valid_gaps();
+      settings_t settings;
+      ready_mode = READY_TOGGLE;
+      background = BACKGROUND_NOISE;
+
+      // Four channels, adc1 low for 3 clocks inside the record
+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 0, 2, 4, 8);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      apply(settings);
+      arm();
+      push_noise_clocks(16);
+      for (int s = 0; s < 4; s++) begin
+        put(0, LOW, 16);
+        flush();
+        push_gap_frames(3, 1);
+        push_noise_clocks(2);
+        put(0, LOW, 3 + s);
+        aim_at(here(0));
+        put(0, HIGH, 4);
+        flush_aimed();
+        push_noise_clocks(2);
+        push_gap_frames(3, 1);
+        push_noise_clocks(40);
+      end
+      finish(settings);
+
+      // A glitch spanning gaps: gap samples are not counted
+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 0, 1, 2, 6);
+      settings.units[1][0] = make_unit(TYPE_GLITCH, 0, LOWER, UPPER, 4);
+      settings.a_channel = 1;
+      apply(settings);
+      arm();
+      push_noise_clocks(16);
+      for (int s = 0; s < 2; s++) begin
+        put(1, LOW, 14);
+        put(1, HIGH, 2);
+        flush();
+        push_gap_frames(2, s == 0 ? 2 : -1);
+        put(1, HIGH, 1);
+        aim_at(here(1));
+        put(1, LOW, 5);
+        flush_aimed();
+        push_noise_clocks(40);
+      end
+      finish(settings);
+
+      // Random gaps on one converter at a time, and on random sets
+      background = BACKGROUND_WAVE;
+      for (int pass = 0; pass < 3; pass++) begin
+        settings = make_settings(pass == 0 ? MODE_ONE : pass == 1 ? MODE_TWO : MODE_FOUR,
+                                 pass == 1 ? FORMAT_HIRES : FORMAT_SAMPLE, pass + 1, 1, 3, 6);
+        settings.units[0][0] = make_unit(TYPE_EDGE);
+        apply(settings);
+        gap_percent = 15;
+        gap_converter = (pass == 2) ? -1 : pass + 2;
+        arm();
+        finish(settings);
+        gap_percent = 0;
+      end
+    endtask
+
+    // Trigger point within a ring word at d = 4 (clock count in the header)
+    task test_trigger_point();
+      settings_t settings;
+      ready_mode = READY_HIGH;
+      background = BACKGROUND_WALK;
+      for (int pass = 0; pass < 2; pass++) begin
+        int counts [$];
+        settings = make_settings(pass == 0 ? MODE_FOUR : MODE_ONE, FORMAT_SAMPLE, 4, 2, 3, 6);
+        settings.units[0][0] = make_unit(TYPE_RISING, 0, 8'h10, 8'hfc);
+        apply(settings);
+        arm();
+        push_noise_clocks(80);
+        for (int s = 0; s < 4; s++) begin
+          put(0, 8'h00, 3);
+          aim_at(here(0));
+          put(0, 8'hff, 2);
+          put(0, 8'h80, 3);
+          flush_aimed();
+          push_noise_clocks(200 + 5 * s + 2);
+        end
+        wait_beats(4 * 41, 100000);
+        for (int s = 0; s < 4; s++) counts.push_back(int'(beats[41 * s].data[55:40]));
+        note($sformatf("clock counts in the headers: %0d %0d %0d %0d", counts[0], counts[1], counts[2], counts[3]));
+        if (counts[0] == counts[1] && counts[1] == counts[2] && counts[2] == counts[3]) begin
+          fail("every trigger fell on the same clock of its ring word, so the count is not exercised");
+        end
+        finish(settings);
+      end
+    endtask
+
+    // Run one test by name
+    task run(string name);
+      case (name)
+        "workload": test_workload();
+        "channel_modes": test_channel_modes();
+        "trigger_types": test_trigger_types();
+        "sequence": test_sequence();
+        "formats": test_formats();
+        "readout_order": test_readout_order();
+        "segments": test_segments();
+        "readout_flow": test_readout_flow();
+        "registers": test_registers();
+        "resets": test_resets();
+        "valid_gaps": test_valid_gaps();
+        "trigger_point": test_trigger_point();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
