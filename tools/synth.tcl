@@ -29,6 +29,11 @@ foreach dir $::env(SYNTH_INCLUDES) {
 foreach box $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $box
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    read_rtl -parameter $parameter
+  }
+}
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 link_design $top
 
