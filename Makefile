@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/settings.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place abstract images check-floorplan equivalence early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place abstract images check-floorplan equivalence early ci clean trigger-units FORCE
 
 all: place
 
@@ -22,6 +22,10 @@ check-floorplan:
 
 abstract:
 	@$(MAKE) --no-print-directory LEVEL=acq_slice level-abstract
+
+# Synthesize the slice alone at each trigger unit count
+trigger-units:
+	@$(MAKE) --no-print-directory LEVEL=acq_slice level-trigger-units
 
 equivalence:
 	@for level in $(or $(EQUIV_LEVEL),$(LEVELS)); do $(MAKE) --no-print-directory LEVEL=$$level level-equivalence || exit 1; done
@@ -101,7 +105,7 @@ COMMON_INPUTS := Makefile tools/tools.mk flow/settings.mk flow/$(LEVEL).mk flow/
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(CONSTRAINTS) tools/synth.tcl $(COMMON_INPUTS)
 $(B)/stamps/synth.md5: FORCE $(GRADE_SDC)
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(RTL_INCLUDE))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(RTL_INCLUDE) $(SYNTH_PARAMETERS))
 
 $(B)/1_synth.v: $(B)/stamps/synth.md5
 	@mkdir -p $(B)/logs
@@ -115,10 +119,10 @@ $(B)/1_synth.v: $(B)/stamps/synth.md5
 	echo "$(LEVEL): synthesis done in $$(( $$(date +%s) - start )) s"
 
 # Floorplan
-FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO DIE_SIZE CORE_MARGIN MACRO_HALO SRAM_PIN_CHANNEL \
-  SRAM_PAIR_GAP SRAM_NORTH_CLEARANCE SRAM_CHANNEL_DENSITY PINS_SOUTH PINS_NORTH PIN_LAYER_HORIZONTAL \
-  PIN_LAYER_VERTICAL SOUTH_BAND NORTH_BAND SLICE_CHANNEL SLICE_MASTER SEGMENT_SRAM_SLICES PINS_WEST PINS_EAST \
-  DIE_ASPECT_RATIO PINS_SOUTH_CENTRE PIN_PITCH_MIN
+FLOORPLAN_VARS := CORE_UTILIZATION REPAIR_ALLOWANCE DIE_SIZE CORE_MARGIN MACRO_HALO SRAM_PIN_CHANNEL \
+  SRAM_PAIR_GAP SRAM_EDGE_CLEARANCE SRAM_CHANNEL_DENSITY PINS_SOUTH PINS_NORTH PIN_LAYERS_HORIZONTAL \
+  PIN_LAYERS_VERTICAL SOUTH_BAND SLICE_CHANNEL SLICE_SIDE SLICE_MASTER SEGMENT_SRAM_SLICES PINS_WEST PINS_EAST \
+  DIE_ASPECT_RATIO PINS_SOUTH_CENTRE PIN_PITCH PIN_EDGE_GAP SCAN_CELL_MAP REGISTER_BLOCK
 export $(FLOORPLAN_VARS)
 $(B)/stamps/floorplan.md5: FORCE $(B)/1_synth.v $(SLICE_INPUTS)
 	$(call stamp,$(B)/1_synth.v $(SLICE_INPUTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(COMMON_INPUTS),$(foreach v,$(FLOORPLAN_VARS),$($(v))))
@@ -136,7 +140,7 @@ $(B)/2_pdn.odb: $(B)/stamps/pdn.md5
 	$(call run_stage,pdn,2_pdn)
 
 # Scan
-SCAN_VARS := SCAN_CELL_MAP SCAN_CHAINS SCAN_EXCLUDE SCAN_OUT_BUFFER
+SCAN_VARS := SCAN_CELL_MAP SCAN_CHAINS SCAN_EXCLUDE SCAN_OUT_BUFFER SCAN_RING
 export $(SCAN_VARS)
 $(B)/stamps/scan.md5: FORCE $(B)/2_pdn.odb
 	$(call stamp,$(B)/2_pdn.odb flow/scan.tcl $(COMMON_INPUTS),$(foreach v,$(SCAN_VARS),$($(v))))
@@ -146,7 +150,7 @@ $(B)/3_scan.odb: $(B)/stamps/scan.md5
 
 # Placement
 PLACE_VARS := PLACE_DENSITY DONT_USE_CELLS
-export $(PLACE_VARS) PLACED_UTILIZATION_MAX DIE_AREA_MAX SCAN_ENABLE_FANOUT_MAX
+export $(PLACE_VARS) PLACED_UTILIZATION_TOLERANCE DIE_AREA_MAX SCAN_ENABLE_FANOUT_MAX
 $(B)/stamps/place.md5: FORCE $(B)/3_scan.odb
 	$(call stamp,$(B)/3_scan.odb flow/place.tcl $(COMMON_INPUTS),$(foreach v,$(PLACE_VARS),$($(v))))
 
@@ -186,7 +190,24 @@ level-place: $(B)/3_place.odb $(B)/3_place.def
 level-abstract: $(B)/abstract/acq_slice.lef
 level-images: doc/images/$(LEVEL)_placed.png
 level-check-floorplan: $(B)/3_place.def
-	@CHECK_DEF=$< LEVEL_LIMITS=signoff/$(LEVEL).limits.toml openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+	@CHECK_DEF=$(or $(CHECK_DEF),$<) LEVEL_LIMITS=signoff/$(LEVEL).limits.toml openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+
+# Synthesize and count the level at each trigger unit count, in folders of its own
+TRIGGER_SWEEP ?= 1 2 3 4 5
+level-trigger-units: $(GRADE_SDC)
+	@for units in $(TRIGGER_SWEEP); do \
+	  folder=build/trigger_units/$$units; mkdir -p $$folder; \
+	  echo "trigger units $$units: synthesis in $$folder"; \
+	  SYNTH_TOP=$(LEVEL) SYNTH_NETLIST=$$folder/1_synth.v SYNTH_STAGES=$$folder/1_synth.stages \
+	  SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SYNTH_FILES="$(RTL_FILES)" \
+	  SYNTH_INCLUDES="$(RTL_INCLUDE)" SYNTH_BLACKBOXES="" SYNTH_SDC="$(FLOW_SDC)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="TRIGGER_UNITS=$$units" \
+	  $(SYNTH_RUN) > $$folder/1_synth.log 2>&1 || { tail -20 $$folder/1_synth.log; exit 1; }; \
+	  COUNT_NETLIST=$$folder/1_synth.v COUNT_LABEL="trigger units $$units" BUILD_DIR=$$folder \
+	  $(PNR_RUN) flow/count.tcl > $$folder/count.log 2>&1 || { tail -20 $$folder/count.log; exit 1; }; \
+	  grep '^trigger units' $$folder/count.log; \
+	done
+
 level-equivalence: $(B)/1_synth.v
 	@RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
 	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \

@@ -4,16 +4,19 @@
 CLOCK_PORTS := clk_sample
 
 # Floorplan
+# Placed utilization aimed at. The outline also holds the repair buffers and tie cells that
+# placement adds, as a share of the synthesized cell area (11% at the first placement).
 CORE_UTILIZATION     := 62
-CORE_ASPECT_RATIO    := 1.733
+REPAIR_ALLOWANCE     := 11
 DIE_SIZE             :=
 MAX_ROUTING_LAYER    := Metal5
 MACRO_HALO           := 2.0
 SRAM_PIN_CHANNEL     := 40
 SRAM_PAIR_GAP        := 11.34
-SRAM_NORTH_CLEARANCE := 60
+SRAM_EDGE_CLEARANCE  := 60
 SRAM_CHANNEL_DENSITY := 60
-PIN_PITCH_MIN        := 0.96
+PIN_PITCH            := 0.96
+PIN_EDGE_GAP         := 10
 PINS_SOUTH := smp_data* smp_valid
 PINS_NORTH := cfg_valid cfg_addr* cfg_data* ctl_* tu_valid tu_hits* tu_first_* tu_second_* tu_last_* \
               ring_* rdo_* rst_n scan_en test_mode scan_in* scan_out*
@@ -26,4 +29,4 @@ SCAN_CHAINS  := clk_sample:0 clk_sample:1 clk_sample:2 clk_sample:3
 SCAN_EXCLUDE :=
 
 # Picture
-IMAGE_WIDTH := 360
+IMAGE_WIDTH := 480

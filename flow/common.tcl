@@ -101,28 +101,51 @@ proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
-# Place ports in order at even steps along one edge of the die
-proc spread_pins {names edge from to layer} {
+# Place ports in order at even steps along one edge of the die, taking the layers in turn
+proc spread_pins {names edge from to layers} {
   set count [llength $names]
   if {$count == 0} {
     return
   }
+  set step [expr {double($to - $from) / $count}]
+  set position [expr {$from + $step / 2.0}]
+  set index 0
+  foreach name $names {
+    place_edge_pin $name $edge $position [lindex $layers [expr {$index % [llength $layers]}]]
+    set position [expr {$position + $step}]
+    incr index
+  }
+}
+
+# Place ports in order at a fixed pitch on the routing tracks, centred on a point of one edge
+proc place_pin_row {names edge centre pitch layers} {
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set track [expr {$edge in {top bottom} ? 0.48 : 0.42}]
+  set position [expr {round(($centre - ($count - 1) * $pitch / 2.0) / $track) * $track}]
+  set index 0
+  foreach name $names {
+    place_edge_pin $name $edge $position [lindex $layers [expr {$index % [llength $layers]}]]
+    set position [expr {$position + $pitch}]
+    incr index
+  }
+}
+
+# Place one port on an edge of the die
+proc place_edge_pin {name edge position layer} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set width  [expr {double([$die dx]) / $dbu}]
   set height [expr {double([$die dy]) / $dbu}]
-  set step [expr {($to - $from) / $count}]
-  set position [expr {$from + $step / 2.0}]
-  foreach name $names {
-    switch $edge {
-      bottom { set location [list $position 0] }
-      top    { set location [list $position $height] }
-      left   { set location [list 0 $position] }
-      right  { set location [list $width $position] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    set position [expr {$position + $step}]
+  switch $edge {
+    bottom { set location [list $position 0] }
+    top    { set location [list $position $height] }
+    left   { set location [list 0 $position] }
+    right  { set location [list $width $position] }
   }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
 }
 
 # Count the instances by kind

@@ -12,47 +12,13 @@ read_constraints
 set site_width  0.48
 set row_height  3.78
 set margin      $::env(CORE_MARGIN)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {$::env(DIE_SIZE) ne ""} {
   lassign $::env(DIE_SIZE) die_width die_height
 } elseif {$::env(SLICE_MASTER) ne ""} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set slice [[ord::get_db] findMaster $::env(SLICE_MASTER)]
-  set slice_height [expr {double([$slice getHeight]) / $dbu}]
-  set height [expr {$::env(SOUTH_BAND) + $slice_height + $::env(NORTH_BAND)}]
-  set die_height [expr {ceil($height / $row_height) * $row_height}]
-  set die_width  [expr {ceil($die_height * $::env(DIE_ASPECT_RATIO) / $site_width) * $site_width}]
-  puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um from the slice and the bands"
+  source flow/outline_top.tcl
 } else {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set cell_area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-  set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-  set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-  set core_height [expr {$core_width * $::env(CORE_ASPECT_RATIO)}]
-  puts "floorplan: cells and macros [format %.0f $cell_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um at $::env(CORE_UTILIZATION)%"
-
-  # Grow the core, keeping its shape, where the memory column or the north pins need more room
-  set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
-  set sram_width  [expr {double([$sram getWidth]) / $dbu}]
-  set sram_height [expr {double([$sram getHeight]) / $dbu}]
-  set column [expr {4 * $sram_height + 2 * $::env(SRAM_PIN_CHANNEL) + $::env(SRAM_PAIR_GAP)}]
-  set least_height [expr {2 * ($::env(SRAM_NORTH_CLEARANCE) + $column)}]
-  set north_pins [llength [ordered_ports $::env(PINS_NORTH)]]
-  set least_width [expr {$sram_width + $::env(MACRO_HALO) + $north_pins * $::env(PIN_PITCH_MIN)}]
-  set scale [expr {max(1.0, $least_height / $core_height, $least_width / $core_width)}]
-  if {$scale > 1.0} {
-    set core_width  [expr {$core_width * $scale}]
-    set core_height [expr {$core_height * $scale}]
-    puts "floorplan: core grown to [format %.2f $core_width] x [format %.2f $core_height] um\
-      for the memory column ([format %.1f $least_height] um) and $north_pins north pins ([format %.1f $least_width] um),\
-      so utilization falls to [format %.1f [expr {100.0 * $cell_area / $core_width / $core_height}]]%"
-  }
-  set die_width  [expr {ceil(($core_width + 2 * $margin) / $site_width) * $site_width}]
-  set die_height [expr {ceil(($core_height + 2 * $margin) / $row_height) * $row_height}]
-  puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um"
+  source flow/outline_slice.tcl
 }
 set core_lx [expr {ceil($margin / $site_width) * $site_width}]
 set core_ly [expr {ceil($margin / $row_height) * $row_height}]

@@ -1,7 +1,5 @@
 # Slice macros and pins
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
 # Find the ring memories
 set memories [find_macros $::env(SRAM_MASTER)]
 if {[llength $memories] != 4} {
@@ -11,11 +9,12 @@ set master [[lindex $memories 0] getMaster]
 set sram_width  [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
-# Stack them in two facing pairs along the west edge, clear of the north edge
+# Stack them in two facing pairs along the west edge, centred between the north and south edges
 set channel   $::env(SRAM_PIN_CHANNEL)
 set pair_gap  $::env(SRAM_PAIR_GAP)
-set top       [expr {$core_uy - $::env(SRAM_NORTH_CLEARANCE)}]
-set x         $core_lx
+set column_height [expr {4 * $sram_height + 2 * $channel + $pair_gap}]
+set top [expr {($core_ly + $core_uy + $column_height) / 2.0}]
+set x   $core_lx
 set places {}
 foreach {upper lower} $memories {
   set upper_y [snap_down [expr {$top - $sram_height}] $core_ly $row_height]
@@ -29,10 +28,10 @@ foreach inst $memories {
   $inst setPlacementStatus FIRM
 }
 set column_bottom [lindex $places end 1]
-if {$column_bottom < ($core_ly + $core_uy) / 2.0} {
-  error "floorplan: the memory column reaches below the middle of the slice ([format %.1f $column_bottom] um)"
-}
-puts "floorplan: memory column [format %.1f $x]..[format %.1f [expr {$x + $sram_width}]] um, from [format %.1f $column_bottom] um up"
+set column_top [expr {[lindex $places 0 0] + $sram_height}]
+puts "floorplan: memory column [format %.1f $x]..[format %.1f [expr {$x + $sram_width}]] um,\
+  [format %.1f $column_bottom]..[format %.1f $column_top] um, [format %.1f [expr {$column_bottom - $core_ly}]] um\
+  clear of the south edge and [format %.1f [expr {$core_uy - $column_top}]] um of the north edge"
 
 # Keep cells out of the gap between the pairs, and thin them in the pin channels
 set column_east [expr {$x + $sram_width + $::env(MACRO_HALO)}]
@@ -46,9 +45,10 @@ foreach place $places {
 }
 
 # Put the clock pin at the middle of the south edge
-spread_pins clk_sample bottom [expr {$die_width / 2.0 - 1}] [expr {$die_width / 2.0 + 1}] $::env(PIN_LAYER_VERTICAL)
+set centre [expr {$die_width / 2.0}]
+place_pin_row clk_sample bottom $centre $::env(PIN_PITCH) [lindex $::env(PIN_LAYERS_VERTICAL) 0]
 
-# Spread the sample bus along the south edge and the rest along the north edge over the east column
+# Put the sample bus on the south edge and the rest on the north edge, both over the east column
 set south [ordered_ports $::env(PINS_SOUTH)]
 set north [ordered_ports $::env(PINS_NORTH)]
 set unplaced [ordered_ports *]
@@ -58,8 +58,8 @@ foreach name [concat clk_sample $south $north] {
 if {[llength $unplaced] > 0} {
   error "floorplan: no side is given for [join $unplaced {, }]"
 }
-set centre [expr {$die_width / 2.0}]
-set half [expr {[llength $south] / 2}]
-spread_pins [lrange $south 0 [expr {$half - 1}]] bottom $core_lx [expr {$centre - 10}] $::env(PIN_LAYER_VERTICAL)
-spread_pins [lrange $south $half end] bottom [expr {$centre + 10}] $core_ux $::env(PIN_LAYER_VERTICAL)
-spread_pins $north top $column_east $core_ux $::env(PIN_LAYER_VERTICAL)
+set east_centre [expr {($column_east + $core_ux) / 2.0}]
+place_pin_row $south bottom $east_centre $::env(PIN_PITCH) $::env(PIN_LAYERS_VERTICAL)
+place_pin_row $north top $east_centre $::env(PIN_PITCH) $::env(PIN_LAYERS_VERTICAL)
+puts "floorplan: [llength $south] south and [llength $north] north pins at $::env(PIN_PITCH) um on\
+  [join $::env(PIN_LAYERS_VERTICAL) { and }], centred over the east column at [format %.1f $east_centre] um"

@@ -13,14 +13,13 @@ set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
 # Stand the slices side by side over the south band, in order from the west
-set channel [expr {double($::env(SLICE_CHANNEL))}]
-set span    [expr {4 * $slice_width + 3 * $channel}]
-if {$span > $core_ux - $core_lx} {
-  error "floorplan: the slices need [format %.1f $span] um, the core has [format %.1f [expr {$core_ux - $core_lx}]] um"
-}
+set channel [expr {floor($::env(SLICE_CHANNEL) / $site_width + 1e-6) * $site_width}]
 set slice_y [snap_down [expr {$::env(SOUTH_BAND)}] $core_ly $row_height]
 set slice_x {}
-set x [snap_down [expr {($die_width - $span) / 2.0}] $core_lx $site_width]
+set x [expr {ceil($::env(SLICE_SIDE) / $site_width - 1e-6) * $site_width}]
+if {$x + 4 * $slice_width + 3 * $channel > $core_ux + 1e-3} {
+  error "floorplan: the slices reach beyond the core"
+}
 foreach slice $slices {
   place_macro -macro_name [$slice getName] -location [list $x $slice_y] -orientation R0 -exact
   $slice setPlacementStatus FIRM
@@ -28,7 +27,8 @@ foreach slice $slices {
   set x [expr {$x + $slice_width + $channel}]
 }
 set north_band [expr {$core_uy - $slice_y - $slice_height}]
-puts "floorplan: slices at y [format %.1f $slice_y] um, north band [format %.1f $north_band] um"
+puts "floorplan: slices at x [join [lmap v $slice_x {format %.2f $v}] {, }] um and y [format %.2f $slice_y] um,\
+  channels [format %.2f $channel] um, north band [format %.1f $north_band] um"
 
 # Keep the channels between slices plain
 for {set k 0} {$k < 3} {incr k} {
@@ -40,32 +40,53 @@ for {set k 0} {$k < 3} {incr k} {
 set master [[lindex $memories 0] getMaster]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set sram_y [snap_down [expr {$core_uy - $sram_height}] $core_ly $row_height]
+set sram_x {}
 foreach memory $memories k $::env(SEGMENT_SRAM_SLICES) {
   place_macro -macro_name [$memory getName] -location [list [lindex $slice_x $k] $sram_y] -orientation R0 -exact
   $memory setPlacementStatus FIRM
+  lappend sram_x [lindex $slice_x $k]
 }
+set sram_width [expr {double([$master getWidth]) / $dbu}]
+
+# Fence the register block at the west end of the north band, by the register port
+# Only its named cells, the registers, are members, and the placer keeps all other cells out.
+set block [ord::get_db_block]
+set fence [list $core_lx [expr {$slice_y + $slice_height + $::env(MACRO_HALO)}] \
+  [expr {[lindex $slice_x 0] + $sram_width + $::env(MACRO_HALO)}] $core_uy]
+set region [odb::dbRegion_create $block register_block]
+odb::dbBox_create $region {*}[lmap value $fence {expr {round($value * $dbu)}}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(REGISTER_BLOCK) [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "floorplan: register block fenced in [join [lmap v $fence {format %.1f $v}] { }] um, $members cells"
 
 # Put the sample clock and reset at the middle of the south edge
 set centre [expr {$die_width / 2.0}]
 set centre_pins [ordered_ports $::env(PINS_SOUTH_CENTRE)]
-spread_pins $centre_pins bottom [expr {$centre - 10}] [expr {$centre + 10}] $::env(PIN_LAYER_VERTICAL)
+spread_pins $centre_pins bottom [expr {$centre - 10}] [expr {$centre + 10}] $::env(PIN_LAYERS_VERTICAL)
 
 # Spread each converter bus under the slice that takes it in four-channel mode
 set placed $centre_pins
 for {set k 0} {$k < 4} {incr k} {
   set bus [ordered_ports [list adc${k}_data* adc${k}_valid]]
   set west [lindex $slice_x $k]
-  spread_pins $bus bottom $west [expr {$west + $slice_width}] $::env(PIN_LAYER_VERTICAL)
+  spread_pins $bus bottom $west [expr {$west + $slice_width}] $::env(PIN_LAYERS_VERTICAL)
   set placed [concat $placed $bus]
 }
 
-# Put trigger and readout north over the middle slices, the register port west by the north band, scan east
+# Put trigger and readout north between the segment memories, the register port west by the north band, scan east
 set north [ordered_ports $::env(PINS_NORTH)]
 set west  [ordered_ports $::env(PINS_WEST)]
 set east  [ordered_ports $::env(PINS_EAST)]
-spread_pins $north top [lindex $slice_x 1] [expr {[lindex $slice_x 2] + $slice_width}] $::env(PIN_LAYER_VERTICAL)
-spread_pins $west left [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYER_HORIZONTAL)
-spread_pins $east right [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYER_HORIZONTAL)
+set north_from [expr {[lindex $sram_x 0] + $sram_width + $::env(MACRO_HALO)}]
+set north_to   [expr {[lindex $sram_x 1] - $::env(MACRO_HALO)}]
+spread_pins $north top $north_from $north_to $::env(PIN_LAYERS_VERTICAL)
+spread_pins $west left [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYERS_HORIZONTAL)
+spread_pins $east right [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYERS_HORIZONTAL)
 
 set unplaced [ordered_ports *]
 foreach name [concat $placed $north $west $east] {

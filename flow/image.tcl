@@ -6,5 +6,9 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw the whole die
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+# Draw the whole die with cells, macros, blockages and pins, leaving out the power grid
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(IMAGE_PNG)

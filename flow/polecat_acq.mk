@@ -10,9 +10,11 @@ MAX_ROUTING_LAYER   := TopMetal2
 MACRO_HALO          := 2.0
 SLICE_MASTER        := acq_slice
 SOUTH_BAND          := 100
-NORTH_BAND          := 245
 SLICE_CHANNEL       := 40
+SLICE_SIDE          := 40
+SRAM_EDGE_CLEARANCE := 20
 SEGMENT_SRAM_SLICES := 1 2
+REGISTER_BLOCK      := u_config.u_reg_block.*
 PINS_SOUTH_CENTRE   := clk_sample rst_sample_n
 PINS_NORTH          := trig_valid trig_position* trig_timestamp* rd_valid rd_last rd_ready rd_data*
 PINS_WEST           := clk_reg rst_reg_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
@@ -26,4 +28,4 @@ SCAN_CHAINS  := clk_sample:16 clk_sample:17 clk_sample:18 clk_reg:19
 SCAN_EXCLUDE := u_reset_dist.*
 
 # Picture
-IMAGE_WIDTH := 720
+IMAGE_WIDTH := 960

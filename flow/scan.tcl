@@ -80,6 +80,10 @@ foreach inst [$block getInsts] {
     }
   }
   [$twin findITerm SCE] connect $scan_enable
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $twin
+  }
   odb::dbInst_destroy $inst
   $twin rename $name
   lappend swapped $twin
@@ -93,7 +97,57 @@ foreach name $kept_off {
 # Place roughly, to order the chains by location
 global_placement -density $::env(PLACE_DENSITY)
 
-# Part each clock's flops into vertical stripes, one a chain
+# Return the centre of a port's pin and the edge it lies on
+proc port_place {name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set pin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[$box yMax] >= [$die yMax]} {
+    set edge top
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set edge bottom
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set edge left
+  } else {
+    set edge right
+  }
+  return [list $x $y $edge]
+}
+
+# Walk flops ring by ring around a point, to and fro within each ring
+proc walk_rings {entries ring_width order} {
+  set rings [dict create]
+  foreach entry $entries {
+    lassign $entry distance angle inst
+    dict lappend rings [expr {int($distance / $ring_width)}] [list $angle $inst]
+  }
+  set keys [lsort -integer [dict keys $rings]]
+  if {$order eq "inwards"} {
+    set keys [lreverse $keys]
+  }
+  set result {}
+  set forward 1
+  foreach key $keys {
+    set ring [lsort -real -index 0 [dict get $rings $key]]
+    if {!$forward} {
+      set ring [lreverse $ring]
+    }
+    foreach entry $ring {
+      lappend result [lindex $entry 1]
+    }
+    set forward [expr {!$forward}]
+  }
+  return $result
+}
+
+# Order each clock's flops into its chains by location
+# Each chain takes a stripe of flops and runs ring by ring around its scan_out port, out
+# through the half nearer scan_in and back through the other half, so both ends lie near the ports.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ring_width $::env(SCAN_RING)
 set chains_of [dict create]
 foreach spec $::env(SCAN_CHAINS) {
   lassign [split $spec :] clock index
@@ -101,30 +155,93 @@ foreach spec $::env(SCAN_CHAINS) {
 }
 set chain_flops [dict create]
 dict for {clock indexes} $chains_of {
+  set ports {}
+  foreach index $indexes {
+    lassign [port_place "scan_out\[$index\]"] x y edge
+    lappend ports [list $index $x $y $edge]
+  }
+  set across [expr {[lindex $ports 0 3] in {top bottom} ? 0 : 1}]
+  set ports [lsort -real -index [expr {1 + $across}] $ports]
+
   set flops {}
   foreach inst $swapped {
     if {[dict get $clock_of [$inst getName]] eq $clock} {
       lassign [$inst getLocation] x y
-      lappend flops [list $x $y $inst]
+      lappend flops [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
     }
   }
-  set flops [lsort -integer -index 0 $flops]
-  set count [llength $indexes]
+  set flops [lsort -real -index $across $flops]
+  set count [llength $ports]
   set total [llength $flops]
   for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * $total / $count}]
-    set last  [expr {($k + 1) * $total / $count - 1}]
-    set stripe [lrange $flops $first $last]
-
-    # Go down the west half of the stripe and up the east half
-    set middle [expr {[llength $stripe] / 2}]
-    set west [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
-    set east [lsort -integer -increasing -index 1 [lrange $stripe $middle end]]
-    set order {}
-    foreach entry [concat $west $east] {
-      lappend order [lindex $entry 2]
+    lassign [lindex $ports $k] index port_x port_y edge
+    lassign [port_place "scan_in\[$index\]"] in_x in_y
+    set stripe [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    if {[llength $stripe] < 2} {
+      error "scan: chain $index has too few flops"
     }
-    dict set chain_flops [lindex $indexes $k] $order
+
+    # Note each flop's distance from the port and its angle from the edge's inward normal
+    set entries {}
+    foreach entry $stripe {
+      lassign $entry x y inst
+      set dx [expr {$x - $port_x}]
+      set dy [expr {$y - $port_y}]
+      switch $edge {
+        top    { set angle [expr {atan2($dx, -$dy)}] }
+        bottom { set angle [expr {atan2(-$dx, $dy)}] }
+        left   { set angle [expr {atan2($dy, $dx)}] }
+        right  { set angle [expr {atan2(-$dy, -$dx)}] }
+      }
+      lappend entries [list [expr {hypot($dx, $dy)}] $angle $inst [expr {hypot($x - $in_x, $y - $in_y)}]]
+    }
+
+    # Halve the stripe by angle, and start in the half nearer the scan_in port
+    set entries [lsort -real -index 1 $entries]
+    set middle [expr {[llength $entries] / 2}]
+    set first [lrange $entries 0 [expr {$middle - 1}]]
+    set second [lrange $entries $middle end]
+    set first_distance 0.0
+    foreach entry $first {
+      set first_distance [expr {$first_distance + [lindex $entry 3]}]
+    }
+    set second_distance 0.0
+    foreach entry $second {
+      set second_distance [expr {$second_distance + [lindex $entry 3]}]
+    }
+    if {$second_distance / [llength $second] < $first_distance / [llength $first]} {
+      lassign [list $second $first] first second
+    }
+    set order [concat [walk_rings $first $ring_width outwards] [walk_rings $second $ring_width inwards]]
+
+    # End on the nearest flop that is clocked straight from the port and drives at most one load
+    # A gated clock arrives later and a loaded output is slower, and both lengthen the path to scan_out.
+    set best -1
+    set best_distance 1e30
+    for {set position 0} {$position < [llength $order]} {incr position} {
+      set inst [lindex $order $position]
+      set q_net [[$inst findITerm Q] getNet]
+      if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0
+          || ($q_net ne "NULL" && [llength [$q_net getITerms]] + [llength [$q_net getBTerms]] > 2)} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {hypot($x / $dbu - $port_x, $y / $dbu - $port_y)}]
+      if {$distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    if {$best >= 0} {
+      set order [concat [lreplace $order $best $best] [list [lindex $order $best]]]
+    }
+    dict set chain_flops $index $order
+
+    lassign [[lindex $order 0] getLocation] first_x first_y
+    lassign [[lindex $order end] getLocation] last_x last_y
+    puts "scan: chain $index on $clock, first flop\
+      [format %.0f [expr {hypot($first_x / $dbu - $in_x, $first_y / $dbu - $in_y)}]] um from scan_in,\
+      last flop [format %.0f [expr {hypot($last_x / $dbu - $port_x, $last_y / $dbu - $port_y)}]] um from scan_out"
   }
 }
 

@@ -26,19 +26,21 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2
 
 # Floorplan, where each level sets what it uses
 CORE_UTILIZATION     :=
-CORE_ASPECT_RATIO    :=
 DIE_ASPECT_RATIO     :=
 DIE_SIZE             :=
 SRAM_PIN_CHANNEL     :=
 SRAM_PAIR_GAP        :=
-SRAM_NORTH_CLEARANCE :=
+SRAM_EDGE_CLEARANCE  :=
 SRAM_CHANNEL_DENSITY :=
-PIN_PITCH_MIN        :=
+REPAIR_ALLOWANCE     :=
+PIN_PITCH            :=
+PIN_EDGE_GAP         :=
 SLICE_MASTER         :=
 SOUTH_BAND           :=
-NORTH_BAND           :=
 SLICE_CHANNEL        :=
+SLICE_SIDE           :=
 SEGMENT_SRAM_SLICES  :=
+REGISTER_BLOCK       :=
 PINS_SOUTH           :=
 PINS_SOUTH_CENTRE    :=
 PINS_NORTH           :=
@@ -46,13 +48,14 @@ PINS_WEST            :=
 PINS_EAST            :=
 CORE_MARGIN          := 3.78
 MIN_ROUTING_LAYER    := Metal2
-PIN_LAYER_HORIZONTAL := Metal3
-PIN_LAYER_VERTICAL   := Metal4
+PIN_LAYERS_HORIZONTAL := Metal3 Metal5
+PIN_LAYERS_VERTICAL  := Metal2 Metal4
 
 # Scan
 SCAN_CELL_MAP := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 SCAN_OUT_BUFFER := sg13g2_buf_2
+SCAN_RING       := 25
 
 # Placement
 PLACE_DENSITY  := 0.70
@@ -60,6 +63,6 @@ DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg1
                   sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*
 
 # Floorplan check
-PLACED_UTILIZATION_MAX := 75
-DIE_AREA_MAX           := 7000000
-SCAN_ENABLE_FANOUT_MAX := 16
+PLACED_UTILIZATION_TOLERANCE := 3
+DIE_AREA_MAX                 := 7000000
+SCAN_ENABLE_FANOUT_MAX       := 16

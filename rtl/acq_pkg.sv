@@ -3,7 +3,7 @@
 package acq_pkg;
 
   // Trigger units in each slice
-  localparam int TRIGGER_UNITS = 4;
+  localparam int TRIGGER_UNITS = 5;
 
   // Channel modes
   localparam logic [1:0] MODE_ONE  = 2'd0;

@@ -4,8 +4,11 @@ Runs
 Each row is a run of the flow that decided something. Timing is at the slow
 corner with the grade's derates, after placement with ideal clocks, so hold
 is shown before any repair. Overflow and DRC count come with routing, which
-no run has reached yet (shown as a dash). Area is the placed cell and macro area, and at the
-top it includes the four slices.
+no run has reached yet (shown as a dash). Area is the placed cell and macro
+area, and at the top it includes the four slices. A row that compares two
+versions shows the one that was replaced (``crossing_names`` before the fix,
+``scan_order`` with the striped chains), and the ``west_column`` rows show
+the build as it stands. Where the WNS is positive, it is the worst slack.
 
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 Record                      Level              Reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
@@ -17,12 +20,22 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `read_strips`_              polecat_acq        placement  -3.184    -696.5     not kept   \-        \-     not kept
 `first_placement`_          acq_slice          placement  -0.108    -2.047     -0.359     \-        \-     379,233 (37 %)
 `first_placement`_          polecat_acq        placement  -1.805    -1,029.5   -0.662     \-        \-     4,870,702
+`trigger_units`_            acq_slice, 1 to 5  synthesis  \-        \-         \-         \-        \-     294,045 to 359,936
+`crossing_names`_           polecat_acq        placement  -1.174    -774.9     -0.659     \-        \-     3,187,779
+`scan_order`_               acq_slice          placement  -0.112    -2.006     -0.352     \-        \-     379,817 (62 %)
+`scan_order`_               polecat_acq        placement  -0.431    -0.836     -0.657     \-        \-     3,177,497
+`west_column`_              acq_slice          placement  -0.102    -2.125     -0.395     \-        \-     379,477 (62 %)
+`west_column`_              polecat_acq        placement  +0.227    0          -0.668     \-        \-     3,177,578
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
 .. _floorplan_check_fault: floorplan_check_fault.rst
 .. _read_strips: read_strips.rst
 .. _first_placement: first_placement.rst
+.. _trigger_units: trigger_units.rst
+.. _crossing_names: crossing_names.rst
+.. _scan_order: scan_order.rst
+.. _west_column: west_column.rst
 
 How to repeat a run
 -------------------
@@ -30,5 +43,8 @@ How to repeat a run
 ``make place`` builds both levels through placement, ``make check-floorplan``
 holds the placed levels to the floorplan and scan plan, ``make equivalence``
 proves the synthesized netlists equal to the RTL, and ``make early`` runs the
-sign-off command's early checks on the placed DEF. Each stage keeps its log
+sign-off command's early checks on the placed DEF. ``make trigger-units``
+synthesizes the slice alone at each trigger unit count, and
+``make LEVEL=acq_slice level-check-floorplan CHECK_DEF=FILE`` checks another
+DEF of one level. Each stage keeps its log
 in ``build/<level>/logs`` and its timing report in ``build/<level>/reports``.

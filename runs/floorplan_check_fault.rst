@@ -31,3 +31,28 @@ reported chain 0 as broken after 583 flops. Timing repair had moved that
 register (two buffers and six inverters, an even number, so the chain keeps
 its polarity). The trace now follows up to 40 such cells, and all four chains
 pass with 1,572 or 1,573 flops each.
+
+Check of the west column floorplan
+----------------------------------
+
+The check was brought to the floorplan of the record "Slice outline at 62 %
+utilization": placed utilization within 3 points of 62 %, the memory pairs
+at the west edge clear of the north and south edges, the east column free of
+macros and at least as wide as the north pins, the pin rows at 0.96 um on
+Metal2 and Metal4 in turn, and at the top the south band, the channels, the
+2:1 die within 7 mm2 and the register block by the register port. A copy of
+the placed slice DEF was damaged in two places:
+
+* the pin ``cfg_addr[0]`` moved from Metal4 to Metal3;
+* the lower memory of the lower pair moved from the west edge into the east
+  column.
+
+The check exited with code 1 and named both faults::
+
+   check_floorplan: FAIL  keep-outs and macro halos free of cells (5 keep-outs, 1959 cells inside)
+   check_floorplan: FAIL  north pins pitch and layers (362 ports at 0.96 um on Metal2 and Metal4 in turn, off the row: {cfg_addr[0]})
+   check_floorplan: FAIL  memory pairs face each other at the west edge (R0/MX channel 43.8, R0/MX channel 43.8)
+   check_floorplan: FAIL  east column free of macros (1 macros east of 422.5 um)
+   34 passed, 4 failed
+
+The undamaged DEF passed all 38 items.

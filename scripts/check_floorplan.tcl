@@ -74,8 +74,9 @@ check [expr {$unplaced == 0}] "every instance is placed" "$unplaced unplaced"
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$level eq "acq_slice"} {
-  check [expr {$utilization >= $::env(CORE_UTILIZATION) && $utilization <= $::env(PLACED_UTILIZATION_MAX)}] \
-    "slice utilization" "[format %.1f $utilization]%, from $::env(CORE_UTILIZATION)% to $::env(PLACED_UTILIZATION_MAX)%"
+  set tolerance $::env(PLACED_UTILIZATION_TOLERANCE)
+  check [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= $tolerance}] \
+    "slice utilization" "[format %.1f $utilization]%, planned $::env(CORE_UTILIZATION)% +/- $tolerance%"
 } else {
   set ratio [expr {$die_width / $die_height}]
   check [expr {abs($ratio - $::env(DIE_ASPECT_RATIO)) <= 0.01 * $::env(DIE_ASPECT_RATIO)}] \
@@ -183,6 +184,31 @@ proc check_side {item names edge from to} {
   check $order_ok "$item order" "ascending along the $edge edge"
 }
 
+# Check that a row of ports keeps the planned pitch and takes the vertical layers in turn
+proc check_row {item names} {
+  set pitch $::env(PIN_PITCH)
+  set layers $::env(PIN_LAYERS_VERTICAL)
+  set wrong {}
+  set last {}
+  set index 0
+  foreach name $names {
+    lassign [pin_place $name] side position layer
+    set layer_name [expr {$layer eq "0" ? "" : [$layer getName]}]
+    set vertical [expr {$layer_name ne "" && [$layer getDirection] eq "VERTICAL"}]
+    if {!$vertical || $layer_name ne [lindex $layers [expr {$index % [llength $layers]}]]
+        || ($last ne {} && abs($position - $last - $pitch) > 0.01)} {
+      lappend wrong $name
+    }
+    set last $position
+    incr index
+  }
+  set detail "[llength $names] ports at $pitch um on [join $layers { and }] in turn"
+  if {[llength $wrong] > 0} {
+    append detail ", off the row: [lrange $wrong 0 4]"
+  }
+  check [expr {[llength $wrong] == 0}] "$item pitch and layers" $detail
+}
+
 # Hold the pins to their sides
 set listed {}
 set centre [expr {($die_x0 + $die_x1) / 2}]
@@ -192,8 +218,13 @@ if {$level eq "acq_slice"} {
   check_side "clock pin" clk_sample bottom [expr {$centre - 5}] [expr {$centre + 5}]
   set south [ports_of $::env(PINS_SOUTH)]
   set north [ports_of $::env(PINS_NORTH)]
-  check_side "sample bus" $south bottom $core_x0 $core_x1
-  check_side "north pins" $north top $column_east $core_x1
+  check_side "sample bus over the east column" $south bottom $column_east $core_x1
+  check_side "north pins over the east column" $north top $column_east $core_x1
+  check_row "sample bus" $south
+  check_row "north pins" $north
+  set north_span [expr {[lindex [pin_place [lindex $north end]] 1] - [lindex [pin_place [lindex $north 0]] 1]}]
+  check [expr {$core_x1 - $column_east >= $north_span}] "east column holds the north pin span" \
+    "column [format %.1f [expr {$core_x1 - $column_east}]] um, pins [format %.1f $north_span] um"
   set listed [concat clk_sample $south $north]
 } else {
   set slices [lsort -real -index 1 [lmap macro $macros {
@@ -264,9 +295,17 @@ if {$level eq "acq_slice"} {
   check $ok "memory pairs face each other at the west edge" [join $detail ", "]
   set top [lindex [box [lindex $memories 0 0]] 3]
   set bottom [lindex [box [lindex $memories end 0]] 1]
-  check [expr {$bottom >= ($core_y0 + $core_y1) / 2 && $core_y1 - $top >= $::env(SRAM_NORTH_CLEARANCE) - 4}] \
-    "memory column in the upper half, clear of the north edge" \
-    "from [format %.1f $bottom] to [format %.1f $top] um"
+  set least [expr {$::env(SRAM_EDGE_CLEARANCE) - 4}]
+  check [expr {$bottom - $core_y0 >= $least && $core_y1 - $top >= $least}] \
+    "memory column clear of the north and south edges" \
+    "[format %.1f [expr {$bottom - $core_y0}]] um south, [format %.1f [expr {$core_y1 - $top}]] um north, at least $::env(SRAM_EDGE_CLEARANCE) um"
+  set in_east {}
+  foreach macro $macros {
+    if {[lindex [box $macro] 2] > $column_east + 1e-3} {
+      lappend in_east [$macro getName]
+    }
+  }
+  check [expr {[llength $in_east] == 0}] "east column free of macros" "[llength $in_east] macros east of [format %.1f $column_east] um"
 } else {
   check [expr {[llength $slices] == 4}] "slices" "[llength $slices] found"
   set ok 1
@@ -285,6 +324,9 @@ if {$level eq "acq_slice"} {
     }
   }
   check $ok "slices R0 in order from the west, channels at most $::env(SLICE_CHANNEL) um" [join $detail ", "]
+  set south_band [expr {[lindex [box [lindex $slices 0 0]] 1] - $core_y0}]
+  check [expr {abs($south_band - $::env(SOUTH_BAND)) <= 10}] "south band" \
+    "[format %.1f $south_band] um of core below the slices, planned $::env(SOUTH_BAND) um"
   set ok 1
   set detail {}
   foreach macro $macros {
@@ -303,6 +345,23 @@ if {$level eq "acq_slice"} {
     }
   }
   check $ok "segment memories at the north edge over slice memory columns, west of their north pins, pins south" [join $detail ", "]
+
+  # See that the register block stands by the register port, over the west slice's memory column
+  lassign [box [lindex $slices 0 0]] sx0 sy0 sx1 sy1
+  set west_x [expr {$sx0 + [north_pins_start [[lindex $slices 0 0] getMaster]]}]
+  set members 0
+  set outside 0
+  foreach inst $cells {
+    if {[string match $::env(REGISTER_BLOCK) [$inst getName]]} {
+      incr members
+      lassign [box $inst] x0 y0 x1 y1
+      if {$x1 > $west_x || $y0 < $sy1} {
+        incr outside
+      }
+    }
+  }
+  check [expr {$members > 0 && $outside == 0}] "register block by the register port" \
+    "$members cells, $outside of them east of [format %.1f $west_x] um or below [format %.1f $sy1] um"
 }
 
 # Hold the routing layers and supply pins to the limits

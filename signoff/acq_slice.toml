@@ -48,6 +48,12 @@ load_ff = 20.0
 
 # The ring memory's [[macro]] stands in the included limits
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["tu_hits[0]", "tu_hits[16]", "tu_hits[32]", "tu_hits[48]", "tu_hits[64]"]
+reason = "bit 0 of each unit's tu_hits is tied low by design: a local hit needs a definite change after the first decided position, so position 0 never holds one, and the top resolves that position from the summary fields"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -55,7 +55,7 @@ reason = "four-phase level handshakes, each request and acknowledge through a sy
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.u_reg_block.shadow_*", "u_config.u_reg_block.cmd_bits*"]
+from = ["u_config.u_reg_block.*.q*", "u_config.u_reg_block.cmd_bits*"]
 reason = "shadow registers and command bits hold still from the request's rise until the acknowledge falls, and the sample domain copies them only while its synchronized request is high"
 
 [[crossing]]

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 design=designs/polecat_acq.json
-out=build/tb
+out=${OUT:-build/tb}
 jobs=${JOBS:-4}
 mkdir -p "$out/logs"
 

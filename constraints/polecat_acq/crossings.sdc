@@ -18,10 +18,10 @@ set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_reg] -to $registe
 set_false_path -hold -from [get_clocks clk_sample] -to $sample_reset_view
 set_false_path -hold -from [get_clocks clk_reg] -to $register_reset_view
 
-# Shadow registers and command bits hold still from the request's rise until the
-# acknowledge falls, and the sample domain copies them only while it sees the request.
-# Bound them like the request, so that they settle before the copy, and skip hold.
-set register_held [get_cells {*.shadow_* *.cmd_bits*}]
+# Shadow registers (the reg_shadow outputs) and command bits hold still from the request's
+# rise until the acknowledge falls, and the sample domain copies them only while it sees
+# the request. Bound them like the request, so that they settle before the copy, and skip hold.
+set register_held [get_cells {*.u_reg_block.*.q* *.cmd_bits*}]
 set_max_delay 6.45 -ignore_clock_latency -from $register_held -to [get_clocks clk_sample]
 set_false_path -hold -from $register_held -to [get_clocks clk_sample]
 
