@@ -14,9 +14,12 @@ module slice_memory (
 
   logic         read_request;
   logic [7:0]   read_addr;
+  logic         access_allowed;
   logic         memory_enable;
   logic [7:0]   memory_addr;
   logic [127:0] memory_data;
+  logic         memory_read;
+  logic         capture_now;
 
   // Register the readout pins
   always_ff @(posedge clk_sample or negedge rst_n) begin
@@ -29,8 +32,13 @@ module slice_memory (
     end
   end
 
+  // Allow no access on the edge after a read, so that DOUT stays still until the
+  // capture two edges after the read. The rule is kept in logic, because scan can
+  // load any state before an at-speed capture.
+  assign access_allowed = ~memory_read;
+
   // Share the single port, reads only once the ring has stopped
-  assign memory_enable = write_enable | (read_request & ring_stopped);
+  assign memory_enable = (write_enable | (read_request & ring_stopped)) & access_allowed;
   assign memory_addr   = write_enable ? write_addr : read_addr;
 
   // Place four SRAMs at one address
@@ -45,14 +53,45 @@ module slice_memory (
     );
   end
 
-  // Capture DOUT every cycle with no enable, to leave the whole cycle to the SRAM.
-  // DOUT holds between reads, so the word stays until the next read.
+  // Mark the two cycles after a macro read
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_read <= 1'b0;
+      capture_now <= 1'b0;
+    end else begin
+      memory_read <= memory_enable & ~write_enable;
+      capture_now <= memory_read;
+    end
+  end
+
+  // Capture DOUT on the second edge after the read, with an enable and no clock gate.
+  // The macro's clock to output takes nearly the whole period at the slow corner, and
+  // the path is timed over two cycles.
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       rdo_data <= '0;
-    end else begin
+    end else if (capture_now) begin
       rdo_data <= memory_data;
     end
   end
+
+  // Check the spacing that the two-cycle path relies on
+  /* verilator lint_off SYNCASYNCNET */
+  property read_spacing;
+    @(posedge clk_sample) disable iff (!rst_n)
+      (memory_enable & ~write_enable) |=> ~memory_enable;
+  endproperty
+
+  assert property (read_spacing)
+    else $error("ring SRAM accessed on the edge after a read");
+
+  property write_kept;
+    @(posedge clk_sample) disable iff (!rst_n)
+      write_enable |-> access_allowed;
+  endproperty
+
+  assert property (write_kept)
+    else $error("ring write blocked by a read");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

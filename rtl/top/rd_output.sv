@@ -1,6 +1,8 @@
 // Readout output queue
 
-module rd_output (
+module rd_output #(
+  parameter int DEPTH = 2
+) (
   input  logic         clk_sample,
   input  logic         rst_n,
 
@@ -9,7 +11,7 @@ module rd_output (
   input  logic [127:0] push_data,
   input  logic         push_last,
   input  logic         push_final,
-  output logic [1:0]   free,
+  output logic [$clog2(DEPTH+1)-1:0] free,
 
   // Stream port
   output logic [127:0] rd_data,
@@ -19,17 +21,25 @@ module rd_output (
   output logic         done
 );
 
-  logic [127:0] queue_data [2];
-  logic [1:0]   queue_last;
-  logic [1:0]   queue_final;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [1:0]   count;
-  logic         advance;
-  logic         rd_final;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+
+  logic [127:0]             queue_data [DEPTH];
+  logic [DEPTH-1:0]         queue_last;
+  logic [DEPTH-1:0]         queue_final;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   count;
+  logic                     advance;
+  logic                     rd_final;
+
+  // Step a pointer around the queue
+  function automatic logic [POINTER_WIDTH-1:0] next_pointer(logic [POINTER_WIDTH-1:0] pointer);
+    return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   // Move a queued beat to the output when the output is empty or taken
-  assign advance = (count != 2'd0) & (~rd_valid | rd_ready);
+  assign advance = (count != '0) & (~rd_valid | rd_ready);
 
   // Store pushed beats
   always_ff @(posedge clk_sample) begin
@@ -43,21 +53,21 @@ module rd_output (
   // Track the queue fill
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= 2'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= ~write_pointer;
+        write_pointer <= next_pointer(write_pointer);
       end
       if (advance) begin
-        read_pointer <= ~read_pointer;
+        read_pointer <= next_pointer(read_pointer);
       end
-      count <= count + 2'(push) - 2'(advance);
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(advance);
     end
   end
 
-  assign free = 2'd2 - count;
+  assign free = COUNT_WIDTH'(DEPTH) - count;
 
   // Output registers
   always_ff @(posedge clk_sample or negedge rst_n) begin
@@ -72,7 +82,7 @@ module rd_output (
         rd_last  <= queue_last[read_pointer];
         rd_final <= queue_final[read_pointer];
       end
-      rd_valid <= (count != 2'd0) | (rd_valid & ~rd_ready);
+      rd_valid <= (count != '0) | (rd_valid & ~rd_ready);
     end
   end
 

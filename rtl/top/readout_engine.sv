@@ -37,7 +37,12 @@ module readout_engine (
 );
 
   // Cycles from rdo_read to rdo_data at the slice pins
-  localparam int READ_LATENCY = 3;
+  localparam int READ_LATENCY = 4;
+
+  // Size the output queue so that a second read can go out while the buffer still holds
+  // READ_LATENCY - 2 beats, which keeps the stream at one beat per clock
+  localparam int QUEUE_DEPTH = READ_LATENCY - 1;
+  localparam int FREE_WIDTH  = $clog2(QUEUE_DEPTH + 1);
 
   localparam logic [1:0] ISSUE_IDLE    = 2'd0;
   localparam logic [1:0] ISSUE_WAIT    = 2'd1;
@@ -97,7 +102,7 @@ module readout_engine (
   logic [127:0] beat_data;
   logic [127:0] header;
   logic [127:0] push_data;
-  logic [1:0]   free;
+  logic [FREE_WIDTH-1:0] free;
 
   // Derive the segment and record sizes
   assign offset_mask   = 8'hFF >> seg_log2;
@@ -137,7 +142,7 @@ module readout_engine (
   // Allow a second read only if the first one is sure to be in the buffer before
   // the second one's data replaces it at the slice pins
   assign needed     = {1'b0, rob_count} + {3'd0, next_is_header};
-  assign guaranteed = (needed <= {2'd0, free}) & (~next_is_header | (table_state == TABLE_HELD));
+  assign guaranteed = (needed <= 4'(free)) & (~next_is_header | (table_state == TABLE_HELD));
   assign issue      = (issue_state == ISSUE_READ) & ~read_active
                     & ((inflight == 2'd0) | ((inflight == 2'd1) & guaranteed));
   assign issue_last  = (words_left == 9'd1);
@@ -227,7 +232,7 @@ module readout_engine (
 
   // Fill the buffer with the header, then the words, in stream order. The header
   // waits for the first word of its segment so that no gap follows it.
-  assign rob_pop     = (rob_count != 3'd0) & (free != 2'd0);
+  assign rob_pop     = (rob_count != 3'd0) & (free != '0);
   assign rob_free    = (rob_count == 3'd0) | ((rob_count == 3'd1) & rob_pop);
   assign load_header = rob_free & next_is_header & (table_state == TABLE_HELD)
                      & (pins_full | arrive[READ_LATENCY-2]);
@@ -297,7 +302,9 @@ module readout_engine (
 
   assign push_data = rob_is_header ? header : beat_data;
 
-  rd_output u_output (
+  rd_output #(
+    .DEPTH     (QUEUE_DEPTH)
+  ) u_output (
     .clk_sample(clk_sample),
     .rst_n     (rst_n),
     .push      (rob_pop),
