@@ -121,6 +121,16 @@ the late derate of 1.113 this leaves 5.62 ns of underated slow-corner delay. A
 register-clock path has 19.8 ns. Hold is checked with 0.05 ns of uncertainty at
 the fast corner as well.
 
+SRAM reads are the one exception. The SRAM's clock-to-output takes nearly the
+whole period at the slow corner, so its data output is captured on the second
+edge after the read. ``clocks.sdc`` of each level therefore sets a multicycle
+path of two cycles for setup (and one for hold) from its SRAMs to their capture
+registers, the ring SRAMs to ``u_memory.rdo_data`` in the slice and the
+segment-table SRAMs to ``u_seg_table.read_entry`` and ``read_timestamp`` at the
+top. The exception is valid because the ring and the segment table allow no
+access on the edge after a read. This rule is held in logic in every mode, and
+an assertion checks it in every simulation.
+
 
 Port budgets
 ============
@@ -246,7 +256,8 @@ misses these exceptions shows as a failing path.
      - each domain's synchronized reset
      - ``RESET_B`` of ``u_sample_reset_view`` and ``u_reg_reset_view``
    * - shadow registers and command bits
-     - ``*.shadow_*``, ``*.cmd_bits*``
+     - ``*.u_reg_block.*.q*`` (outputs of the ``reg_shadow`` instances),
+       ``*.cmd_bits*``
      - ``clk_sample`` registers that copy them
    * - command result and status snapshot
      - ``*.cmd_result*``, ``*.status_snapshot*``
@@ -263,6 +274,11 @@ Synthesis and layout
 The SDC files read ``build/grade/grade.sdc`` and ``/opt/signoff/sdc.tcl``, so
 run ``flow/grade.tcl`` before synthesis, and allow synthesis to read both
 folders. Register and pin names in ``crossings.sdc`` are those of the flat
-netlist (``u_config.u_reg_block.shadow_format[0]``, for example). If a register
-of the configuration block is renamed, check that every exception still matches
-its paths.
+netlist. The shadow registers are found by the outputs of their ``reg_shadow``
+instances (``u_config.u_reg_block.g_channel[0].g_unit[1].u_levels.q[3]``, for
+example), and the qualified crossings of the sign-off configuration name the
+same registers (``u_config.u_reg_block.*.q*`` and
+``u_config.u_reg_block.cmd_bits*``). If a register of the configuration block
+is renamed, check that every exception still matches its paths. A pattern that
+matches nothing leaves the path timed between the nearest edges of the two
+clocks, and the early sign-off checks report the unmatched name.

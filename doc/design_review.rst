@@ -6,8 +6,9 @@ The plan of polecat-acq was reviewed before design work, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R10 come from the
 first review of the plan, and S1 to S6 from a second review of the plan and
 the requirements. Each finding below gives the failing case, its severity, the
-fix now in the design, and the test or run that covers it. Test names are
-runs of the top-level testbench.
+fix now in the design, and the test or run that covers it. A name such as
+``+test=sequence`` is a run of the top-level testbench, selected by that
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ runs of the top-level testbench.
      - high
      - Each slice reports a 16-bit hit mask per unit. Stage 8 takes the
        earliest B hit after the earliest A hit.
-     - test=sequence
+     - ``+test=sequence``
    * - R2
      - Ring writes run ahead of the trigger decision, so a ring stops several
        words after the trigger word. With one-word segments the trigger word
@@ -36,7 +37,7 @@ runs of the top-level testbench.
        pretrigger + 1 + posttrigger fits one segment, and there are at most
        32 segments. The register block clamps other settings and reports them
        in CLAMPS.
-     - test=segments
+     - ``+test=segments``
    * - R3
      - Entering state low, slice 1 sets at 16, clears at 18, sets at 20 and
        clears at 30. A glitch narrower than 4 must fire at 18, but a summary
@@ -44,21 +45,21 @@ runs of the top-level testbench.
      - medium
      - The summary carries the first change with its value, the second change
        and the last change. The top resolves the conditional hits at stage 7.
-     - test=triggers
+     - ``+test=trigger_types``
    * - R4
      - High resolution or peak at d = 0 produces 256 bits per clock per slice,
        twice what the ring takes, and half the data is dropped.
      - medium
      - These formats run from d = 1. The register block clamps d and reports
        it in CLAMPS.
-     - test=decimation
+     - ``+test=formats``
    * - R5
      - One channel, sample format, d = 1. A slice word spans two clocks, and
        reading slices 0 to 3 per address streams samples out of time order.
      - medium
      - The readout engine reads a channel's slices at one address and sends
        their chunks interleaved in time order.
-     - test=readout
+     - ``+test=readout_order``
    * - R6
      - A toggle handshake for apply: after a sample domain reset the next apply
        looks complete at once and the slices keep their defaults. A register
@@ -69,7 +70,7 @@ runs of the top-level testbench.
        reset, the configuration is reloaded when the sample domain leaves
        reset, and a register domain reset leaves the running configuration
        alone.
-     - test=resets
+     - ``+test=resets``
    * - R7
      - The slice registered ``rst_n``, ``scan_en`` and ``test_mode``, so a 0
        shifting through a reset flop cleared the chains, and ``scan_en`` fell
@@ -83,9 +84,10 @@ runs of the top-level testbench.
        repair, and segment-table SRAMs over slice 2 left 46 um of Metal1 to
        Metal4 for about 400 nets from slices 2 and 3.
      - high
-     - North band of 245 um. The segment-table SRAMs stand over the SRAM
-       column of slices, never over a slice's pin strip.
-     - placement and global route of the top (runs/)
+     - The north band takes all of the die height above the slices (about
+       800 um) and is mostly empty. The segment-table SRAMs stand over the
+       memory columns of slices 1 and 2, west of their north pins.
+     - placement of the top (global route not yet run)
    * - R9
      - Stage 7 across the slice boundary: 1,380 um of wire, a four-slice state
        join and a 16-bit run add came to about 3.1 ns derated against a
@@ -102,9 +104,10 @@ runs of the top-level testbench.
        5.9 ns derated. A DOUT register in the readout engine, far from the
        SRAM, failed by about 0.25 ns.
      - medium
-     - DOUT is captured in the pin channel beside the SRAM pins with no clock
-       gate in between, and the capture clock may be delayed. The two-cycle
-       fallback is dropped (S6).
+     - DOUT is captured on the second edge after the read, with no clock gate
+       between the SRAM clock and the capturing flop, and the path is timed as
+       a two-cycle path. The fault of the earlier two-cycle read is avoided as
+       given under S6.
      - flat timing (not yet run)
    * - S1
      - Four channels, sample format, d = 4, where a ring word spans 16 clocks.
@@ -115,7 +118,7 @@ runs of the top-level testbench.
      - The ring tag carries the word address and the clock count within the
        word with each clock. Entry A and the header beat hold the address,
        the count, the position and the wrapped flag.
-     - test=segments
+     - ``+test=trigger_point``
    * - S2
      - Four channels, d = 0, ``adc1_valid`` low for 3 clocks. Slice 1 wrote 3
        fewer words, so channel 1 was read out 48 samples out of line. In one
@@ -123,7 +126,7 @@ runs of the top-level testbench.
      - high
      - One common valid, the AND of the four converter valids, drives every
        slice and the combiner. A clock without it changes no state.
-     - test=valids
+     - ``+test=valid_gaps``
    * - S3
      - A register domain reset in the middle of a copy reset the shadows
        asynchronously, so later fields were copied as defaults or while
@@ -134,7 +137,7 @@ runs of the top-level testbench.
        request are not reset asynchronously and return to their defaults
        synchronously once no handshake is in progress. The reload uses the
        same handshake as an apply.
-     - test=resets
+     - ``+test=resets``
    * - S4
      - An apply during a running acquisition changed d in mid-record. An arm
        just after an apply could start on partly old settings. An arm during
@@ -144,7 +147,7 @@ runs of the top-level testbench.
        loading ends, and an arm is otherwise taken only in IDLE with the
        configuration loaded. It is therefore refused during readout. RESULT
        shows each refusal.
-     - test=registers
+     - ``+test=registers``, ``+test=readout_flow``
    * - S5
      - d = 0, 16 segments of 16 words, pretrigger 10. A hit a few clocks after
        the next segment's arm was accepted with stale pretrigger words, and at
@@ -154,13 +157,17 @@ runs of the top-level testbench.
      - Each word is accepted from its own clock's ring tag. The ring must be
        armed, the word must lie in the current segment, and the segment must
        have wrapped or hold at least the pretrigger count of words before it.
-     - test=segments
+     - ``+test=segments``
    * - S6
      - The two-cycle SRAM read fallback held the enable for two edges, so the
        second read drove DOUT while the flop captured the first. The
        exception hid a one-cycle path, also in capture mode.
      - high
-     - The SRAM is enabled for one edge per read, a slice is never read in two
-       consecutive cycles (assertion in the readout engine), and the read is
-       timed as a single-cycle path with no multicycle exception.
-     - test=readout, flat timing (not yet run)
+     - The SRAM is enabled for one edge per read, and no access is allowed on
+       the edge after a read, so DOUT holds still until it is captured on the
+       second edge. The ring and the segment table hold this rule in logic in
+       every mode, capture included, so their multicycle exceptions hide no
+       one-cycle path.
+       The readout engine never reads a slice in two consecutive cycles.
+       Assertions check both.
+     - assertions in every testbench run, flat timing (not yet run)

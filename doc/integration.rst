@@ -2,7 +2,8 @@
 polecat-acq integration
 =======================
 
-``polecat_acq`` is a hard block of 3,740 x 1,870 um on IHP SG13G2. It takes the
+``polecat_acq`` is a hard block on IHP SG13G2 with a 2:1 outline, whose size is
+given in *polecat-acq specification*, section *Floorplan*. It takes the
 four converter buses on its south edge, gives trigger-out and the readout
 stream on its north edge, and is configured through the register port on its
 west edge. Scan and test ports are on the east edge. Its function, ports and
@@ -45,9 +46,12 @@ Resets
 ``rst_sample_n`` and ``rst_reg_n`` are active low. You may assert each one at
 any time and on its own, and release it without regard to the clock, because
 the block synchronizes the release. Hold a reset low for at least two cycles
-of its clock with the clock running. When ``test_mode`` is 1 the block's reset
-synchronizers pass the reset ports straight through, so the tester must then
-drive them synchronously.
+of its clock with the clock running. At power-up, hold both resets low together
+for at least four ``clk_reg`` cycles with both clocks running, so that the
+handshake and shadow registers, which have no reset of their own, also reach
+their defaults. When ``test_mode`` is 1 the block's reset synchronizers pass the
+reset ports straight through, so the tester must then drive them
+synchronously.
 
 A reset of one domain leaves the other working. After a sample domain reset
 the block reloads its configuration by itself, and your software must wait for
@@ -132,21 +136,24 @@ Register master
 
 The master runs on ``clk_reg``. It holds ``reg_req`` with its address,
 direction and data until ``reg_ack`` is high for one cycle, and then drives
-``reg_req`` low for at least one cycle. A COMMAND write is acknowledged only
-when the sample domain has acted on it. The master must therefore not time out
-on it while ``clk_sample`` runs. While the sample domain is in reset, a COMMAND
-write is acknowledged at once with RESULT[16] set. No transfer is acknowledged
-while the register domain itself is in reset.
+``reg_req`` low for at least one cycle. A request that is still high in the
+cycle after ``reg_ack`` is taken as a new transfer. A COMMAND write is
+acknowledged only when the sample domain has acted on it. The master must
+therefore not time out on it while ``clk_sample`` runs. The acknowledge delays
+are listed in *polecat-acq interface*, section *Register port*. While the
+sample domain is in reset, a COMMAND write is acknowledged at once with
+RESULT[16] set. No transfer is acknowledged while the register domain itself is
+in reset.
 
 
 Scan and test
 =============
 
 The block has 20 scan chains. Chains 4\ *k* to 4\ *k* + 3 run through slice
-*k*, and chains 16 to 19 through the top, three of them on ``clk_sample`` and
-one on ``clk_reg``. No chain mixes clock domains. The chain order and lengths
-come with the netlist. Drive ``scan_en`` and ``test_mode`` from your test
-controller.
+*k*, chains 16 to 18 through the top's ``clk_sample`` registers and chain 19
+through its ``clk_reg`` registers. No chain mixes clock domains. The chain
+order and lengths come with the netlist. Drive ``scan_en`` and ``test_mode``
+from your test controller.
 
 .. list-table::
    :header-rows: 1

@@ -168,11 +168,11 @@ at the west.
 Ports of acq_slice
 ==================
 
-``acq_slice`` has one parameter, ``TRIGGER_UNITS`` (written *U* below, 4 by
-default, 1 to 5 accepted). Every port is registered inside the slice except
-``clk_sample``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan chain ends.
-Unit *u* takes bit *u* of a one-bit field, bits [4u+3:4u] of a position and
-bits [16u+15:16u] of ``tu_hits``.
+``acq_slice`` has one parameter, ``TRIGGER_UNITS`` (written *U* below, 1 to 5
+accepted), which takes its default of 5 from ``acq_pkg``. Every port is
+registered inside the slice except ``clk_sample``, ``rst_n``, ``scan_en``,
+``test_mode`` and the scan chain ends. Unit *u* takes bit *u* of a one-bit
+field, bits [4u+3:4u] of a position and bits [16u+15:16u] of ``tu_hits``.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +385,11 @@ with 6 <= *P* <= *W* - 1. The top sends configuration words only in LOADING,
 when every ring is stopped.
 
 A read with ``rdo_read`` at the pins in cycle *n* reads address ``rdo_addr``,
-and ``rdo_data`` holds that word from cycle *n* + 3 until the data of the next
-read arrives. ``rdo_read`` must not be high in two consecutive cycles. A read
-while the ring is armed is ignored, and ``rdo_data`` keeps its last word.
+and ``rdo_data`` holds that word from cycle *n* + 4 until the data of the next
+read arrives. ``rdo_read`` must not be high in two consecutive cycles. The
+slice allows no access to its ring on the clock edge after a read, so the
+second of two such reads would be lost. A read while the ring is armed is
+ignored, and ``rdo_data`` keeps its last word.
 
 
 Converter buses
@@ -418,10 +420,11 @@ Readout stream
 A beat moves at a rising edge of ``clk_sample`` at which ``rd_valid`` and
 ``rd_ready`` are both high. Once ``rd_valid`` is high it stays high, with the
 same ``rd_data`` and ``rd_last``, until the beat is taken. Only a sample domain
-reset ends a beat early. ``rd_valid`` is low outside READOUT. After the first
-beat of a readout the stream delivers one beat in every cycle in which
-``rd_ready`` is high. You may hold ``rd_ready`` low for any time, and
-nothing is lost, because acquisition is stopped during readout.
+reset ends a beat early. ``rd_valid`` is low outside READOUT. The first beat of
+a readout is valid 14 cycles after the sequencer enters READOUT, and from then
+on the stream delivers one beat in every cycle in which ``rd_ready`` is high.
+You may hold ``rd_ready`` low for any time, and nothing is lost, because
+acquisition is stopped during readout.
 
 A readout is *S* segments of 1 + 4\ *R* beats each, and ``rd_last`` is high on
 the last beat of each segment. The order of the beats and the header layout are
@@ -433,16 +436,48 @@ Register port
 
 You start a transfer by driving ``reg_req`` high with ``reg_addr``,
 ``reg_write`` and ``reg_wdata``, and you hold all four until ``reg_ack`` is
-high. ``reg_ack`` is high for exactly one cycle, and for a read ``reg_rdata``
-is valid in that cycle. ``reg_req`` must then be low for at least one cycle
-before the next transfer. There is one transfer at a time.
+high. ``reg_ack`` is a one-cycle pulse, and for a read ``reg_rdata`` is valid
+in that cycle. A request is taken in any cycle in which ``reg_req`` is high and
+``reg_ack`` is low, so ``reg_req`` must be low for at least one cycle after the
+acknowledge before the next transfer. There is one transfer at a time.
 
-Most transfers are acknowledged after a fixed delay. A write to COMMAND is
-acknowledged when its handshake with the sample domain completes, which for an
-APPLY is after LOADING has ended. By then RESULT shows the outcome, and STATUS,
-EFFECTIVE and CLAMPS show the effect of the command. A write to a shadow
-register while a handshake is in progress is acknowledged after the handshake
-ends. No transfer is acknowledged while the register domain is in reset.
+A write to COMMAND is acknowledged once its handshake with the sample domain
+has completed, which for an APPLY is after LOADING has ended, and once a status
+round that started after the handshake has completed too. By then RESULT shows
+the outcome, and STATUS, EFFECTIVE and CLAMPS read right after the acknowledge
+show the effect of the command. A write to a shadow register while a command
+handshake or the reload is in progress is held until it ends. No transfer is
+acknowledged while the register domain is in reset.
+
+The table gives the delay from the first cycle in which ``reg_req`` is high to
+the cycle in which ``reg_ack`` is high, in ``clk_reg`` cycles. A delay of 1 is
+an acknowledge in the cycle after the request first appears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Transfer
+     - ``reg_ack`` delay
+   * - read
+     - 1
+   * - read in the first cycle after a register domain reset
+     - 2
+   * - read of STATUS, EFFECTIVE or CLAMPS after a register domain reset
+     - until the first fresh snapshot, about 6
+   * - read of a shadow register after a register domain reset that ended
+       during a handshake
+     - until the shadows hold their defaults, about 10
+   * - write to a shadow register
+     - 1, or longer while a handshake runs (up to 12 seen)
+   * - write to a read-only or unmapped address
+     - 1
+   * - COMMAND write while STATUS[16] is set
+     - 1, with RESULT = 0x00010000
+   * - COMMAND write without APPLY
+     - 11 to 17
+   * - COMMAND write with APPLY
+     - 14 to 23, growing with ``TRIGGER_UNITS``
 
 Register map
 ============
@@ -540,7 +575,7 @@ channels 0 and 1.
    * - ID
      - [7:0]
      - units
-     - 4
+     - 5
      - ``TRIGGER_UNITS``
    * - CONTROL
      - [1:0]
@@ -710,16 +745,16 @@ channels 0 and 1.
      - 0
      - upper pulse width
 
-The ID register reads 0x50430104 with four trigger units. The RW registers are
+The ID register reads 0x50430105 with five trigger units. The RW registers are
 shadow registers in the register domain, and they read back what you wrote.
 EFFECTIVE and CLAMPS describe the active configuration, set by the last APPLY
 that was taken or by the reload after a sample domain reset. STATUS, EFFECTIVE
-and CLAMPS are snapshots taken in the sample domain and are at most
-*to be measured* ``clk_reg`` cycles old. STATUS[16] is the register domain's
-own synchronized view and is always current. While the sample domain is in
-reset, and after a register domain reset until the first new snapshot, STATUS
-reads 0 apart from bit 16, EFFECTIVE reads 0x00007F80 (pretrigger 128,
-posttrigger 127) and CLAMPS reads 0.
+and CLAMPS are snapshots taken in the sample domain, which a status handshake
+refreshes continuously. STATUS[16] is the register domain's own synchronized
+view and is always current. While the sample domain is in reset, STATUS reads
+0 apart from bit 16, EFFECTIVE reads 0x00007F80 (pretrigger 128, posttrigger
+127) and CLAMPS reads 0. After a register domain reset, a read of any of these
+three is held until the first fresh snapshot has arrived.
 
 Commands
 --------
@@ -779,12 +814,12 @@ resource.
    * - ABORT in IDLE, LOADING or READOUT
      - Refused (RESULT[10]). A readout runs to its end.
    * - ABORT in the cycle in which a trigger is accepted
-     - The ABORT is taken, no freeze is sent, and the acquisition ends in IDLE
-       with nothing read out. Whether that trigger still pulses
+     - The ABORT wins. It is taken, no freeze is sent, and the acquisition
+       ends in IDLE with nothing read out. Whether that trigger still pulses
        ``trig_valid`` is free.
-   * - ABORT in POST while the rings stop
-     - The ABORT is taken. Every ring is stopped and no further segment is
-       armed.
+   * - ABORT in POST in the cycle in which the rings are seen stopped
+     - The ABORT wins. Every ring is halted, no further segment is armed, and
+       nothing is read out.
    * - Shadow register write during a handshake
      - The write is held (no ``reg_ack``) until the handshake ends. It takes
        effect in the shadow after the copy, and the copy holds the old value.
@@ -828,8 +863,8 @@ high. No port accepts a transfer while the logic behind it is in reset.
 
 A reset of the sample domain alone has these effects at the ports:
 
-- ``rd_valid`` goes low at once, even in the middle of a beat, and the readout
-  ends without ``rd_last``.
+- ``rd_valid``, ``rd_last`` and ``rd_data`` are cleared at once, even in the
+  middle of a beat, and the readout ends without a last beat.
 - ``trig_valid``, ``trig_position`` and ``trig_timestamp`` are 0.
 - The converter buses are ignored until the slices leave reset, two
   ``clk_sample`` cycles after the top's sample logic.
@@ -854,8 +889,8 @@ A reset of the register domain alone has these effects at the ports:
   handshake in progress at the reset has ended. A shadow read or write that
   arrives before then is held until they have, so every read after the reset
   returns the defaults.
-- STATUS, EFFECTIVE and CLAMPS read as given under *Register map* until the
-  first snapshot after the reset.
+- A read of STATUS, EFFECTIVE or CLAMPS is held until the first snapshot after
+  the reset has arrived.
 - The active configuration, the acquisition, ``trig_*`` and the readout stream
   are untouched.
 
@@ -863,7 +898,7 @@ A reset of the register domain alone has these effects at the ports:
 Values to be measured
 =====================
 
-The following values depend on the implementation and will be filled in from
+The following value depends on the implementation and will be filled in from
 the testbench.
 
 .. list-table::
@@ -872,15 +907,5 @@ the testbench.
 
    * - Value
      - Figure
-   * - ``reg_ack`` delay of a transfer other than a COMMAND write
+   * - largest age of the STATUS, EFFECTIVE and CLAMPS snapshot
      - *to be measured* ``clk_reg`` cycles
-   * - ``reg_ack`` delay of a COMMAND write (handshake)
-     - *to be measured*
-   * - age of the STATUS, EFFECTIVE and CLAMPS snapshot
-     - *to be measured* ``clk_reg`` cycles
-   * - LOADING duration (at least 2 + 3 x ``TRIGGER_UNITS``)
-     - *to be measured* ``clk_sample`` cycles
-   * - READOUT entry to the first beat
-     - *to be measured* ``clk_sample`` cycles
-   * - readout skid buffer depth
-     - *to be measured* beats

@@ -15,8 +15,8 @@ The design has two levels. ``acq_slice`` is hardened once and placed four
 times (``u_slice_0`` to ``u_slice_3``). ``polecat_acq`` is the top level and
 contains the input capture and crossbar, the trigger combiner, the acquisition
 sequencer, the timestamp, the segment table, the readout engine and the
-register block. The planned size is about 28,000 cells per slice with four
-trigger units, 20,000 cells at the top, and 18 SRAM macros of 256 x 32 bits
+register block. Each slice has five trigger units and synthesizes to about
+10,700 standard cells. The block contains 18 SRAM macros of 256 x 32 bits
 (16 in the rings and 2 in the segment table). The rings accept a word per
 clock without stalling. In one-channel mode at d = 0 the block stores 64
 samples per clock.
@@ -169,11 +169,11 @@ Trigger units
 =============
 
 Each slice has ``TRIGGER_UNITS`` trigger units. This is a parameter of
-``acq_slice`` (4 planned, 1 to 5 accepted), and the top takes the same value
-from ``acq_pkg`` without overriding it. Unit *u* of slice *k* uses the
-configuration of unit *u* of the channel that slice *k* belongs to. A unit is
-set by an upper and a lower 8-bit level, a type, a polarity and two 16-bit
-widths, ``width_a`` and ``width_b``.
+``acq_slice`` (1 to 5 accepted) with its default from ``acq_pkg``, where it is
+set to 5, and the top takes the same value from ``acq_pkg`` without overriding
+it. Unit *u* of slice *k* uses the configuration of unit *u* of the channel
+that slice *k* belongs to. A unit is set by an upper and a lower 8-bit level, a
+type, a polarity and two 16-bit widths, ``width_a`` and ``width_b``.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +564,14 @@ until LOADING ends.
 When a trigger for clock *t* is accepted, the sequencer writes the segment
 table entry, sends ``ctl_freeze`` with ``ctl_last_offset`` =
 (offset(*t*) + *P*) mod *W*, and enters POST. offset(*t*) is
-``ring_addr`` mod *W* from the tag of clock *t*. When the slices report
-``ring_stopped``, the sequencer arms the next segment and returns to WAIT, or
-after the last segment enters READOUT. When the readout of the last segment
-ends, it returns to IDLE.
+``ring_addr`` mod *W* from the tag of clock *t*. Two cycles after the last of
+the four ``ring_stopped`` rises, the sequencer arms the next segment and
+returns to WAIT, or after the last segment enters READOUT. It returns to IDLE
+two cycles after the final beat of the readout is taken.
 
 ABORT is taken in WAIT and POST only. It sends ``ctl_halt`` and returns to
-IDLE, and nothing is read out.
+IDLE, and nothing is read out. An ABORT wins over a trigger or a stop of the
+rings in the same cycle, so no freeze is sent and no further segment is armed.
 
 ``ctl_arm``, ``ctl_freeze`` and ``ctl_halt`` reach all four slices through one
 register stage each, so all sixteen ring SRAMs stop on the same word. If the
@@ -609,6 +610,12 @@ segment is one header beat followed by four data beats for each record word
 *s* x *W* + ((offset(trigger) - *N* + *i*) mod *W*), where offset(trigger) is
 the trigger word's address in entry A modulo *W*. ``rd_last`` marks the last
 beat of each segment. A segment is 1 + 4\ *R* beats long.
+
+The engine reads the four slices at one address into a reorder buffer of
+512 bits (four beats), which feeds a queue of three beats and then the output
+register. ``rd_ready`` acts on the output stage only. A slice word waits at the
+slice's read port until the reorder buffer has room for it, so a low
+``rd_ready`` holds back the reads and loses no data.
 
 Header beat
 -----------
@@ -721,9 +728,11 @@ own for each slice.
    * - 10 + 4\ *u*
      - [15:0] ``width_a``, [31:16] ``width_b`` of unit *u*
 
-Because the top sends each slice all of its words, LOADING takes at least
-2 + 3 x ``TRIGGER_UNITS`` cycles. After a reset a slice holds the register
-defaults (*e* = 0, format 0, ``seg_log2`` = 0 and the unit defaults).
+The top sends each slice all of its words, addresses 0 and 1 first and then
+8 + 4\ *u*, 9 + 4\ *u* and 10 + 4\ *u* for each unit *u* in turn. LOADING lasts
+3 x ``TRIGGER_UNITS`` + 4 ``clk_sample`` cycles, 19 with five units. After a
+reset a slice holds the register defaults (*e* = 0, format 0, ``seg_log2`` = 0
+and the unit defaults).
 
 The sample domain reports its state, the effective settings and the clamps
 back as a snapshot, through a second four-phase handshake that repeats
@@ -747,8 +756,12 @@ A reset of the sample domain alone stops acquisition and readout at once,
 returns the slices to their defaults and restarts the timestamp. The shadow
 registers keep their values. Once the sample domain is out of reset, the
 register domain reloads the active configuration from the shadows through the
-same handshake as an APPLY. A command given before the reload has ended waits
-for it, so no ARM is taken before the configuration is loaded.
+same handshake as an APPLY. The reload takes priority over a COMMAND write
+that is waiting, and it does not change RESULT. A command given before the
+reload has ended waits for it, so no ARM is taken before the configuration is
+loaded. The synchronizers of the two handshake requests are not reset, so after
+its reset the sample domain takes no request until it has seen both requests
+low. A request raised before the reset is therefore never taken as a new one.
 
 A reset of the register domain alone returns the shadow registers to their
 defaults and clears RESULT. The running configuration, the acquisition and the
@@ -764,19 +777,108 @@ The outcomes seen at the ports are listed in *polecat-acq interface*, section
 Floorplan
 =========
 
-Die
+Slice
+-----
+
+The slice outline is derived from the synthesized netlist, so that placement
+comes out at about 62% utilization. The plan's slice of 880 x 1,525 um, with
+the SRAM column in its upper half, was sized for an estimate of 28,000 cells,
+and synthesis gives far fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRIGGER_UNITS``
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - slice cells after synthesis
+     - 5,877
+     - 7,015
+     - 8,308
+     - 9,505
+     - 10,657
+
+The design uses five units, the count nearest the plan's 28,000 cells. The
+outline is computed from the synthesized netlist as follows:
+
+- placed area = cell area + scan swap + repair allowance + memories, where the
+  scan swap is the area that the scan flops add over the flops they replace
+  and the repair allowance is 11% of the cell area,
+- core area = placed area / 0.62,
+- core width = memory column + east column, where the east column is as wide
+  as the north pin row (0.96 um per pin and 10 um at each end),
+- core height = core area / core width.
+
+The outline adds the core margin and is rounded up to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four units
+     - Five units
+   * - slice outline
+     - 793.92 x 786.24 um
+     - 824.64 x 797.58 um
+   * - north pins
+     - 362
+     - 394
+   * - placed utilization
+     - 62.0%
+     - 61.8%
+
+The four-unit figures are those of the run *Slice outline at 62 %
+utilization*, and the five-unit figures those of the run *Trigger unit count
+of the slice*.
+
+Because the SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, a row of
+SRAMs across the slice would cut all north-south routing. The four ring SRAMs
+(416.64 x 118.78 um each) therefore stand in one column along the west edge,
+centred between the north and south edges and at least 60 um clear of each,
+as two pairs. In a pair the upper SRAM is placed R0 and the lower one MX, so
+that their pins face each other across a pin channel of about 44 um, in which
+cell density is held to 60%. No cells are placed in the gap between the pairs.
+The east column is free of macros over the full height and holds the trigger
+units and the north-south buses.
+
+The 129 ``smp_*`` pins are on the south edge and all other pins on the north
+edge, both rows centred over the east column at 0.96 um per pin. The pins
+alternate between Metal2 and Metal4, so pins on one layer are four tracks
+apart. The north edge holds 234 + 32 x ``TRIGGER_UNITS`` pins. ``clk_sample``
+is at the middle of the south edge.
+
+Top
 ---
 
-A 2:1 die of 7 mm\ :sup:`2` is at most 3,742 um wide and 1,871 um high. The
-height holds the south band (100 um), a slice (1,525 um) and the north band
-(245 um), 1,870 um in all. The width holds four slices (3,520 um), three plain
-channels of 40 um and 50 um at each side edge, 3,740 um in all. The die is
-3,740 x 1,870 um, 6.99 mm\ :sup:`2`.
+The top is a 2:1 die built from four slices. The slices stand side by side,
+``u_slice_0`` at the west, with plain channels of at most 40 um between them
+(39.84 um on the site grid) and 40.32 um at each side edge. The die is as wide
+as the four slices, three channels and two sides, and its height is half its
+width, rounded to the row grid. The slices stand on a south band of about
+95 um (94.5 um of core), and the north band takes the rest of the height.
+Because the die keeps its 2:1 outline while the slices came out small, the
+north band is far higher than the top's logic needs and is mostly empty.
 
-There is no spare area. A slice larger than about 880 x 1,526 um makes the die
-larger than 7 mm\ :sup:`2`. If the slice synthesizes larger than planned,
-``TRIGGER_UNITS`` is lowered (about 4,800 cells, or 223 um of slice height,
-per unit) rather than the die enlarged.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four units
+     - Five units
+   * - die
+     - 3,375.84 x 1,689.66 um
+     - about 3,499 x 1,750 um
+   * - die area
+     - 5.70 mm\ :sup:`2`
+     - about 6.1 mm\ :sup:`2`
+
+The four-unit die was built in the run *Slice outline at 62 % utilization*.
+The five-unit die follows from the slice of the run *Trigger unit count of the
+slice*, and the top is being rebuilt at that size. Both are within the
+7 mm\ :sup:`2` limit.
 
 .. list-table::
    :header-rows: 1
@@ -785,44 +887,26 @@ per unit) rather than the die enlarged.
      - Size
      - Contents
    * - south band
-     - 3,740 x 100 um
+     - die width x about 95 um
      - stage 1 capture and stage 2 crossbar registers
    * - slices 0 to 3
-     - 880 x 1,525 um each, west to east
+     - one slice each, west to east
      - ``u_slice_0`` to ``u_slice_3``
    * - channels
      - at most 40 um wide
      - clock branch (central channel), a few control and scan nets
    * - north band
-     - 3,740 x 245 um
-     - combiner, sequencer, timestamp and readout near the centre, register
-       block at the west end, two segment-table SRAMs at the north edge
+     - die width x the rest of the height
+     - register block at the west end, two segment-table SRAMs at the north
+       edge, the rest of the top's logic
 
-Slice
------
-
-The slice outline is set from the first synthesis at 62% utilization of the
-area outside the SRAMs. The four ring SRAMs (416.64 x 118.78 um each) take
-0.198 mm\ :sup:`2` of the 1.342 mm\ :sup:`2` outline, which leaves
-1.144 mm\ :sup:`2` and thus 0.709 mm\ :sup:`2` of cells at 62%. At 28,000 cells
-this is about 25 um\ :sup:`2` per cell, a mean in which scan flops
-(``sg13g2_sdfrbpq_1``, 63.5 um\ :sup:`2`) take a large share.
-
-Because the SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, a row of
-SRAMs across the slice would cut all north-south routing. The four SRAMs
-therefore stand in one column along the west edge, in the upper half and clear
-of the north edge, as two pairs. In a pair the upper SRAM is placed R0 and the
-lower one MX, and their pins face each other across a pin channel of about
-40 um that holds the write and read data registers. A pair is 277.6 um high
-and both pairs 555.1 um, which fits in the upper half (762.5 um). The east
-column, about 463 um wide, is free of macros over the full height and holds
-the trigger units and the north-south buses.
-
-The inputs ``smp_*`` are on the south edge and the clock pin at the centre of
-the south edge. All other pins are on the north edge over the east column. At
-four trigger units the north edge has 362 pins (1 + 32 x ``TRIGGER_UNITS`` of
-them ``tu_*``), about one pin per 1.3 um, or one pin per 2.7 tracks of Metal2
-or Metal4 (0.48 um pitch).
+The segment-table SRAMs stand at the north edge, placed R0 so that their pins
+face south, over the memory columns of slices 1 and 2 and west of those
+slices' north pins. The nets from the slice pins therefore rise into free
+rows. The register block is fenced at the west end of the north band, over the
+memory column of slice 0 and from the top of the slices to the north edge,
+beside the register port. The rest of the top's logic is placed freely in the
+north band.
 
 Bands and channels
 ------------------
@@ -830,32 +914,25 @@ Bands and channels
 The south band holds 1,029 flops (4 x 129 at capture and 4 x 128 + 1 at the
 crossbar) and the multiplexers of the 512 crossbar bits. Each converter bus
 enters below the slice that takes it in four-channel mode, lanes in order,
-``adc0`` at the west, and is captured there. Its depth is set by the crossbar's
-horizontal wiring. At most 256 nets cross any slice boundary (between slices 1
-and 2, 224 at the other two), against 476 horizontal tracks on Metal3 and
-Metal5 (0.42 um pitch) in 100 um, which leaves room for the power straps and
-local wiring.
-
-The north band holds the rest of the top, about 18,400 cells or
-0.40 mm\ :sup:`2`, beside the two segment-table SRAMs (0.099 mm\ :sup:`2`).
-At 245 um this is about 50% of the free area before the clock tree and
-repair. The segment-table SRAMs stand at the north edge with their pins facing
-south, over the west (SRAM-column) part of slices and never over a slice's
-north pin strip, so that the nets from the slice pins rise into free rows.
-Their outputs are registered in the strip right below their pins.
+``adc0`` at the west, and is captured there. At most 256 nets cross any slice
+boundary (between slices 1 and 2, 224 at the other two), against about 450
+horizontal tracks on Metal3 and Metal5 (0.42 um pitch) in the band, which
+leaves room for the power straps and local wiring.
 
 The channels between slices carry the ``clk_sample`` branch (central channel)
-and a few control, reset and scan nets between the bands. A width of 40 um is
-ample for them. The side edges hold the pin access of the register port (west)
-and the scan port (east).
+and a few control, reset and scan nets between the bands. No cells are placed
+in them, and a width of 40 um is ample.
 
 Pins of the top
 ---------------
 
-``clk_sample`` and ``rst_sample_n`` are at the centre of the south edge and the
-converter buses along it. ``trig_*`` and ``rd_*`` are on the north edge.
-``reg_*``, ``clk_reg`` and ``rst_reg_n`` are on the west edge. ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out`` are on the east edge.
+``clk_sample`` and ``rst_sample_n`` are at the centre of the south edge, and
+each converter bus is spread along the south edge below its slice. ``trig_*``
+and ``rd_*`` are on the north edge between the two segment-table SRAMs.
+``reg_*``, ``clk_reg`` and ``rst_reg_n`` are on the west edge, and
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` on the east edge, both
+beside the north band. Pins on the north and south edges take Metal2 and
+Metal4, and pins on the side edges Metal3 and Metal5.
 
 Power grid and IR drop
 ----------------------
@@ -968,13 +1045,19 @@ SRAM read
 ---------
 
 The SRAM's clock-to-output is about 5.2 ns at the slow corner and 5.8 ns
-derated. Of the 6.25 ns after uncertainty, 0.45 ns remains for the output wire
-and the setup of the capturing flop. The output is therefore captured in the
-pin channel next to the SRAM pins, the capture clock may be delayed against
-the SRAM clock, and the read is a single-cycle path with no multicycle
-exception. The SRAM is enabled for one clock edge per read, and the top never
-reads a slice in two consecutive cycles, which an assertion in the readout
-engine checks. The segment-table SRAMs are read the same way.
+derated. Together with the setup of the capturing flop (about 0.4 ns) this
+takes nearly all of the 6.25 ns left after uncertainty, before any wire is
+added. An SRAM read is therefore a two-cycle path. The SRAM is enabled for one
+clock edge per read, and its output is captured on the second edge after the
+read. No access is allowed on the edge in between, so that the output holds
+still until it is captured.
+
+The ring and the segment table each hold this rule in logic in every mode,
+because scan can load any state before an at-speed capture, and an assertion
+checks it in each. The constraints of each level carry a two-cycle exception
+from the SRAMs to their capture registers. The readout engine never reads a
+slice in two consecutive cycles, which an assertion in the readout engine
+checks.
 
 
 Scan
@@ -982,9 +1065,9 @@ Scan
 
 Each slice has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``), which
 are chains 4\ *k* to 4\ *k* + 3 of the top for slice *k*. The top has four
-chains of its own, 16 to 19, three on ``clk_sample`` and one on ``clk_reg``.
-No chain mixes clock domains or ends on the first stage of a synchronizer. The
-``reset_dist`` flops are kept off the chains, so shifting cannot reset a
-slice. ``scan_en`` is driven through a buffer tree. ``rst_n``, ``scan_en`` and
-``test_mode`` are not registered in the slice, and the chains are stitched by
-the flow (``scan_out`` is tied to 0 in the RTL).
+chains of its own, chains 16 to 18 on ``clk_sample`` and chain 19 on
+``clk_reg``. No chain mixes clock domains or ends on the first stage of a
+synchronizer. The ``reset_dist`` flops are kept off the chains, so shifting
+cannot reset a slice. ``scan_en`` is driven through a buffer tree. ``rst_n``,
+``scan_en`` and ``test_mode`` are not registered in the slice, and the chains
+are stitched by the flow (``scan_out`` is tied to 0 in the RTL).
