@@ -55,6 +55,7 @@ module trig_combiner import acq_pkg::*; (
     return slice;
   endfunction
 
+  // Channels of the mode
   function automatic logic channel_present(input logic [1:0] mode, input logic [1:0] channel);
     return mode[1] || (mode[0] && !channel[1]) || channel == 2'd0;
   endfunction
@@ -172,7 +173,7 @@ module trig_combiner import acq_pkg::*; (
 
     // Select the source unit in every slice
     always_comb begin
-      source_ok[x]       = channel_present(chan_mode, source_channel[x]) && 32'(source_unit[x]) < UNITS;
+      source_ok[x]       = channel_present(chan_mode, source_channel[x]);
       source_config[x]   = '0;
       carry_state_source = 1'b0;
       carry_run_source   = 16'hFFFF;
@@ -342,9 +343,12 @@ module trig_combiner import acq_pkg::*; (
   end
 
   // Stage 8: earliest qualifying hit of an accepted word
+  logic word_open;
   logic trigger;
   logic [63:0] first_hit;
   logic [63:0] stage8_first_hit;
+
+  assign word_open = stage7_open && stage7_segment == seq_segment;
 
   trig_sequence u_sequence (
     .clk_sample(clk_sample),
@@ -352,7 +356,7 @@ module trig_combiner import acq_pkg::*; (
     .sequence_en(source.sequence_en),
     .a_hits(stage7_hits[0]),
     .b_hits(stage7_hits[1]),
-    .word_open(stage7_open && stage7_segment == seq_segment),
+    .word_open(word_open),
     .seq_wait(seq_wait),
     .seq_restart(seq_restart),
     .trigger(trigger),

@@ -24,11 +24,13 @@ module trig_conditional import acq_pkg::*; (
   logic [16:0] limit_b;
   logic long_below_a;
   logic long_above_b;
+  logic long_width_ok;
   logic long_hit;
   logic short_valid;
   logic [3:0] short_width;
   logic short_below_a;
   logic short_above_b;
+  logic short_width_ok;
   logic short_hit;
   logic hit_first;
   logic hit_second;
@@ -47,8 +49,8 @@ module trig_conditional import acq_pkg::*; (
     limit_high = limit[16:4];
     if (low[4]) begin
       high_below = limit_high != '0 && high < limit_high - 13'd1;
-      high_equal = limit_high != '0 && high == limit_high - 13'd1;
-      high_above = limit_high == '0 || high >= limit_high;
+      high_equal = high == limit_high - 13'd1;
+      high_above = high >= limit_high;
     end else begin
       high_below = high < limit_high;
       high_equal = high == limit_high;
@@ -83,8 +85,8 @@ module trig_conditional import acq_pkg::*; (
   assign limit_a = {1'b0, width_a};
   assign limit_b = {&width_b, width_b};
 
-  assign {long_above_b, long_below_a} = {compare_width(entry_run, long_pos, limit_b) == 2'b10,
-                                         compare_width(entry_run, long_pos, limit_a) == 2'b01};
+  assign long_below_a = compare_width(entry_run, long_pos, limit_a) == 2'b01;
+  assign long_above_b = compare_width(entry_run, long_pos, limit_b) == 2'b10;
 
   // A run that starts at the first change and ends at the second is shorter than a word
   assign short_valid = change_first && second_valid;
@@ -93,27 +95,27 @@ module trig_conditional import acq_pkg::*; (
   assign short_below_a = width_a[15:4] != '0 || short_width < width_a[3:0];
   assign short_above_b = width_b[15:4] == '0 && short_width > width_b[3:0];
 
-  // Test the widths of pulses of the configured value
+  // Test the widths against the type
   always_comb begin
-    long_hit  = 1'b0;
-    short_hit = 1'b0;
     case (kind)
       TYPE_GLITCH: begin
-        long_hit  = long_below_a;
-        short_hit = short_below_a;
+        long_width_ok  = long_below_a;
+        short_width_ok = short_below_a;
       end
       TYPE_WIDTH: begin
-        long_hit  = !long_below_a && !long_above_b;
-        short_hit = !short_below_a && !short_above_b;
+        long_width_ok  = !long_below_a && !long_above_b;
+        short_width_ok = !short_below_a && !short_above_b;
       end
       default: begin
-        long_hit  = 1'b0;
-        short_hit = 1'b0;
+        long_width_ok  = 1'b0;
+        short_width_ok = 1'b0;
       end
     endcase
-    long_hit  = long_hit && long_valid && entry_state == !polarity;
-    short_hit = short_hit && short_valid && first_value == !polarity;
   end
+
+  // Keep pulses of the configured value
+  assign long_hit  = long_width_ok && long_valid && entry_state == !polarity;
+  assign short_hit = short_width_ok && short_valid && first_value == !polarity;
 
   // Mark the first and second changes that hit
   assign hit_first  = edge_first || (long_hit && change_first);

@@ -16,6 +16,7 @@ module trig_entry #(
 
   logic [LANES-1:0] restart;
 
+  // Add and hold at 65535
   function automatic logic [15:0] add_saturated(input logic [15:0] run, input logic [7:0] step);
     logic [16:0] sum;
     sum = {1'b0, run} + 17'(step);

@@ -21,6 +21,7 @@ module trig_sequence (
   logic [63:0] after_a;
   logic [63:0] candidates;
   logic [63:0] after_candidate;
+  logic any_candidate;
 
   // Clear both flags in the cycle the segment is armed
   assign a_seen_now = a_seen && !seq_restart;
@@ -57,7 +58,19 @@ module trig_sequence (
   );
 
   assign first_hit = candidates & ~after_candidate;
-  assign trigger = accept && |candidates;
+
+  // Decide the trigger from the three sets in parallel, to keep the flag selection off the long path
+  always_comb begin
+    if (!sequence_en) begin
+      any_candidate = |a_hits;
+    end else if (a_seen_now) begin
+      any_candidate = |b_hits;
+    end else begin
+      any_candidate = |(b_hits & after_a);
+    end
+  end
+
+  assign trigger = accept && any_candidate;
 
   // Remember an A hit that found no later B
   always_ff @(posedge clk_sample or negedge rst_n) begin
