@@ -8,12 +8,13 @@ include tools/tools.mk
 include flow/settings.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place abstract images check-floorplan equivalence early ci clean trigger-units FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds abstract images check-floorplan equivalence early ci clean \
+  trigger-units FORCE
 
 all: place
 
 # Run a target at every level in turn
-synth floorplan pdn scan place images:
+synth floorplan pdn scan place cts route final gds images:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || exit 1; done
 
 # Check every level, and fail at the end if any failed
@@ -34,13 +35,14 @@ equivalence:
 early: place
 	@for level in $(LEVELS); do signoff run -j $(THREADS) signoff/$$level.toml --early build/$$level/3_place.def || exit 1; done
 
-ci: place check-floorplan equivalence early
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 
 # Long-life grade from the kit
-$(GRADE_SDC): flow/grade.tcl
+$(GRADE_SDC) $(GRADE_TCL) &: flow/grade.tcl
 	tclsh flow/grade.tcl
 
 ifdef LEVEL
@@ -66,9 +68,13 @@ LIBS_TYP    := $(CELL_LIB_TYP) $(SRAM_LIB_TYP) $(SLICE_VIEWS)/acq_slice_typ.lib
 LIBS_FAST   := $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(SLICE_VIEWS)/acq_slice_fast.lib
 SYNTH_BLACKBOXES := acq_slice
 SLICE_INPUTS := $(SLICE_VIEWS)/acq_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/acq_slice_$(corner).lib)
+BLOCK_GDS    := build/acq_slice/6_final.gds
 
 $(SLICE_INPUTS): FORCE
 	@$(MAKE) --no-print-directory LEVEL=acq_slice level-abstract
+
+$(BLOCK_GDS): FORCE
+	@$(MAKE) --no-print-directory LEVEL=acq_slice level-gds
 else
 MACRO_LEFS  := $(SRAM_LEF)
 LIBS_SLOW   := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
@@ -76,6 +82,7 @@ LIBS_TYP    := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
 LIBS_FAST   := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 SYNTH_BLACKBOXES :=
 SLICE_INPUTS :=
+BLOCK_GDS    :=
 endif
 
 CONSTRAINTS := $(wildcard constraints/$(LEVEL)/*.sdc) $(GRADE_SDC)
@@ -160,9 +167,58 @@ $(B)/3_place.odb: $(B)/stamps/place.md5
 $(B)/3_place.def: $(B)/3_place.odb
 	@test -f $@ && touch $@
 
-# Slice views for the top, one session a corner
-$(B)/stamps/abstract.md5: FORCE $(B)/3_place.odb
-	$(call stamp,$(B)/3_place.odb flow/abstract.tcl $(COMMON_INPUTS),)
+# Clock tree
+CTS_VARS := CLOCK_PORTS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SINK_SLEW CTS_ARGS HOLD_MARGIN HOLD_CELLS SETUP_MARGIN SLEW_MARGIN
+export $(CTS_VARS) GRADE_TCL
+$(B)/stamps/cts.md5: FORCE $(B)/3_place.odb $(GRADE_TCL)
+	$(call stamp,$(B)/3_place.odb $(GRADE_TCL) flow/cts.tcl $(COMMON_INPUTS),$(foreach v,$(CTS_VARS),$($(v))))
+
+$(B)/4_cts.odb: $(B)/stamps/cts.md5
+	$(call run_stage,cts,4_cts)
+
+$(B)/4_cts.def: $(B)/4_cts.odb
+	@test -f $@ && touch $@
+
+# Routing
+ROUTE_VARS := ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN EXTRACTION_RULES
+export $(ROUTE_VARS)
+$(B)/stamps/route.md5: FORCE $(B)/4_cts.odb
+	$(call stamp,$(B)/4_cts.odb $(GRADE_TCL) flow/route.tcl $(COMMON_INPUTS),$(foreach v,$(ROUTE_VARS) $(CTS_VARS),$($(v))))
+
+$(B)/5_route.odb: $(B)/stamps/route.md5
+	$(call run_stage,route,5_route)
+
+$(B)/5_route.def: $(B)/5_route.odb
+	@test -f $@ && touch $@
+
+# Fill and final netlist
+FINAL_VARS := FILL_CELLS
+export $(FINAL_VARS)
+$(B)/stamps/final.md5: FORCE $(B)/5_route.odb
+	$(call stamp,$(B)/5_route.odb flow/final.tcl $(COMMON_INPUTS),$(foreach v,$(FINAL_VARS) $(ROUTE_VARS),$($(v))))
+
+$(B)/6_final.odb: $(B)/stamps/final.md5
+	$(call run_stage,final,6_final)
+
+$(B)/6_final.def $(B)/6_final.v: $(B)/6_final.odb
+	@test -f $@ && touch $@
+
+# Layout of the level, with the kit's cells and memories and, at the top, the slice's own
+GDS_INPUTS := $(B)/6_final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) $(BLOCK_GDS)
+$(B)/stamps/gds.md5: FORCE $(B)/6_final.def $(BLOCK_GDS)
+	$(call stamp,$(GDS_INPUTS) flow/gds_merge.py,)
+
+$(B)/6_final.gds: $(B)/stamps/gds.md5
+	@echo "$(LEVEL): layout merge started"
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(B)/6_final.def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS)" -rd blocks="$(BLOCK_GDS)" -rd layer_map=$(LAYER_MAP) -rd out=$@ \
+	  > $(B)/logs/6_gds.log 2>&1 || { tail -20 $(B)/logs/6_gds.log; exit 1; }; \
+	echo "$(LEVEL): layout merge done in $$(( $$(date +%s) - start )) s"
+
+# Slice views for the top from the routed slice, one session a corner
+$(B)/stamps/abstract.md5: FORCE $(B)/6_final.odb
+	$(call stamp,$(B)/6_final.odb flow/abstract.tcl $(COMMON_INPUTS),$(EXTRACTION_RULES))
 
 $(B)/abstract/acq_slice.lef: $(B)/stamps/abstract.md5
 	@mkdir -p $(B)/abstract
@@ -181,14 +237,23 @@ doc/images/$(LEVEL)_placed.png: $(B)/3_place.def flow/image.tcl flow/$(LEVEL).mk
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(B)/logs/image.log 2>&1
 
+# Picture of the routed level
+doc/images/$(LEVEL)_routed.png: $(B)/6_final.def flow/image.tcl flow/$(LEVEL).mk
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(B)/logs/image_routed.log 2>&1
+
 # Level targets
 level-synth: $(B)/1_synth.v
 level-floorplan: $(B)/2_floorplan.odb
 level-pdn: $(B)/2_pdn.odb
 level-scan: $(B)/3_scan.odb
 level-place: $(B)/3_place.odb $(B)/3_place.def
+level-cts: $(B)/4_cts.odb $(B)/4_cts.def
+level-route: $(B)/5_route.odb $(B)/5_route.def
+level-final: $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v
+level-gds: $(B)/6_final.gds
 level-abstract: $(B)/abstract/acq_slice.lef
-level-images: doc/images/$(LEVEL)_placed.png
+level-images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
 level-check-floorplan: $(B)/3_place.def
 	@CHECK_DEF=$(or $(CHECK_DEF),$<) LEVEL_LIMITS=signoff/$(LEVEL).limits.toml openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
@@ -213,4 +278,21 @@ level-equivalence: $(B)/1_synth.v
 	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	$(EQUIV_RUN) $(LEVEL) $(B)/1_synth.v $(B)/1_synth.stages $(B)/equivalence
 
+endif
+
+# Four-state reset simulation of both levels' RTL
+.PHONY: fourstate scan-sim
+fourstate:
+	@THREADS=$(THREADS) bash tools/fourstate.sh
+
+# Shift a pattern through every scan chain of both levels' netlists, those of the stage SCAN_NETLIST
+SCAN_NETLIST ?= 3_place
+scan-sim:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level build/$$level/$(SCAN_NETLIST).v || exit 1; done
+	@THREADS=$(THREADS) bash tools/scan_sim.sh build/acq_slice/$(SCAN_NETLIST).v build/polecat_acq/$(SCAN_NETLIST).v
+
+ifdef LEVEL
+# Verilog netlist of the placed level, scan chains included
+$(B)/3_place.v: $(B)/3_place.odb flow/netlist.tcl
+	@NETLIST_STAGE=3_place $(PNR_RUN) flow/netlist.tcl > $(B)/logs/3_place_netlist.log 2>&1 || { tail -20 $(B)/logs/3_place_netlist.log; exit 1; }
 endif

@@ -13,10 +13,14 @@ proc read_views {} {
   }
 }
 
-# Read the Liberty files of one corner
-proc read_corner {corner} {
+# Read the Liberty files of one corner, under its name where the session has several
+proc read_corner {corner {named 0}} {
   foreach lib $::env(LIBS_[string toupper $corner]) {
-    read_liberty $lib
+    if {$named} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
   }
 }
 
@@ -28,9 +32,14 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Open the database of an earlier stage at one corner
-proc open_stage {name corner} {
-  read_corner $corner
+# Open the database of an earlier stage at one corner or several
+proc open_stage {name corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    read_corner $corner [expr {[llength $corners] > 1}]
+  }
   read_db $::build/$name.odb
   read_constraints
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -57,6 +66,15 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_design_area >> $report
   puts "$name: wns [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
+  if {[llength [sta::scenes]] > 1} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      puts "$name: $corner corner: setup wns [format %.3f [worst_slack -max -scene $corner]] ns,\
+        tns [format %.3f [total_negative_slack -max -scene $corner]] ns,\
+        hold wns [format %.3f [worst_slack -min -scene $corner]] ns,\
+        tns [format %.3f [total_negative_slack -min -scene $corner]] ns"
+    }
+  }
 }
 
 # List the ports that match each pattern in turn, buses in bit order
@@ -179,4 +197,53 @@ proc report_cell_counts {stage} {
   puts "$stage: [dict get $counts all] cells, [dict get $counts logic] without buffers and ties\
     ([dict get $counts registers] registers, [dict get $counts inverters] inverters),\
     [dict get $counts buffers] buffers, [dict get $counts ties] ties, [dict get $counts macros] macros"
+}
+
+# List the clock nets above the leaf buffers: from the clock ports through buffers, inverters,
+# clock gates and the given blocks, each net that reaches no other clock pin
+proc clock_trunk_nets {ports {blocks {}}} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port $ports {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  set trunks {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+      if {[$master isBlock]} {
+        if {[$master getName] ni $blocks} {
+          set leaf 1
+        }
+      } elseif {[llength $outputs] == 0} {
+        continue
+      } elseif {[$inst findITerm GCLK] ne "NULL" || ([llength $inputs] == 1 && [llength $outputs] == 1)} {
+        foreach output $outputs {
+          if {[$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
 }

@@ -13,6 +13,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 
+# Drop the partial blockages of the memory pin channels, which have steered global placement.
+# The detailed placer takes them for hard ones and would move every cell out of the channels.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Legalize
 detailed_placement
 check_placement

@@ -66,3 +66,29 @@ DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg1
 PLACED_UTILIZATION_TOLERANCE := 3
 DIE_AREA_MAX                 := 7000000
 SCAN_ENABLE_FANOUT_MAX       := 16
+
+# Repair margins after placement. Sign-off times the slow corner with the maximum wire RC, about
+# 11 % above the extraction rules of the flow, so setup and slew keep that much in hand.
+SETUP_MARGIN := 0.15
+SLEW_MARGIN  := 15
+
+# Clock tree, with the trunk rule of the grade and the extra hold margin into the memories
+GRADE_TCL        := build/grade/grade.tcl
+CTS_CLUSTER_SIZE := 8
+CTS_MAX_SKEW     := 0.15
+CTS_SINK_SLEW    := 0.25
+CTS_ARGS         :=
+HOLD_MARGIN      := 0.1
+HOLD_CELLS       := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# Routing
+ROUTE_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15 TopMetal2:0.15
+ANTENNA_CELL      := sg13g2_antennanp
+ANTENNA_MARGIN    := 10
+EXTRACTION_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Final, with plain fill cells alone since the decap cells break rule M1.b
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+CELL_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS   := $(KIT)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map

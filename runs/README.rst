@@ -2,13 +2,17 @@ Runs
 ====
 
 Each row is a run of the flow that decided something. Timing is at the slow
-corner with the grade's derates, after placement with ideal clocks, so hold
-is shown before any repair. Overflow and DRC count come with routing, which
-no run has reached yet (shown as a dash). Area is the placed cell and macro
-area, and at the top it includes the four slices. A row that compares two
-versions shows the one that was replaced (``crossing_names`` before the fix,
-``scan_order`` with the striped chains), and the ``west_column`` rows show
-the build as it stands. Where the WNS is positive, it is the worst slack.
+corner with the grade's derates. Rows that end at placement are timed with
+ideal clocks, so hold is shown before any repair. Rows that reach routing
+are timed on extracted wires, with hold at the fast corner, and give the
+overflow of the global route (gcell edges short of free tracks) and the
+router's violations after detailed routing (a dash where a run did not get
+that far). Area is the cell and
+macro area, and at the top it includes the four slices. A row that compares
+two versions shows the one that was replaced (``crossing_names`` before the
+fix, ``scan_order`` with the striped chains, ``pin_channels`` and
+``register_fence`` before theirs), and the ``first_route`` rows show the
+build as it stands. Where the WNS is positive, it is the worst slack.
 
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 Record                      Level              Reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
@@ -26,6 +30,10 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `scan_order`_               polecat_acq        placement  -0.431    -0.836     -0.657     \-        \-     3,177,497
 `west_column`_              acq_slice          placement  -0.102    -2.125     -0.395     \-        \-     379,477 (62 %)
 `west_column`_              polecat_acq        placement  +0.227    0          -0.668     \-        \-     3,177,578
+`pin_channels`_             acq_slice          global     \-        \-         \-         1,449     \-     not kept
+`register_fence`_           polecat_acq        routing    +0.016    0          +0.072     0         0      not kept
+`first_route`_              acq_slice          routing    +0.376    0          +0.141     0         0      415,493 (64 %)
+`first_route`_              polecat_acq        routing    +0.349    0          +0.118     0         0      3,463,499
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -36,11 +44,18 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _crossing_names: crossing_names.rst
 .. _scan_order: scan_order.rst
 .. _west_column: west_column.rst
+.. _pin_channels: pin_channels.rst
+.. _register_fence: register_fence.rst
+.. _first_route: first_route.rst
 
 How to repeat a run
 -------------------
 
-``make place`` builds both levels through placement, ``make check-floorplan``
+``make place`` builds both levels through placement, and ``make cts``,
+``make route``, ``make final`` and ``make gds`` take them on through the
+clock tree, routing, fill with the final netlist, and the merged layout.
+The top's floorplan needs the slice's views, so any of these builds the
+slice through fill first. ``make check-floorplan``
 holds the placed levels to the floorplan and scan plan, ``make equivalence``
 proves the synthesized netlists equal to the RTL, and ``make early`` runs the
 sign-off command's early checks on the placed DEF. ``make trigger-units``
