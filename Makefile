@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/settings.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route final gds abstract images check-floorplan equivalence early ci clean \
+.PHONY: all synth floorplan pdn scan place cts route final gds abstract images check-floorplan equivalence equivalence-final early ci clean \
   trigger-units FORCE
 
 all: place
@@ -30,6 +30,9 @@ trigger-units:
 
 equivalence:
 	@for level in $(or $(EQUIV_LEVEL),$(LEVELS)); do $(MAKE) --no-print-directory LEVEL=$$level level-equivalence || exit 1; done
+
+equivalence-final:
+	@for level in $(or $(EQUIV_LEVEL),$(LEVELS)); do $(MAKE) --no-print-directory LEVEL=$$level level-equivalence-final || exit 1; done
 
 # Hold each placed level's constraints and taps to the sign-off limits
 early: place
@@ -126,7 +129,7 @@ $(B)/1_synth.v: $(B)/stamps/synth.md5
 	echo "$(LEVEL): synthesis done in $$(( $$(date +%s) - start )) s"
 
 # Floorplan
-FLOORPLAN_VARS := CORE_UTILIZATION REPAIR_ALLOWANCE DIE_SIZE CORE_MARGIN MACRO_HALO SRAM_PIN_CHANNEL \
+FLOORPLAN_VARS := CORE_UTILIZATION REPAIR_ALLOWANCE DIE_SIZE CORE_MARGIN MACRO_HALO MACRO_HALO_Y SRAM_PIN_CHANNEL \
   SRAM_PAIR_GAP SRAM_EDGE_CLEARANCE SRAM_CHANNEL_DENSITY PINS_SOUTH PINS_NORTH PIN_LAYERS_HORIZONTAL \
   PIN_LAYERS_VERTICAL SOUTH_BAND SLICE_CHANNEL SLICE_SIDE SLICE_MASTER SEGMENT_SRAM_SLICES PINS_WEST PINS_EAST \
   DIE_ASPECT_RATIO PINS_SOUTH_CENTRE PIN_PITCH PIN_EDGE_GAP SCAN_CELL_MAP REGISTER_BLOCK
@@ -277,6 +280,13 @@ level-equivalence: $(B)/1_synth.v
 	@RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
 	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	$(EQUIV_RUN) $(LEVEL) $(B)/1_synth.v $(B)/1_synth.stages $(B)/equivalence
+
+# Prove the routed netlist, in functional mode with the scan outputs left out
+level-equivalence-final: $(B)/6_final.v
+	@RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
+	$(EQUIV_RUN) $(LEVEL) $(B)/6_final.v $(B)/1_synth.stages $(B)/equivalence_final
 
 endif
 

@@ -11,6 +11,8 @@ REPAIR_ALLOWANCE     := 11
 DIE_SIZE             :=
 MAX_ROUTING_LAYER    := Metal5
 MACRO_HALO           := 2.0
+# Keep the first row's NWell off the memories' NWell along their top and bottom edges (rule NW.b1)
+MACRO_HALO_Y         := 4.0
 SRAM_PIN_CHANNEL     := 40
 SRAM_PAIR_GAP        := 11.34
 SRAM_EDGE_CLEARANCE  := 60

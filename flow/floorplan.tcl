@@ -39,7 +39,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/floorplan_$level.tcl
 
 # Cut the rows under the macros and their halos
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_Y)
 
 report_cell_counts floorplan
 report_design_area

@@ -8,6 +8,8 @@ DIE_ASPECT_RATIO    := 2.0
 DIE_SIZE            :=
 MAX_ROUTING_LAYER   := TopMetal2
 MACRO_HALO          := 2.0
+# Keep the first row's NWell off the memories' NWell along their top and bottom edges (rule NW.b1)
+MACRO_HALO_Y         := 4.0
 SLICE_MASTER        := acq_slice
 SOUTH_BAND          := 100
 SLICE_CHANNEL       := 40

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-4}
+passed=0
+failed=0
+failures=()
+
+# Run one step and count its result
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  local start
+  start=$(date +%s)
+  if "$@"; then
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+    passed=$(( passed + 1 ))
+  else
+    echo "ci: $name FAILED after $(( $(date +%s) - start )) s"
+    failed=$(( failed + 1 ))
+    failures+=("$name")
+  fi
+}
+
+# Judge a sign-off run by its verdict line
+signoff_step() {
+  local level=$1
+  local out=$2
+  shift 2
+  signoff run "signoff/$level.toml" "$@" --out "$out" > "$out.log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF|^figures:" "$out.log"
+  [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$out.log"
+}
+
+mkdir -p build/ci
+
+# Flow at full size through routing and the layout merge
+step "flow" make --no-print-directory THREADS="$threads" gds
+step "flow results" python3 scripts/check_flow.py acq_slice polecat_acq
+step "floorplan check" make --no-print-directory THREADS="$threads" check-floorplan
+step "equivalence" make --no-print-directory THREADS="$threads" equivalence-final
+step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
+step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
+
+# Constraints and taps on each placed level
+for level in acq_slice polecat_acq; do
+  step "early $level" signoff_step "$level" "build/ci/early_$level" --early "build/$level/3_place.def"
+done
+
+# Lock, design, bench and mutants at each level
+for level in acq_slice polecat_acq; do
+  step "function $level" signoff_step "$level" "build/ci/function_$level" --only lock,design,bench,mutants
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
