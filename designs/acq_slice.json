@@ -79,8 +79,8 @@
       "+test=readout_flow",
       "+test=registers",
       "+test=resets",
-      "+test=valid_gaps",
-      "+test=trigger_point"
+      "+test=valid_gaps,trigger_point",
+      "+test=units"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0"

@@ -840,6 +840,60 @@ package acq_tests_pkg;
       apply(settings);
       arm();
       finish(settings);
+
+      // Sweep B over every position of a one-channel word, after A.
+      // The value 10 is low for both units, 40 lies between the levels of B, 80 is high for B
+      // alone and f0 is high for both.
+      if (trigger_units > 1) begin
+        background = BACKGROUND_CONSTANT;
+        settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 5, 0, 6);
+        settings.a_then_b = 1;
+        settings.a_unit = pick_unit(2);
+        settings.b_unit = pick_unit(3) == settings.a_unit ? pick_unit(1) : pick_unit(3);
+        settings.units[0][settings.a_unit] = make_unit(TYPE_RISING, 0, 8'hc0, 8'hd0);
+        settings.units[0][settings.b_unit] = make_unit(TYPE_FALLING, 0, 8'h30, 8'h50);
+        for (int pass = 0; pass < 2; pass++) begin
+          apply(settings);
+          background_level = 8'h80;
+          clocks(4);
+          arm();
+          for (int s = 0; s < 32; s++) begin
+            logic [7:0] word [64];
+            int b_position;
+            int a_position;
+            intended_t aim;
+            b_position = s + 32 * pass;
+            for (int i = 0; i < 64 * 24; i++) put(0, random_between(8'h58, 8'hb8), 1);
+
+            // Put A in the word before B at 0, with no B after it
+            if (b_position == 0) begin
+              a_position = int'($urandom_range(63));
+              for (int i = 0; i < 64; i++) word[i] = (i == a_position) ? 8'hf0 : 8'h80;
+              foreach (word[i]) put(0, word[i], 1);
+              a_position = -1;
+            end else begin
+              a_position = int'($urandom_range(b_position - 1));
+            end
+
+            // Place B before A, A, then B at the first level of its slice or inside it
+            for (int i = 0; i < 64; i++) word[i] = random_between(8'h58, 8'hb8);
+            if (a_position >= 2 && $urandom_range(1) == 1) word[$urandom_range(a_position - 2)] = 8'h10;
+            if (a_position >= 0) word[a_position] = 8'hf0;
+            if ($urandom_range(1) == 1) begin
+              for (int i = a_position + 1; i < b_position; i++) word[i] = 8'h40;
+            end
+            word[b_position] = 8'h10;
+            for (int i = b_position + 1; i < 64; i++) word[i] = ($urandom_range(1) == 1) ? 8'h10 : 8'h40;
+            foreach (word[i]) put(0, word[i], 1);
+            aim.tag = next_tag++;
+            aim.position = b_position;
+            intended.push_back(aim);
+            flush(aim.tag, (b_position == 0) ? 25 : 24);
+          end
+          background_level = 8'h40;
+          finish(settings);
+        end
+      end
     endtask
 
     // Every format at d = 0, 1 and 16, with the clamps
@@ -920,6 +974,21 @@ package acq_tests_pkg;
       apply(settings);
       arm();
       finish(settings);
+
+      // Cover slice ratios 5 to 12
+      ready_mode = READY_HIGH;
+      for (int ratio = 5; ratio <= 12; ratio++) begin
+        int mode;
+        int format;
+        mode = (ratio % 3 == 2) ? MODE_FOUR : (ratio % 3 == 0) ? MODE_TWO : MODE_ONE;
+        format = (ratio == 8) ? FORMAT_SAMPLE : (ratio % 3 == 1) ? FORMAT_PEAK : (ratio < 8) ? ratio % 3 : FORMAT_HIRES;
+        settings = make_settings(mode, format, ratio + (slices_per_channel(mode) == 4 ? 2 : slices_per_channel(mode) == 2 ? 1 : 0), 0, 0, 6);
+        settings.units[0][0] = make_unit(TYPE_RISING);
+        apply(settings);
+        check_value("slice ratio of the model", effective_of(settings).ratio, ratio);
+        arm();
+        finish(settings, 0, 0, 200000);
+      end
     endtask
 
     // Segments, pretrigger 0 and maximum, triggers right after each arm (R2, pretrigger respected)
@@ -978,6 +1047,21 @@ package acq_tests_pkg;
         put(0, HIGH, 3);
         flush_aimed();
       end
+      finish(settings);
+
+      // Space the edges one clock further apart each time. Every segment is armed a fixed time after
+      // the previous trigger, so its trigger moves through every word of its first pass.
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 2, 5, 1, 6);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      background = BACKGROUND_CONSTANT;
+      background_level = 0;
+      apply(settings);
+      arm();
+      for (int i = 0; i < 64; i++) begin
+        put(0, LOW, 64 * (24 + i / 2) - 1);
+        put(0, HIGH, 1);
+      end
+      flush();
       finish(settings);
 
       // d = 16 with pretrigger 0
@@ -1046,6 +1130,20 @@ package acq_tests_pkg;
       apply(settings);
       arm();
       finish(settings);
+
+      // Count 8 and 32 segments completed while the readout waits
+      for (int pass = 0; pass < 2; pass++) begin
+        settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, pass ? 5 : 3, 0, 6);
+        settings.units[0][0] = make_unit(TYPE_RISING);
+        ready_mode = READY_LOW;
+        apply(settings);
+        arm();
+        wait_state(STATE_READOUT);
+        read_status(value);
+        check_value("STATUS segments completed in READOUT", value[13:8], effective_of(settings).segments);
+        ready_mode = READY_HIGH;
+        finish(settings);
+      end
     endtask
 
     // Every register, the clamps and the command outcomes
@@ -1146,6 +1244,27 @@ package acq_tests_pkg;
       check_value("last unit register after unmapped writes", value,
                   (32'h5555aaaa ^ {8'd3, 8'(trigger_units - 1), 8'd2, 8'h3c}) & 32'hffffffff);
 
+      // Write addresses that alias the unit registers
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < 8; u++) begin
+          for (int r = 0; r < 4; r++) begin
+            logic [15:0] address;
+            address = unit_address(c, u, r);
+            if (u < trigger_units && r < 3) address = address ^ 16'h0300;
+            registers.write(address, 32'hffffffff);
+          end
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < trigger_units; u++) begin
+          for (int r = 0; r < 3; r++) begin
+            registers.read(unit_address(c, u, r), value);
+            check_value($sformatf("unit register %0d of channel %0d unit %0d after aliased writes", r, c, u), value,
+                        (32'h5555aaaa ^ {c[7:0], u[7:0], r[7:0], 8'h3c}) & unit_masks[r]);
+          end
+        end
+      end
+
       // Back to known shadows
       shadow.chan_mode = -1;
       shadow.seg_log2 = -1;
@@ -1232,6 +1351,62 @@ package acq_tests_pkg;
       // ARM in IDLE after a completed acquisition
       arm();
       finish(settings);
+
+      // Sweep ABORT over the end of the segment
+      abort_sweep();
+    endtask
+
+    // ABORT in the cycles around the end of the last segment. An ABORT that is taken must read
+    // nothing out, and one that is refused leaves the whole readout.
+    task abort_sweep();
+      settings_t settings;
+      logic [31:0] value;
+      int taken;
+      int refused;
+      settings = make_settings(MODE_ONE, FORMAT_SAMPLE, 0, 0, 0, 6);
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      ready_mode = READY_HIGH;
+      background = BACKGROUND_CONSTANT;
+      background_level = LOW;
+      apply(settings);
+      taken = 0;
+      refused = 0;
+      for (int attempt = 0; attempt < 48; attempt++) begin
+        int tag;
+        int delay;
+        delay = attempt % 16;
+        arm();
+
+        // Shift the trigger clock by one clock in each round of delays. This moves it against the
+        // register clock, whose edges would otherwise fall on the same sample clocks every round.
+        tag = next_tag++;
+        put(0, LOW, 64 * (4 + attempt / 16));
+        put(0, HIGH, 64);
+        flush(tag, 4 + attempt / 16);
+        while (!tag_cycle.exists(tag)) clocks(1);
+        clocks(delay);
+        command(CMD_ABORT, value);
+        if (value == 32'h4) begin
+          taken++;
+          wait_state(STATE_IDLE);
+          clocks(100);
+          if (beats.size() != 0) fail($sformatf("ABORT %0d cycles after the trigger clock was taken, yet %0d beats were read out", delay, beats.size()));
+          if (trigger_events.size() != 1) fail($sformatf("%0d trig_valid pulses for one trigger", trigger_events.size()));
+          beats.delete();
+          trigger_events.delete();
+        end else if (value == 32'h400) begin
+          refused++;
+          finish(settings);
+        end else begin
+          fail($sformatf("RESULT 0x%08h after an ABORT %0d cycles after the trigger clock", value, delay));
+          wait_state(STATE_IDLE);
+          beats.delete();
+          trigger_events.delete();
+        end
+        drain();
+      end
+      note($sformatf("ABORT around the end of the segment: %0d taken, %0d refused", taken, refused));
+      if (taken == 0 || refused == 0) fail("the ABORT sweep did not reach both sides of the end of the segment");
     endtask
 
     // Each reset alone in mid-traffic, accesses right after each reset, odd and even applies (R6)
@@ -1302,6 +1477,14 @@ package acq_tests_pkg;
       if (value != {3'b0, 5'd3, 4'b0, 4'd2, 8'd11, 8'd5}) begin
         fail($sformatf("EFFECTIVE 0x%08h after a register reset during APPLY: the copy was not completed whole", value));
       end
+      registers.read(REG_CONTROL, value);
+      check_value("CONTROL once the APPLY cut by a register reset has ended", value, 0);
+      registers.read(REG_RECORD, value);
+      check_value("RECORD once the APPLY cut by a register reset has ended", value, 32'h007f0080);
+      registers.read(unit_address(0, pick_unit(1), 0), value);
+      check_value("LEVELS once the APPLY cut by a register reset has ended", value, 32'h9070);
+      registers.read(unit_address(0, pick_unit(1), 1), value);
+      check_value("TRIGGER once the APPLY cut by a register reset has ended", value, 0);
       background = BACKGROUND_WAVE;
       arm();
       finish(settings);
@@ -1404,6 +1587,36 @@ package acq_tests_pkg;
       settings.posttrigger = 10;
       shadow = settings;
       apply(settings);
+      background = BACKGROUND_WAVE;
+      arm();
+      finish(settings);
+
+      // Give APPLY at each register clock of the reload, and cut APPLY with a sample reset
+      drain();
+      background = BACKGROUND_CONSTANT;
+      background_level = 0;
+      for (int delay = 0; delay < 14; delay++) begin
+        sample_reset(8);
+        triggers.configure(settings);
+        reg_clocks(delay);
+        command(CMD_APPLY, value);
+        if (value != 32'h1 && value != 32'h10000) fail($sformatf("RESULT 0x%08h of APPLY %0d register clocks after the sample reset", value, delay));
+        wait_state(STATE_IDLE);
+      end
+      for (int delay = 1; delay < 9; delay++) begin
+        fork
+          registers.access(1'b1, REG_COMMAND, CMD_APPLY, value, done);
+          begin
+            reg_clocks(delay);
+            sample_reset(8);
+          end
+        join
+        if (!done) fail($sformatf("APPLY cut by a sample reset after %0d register clocks was not acknowledged", delay));
+        registers.read(REG_RESULT, value);
+        if (value != 32'h1 && value != 32'h10000) fail($sformatf("RESULT 0x%08h of APPLY cut by a sample reset after %0d register clocks", value, delay));
+        triggers.configure(settings);
+        wait_state(STATE_IDLE);
+      end
       background = BACKGROUND_WAVE;
       arm();
       finish(settings);
@@ -1525,8 +1738,505 @@ package acq_tests_pkg;
       end
     endtask
 
+    // Sweep every unit of every channel as source A
+
+    localparam int PLAN_LOW = 0;
+    localparam int PLAN_HIGH = 1;
+    localparam int PLAN_MID = 2;
+
+    // Source unit of the sweep and the planned levels of one scenario
+    unit_setting_t sweep_unit;
+    int plan [$];
+    bit fixed [$];
+
+    // Pick a value of a planned level, sometimes the unit's own level
+    function logic [7:0] planned_value(int entry);
+      case (entry)
+        PLAN_LOW: begin
+          if ($urandom_range(3) == 0) return sweep_unit.lower;
+          return 8'($urandom_range(int'(sweep_unit.lower)));
+        end
+        PLAN_HIGH: begin
+          if ($urandom_range(3) == 0) return sweep_unit.upper;
+          return 8'($urandom_range(255, int'(sweep_unit.upper)));
+        end
+        default: return 8'($urandom_range(int'(sweep_unit.upper) - 1, int'(sweep_unit.lower) + 1));
+      endcase
+    endfunction
+
+    // Pick the opposite level for the other channels
+    function logic [7:0] opposite_value(int entry);
+      case (entry)
+        PLAN_LOW: return random_between(8'he8, 8'hff);
+        PLAN_HIGH: return random_between(8'h00, 8'h18);
+        default: return 8'h80;
+      endcase
+    endfunction
+
+    // Rotate the type with the unit, the channel and the pass
+    function unit_setting_t sweep_setting(int channel, int unit, int rotation);
+      unit_setting_t setting;
+      setting.kind = 3'(1 + (unit + channel + rotation) % 5);
+      setting.polarity = 1'($urandom_range(1));
+      setting.lower = random_between(8'h20, 8'h70);
+      setting.upper = random_between(8'h90, 8'he0);
+      setting.width_a = 16'($urandom);
+      setting.width_b = 16'($urandom);
+      if (setting.kind == TYPE_GLITCH) setting.width_a = 16'(2 + $urandom_range(13));
+      if (setting.kind == TYPE_WIDTH) begin
+        setting.width_a = 16'(2 + $urandom_range(6));
+        setting.width_b = setting.width_a + 16'($urandom_range(12));
+      end
+      return setting;
+    endfunction
+
+    function void plan_fill(int from, int to, int entry, bit hold);
+      for (int i = from; i < to; i++) begin
+        plan[i] = entry;
+        fixed[i] = hold;
+      end
+    endfunction
+
+    // Make some steady samples undecided, which moves no change
+    function void plan_sprinkle();
+      int state;
+      state = -1;
+      for (int i = 0; i < plan.size(); i++) begin
+        if (plan[i] != PLAN_MID) begin
+          if (plan[i] == state && !fixed[i] && $urandom_range(3) == 0) plan[i] = PLAN_MID;
+          else state = plan[i];
+        end
+      end
+    endfunction
+
+    // Pick pulse widths that hit and that miss
+    function int hit_width();
+      int low;
+      int high;
+      low = (sweep_unit.kind == TYPE_GLITCH) ? 1 : int'(sweep_unit.width_a);
+      high = (sweep_unit.kind == TYPE_GLITCH) ? int'(sweep_unit.width_a) - 1 : int'(sweep_unit.width_b);
+      case ($urandom_range(3))
+        0: return low;
+        1: return high;
+        default: return int'($urandom_range(high, low));
+      endcase
+    endfunction
+
+    function int miss_width();
+      int low;
+      low = int'(sweep_unit.width_b) + 1;
+      if (sweep_unit.kind == TYPE_GLITCH) low = int'(sweep_unit.width_a);
+      else if (sweep_unit.width_a > 1 && $urandom_range(1) == 0) return 1 + int'($urandom_range(sweep_unit.width_a - 2));
+      if (low < 14 && $urandom_range(3) != 0) return int'($urandom_range(14, low));
+      return low + int'($urandom_range(3));
+    endfunction
+
+    // Plan a scenario whose first hit is at position p of slice k in its last clock. The
+    // function returns the index of that hit and the level that must come before the scenario.
+    function int plan_scenario(int spc, int k, int p, output int quiet);
+      int leading;
+      int total;
+      int clock_start;
+      int slice_start;
+      int target;
+      leading = (spc == 16) ? 2 : 1;
+      total = (leading + 1) * spc;
+      clock_start = leading * spc;
+      slice_start = clock_start + 16 * k;
+      target = slice_start + p;
+      plan.delete();
+      fixed.delete();
+      for (int i = 0; i < total; i++) begin
+        plan.push_back(PLAN_LOW);
+        fixed.push_back(1'b0);
+      end
+
+      if (sweep_unit.kind <= TYPE_EDGE) begin
+        int level;
+        int variant;
+        int mid_from;
+        level = (sweep_unit.kind == TYPE_RISING) ? 1 : (sweep_unit.kind == TYPE_FALLING) ? 0 : int'($urandom_range(1));
+
+        // Place the edge at the first level of slice k or of the clock, or inside slice k
+        variant = int'($urandom_range(2));
+        if (variant == 2 && p == 0) variant = 0;
+        mid_from = (variant == 0) ? slice_start : (variant == 1) ? clock_start : target;
+        plan_fill(0, total, 1 - level, 1'b0);
+        plan_fill(mid_from, target, PLAN_MID, 1'b1);
+        if (variant == 2) fixed[slice_start] = 1'b1;
+        quiet = 1 - level;
+
+        // Add an edge of the other direction
+        if (sweep_unit.kind != TYPE_EDGE && $urandom_range(1) == 1) begin
+          int last;
+          int x;
+          last = (variant == 2) ? target - 1 : mid_from - 1;
+          x = int'($urandom_range(last, 1));
+          plan_fill(0, x, level, 1'b0);
+          fixed[x] = 1'b1;
+          quiet = level;
+        end
+        plan_fill(target, total, level, 1'b0);
+        fixed[target] = 1'b1;
+      end else begin
+        int value;
+        int width;
+        int start;
+        int variant;
+        int options [$];
+        int limit;
+        int decoys;
+        value = sweep_unit.polarity ? PLAN_LOW : PLAN_HIGH;
+        width = hit_width();
+        start = target - width;
+        plan_fill(0, total, 1 - value, 1'b0);
+        quiet = 1 - value;
+
+        // Start the pulse at the first level of slice k, inside it, or before it. A pulse from
+        // before ends at the first level of slice k or at its second change.
+        if (start > slice_start) options = '{1, 1, 1};
+        if (start >= slice_start) options.push_back(0);
+        if (start < slice_start) options.push_back(2);
+        if (start < slice_start && p >= 1) options.push_back(3);
+        variant = options[$urandom_range(options.size() - 1)];
+        limit = start;
+        case (variant)
+          0: begin
+            limit = (k > 0 && $urandom_range(1) == 1) ? clock_start : slice_start;
+            plan_fill(limit, start, PLAN_MID, 1'b1);
+          end
+          1: fixed[slice_start] = 1'b1;
+          2: plan_fill(slice_start, target, PLAN_MID, 1'b1);
+          default: begin
+            int first;
+            first = slice_start + int'($urandom_range(p - 1));
+            plan_fill(start + 1, target, value, 1'b0);
+            plan_fill(slice_start, first, PLAN_MID, 1'b1);
+            fixed[first] = 1'b1;
+          end
+        endcase
+        if (variant != 3) plan_fill(start + 1, target, value, 1'b0);
+        if (variant == 2) plan_fill(slice_start, target, PLAN_MID, 1'b1);
+        plan[start] = value;
+        fixed[start] = 1'b1;
+        fixed[target] = 1'b1;
+
+        // Add pulses that miss. They lie anywhere before the target with a gap that would hit at
+        // the other polarity, inside one slice word after its first level, or from its first level.
+        decoys = int'($urandom_range(3));
+        for (int d = 0; d < decoys; d++) begin
+          int decoy;
+          int style;
+          int decoy_start;
+          int decoy_end;
+          int word_start;
+          decoy = miss_width();
+          style = (decoy > 14) ? 0 : int'($urandom_range(2));
+          if (style == 0) begin
+            decoy_end = limit - (($urandom_range(1) == 1) ? hit_width() : 1 + int'($urandom_range(5)));
+            decoy_start = decoy_end - decoy;
+            if (decoy_start < 0) break;
+            limit = decoy_start;
+          end else begin
+            int words;
+            words = (limit - 2 - decoy) / 16 + 1;
+            if (limit - 2 - decoy < 0) break;
+            word_start = 16 * int'($urandom_range(words - 1));
+            decoy_end = (word_start + 15 < limit - 1) ? word_start + 15 : limit - 1;
+            decoy_end = decoy_end - int'($urandom_range(decoy_end - word_start - 1 - decoy));
+            decoy_start = decoy_end - decoy;
+            if (style == 1) begin
+              fixed[word_start] = 1'b1;
+              limit = word_start + 1;
+            end else begin
+              plan_fill(word_start, decoy_start, PLAN_MID, 1'b1);
+              limit = word_start;
+            end
+          end
+          plan_fill(decoy_start, decoy_end, value, 1'b0);
+          fixed[decoy_start] = 1'b1;
+          fixed[decoy_end] = 1'b1;
+        end
+      end
+      plan_sprinkle();
+      return target;
+    endfunction
+
+    // Run one acquisition with a planned scenario for every segment
+    task unit_sweep(settings_t settings, int pass, int quiet_clocks);
+      effective_t eff;
+      int spc;
+      int slices;
+      int channels;
+      int last_quiet;
+      apply(settings);
+      eff = effective_of(settings);
+      sweep_unit = settings.units[settings.a_channel][settings.a_unit];
+      spc = per_channel();
+      slices = spc / 16;
+      channels = channels_in_mode(eff.chan_mode);
+      for (int s = 0; s < eff.segments; s++) begin
+        int index;
+        int target;
+        int quiet;
+        intended_t aim;
+        index = s + eff.segments * pass;
+        target = plan_scenario(spc, index % slices, (index / slices) % 16, quiet);
+
+        // Hold the first level before the arm
+        if (s == 0) begin
+          background = BACKGROUND_CONSTANT;
+          background_level = (quiet == PLAN_HIGH) ? 255 : 0;
+          clocks(4);
+          arm();
+        end
+        last_quiet = quiet;
+        for (int c = 0; c < channels; c++) begin
+          for (int i = 0; i < quiet_clocks * spc; i++) begin
+            pending[c].push_back(c == settings.a_channel ? planned_value(quiet) : opposite_value(quiet));
+          end
+          foreach (plan[i]) pending[c].push_back(c == settings.a_channel ? planned_value(plan[i]) : opposite_value(plan[i]));
+        end
+        aim.tag = next_tag++;
+        aim.position = target % spc;
+        intended.push_back(aim);
+        flush(aim.tag, quiet_clocks + target / spc);
+      end
+      background_level = (last_quiet == PLAN_HIGH) ? 255 : 0;
+      finish(settings);
+    endtask
+
+    task test_units();
+      settings_t settings;
+      ready_mode = READY_HIGH;
+      for (int mode = 0; mode < 3; mode++) begin
+        int passes;
+        passes = (mode == MODE_ONE) ? 3 : 1;
+        for (int pass = 0; pass < passes; pass++) begin
+          settings = make_settings(mode, FORMAT_SAMPLE, 0, 5, 0, 6);
+          for (int c = 0; c < 4; c++) begin
+            for (int u = 0; u < trigger_units; u++) settings.units[c][u] = sweep_setting(c, u, (mode == MODE_ONE) ? pass : mode + 2);
+          end
+          for (int c = 0; c < channels_in_mode(mode); c++) begin
+            for (int u = 0; u < trigger_units; u++) begin
+              settings.a_channel = c;
+              settings.a_unit = u;
+              note($sformatf("sweep of channel %0d unit %0d, type %0d, mode %0d", c, u, settings.units[c][u].kind, mode));
+              unit_sweep(settings, pass, 18);
+            end
+          end
+        end
+      end
+
+      // Take every pulse inside slice 0 with each unit
+      for (int u = 0; u < trigger_units; u++) begin
+        settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 0, 5, 0, 6);
+        for (int c = 0; c < 4; c++) begin
+          for (int v = 0; v < trigger_units; v++) settings.units[c][v] = sweep_setting(c, v, u);
+        end
+        settings.units[0][u] = (u % 2 == 0) ? make_unit(TYPE_WIDTH, (u / 2) % 2, 8'h50, 8'hb0, 1, 15)
+                                             : make_unit(TYPE_GLITCH, (u / 2) % 2, 8'h50, 8'hb0, 16);
+        settings.units[0][u].lower = random_between(8'h20, 8'h70);
+        settings.units[0][u].upper = random_between(8'h90, 8'he0);
+        settings.a_unit = u;
+        note($sformatf("pulses inside slice 0 with unit %0d", u));
+        pulse_sweep(settings, 18);
+
+        // Let every width inside slice 0 miss, with a glitch of 2 and with a width of exactly 15
+        settings.seg_log2 = 4;
+        settings.units[0][u] = make_unit(TYPE_GLITCH, u % 2, settings.units[0][u].lower, settings.units[0][u].upper, 2);
+        miss_sweep(settings, 18);
+        settings.units[0][u] = make_unit(TYPE_WIDTH, 1 - u % 2, settings.units[0][u].lower, settings.units[0][u].upper, 15, 15);
+        miss_sweep(settings, 18);
+
+        // Carry a run of exactly 16 out of a slice word with two changes
+        settings.units[0][u] = make_unit(TYPE_GLITCH, u % 2, settings.units[0][u].lower, settings.units[0][u].upper, 16);
+        carry_sweep(settings, 18);
+      end
+    endtask
+
+    // Run an acquisition where each segment carries a run of 16, which must miss a glitch of 16,
+    // out of a slice word whose last change follows another at a position with other bits set.
+    // The segment then ends on a glitch of 1.
+    task carry_sweep(settings_t settings, int quiet_clocks);
+      effective_t eff;
+      int value;
+      int firsts [$];
+      eff = effective_of(settings);
+      apply(settings);
+      sweep_unit = settings.units[0][settings.a_unit];
+      value = sweep_unit.polarity ? PLAN_LOW : PLAN_HIGH;
+      for (int first = 1; first < 15; first++) begin
+        for (int last = first + 1; last < 16; last++) begin
+          if ((first & ~last) != 0) begin
+            firsts.push_back(16 * first + last);
+            break;
+          end
+        end
+      end
+      background = BACKGROUND_CONSTANT;
+      background_level = (value == PLAN_HIGH) ? 255 : 0;
+      clocks(4);
+      arm();
+      for (int s = 0; s < eff.segments; s++) begin
+        int first;
+        int last;
+        int start;
+        intended_t aim;
+        first = firsts[s % firsts.size()] / 16;
+        last = firsts[s % firsts.size()] % 16;
+        plan.delete();
+        fixed.delete();
+        for (int i = 0; i < 48; i++) begin
+          plan.push_back(value);
+          fixed.push_back(i == 0 || i == first || i == last || i == 16 + last || i == 32);
+        end
+        plan_fill(first, last, 1 - value, 1'b0);
+        plan_fill(16 + last, 48, 1 - value, 1'b0);
+        if ($urandom_range(1) == 1) plan_fill(16, 16 + last, PLAN_MID, 1'b1);
+        start = 32 + 1 + int'($urandom_range(13));
+        plan[start] = value;
+        fixed[start] = 1'b1;
+        fixed[start + 1] = 1'b1;
+        plan_sprinkle();
+
+        for (int c = 0; c < 4; c++) begin
+          for (int i = 0; i < quiet_clocks * 16; i++) pending[c].push_back(c == 0 ? planned_value(value) : opposite_value(value));
+          foreach (plan[i]) pending[c].push_back(c == 0 ? planned_value(plan[i]) : opposite_value(plan[i]));
+        end
+        aim.tag = next_tag++;
+        aim.position = start + 1 - 32;
+        intended.push_back(aim);
+        flush(aim.tag, quiet_clocks + 2);
+      end
+      finish(settings);
+    endtask
+
+    // Run an acquisition where each segment sees pulses inside slice 0 that miss, then one that hits
+    task miss_sweep(settings_t settings, int quiet_clocks);
+      effective_t eff;
+      int widths [$];
+      int value;
+      bit glitch;
+      eff = effective_of(settings);
+      apply(settings);
+      sweep_unit = settings.units[0][settings.a_unit];
+      glitch = sweep_unit.kind == TYPE_GLITCH;
+      value = sweep_unit.polarity ? PLAN_LOW : PLAN_HIGH;
+      background = BACKGROUND_CONSTANT;
+      background_level = (value == PLAN_HIGH) ? 0 : 255;
+      clocks(4);
+      arm();
+      for (int s = 0; s < eff.segments; s++) begin
+        int position;
+        int start;
+        int target;
+        intended_t aim;
+        plan.delete();
+        fixed.delete();
+        for (int i = 0; i < 48; i++) begin
+          plan.push_back(1 - value);
+          fixed.push_back(i == 0 || i == 16);
+        end
+
+        // Pack pulses of widths from a shuffled list into the first clock
+        position = 1;
+        forever begin
+          if (widths.size() == 0) begin
+            for (int w = glitch ? 2 : 1; w < 15; w++) widths.push_back(w);
+            widths.shuffle();
+          end
+          if (position + widths[0] > 15) break;
+          plan_fill(position, position + widths[0], value, 1'b0);
+          fixed[position] = 1'b1;
+          fixed[position + widths[0]] = 1'b1;
+          position += widths.pop_front() + 1 + int'($urandom_range(1));
+        end
+
+        // Hit with a pulse of 1 inside the second clock, or of 15 into the third
+        if (glitch) begin
+          start = 16 + 1 + int'($urandom_range(13));
+          target = start + 1;
+        end else begin
+          start = 16 + 1 + int'($urandom_range(14));
+          target = start + 15;
+        end
+        plan_fill(start, target, value, 1'b0);
+        fixed[start] = 1'b1;
+        fixed[target] = 1'b1;
+        if (!glitch && target > 32 && $urandom_range(1) == 1) plan_fill(32, target, PLAN_MID, 1'b1);
+        plan_sprinkle();
+
+        for (int c = 0; c < 4; c++) begin
+          for (int i = 0; i < quiet_clocks * 16; i++) pending[c].push_back(c == 0 ? planned_value(1 - value) : opposite_value(1 - value));
+          foreach (plan[i]) pending[c].push_back(c == 0 ? planned_value(plan[i]) : opposite_value(plan[i]));
+        end
+        aim.tag = next_tag++;
+        aim.position = target % 16;
+        intended.push_back(aim);
+        flush(aim.tag, quiet_clocks + target / 16);
+      end
+      finish(settings);
+    endtask
+
+    // Run acquisitions with a pulse from a to b inside slice 0 for every 0 < a < b < 16
+    task pulse_sweep(settings_t settings, int quiet_clocks);
+      int pairs [$];
+      int value;
+      for (int b = 2; b < 16; b++) begin
+        for (int a = 1; a < b; a++) pairs.push_back(16 * a + b);
+      end
+      pairs.shuffle();
+      while (pairs.size() % 32 != 0) pairs.push_back(pairs[$urandom_range(104)]);
+      apply(settings);
+      sweep_unit = settings.units[0][settings.a_unit];
+      value = sweep_unit.polarity ? PLAN_LOW : PLAN_HIGH;
+      for (int round = 0; round < pairs.size() / 32; round++) begin
+        background = BACKGROUND_CONSTANT;
+        background_level = (value == PLAN_HIGH) ? 0 : 255;
+        clocks(4);
+        arm();
+        for (int s = 0; s < 32; s++) begin
+          int start;
+          int finish_position;
+          intended_t aim;
+          start = pairs[32 * round + s] / 16;
+          finish_position = pairs[32 * round + s] % 16;
+          plan.delete();
+          fixed.delete();
+          for (int i = 0; i < 16; i++) begin
+            plan.push_back((i >= start && i < finish_position) ? value : 1 - value);
+            fixed.push_back(i == 0 || i == start || i == finish_position);
+          end
+          plan_sprinkle();
+          for (int c = 0; c < 4; c++) begin
+            for (int i = 0; i < quiet_clocks * 16; i++) pending[c].push_back(c == 0 ? planned_value(1 - value) : opposite_value(1 - value));
+            foreach (plan[i]) pending[c].push_back(c == 0 ? planned_value(plan[i]) : opposite_value(plan[i]));
+          end
+          aim.tag = next_tag++;
+          aim.position = finish_position;
+          intended.push_back(aim);
+          flush(aim.tag, quiet_clocks);
+        end
+        finish(settings);
+      end
+    endtask
+
+    // Run the tests of a comma-separated list
+    task run(string names);
+      int first;
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          run_one(names.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    endtask
+
     // Run one test by name
-    task run(string name);
+    task run_one(string name);
+      note($sformatf("running %s", name));
       case (name)
         "workload": test_workload();
         "channel_modes": test_channel_modes();
@@ -1540,6 +2250,7 @@ package acq_tests_pkg;
         "resets": test_resets();
         "valid_gaps": test_valid_gaps();
         "trigger_point": test_trigger_point();
+        "units": test_units();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
