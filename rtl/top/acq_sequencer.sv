@@ -69,6 +69,7 @@ module acq_sequencer (
   logic       freeze;
   logic       halt;
   logic       finish;
+  logic       finish_seen;
   logic [4:0] arm_segment;
   logic [7:0] last_offset;
   logic       step_mismatch;
@@ -76,7 +77,7 @@ module acq_sequencer (
   // Decode commands and ring events
   assign offset_mask  = 8'hFF >> seg_log2;
   assign last_segment = ({1'b0, segment} == ((6'd1 << seg_log2) - 6'd1));
-  assign halt         = cmd_abort & ((state == STATE_WAIT) | (state == STATE_POST));
+  assign halt         = cmd_abort & ((state == STATE_WAIT) | (state == STATE_POST) | finish_seen);
   assign arm_first    = cmd_arm & (state == STATE_IDLE);
   assign freeze       = event_valid & (state == STATE_WAIT) & ~cmd_abort;
   assign arm_next     = stopped & running_seen & (state == STATE_POST) & ~cmd_abort & ~last_segment;
@@ -121,13 +122,17 @@ module acq_sequencer (
   // Pulse the restart and the readout start
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
-      seq_restart   <= 1'b0;
-      readout_start <= 1'b0;
+      seq_restart <= 1'b0;
+      finish_seen <= 1'b0;
     end else begin
-      seq_restart   <= arm_first | arm_next;
-      readout_start <= finish;
+      seq_restart <= arm_first | arm_next;
+      finish_seen <= finish;
     end
   end
+
+  // An ABORT judged in the last POST cycle arrives in the first READOUT cycle. It
+  // still wins there, so that no record is read out after an ABORT was taken.
+  assign readout_start = finish_seen & ~cmd_abort;
 
   // Drive every slice through its own register. The slices read the segment and
   // the last offset only with their pulses.
