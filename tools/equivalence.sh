@@ -11,6 +11,25 @@ work=$(realpath -m "$4")
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/netlist.v"
+
+# Take removed ports off the netlist's top module too, keeping them as inner wires
+if [ -n "${EQUIV_REMOVE_PORTS:-}" ]; then
+  python3 - "$work/in/netlist.v" "$level" $EQUIV_REMOVE_PORTS <<'PY'
+import re, sys
+path, top, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(path).read()
+start = re.search(rf"^module {re.escape(top)}\b", text, re.M).start()
+end = text.index("endmodule", start)
+body = text[start:end]
+for port in ports:
+    body, header = re.subn(rf"(\(|,)\s*{re.escape(port)}\s*(?=,|\))", lambda m: m[1] if m[1] == "(" else "", body, count=1)
+    body, declared = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?{re.escape(port)}\s*;)", r"\1wire\2", body, count=1, flags=re.M)
+    if not header or not declared:
+        sys.exit(f"equivalence: port {port} not found in {top}")
+body = re.sub(r"\(\s*,", "(", body, count=1)
+open(path, "w").write(text[:start] + body + text[end:])
+PY
+fi
 if [ -d "$stages" ]; then
   cp -r "$stages" "$work/in/stages"
 fi
