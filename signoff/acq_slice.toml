@@ -63,3 +63,8 @@ reason = "scan flops and chains are inserted and stitched after placement, and t
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_segment[7]"]
+reason = "the ring keeps at most 32 segments of at least 8 words, so the segment base never needs the index's top bit; the port keeps the interface's 8-bit width"
