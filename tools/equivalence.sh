@@ -43,6 +43,16 @@ for dir in ${RTL_INCLUDE:-}; do ref_args+=(-I "$dir"); done
 for port in ${EQUIV_REMOVE_PORTS:-}; do ref_args+=(--remove-port "$port"); done
 gatesyn ref "${ref_args[@]}" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
+# Hold the design's resets, as its description names them, for the routed netlist's proof
+if [ -n "${EQUIV_REMOVE_PORTS:-}" ] && [ -f "designs/$level.json" ]; then
+  EQUIV_RESET=$(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+resets = [design.get("reset")] + list(design.get("more_resets") or [])
+print(", ".join("%s: %d" % (r["port"], 0 if r["active"] == "low" else 1) for r in resets if r))
+' "designs/$level.json")
+fi
+
 # Write the job
 quoted() { local out=""; for word in "$@"; do out+="${out:+, }'$word'"; done; echo "[$out]"; }
 {
@@ -66,6 +76,10 @@ quoted() { local out=""; for word in "$@"; do out+="${out:+, }'$word'"; done; ec
   fi
   if [ -d "$work/in/stages" ]; then
     echo "hints: ['in/stages']"
+  fi
+  if [ -n "${EQUIV_RESET:-}" ]; then
+    echo "reset: {$EQUIV_RESET}"
+    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
   fi
   echo "threads: ${THREADS:-4}"
   echo "budget_wall_s: ${EQUIV_WALL_S:-1800}"
