@@ -43,7 +43,8 @@ mkdir -p build/ci
 step "flow" make --no-print-directory THREADS="$threads" gds
 step "flow results" python3 scripts/check_flow.py acq_slice polecat_acq
 step "floorplan check" make --no-print-directory THREADS="$threads" check-floorplan
-step "equivalence" make --no-print-directory THREADS="$threads" equivalence-final
+step "equivalence, routed slice" make --no-print-directory THREADS="$threads" EQUIV_LEVEL=acq_slice equivalence-final
+step "equivalence, synthesized top" make --no-print-directory THREADS="$threads" EQUIV_LEVEL=polecat_acq equivalence
 step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 
