@@ -819,7 +819,9 @@ resource.
        ``trig_valid`` is free.
    * - ABORT in POST in the cycle in which the rings are seen stopped
      - The ABORT wins. Every ring is halted, no further segment is armed, and
-       nothing is read out.
+       nothing is read out. This holds also when the ABORT is judged in the
+       last POST cycle and reaches the sequencer in the first READOUT cycle:
+       the readout is then stopped before its first beat.
    * - Shadow register write during a handshake
      - The write is held (no ``reg_ack``) until the handshake ends. It takes
        effect in the shadow after the copy, and the copy holds the old value.
