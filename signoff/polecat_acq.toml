@@ -63,6 +63,12 @@ scheme = "qualified"
 from = ["u_config.u_cfg_sample.cmd_result*", "u_config.u_cfg_sample.status_snapshot*"]
 reason = "the command result and the status snapshot hold still while their acknowledge is high, and the register domain takes them only on its synchronized acknowledge"
 
+# Constant slice outputs
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.tu_hits[0]", "u_slice_*.tu_hits[16]", "u_slice_*.tu_hits[32]", "u_slice_*.tu_hits[48]", "u_slice_*.tu_hits[64]"]
+reason = "bit 0 of each unit's hit mask is tied low inside the slice, because position 0 never holds a hit that the word decides alone; the slice's timing view has no arc for a constant pin, so the crossing search takes it for an asynchronous input"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -39,6 +39,22 @@ module trig_combiner import acq_pkg::*; (
 
   localparam int UNITS = TRIGGER_UNITS;
 
+  // Hold local copies of the mode and the sources, which change only while the
+  // acquisition is idle, so that the stage-6 lane selection starts from nearby
+  // registers and not from the configuration block across the die
+  source_cfg_t source_held;
+  logic [1:0]  mode_held;
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      source_held <= '0;
+      mode_held   <= '0;
+    end else begin
+      source_held <= source;
+      mode_held   <= chan_mode;
+    end
+  end
+
   // Cycles from the pins to the stage-8 register
   localparam logic [31:0] EVENT_DELAY = 32'd8;
 
@@ -63,7 +79,7 @@ module trig_combiner import acq_pkg::*; (
   // Lanes per channel: 4, 2 or 1 slices
   logic [2:0] lane_count;
 
-  assign lane_count = chan_mode[1] ? 3'd1 : chan_mode[0] ? 3'd2 : 3'd4;
+  assign lane_count = mode_held[1] ? 3'd1 : mode_held[0] ? 3'd2 : 3'd4;
 
   // Stage 6: state carried from word to word per channel and unit
   logic [3:0][UNITS-1:0] carry_state;
@@ -76,7 +92,7 @@ module trig_combiner import acq_pkg::*; (
     logic update;
 
     assign count = (lane_count > 3'(LANES)) ? 3'(LANES) : lane_count;
-    assign update = channel_present(chan_mode, 2'(c)) && tu_valid[lane_slice(chan_mode, 2'(c), 0)];
+    assign update = channel_present(mode_held, 2'(c)) && tu_valid[lane_slice(mode_held, 2'(c), 0)];
 
     for (genvar u = 0; u < UNITS; u++) begin : g_unit
       logic [LANES-1:0] first_valid;
@@ -92,11 +108,11 @@ module trig_combiner import acq_pkg::*; (
       // Gather the channel's slices in time order
       always_comb begin
         for (int m = 0; m < LANES; m++) begin
-          first_valid[m]  = tu_first_valid[lane_slice(chan_mode, 2'(c), m)][u];
-          first_value[m]  = tu_first_value[lane_slice(chan_mode, 2'(c), m)][u];
-          second_valid[m] = tu_second_valid[lane_slice(chan_mode, 2'(c), m)][u];
-          last_pos[m]     = tu_last_pos[lane_slice(chan_mode, 2'(c), m)][4*u+:4];
-          last_value[m]   = tu_last_value[lane_slice(chan_mode, 2'(c), m)][u];
+          first_valid[m]  = tu_first_valid[lane_slice(mode_held, 2'(c), m)][u];
+          first_value[m]  = tu_first_value[lane_slice(mode_held, 2'(c), m)][u];
+          second_valid[m] = tu_second_valid[lane_slice(mode_held, 2'(c), m)][u];
+          last_pos[m]     = tu_last_pos[lane_slice(mode_held, 2'(c), m)][4*u+:4];
+          last_value[m]   = tu_last_value[lane_slice(mode_held, 2'(c), m)][u];
         end
       end
 
@@ -137,8 +153,8 @@ module trig_combiner import acq_pkg::*; (
   logic [1:0] source_ok;
   unit_cfg_t [1:0] source_config;
 
-  assign source_channel = {source.b_channel, source.a_channel};
-  assign source_unit    = {source.b_unit, source.a_unit};
+  assign source_channel = {source_held.b_channel, source_held.a_channel};
+  assign source_unit    = {source_held.b_unit, source_held.a_unit};
 
   logic [1:0][3:0][15:0] stage6_hits;
   logic [1:0][3:0] stage6_first_valid;
@@ -173,7 +189,7 @@ module trig_combiner import acq_pkg::*; (
 
     // Select the source unit in every slice
     always_comb begin
-      source_ok[x]       = channel_present(chan_mode, source_channel[x]);
+      source_ok[x]       = channel_present(mode_held, source_channel[x]);
       source_config[x]   = '0;
       carry_state_source = 1'b0;
       carry_run_source   = 16'hFFFF;
@@ -208,14 +224,14 @@ module trig_combiner import acq_pkg::*; (
     always_comb begin
       for (int m = 0; m < 4; m++) begin
         if (source_ok[x] && 3'(m) < lane_count) begin
-          hits[m]         = unit_hits[lane_slice(chan_mode, source_channel[x], m)];
-          first_valid[m]  = unit_first_valid[lane_slice(chan_mode, source_channel[x], m)];
-          first_pos[m]    = unit_first_pos[lane_slice(chan_mode, source_channel[x], m)];
-          first_value[m]  = unit_first_value[lane_slice(chan_mode, source_channel[x], m)];
-          second_valid[m] = unit_second_valid[lane_slice(chan_mode, source_channel[x], m)];
-          second_pos[m]   = unit_second_pos[lane_slice(chan_mode, source_channel[x], m)];
-          last_pos[m]     = unit_last_pos[lane_slice(chan_mode, source_channel[x], m)];
-          last_value[m]   = unit_last_value[lane_slice(chan_mode, source_channel[x], m)];
+          hits[m]         = unit_hits[lane_slice(mode_held, source_channel[x], m)];
+          first_valid[m]  = unit_first_valid[lane_slice(mode_held, source_channel[x], m)];
+          first_pos[m]    = unit_first_pos[lane_slice(mode_held, source_channel[x], m)];
+          first_value[m]  = unit_first_value[lane_slice(mode_held, source_channel[x], m)];
+          second_valid[m] = unit_second_valid[lane_slice(mode_held, source_channel[x], m)];
+          second_pos[m]   = unit_second_pos[lane_slice(mode_held, source_channel[x], m)];
+          last_pos[m]     = unit_last_pos[lane_slice(mode_held, source_channel[x], m)];
+          last_value[m]   = unit_last_value[lane_slice(mode_held, source_channel[x], m)];
         end else begin
           hits[m]         = '0;
           first_valid[m]  = 1'b0;
@@ -353,7 +369,7 @@ module trig_combiner import acq_pkg::*; (
   trig_sequence u_sequence (
     .clk_sample(clk_sample),
     .rst_n(rst_n),
-    .sequence_en(source.sequence_en),
+    .sequence_en(source_held.sequence_en),
     .a_hits(stage7_hits[0]),
     .b_hits(stage7_hits[1]),
     .word_open(word_open),
