@@ -306,3 +306,53 @@ ifdef LEVEL
 $(B)/3_place.v: $(B)/3_place.odb flow/netlist.tcl
 	@NETLIST_STAGE=3_place $(PNR_RUN) flow/netlist.tcl > $(B)/logs/3_place_netlist.log 2>&1 || { tail -20 $(B)/logs/3_place_netlist.log; exit 1; }
 endif
+
+# Design checks that sign-off does not make: clock trunks, skew and flat timing
+.PHONY: check-trunks check-skew flat-timing flat-parasitics
+FLAT_TOP_SPEF ?=
+
+# Count the results of every session, with one failure for a session that ended early
+define tally
+	awk '/^[0-9]+ passed, [0-9]+ failed$$/ {passed += $$1; failed += $$3} END {print passed " passed, " failed " failed"}' $(1)
+endef
+
+check-trunks:
+	@mkdir -p build/checks; status=0; \
+	for level in $(LEVELS); do \
+	  log=build/checks/trunks_$$level.log; \
+	  $(MAKE) --no-print-directory LEVEL=$$level level-check-trunks 2>&1 | tee $$log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
+	done; \
+	$(call tally,$(LEVELS:%=build/checks/trunks_%.log)); exit $$status
+
+# Time both levels flat, one session a corner
+check-skew flat-timing: flat-parasitics
+	@mkdir -p build/checks; status=0; \
+	for corner in slow fast; do \
+	  log=build/checks/$(subst -,_,$@)_$$corner.log; \
+	  libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	  test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
+	    sta -threads $(THREADS) -no_splash -exit scripts/$(subst -,_,$@).tcl 2>&1 | tee $$log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
+	done; \
+	$(call tally,build/checks/$(subst -,_,$@)_slow.log build/checks/$(subst -,_,$@)_fast.log); exit $$status
+
+flat-parasitics:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-flat-parasitics || exit 1; done
+
+ifdef LEVEL
+level-check-trunks:
+	@TRUNK_DEF=$(or $(TRUNK_DEF),$(B)/6_final.def) openroad -threads $(THREADS) -no_splash -exit scripts/check_clock_trunks.tcl
+
+# Extract the routed level again whenever it is newer than the last extraction
+level-flat-parasitics:
+	@mkdir -p build/flat_timing
+	@if [ ! build/flat_timing/$(LEVEL).spef -nt $(B)/6_final.def ]; then \
+	  echo "$(LEVEL): extraction for flat timing"; \
+	  EXTRACT_SPEF=build/flat_timing/$(LEVEL).spef openroad -threads $(THREADS) -no_splash -exit scripts/extract_level.tcl \
+	    > build/flat_timing/$(LEVEL)_extract.log 2>&1 || { tail -20 build/flat_timing/$(LEVEL)_extract.log; exit 1; }; \
+	fi
+endif
