@@ -41,6 +41,21 @@ early: place
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
+# Every level from the sources to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: gds
+	@mkdir -p build/signoff_runs; status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff_runs/$$level > build/signoff_runs/$$level.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' build/signoff_runs/$$level.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || status=1; \
+	done; \
+	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing; do \
+	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || status=1; \
+	done; \
+	python3 scripts/check_flow.py || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 

@@ -53,9 +53,9 @@ for level in acq_slice polecat_acq; do
   step "early $level" signoff_step "$level" "build/ci/early_$level" --early "build/$level/3_place.def"
 done
 
-# Lock, design, bench and mutants at each level
+# Lock, design, bench, coverage and mutants at each level
 for level in acq_slice polecat_acq; do
-  step "function $level" signoff_step "$level" "build/ci/function_$level" --only lock,design,bench,mutants
+  step "function $level" signoff_step "$level" "build/ci/function_$level" --only lock,design,bench,coverage,mutants
 done
 
 if [ "$failed" -ne 0 ]; then
