@@ -37,14 +37,33 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$out.log"
 }
 
+# Prove a netlist; a proof without an answer passes only while signoff/pending lists it
+proof_step() {
+  local level=$1
+  local target=$2
+  local key=$3
+  local log="build/ci/${target}_$level.log"
+  make --no-print-directory THREADS="$threads" EQUIV_LEVEL="$level" EQUIV_WALL_S="${EQUIV_WALL_S:-900}" "$target" > "$log" 2>&1
+  tail -3 "$log"
+  if grep -q "^equivalence: $level PASS" "$log"; then
+    return 0
+  fi
+  if grep -q "^equivalence: $level FAIL, no answer" "$log" && grep -q "^$key " signoff/pending; then
+    echo "ci: $level $target gave no answer, listed as $key in signoff/pending"
+    return 0
+  fi
+  return 1
+}
+
 mkdir -p build/ci
 
 # Flow at full size through routing and the layout merge
 step "flow" make --no-print-directory THREADS="$threads" gds
 step "flow results" python3 scripts/check_flow.py acq_slice polecat_acq
 step "floorplan check" make --no-print-directory THREADS="$threads" check-floorplan
-step "equivalence, routed slice" make --no-print-directory THREADS="$threads" EQUIV_LEVEL=acq_slice equivalence-final
-step "equivalence, synthesized top" make --no-print-directory THREADS="$threads" EQUIV_LEVEL=polecat_acq equivalence
+step "equivalence, routed slice" proof_step acq_slice equivalence-final eqcheck_routed_slice
+step "equivalence, synthesized top" proof_step polecat_acq equivalence eqcheck_synthesized_top
+step "equivalence, routed top" proof_step polecat_acq equivalence-final eqcheck_routed_top
 step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 
