@@ -35,10 +35,13 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `first_route`_              acq_slice          routing    +0.376    0          +0.141     0         0      415,493 (64 %)
 `first_route`_              polecat_acq        routing    +0.349    0          +0.118     0         0      3,463,499
 `signoff_slice`_            acq_slice          sign-off   +0.378    0          +0.124     0         0      215,649 cells
+`signoff_top`_              polecat_acq        sign-off   +0.168    0          +0.114     0         0      701,745 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
 .. _signoff_slice: signoff_slice.rst
+.. _signoff_top: signoff_top.rst
+.. _routed_checks: routed_checks.rst
 .. _floorplan_check_fault: floorplan_check_fault.rst
 .. _read_strips: read_strips.rst
 .. _first_placement: first_placement.rst

@@ -13,36 +13,36 @@ slow corner (1.08 V, 125 C) with 5% OCV and a 6% aging derate on late delays.
 
 ![Routed top level](doc/images/polecat_acq_routed.png)
 
-The design is **not signed off**. Both levels are routed at full size with
-GDS. The slice gives SIGNOFF PASS (`runs/signoff_slice.rst`); the top's
-whole run is described in `runs/signoff_top.rst`, and every open item stands
-in `signoff/pending` with its figure.
+Both levels give **SIGNOFF PASS** in whole sign-off runs (`runs/signoff_slice.rst`,
+`runs/signoff_top.rst`). The design is still **not signed off** as a whole:
+the project's clock trunk check fails, and the equivalence proofs of the
+synthesized and routed top give no answer. Those items stand in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
-Figures come from the flow at commit `9e3d01b` (`make gds`), slow corner with
-the grade's derates on extracted wires, unless the row names another source.
+Figures come from the whole sign-off runs of commit `2459295`'s RTL on the
+layout built by commit `f120dba`'s flow (slow corner, grade derates,
+extracted parasitics), unless the row names another source.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Sample rate, one-channel mode | 64 samples per clock (9.92 GS/s) | 64 per clock, 9.92 GS/s | bench run `workload` |
-| Converter input to trigger-out | 9 cycles in every mode | 9 in every run | every bench run that triggers |
-| Slice setup and hold after routing | no negative slack | setup +0.389 ns, hold +0.139 ns (fast) | flow, `runs/` |
-| Top setup and hold after routing | no negative slack | setup +0.240 ns, hold +0.117 ns (fast) | flow, `runs/` |
-| Slice setup after placement | no worse than -0.32 ns | +0.641 ns | flow, `runs/` |
-| Slice utilization | 62% at RTL freeze | 62.3% placed | flow, floorplan check |
-| Die | at most 7 mm2, 2:1 | 3,500.28 x 1,750.14 um, 6.12 mm2 | floorplan check |
+| Sample rate, one-channel mode | 64 samples per clock, 9.92 GS/s | 64 per clock, 9.92 GS/s | bench `workload`, sign-off goals |
+| Converter input to trigger-out | at most 9 cycles, the same in every mode | 9 in every run, spread 0 | sign-off goals |
+| Setup, slice and top | no negative slack, every mode and corner | +0.378 ns slice, +0.168 ns top | sign-off `slack` |
+| Hold, slice and top | no negative slack, slow and fast corners | +0.124 ns slice, +0.114 ns top | sign-off `slack` |
+| Setup and hold across the hierarchy | no negative slack | setup +0.168 ns, hold +0.340 ns (slow) | `make flat-timing` |
+| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.437 ns slow, 0.170 ns fast | `make check-skew`, `runs/routed_checks.rst` |
+| Data and clock transition | 0.8 ns and 0.4 ns | met | sign-off `electrical`, grade SDC |
+| Static IR drop | 1.5% per rail at each level | 0.09% slice, 0.18% top | sign-off `ir` |
+| Slice utilization | 62% at RTL freeze | 62.3% placed, 63.5% routed | placement log, sign-off `placement` |
+| Die | at most 7 mm2, 2:1 | 3,498.72 x 1,750.14 um, 6.12 mm2 | sign-off `placement` |
 | Channels between slices | at most 40 um | 39.84 um | floorplan check |
-| Cells | about 132,000 (28,000 per slice, 20,000 top) | 99,520 placed (14,670 per slice, 40,840 top with buffers) | `runs/trigger_units.rst` |
-| Router violations | none | 0 at both levels | flow |
-| Slice DRC, LVS, IR drop | clean, no waiver; 1.5% per rail | both pass; IR within its limit | sign-off `drc`, `lvs`, `ir` |
-| Setup and hold uncertainty | 0.2 ns, 0.05 ns | in every mode's SDC | early sign-off |
-| Port budgets | 2.6, 3.2, 2.9, 10 ns | in every mode's SDC | early sign-off |
-| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.72 ns slow, 0.29 ns fast (tree builder's figure, early against late derate); no own script yet | open |
-| Clock nets above the leaves on Metal4+ at double width and spacing | checked on the routed database | rule on every trunk net, but pieces down to Metal2 at the slice clock pin; no own check yet | open |
-| Static IR drop | 3% per rail, 1.5% per level | not judged yet | open |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) | `runs/signoff_slice.rst` |
-| Sign-off, top | SIGNOFF PASS | see `runs/signoff_top.rst` | `signoff/pending` |
+| DRC and LVS | clean, no waiver | clean at both levels (top: main rules) | sign-off `drc`, `lvs` |
+| Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database | **fails**: 529 of 1,102 items, wire on Metal2 and Metal3 at clock gates, gated tree ends and the slice clock pins | `make check-trunks` |
+| Equivalence | every netlist proved | routed slice proved; synthesized and routed top give no answer | `make equivalence-final`, `signoff/pending` |
+| Cells | about 132,000 as placed | 100,624 placed (14,670 per slice, 41,944 top) | sign-off `placement` |
+| Power | reported | 151.3 mW, one-channel workload | sign-off `power` |
 
 ## Closed and open
 
@@ -51,22 +51,23 @@ Closed:
   review table (`doc/`), each finding with the run that covers it;
 - RTL of both levels at full size, with five trigger units per slice, the
   count nearest the planned 28,000 cells (`runs/trigger_units.rst`);
-- reference model and self-checking testbench, twelve runs, all passing,
-  with mutants and coverage above their bars at both levels;
+- reference model and self-checking testbench, twelve runs, with mutants and
+  coverage above their bars at both levels;
 - constraints by mode with the long-life grade, derived from the kit at
   build time (`flow/grade.tcl`);
 - synthesis, floorplan, power grid, scan, placement, clock tree, routing,
-  fill and GDS at both levels, with no router violations and positive slack;
-- the slice's whole sign-off run (SIGNOFF PASS);
-- the project's own checks: floorplan and scan targets, flow results,
-  four-state reset simulation, scan shift through every chain, equivalence of
-  the routed slice and the synthesized top.
+  fill and GDS at both levels;
+- whole sign-off runs of both levels (SIGNOFF PASS);
+- the project's own checks, each seen to fail once on a bad input: floorplan
+  and scan targets, flow results, four-state reset, scan shift through all
+  24 chains, skew, flat timing.
 
-Open (each in `signoff/pending`): the top's sign-off items listed there, the
-routed top's equivalence proof (inconclusive), clock trunk pieces below
-Metal4 at the slice clock pin, sample-clock skew across the hierarchy
-(0.72 ns by the tree builder's early-against-late figure, limit 0.7 ns), the
-bench items that the pins cannot reach. RTL freeze is not declared.
+Open (`signoff/pending`): the clock trunk check; the equivalence proofs of
+the synthesized and routed top; bench items that the pins cannot reach.
+
+RTL freeze is declared at commit `2459295`. The slice outline is
+824.64 x 805.14 um, at 62.3% utilization after placement (63.5% routed).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 The cell count is below the plan: 10,657 synthesized cells per slice at five
 trigger units, the most the design accepts, against 28,000 planned, so the
@@ -82,12 +83,13 @@ SG13G2 kit must be installed at `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through routing and GDS, flow result and floorplan checks, equivalence, four-state and scan shift simulations, early sign-off, and sign-off of lock, design, bench and mutants at both levels |
+| `make ci` | the test command: flow through routing and GDS, flow result and floorplan checks, equivalence proofs, four-state and scan shift simulations, early sign-off, and sign-off of lock, design, bench, coverage and mutants at both levels |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS of both levels |
 | `make equivalence`, `make equivalence-final` | prove the synthesized or routed netlists equal to the RTL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `bash tests/run_bench.sh` | builds the testbench and runs every bench run |
-| `signoff run signoff/polecat_acq.toml` | the full sign-off of the top |
+| `make signoff` | builds every level to GDS, runs the whole sign-off of both levels and the project's own checks |
+| `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk, skew and flat timing checks on the routed levels |
 
 `build/` holds every result and is never committed. Make it a link to a
 folder under `/var/cache` before the first build.
