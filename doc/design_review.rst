@@ -78,7 +78,7 @@ argument.
      - medium
      - These ports are not registered in the slice. The reset distribution
        flops are bypassed by ``test_mode`` and kept off the chains.
-     - scan shift simulation of every chain (not yet run)
+     - scan shift simulation of every chain (passes at both levels)
    * - R8
      - A north band of 170 um came to about 75% before the clock tree and
        repair, and segment-table SRAMs over slice 2 left 46 um of Metal1 to
@@ -87,7 +87,7 @@ argument.
      - The north band takes all of the die height above the slices (about
        800 um) and is mostly empty. The segment-table SRAMs stand over the
        memory columns of slices 1 and 2, west of their north pins.
-     - placement of the top (global route not yet run)
+     - placement and routing of the top (no global-route overflow, no router violations)
    * - R9
      - Stage 7 across the slice boundary: 1,380 um of wire, a four-slice state
        join and a 16-bit run add came to about 3.1 ns derated against a
@@ -98,7 +98,7 @@ argument.
        trigger summaries get 25% of the period on the slice side and 55% on
        the top side, and slice north flops stay within 0.35 ns of the north
        band.
-     - flat timing (not yet run)
+     - flat timing across both levels (boundary paths met, setup +0.168 ns at the slow corner)
    * - R10
      - SRAM clock-to-output is 5.13 to 5.30 ns at the slow corner, 5.8 to
        5.9 ns derated. A DOUT register in the readout engine, far from the
@@ -108,7 +108,7 @@ argument.
        between the SRAM clock and the capturing flop, and the path is timed as
        a two-cycle path. The fault of the earlier two-cycle read is avoided as
        given under S6.
-     - flat timing (not yet run)
+     - sign-off slack at both levels and flat timing (both two-cycle reads met)
    * - S1
      - Four channels, sample format, d = 4, where a ring word spans 16 clocks.
        Triggers at position 3 in the third and in the fourteenth clock of the
@@ -170,4 +170,4 @@ argument.
        one-cycle path.
        The readout engine never reads a slice in two consecutive cycles.
        Assertions check both.
-     - assertions in every testbench run, flat timing (not yet run)
+     - assertions in every testbench run, sign-off slack and flat timing
