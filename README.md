@@ -31,15 +31,15 @@ extracted parasitics), unless the row names another source.
 | Converter input to trigger-out | at most 9 cycles, the same in every mode | 9 in every run, spread 0 | sign-off goals |
 | Setup, slice and top | no negative slack, every mode and corner | +0.378 ns slice, +0.168 ns top | sign-off `slack` |
 | Hold, slice and top | no negative slack, slow and fast corners | +0.124 ns slice, +0.114 ns top | sign-off `slack` |
-| Setup and hold across the hierarchy | no negative slack | setup +0.168 ns, hold +0.340 ns (slow) | `make flat-timing` |
-| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.437 ns slow, 0.170 ns fast | `make check-skew`, `runs/routed_checks.rst` |
+| Setup and hold across the hierarchy | no negative slack | setup +0.168 ns slow, hold +0.104 ns fast, boundary paths met | `make flat-timing` |
+| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.267 ns slow, 0.136 ns fast; slice north flops to the north band 0.230 ns (plan 0.35) | `make check-skew` |
 | Data and clock transition | 0.8 ns and 0.4 ns | met | sign-off `electrical`, grade SDC |
 | Static IR drop | 1.5% per rail at each level | 0.09% slice, 0.18% top | sign-off `ir` |
 | Slice utilization | 62% at RTL freeze | 62.3% placed, 63.5% routed | placement log, sign-off `placement` |
 | Die | at most 7 mm2, 2:1 | 3,498.72 x 1,750.14 um, 6.12 mm2 | sign-off `placement` |
 | Channels between slices | at most 40 um | 39.84 um | floorplan check |
 | DRC and LVS | clean, no waiver | clean at both levels (top: main rules) | sign-off `drc`, `lvs` |
-| Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database | **fails**: 529 of 1,102 items, wire on Metal2 and Metal3 at clock gates, gated tree ends and the slice clock pins | `make check-trunks` |
+| Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database | **fails**: 482 of 982 items; the rule is on every trunk, but 479 um (slice) and 3,192 um (top) of trunk wire lie on Metal2 and Metal3 | `make check-trunks` |
 | Equivalence | every netlist proved | routed slice proved; synthesized and routed top give no answer | `make equivalence-final`, `signoff/pending` |
 | Cells | about 132,000 as placed | 100,624 placed (14,670 per slice, 41,944 top) | sign-off `placement` |
 | Power | reported | 151.3 mW, one-channel workload | sign-off `power` |
