@@ -61,9 +61,9 @@ mkdir -p build/ci
 step "flow" make --no-print-directory THREADS="$threads" gds
 step "flow results" python3 scripts/check_flow.py acq_slice polecat_acq
 step "floorplan check" make --no-print-directory THREADS="$threads" check-floorplan
-step "equivalence, routed slice" proof_step acq_slice equivalence-final eqcheck_routed_slice
-step "equivalence, synthesized top" proof_step polecat_acq equivalence eqcheck_synthesized_top
-step "equivalence, routed top" proof_step polecat_acq equivalence-final eqcheck_routed_top
+step "equivalence, routed slice" proof_step acq_slice equivalence-final proof_routed_slice
+step "equivalence, synthesized top" proof_step polecat_acq equivalence proof_synthesized_top
+step "equivalence, routed top" proof_step polecat_acq equivalence-final proof_routed_top
 step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 
