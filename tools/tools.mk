@@ -8,3 +8,6 @@ PNR_RUN    = laypnr -threads $(THREADS) -no_splash -exit
 
 # Equivalence of a netlist with the RTL
 EQUIV_RUN  = bash tools/equivalence.sh
+
+# Testbench build, with the simulator taking the open simulator's options
+BENCH_BUILD = poppy verilate
