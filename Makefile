@@ -41,6 +41,11 @@ early: place
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
+# Build the testbench with the simulator and run every bench run
+.PHONY: bench
+bench:
+	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) bash tests/run_bench.sh
+
 # Every level from the sources to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
 signoff: gds

@@ -26,7 +26,7 @@ mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('
 # Build with the simulation models of the kit cells
 echo "building $top"
 start=$(date +%s)
-if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! ${BENCH_BUILD:-verilator} --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     -Mdir "$out/obj" --top-module "$top" -o bench \
     tests/models/sg13g2_slgcp_1.v tests/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v $files \
     > "$out/logs/build.log" 2>&1; then

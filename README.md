@@ -87,7 +87,7 @@ SG13G2 kit must be installed at `$PDK_ROOT`.
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS of both levels |
 | `make equivalence`, `make equivalence-final` | prove the synthesized or routed netlists equal to the RTL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
-| `bash tests/run_bench.sh` | builds the testbench and runs every bench run |
+| `make bench` | builds the testbench with the simulator and runs every bench run |
 | `make signoff` | builds every level to GDS, runs the whole sign-off of both levels and the project's own checks |
 | `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk, skew and flat timing checks on the routed levels |
 
