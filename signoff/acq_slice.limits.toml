@@ -45,3 +45,9 @@ top_supply_layer = "TopMetal1"
 # Ring memory: four per slice.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Outline at RTL freeze: the frozen slice's cell and ring memory area
+# (215,649 + 4 x 49,488 um2) at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 667100
