@@ -8,13 +8,13 @@ include tools/tools.mk
 include flow/settings.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route final gds abstract images check-floorplan equivalence equivalence-final early ci clean \
+.PHONY: all synth floorplan pdn scan place cts route eco final gds abstract images check-floorplan equivalence equivalence-final early ci clean \
   trigger-units FORCE
 
 all: place
 
 # Run a target at every level in turn
-synth floorplan pdn scan place cts route final gds images:
+synth floorplan pdn scan place cts route eco final gds images:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || exit 1; done
 
 # Check every level, and fail at the end if any failed
@@ -179,7 +179,7 @@ $(B)/3_scan.odb: $(B)/stamps/scan.md5
 	$(call run_stage,scan,3_scan)
 
 # Placement
-PLACE_VARS := PLACE_DENSITY DONT_USE_CELLS
+PLACE_VARS := PLACE_DENSITY DONT_USE_CELLS SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_MIN_FILL
 export $(PLACE_VARS) PLACED_UTILIZATION_TOLERANCE DIE_AREA_MAX SCAN_ENABLE_FANOUT_MAX
 $(B)/stamps/place.md5: FORCE $(B)/3_scan.odb
 	$(call stamp,$(B)/3_scan.odb flow/place.tcl $(COMMON_INPUTS),$(foreach v,$(PLACE_VARS),$($(v))))
@@ -214,11 +214,21 @@ $(B)/5_route.odb: $(B)/stamps/route.md5
 $(B)/5_route.def: $(B)/5_route.odb
 	@test -f $@ && touch $@
 
+# Post-route repair
+$(B)/stamps/eco.md5: FORCE $(B)/5_route.odb
+	$(call stamp,$(B)/5_route.odb flow/eco.tcl $(COMMON_INPUTS),$(foreach v,$(ROUTE_VARS) $(CTS_VARS) DONT_USE_CELLS,$($(v))))
+
+$(B)/5_eco.odb: $(B)/stamps/eco.md5
+	$(call run_stage,eco,5_eco)
+
+$(B)/5_eco.def: $(B)/5_eco.odb
+	@test -f $@ && touch $@
+
 # Fill and final netlist
 FINAL_VARS := FILL_CELLS
 export $(FINAL_VARS)
-$(B)/stamps/final.md5: FORCE $(B)/5_route.odb
-	$(call stamp,$(B)/5_route.odb flow/final.tcl $(COMMON_INPUTS),$(foreach v,$(FINAL_VARS) $(ROUTE_VARS),$($(v))))
+$(B)/stamps/final.md5: FORCE $(B)/5_eco.odb
+	$(call stamp,$(B)/5_eco.odb flow/final.tcl $(COMMON_INPUTS),$(foreach v,$(FINAL_VARS) $(ROUTE_VARS),$($(v))))
 
 $(B)/6_final.odb: $(B)/stamps/final.md5
 	$(call run_stage,final,6_final)
@@ -273,6 +283,7 @@ level-scan: $(B)/3_scan.odb
 level-place: $(B)/3_place.odb $(B)/3_place.def
 level-cts: $(B)/4_cts.odb $(B)/4_cts.def
 level-route: $(B)/5_route.odb $(B)/5_route.def
+level-eco: $(B)/5_eco.odb $(B)/5_eco.def
 level-final: $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v
 level-gds: $(B)/6_final.gds
 level-abstract: $(B)/abstract/acq_slice.lef

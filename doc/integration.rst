@@ -184,6 +184,106 @@ ports straight to the flops. Shifting never resets a slice, because the reset
 distribution flops are off the chains.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a logic change
+after release can be made in the metal layers alone. After global placement
+the flow divides the core into squares of 100 um from its lower-left corner
+and puts one group of spares in each square whose placed logic covers at
+least 10 % of it, at the centre of that logic. The legalizer then places the
+group with the other cells, so each spare stays inside or at the edge of its
+square. The memories, the slices at the top and the squares without logic
+get none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell in each group
+     - Inputs tied low
+   * - ``sg13g2_inv_2``
+     - ``A``
+   * - ``sg13g2_buf_2``
+     - ``A``
+   * - ``sg13g2_nand2_1``
+     - ``A``, ``B``
+   * - ``sg13g2_nor2_1``
+     - ``A``, ``B``
+   * - ``sg13g2_mux2_1``
+     - ``A0``, ``A1``, ``S``
+   * - ``sg13g2_dfrbp_1``
+     - ``D``, ``CLK``, ``RESET_B``
+
+Each spare has an ``sg13g2_tielo`` of its own beside it that holds all its
+inputs low, and its outputs are open. The spare flop is therefore held in
+reset with its clock low, and it is on no scan chain. Spares, their tie cells
+and their tie nets are dont_touch, so timing repair neither uses nor removes
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Tie cells
+     - Spare cells per 100 um square of standard-cell area
+   * - ``acq_slice``
+     - 39
+     - 234
+     - 234
+     - 5.2
+   * - ``polecat_acq``
+     - 154
+     - 924
+     - 924
+     - 2.8
+
+The standard-cell area is the core less the memories and, at the top, the
+slices. Each slice carries its own 234 spares. A change inside the slice is
+made on the slice's own database and reaches all four slices.
+
+Finding a spare
+---------------
+
+A spare is named ``spare_C_R_CELL``, where ``C`` and ``R`` are the column
+and row of its square, counted from 0 at the lower-left corner of the core,
+and ``CELL`` is the cell name without ``sg13g2_``, for example
+``spare_3_5_nand2_1``. Its tie cell is ``spare_C_R_CELL_tie`` and the tie
+net ``spare_C_R_CELL_low``. You find them in the routed database by name,
+with the cell type as a filter::
+
+    set nands [get_cells -filter {ref_name == sg13g2_nand2_1} spare_*]
+
+With the core's lower-left corner at (x0, y0), the point (x, y) lies in
+column floor((x - x0) / 100) and row floor((y - y0) / 100), all in um. The
+groups of the neighbouring squares are the next choice when a group is used
+up.
+
+Using a spare in an ECO
+-----------------------
+
+A metal-only change starts from the final database of the level, and it
+adds, removes and moves no cell, fill included.
+
+1. Open the database and call ``global_route -start_incremental``.
+2. Take each input of the chosen spare off its tie net and join it to its
+   new net, and join the output to the net that it is to drive. A flop's
+   clock pin goes to a leaf net of the clock tree near it.
+3. Destroy the wires of every net whose pins changed, the tie net included,
+   with ``odb::dbWire_destroy``.
+4. Call ``global_route -end_incremental`` and then ``detailed_route``, and
+   repeat the antenna check.
+5. Time the result on extracted wires at both corners before you release
+   the new metal masks.
+
+The tie cell stays in place. Where only some inputs of a spare are used,
+leave the others on the tie net. Sign-off's frozen check, with the release
+database as its start and ``base_layers`` kept, confirms that only metal and
+vias changed.
+
+
 Supplies and layers
 ===================
 

@@ -17,7 +17,7 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Give every input tied to a constant a tie cell of its own. The timer finds no slew on a
 # constant net, so repair leaves a buffered one as it is, while sign-off holds its slew to the
-# limit.
+# limit. The spare cells are dont_touch and keep the ties they have.
 set queue {}
 foreach inst [[ord::get_db_block] getInsts] {
   set pins [$inst getITerms]
@@ -37,7 +37,7 @@ while {[llength $queue] > 0} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-    if {![$iterm isInputSignal] || $lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
+    if {![$iterm isInputSignal] || $lib_cell eq "" || ![get_property $lib_cell is_buffer] || [$inst isDoNotTouch]} {
       continue
     }
     lappend tie_buffers [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]

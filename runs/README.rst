@@ -36,6 +36,8 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `first_route`_              polecat_acq        routing    +0.349    0          +0.118     0         0      3,463,499
 `signoff_slice`_            acq_slice          sign-off   +0.378    0          +0.124     0         0      215,649 cells
 `signoff_top`_              polecat_acq        sign-off   +0.168    0          +0.114     0         0      701,745 cells
+`eco_stage`_                acq_slice          ECO        +0.338    0          +0.142     0         0      222,150 cells
+`eco_stage`_                polecat_acq        ECO        +0.373    0          +0.117     0         0      732,150 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -52,13 +54,15 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _pin_channels: pin_channels.rst
 .. _register_fence: register_fence.rst
 .. _first_route: first_route.rst
+.. _eco_stage: eco_stage.rst
 
 How to repeat a run
 -------------------
 
 ``make place`` builds both levels through placement, and ``make cts``,
-``make route``, ``make final`` and ``make gds`` take them on through the
-clock tree, routing, fill with the final netlist, and the merged layout.
+``make route``, ``make eco``, ``make final`` and ``make gds`` take them on
+through the clock tree, routing, the post-route repair, fill with the final
+netlist, and the merged layout.
 The top's floorplan needs the slice's views, so any of these builds the
 slice through fill first. ``make check-floorplan``
 holds the placed levels to the floorplan and scan plan, ``make equivalence``
