@@ -131,6 +131,31 @@ top. The exception is valid because the ring and the segment table allow no
 access on the edge after a read. This rule is held in logic in every mode, and
 an assertion checks it in every simulation.
 
+Scan loads any state into the registers that drive the memory enables, and the
+tester chooses the gap between the last shift edge and the first capture edge.
+The exception must therefore hold without a rule on that gap or on the shift
+period, and it does so for the following reasons.
+
+* No memory is read or written while ``scan_en`` is high. The enable of each
+  memory is gated by ``scan_en`` ahead of the memory wrapper, so the last shift
+  edge launches no read, and DOUT holds still from before the shift until after
+  the first capture edge. That edge may take DOUT into the capture register
+  whatever the scan-loaded capture enable holds.
+* The read marker that the capture enable follows (``memory_read`` in
+  ``slice_memory``, ``sram_read`` in ``seg_table``) also gates the memory
+  enable. A read launched on one capture edge is therefore never taken on the
+  next, from any loaded state. At the top the gate sits after the registered
+  enable ``sram_enable``, because scan can load that register and the marker
+  with values that disagree.
+* In shift the capture registers take their scan input, not DOUT.
+
+The tester only has to settle ``scan_en`` before the first capture edge, which
+the scan muxes require anyway. The assertions ``shift_quiet`` (no memory enable
+while ``scan_en`` is high) and ``capture_spacing`` (no capture on the edge
+after an access) stand beside the spacing assertions of both modules. The scan
+shift simulation checks that every memory enable of both netlists stays low on
+every shift edge.
+
 
 Port budgets
 ============

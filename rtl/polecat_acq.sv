@@ -422,6 +422,7 @@ module polecat_acq import acq_pkg::*; (
   seg_table u_seg_table (
     .clk_sample     (clk_sample),
     .rst_n          (rst_sample_sync_n),
+    .scan_en        (scan_en),
     .write_enable   (table_write),
     .write_index    (table_write_index),
     .write_entry    (table_write_entry),

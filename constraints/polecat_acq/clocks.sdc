@@ -16,7 +16,9 @@ source [file join $sdc_folder .. .. build grade grade.sdc]
 # Segment table read
 # The memories' clock to output takes nearly a whole period at the slow corner, so their
 # DOUT is captured on the second edge after the read. seg_table allows no access on the
-# edge in between, in logic for every mode, and its assertion checks that in every bench run.
+# edge in between and none while scan_en is high, in logic at the macros, which keeps the
+# two cycles true in every mode and at any gap between shift and capture. Its assertions
+# check the spacing in every bench run.
 set table_memories [get_cells {u_seg_table.u_entry_sram.u_macro u_seg_table.u_timestamp_sram.u_macro}]
 set table_captures [get_cells {u_seg_table.read_entry* u_seg_table.read_timestamp*}]
 set_multicycle_path -setup 2 -from $table_memories -to $table_captures

@@ -181,6 +181,7 @@ module acq_slice
   slice_memory u_memory (
     .clk_sample   (clk_sample),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .write_enable (write_enable),
     .write_addr   (write_addr),
     .write_data   (write_data),

@@ -3,6 +3,7 @@
 module slice_memory (
   input  logic         clk_sample,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [7:0]   write_addr,
   input  logic [127:0] write_data,
@@ -33,9 +34,10 @@ module slice_memory (
   end
 
   // Allow no access on the edge after a read, so that DOUT stays still until the
-  // capture two edges after the read. The rule is kept in logic, because scan can
-  // load any state before an at-speed capture.
-  assign access_allowed = ~memory_read;
+  // capture two edges after the read, and none in shift, so that the last shift edge
+  // launches no read for the first capture edge. Both rules are kept in logic, because
+  // scan can load any state before an at-speed capture.
+  assign access_allowed = ~memory_read & ~scan_en;
 
   // Share the single port, reads only once the ring has stopped
   assign memory_enable = (write_enable | (read_request & ring_stopped)) & access_allowed;
@@ -87,11 +89,27 @@ module slice_memory (
 
   property write_kept;
     @(posedge clk_sample) disable iff (!rst_n)
-      write_enable |-> access_allowed;
+      (write_enable & ~scan_en) |-> access_allowed;
   endproperty
 
   assert property (write_kept)
     else $error("ring write blocked by a read");
+
+  property shift_quiet;
+    @(posedge clk_sample) disable iff (!rst_n)
+      scan_en |-> ~memory_enable;
+  endproperty
+
+  assert property (shift_quiet)
+    else $error("ring SRAM accessed in shift");
+
+  property capture_spacing;
+    @(posedge clk_sample) disable iff (!rst_n)
+      memory_enable |=> ~capture_now;
+  endproperty
+
+  assert property (capture_spacing)
+    else $error("ring DOUT captured on the edge after its access");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

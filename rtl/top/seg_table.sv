@@ -3,6 +3,7 @@
 module seg_table (
   input  logic        clk_sample,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Trigger entry of a segment
   input  logic        write_enable,
@@ -19,6 +20,7 @@ module seg_table (
 );
 
   logic        sram_enable;
+  logic        macro_enable;
   logic        sram_write;
   logic [7:0]  sram_addr;
   logic [31:0] sram_entry_in;
@@ -30,8 +32,10 @@ module seg_table (
   logic        access_allowed;
 
   // Block any access on the edge after a read, so that DOUT holds still for the
-  // two-cycle capture below. The rule sits in logic to keep it true in every mode.
-  assign access_allowed = ~sram_read;
+  // two-cycle capture below, and any access in shift, so that the last shift edge
+  // launches no read for the first capture edge. The rules sit in logic to keep them
+  // true in every mode.
+  assign access_allowed = ~sram_read & ~scan_en;
 
   // Register the macro inputs beside the macros
   always_ff @(posedge clk_sample or negedge rst_n) begin
@@ -50,10 +54,14 @@ module seg_table (
     sram_timestamp_in <= write_timestamp;
   end
 
+  // Apply the rules again at the macros, because scan can load the registered enable
+  // with any value, and a read launched from it must not meet a capture on the next edge
+  assign macro_enable = sram_enable & access_allowed;
+
   // Address, count and position entry
   sram_256x32 u_entry_sram (
     .clk   (clk_sample),
-    .enable(sram_enable),
+    .enable(macro_enable),
     .write (sram_write),
     .addr  (sram_addr),
     .wdata (sram_entry_in),
@@ -63,7 +71,7 @@ module seg_table (
   // Trigger timestamp
   sram_256x32 u_timestamp_sram (
     .clk   (clk_sample),
-    .enable(sram_enable),
+    .enable(macro_enable),
     .write (sram_write),
     .addr  (sram_addr),
     .wdata (sram_timestamp_in),
@@ -77,7 +85,7 @@ module seg_table (
       capture_now <= 1'b0;
       read_valid  <= 1'b0;
     end else begin
-      sram_read   <= sram_enable & ~sram_write;
+      sram_read   <= macro_enable & ~sram_write;
       capture_now <= sram_read;
       read_valid  <= capture_now;
     end
@@ -104,10 +112,26 @@ module seg_table (
 
   property write_kept;
     @(posedge clk_sample) disable iff (!rst_n)
-      write_enable |-> access_allowed;
+      (write_enable & ~scan_en) |-> access_allowed;
   endproperty
 
   assert property (write_kept)
     else $error("segment table write blocked by a read");
+
+  property shift_quiet;
+    @(posedge clk_sample) disable iff (!rst_n)
+      scan_en |-> ~macro_enable;
+  endproperty
+
+  assert property (shift_quiet)
+    else $error("segment table accessed in shift");
+
+  property capture_spacing;
+    @(posedge clk_sample) disable iff (!rst_n)
+      macro_enable |=> ~capture_now;
+  endproperty
+
+  assert property (capture_spacing)
+    else $error("segment table DOUT captured on the edge after its access");
 
 endmodule

@@ -48,11 +48,14 @@ module acq_slice_scan_tb;
     .rdo_data        ()
   );
 
-  scan_shift #(.CHAINS(4)) u_shift (
+  scan_shift #(.CHAINS(4), .MEMORIES(4)) u_shift (
     .clk      (clk_sample),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
+
+  // Watch every memory's enable
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist memory_quiet u_memory_quiet (.*);
 
   always #(PERIOD / 2) clk_sample = ~clk_sample;
 

@@ -44,11 +44,14 @@ module polecat_acq_scan_tb;
     .scan_out       (scan_out)
   );
 
-  scan_shift #(.CHAINS(20)) u_shift (
+  scan_shift #(.CHAINS(20), .MEMORIES(18)) u_shift (
     .clk      (clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
+
+  // Watch every memory's enable
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist memory_quiet u_memory_quiet (.*);
 
   always #(PERIOD / 2) clk = ~clk;
 

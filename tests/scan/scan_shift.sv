@@ -1,8 +1,9 @@
 // Pattern source and checker for the scan chains of one level
 
 module scan_shift #(
-  parameter int CHAINS = 4,
-  parameter int BITS   = 256
+  parameter int CHAINS   = 4,
+  parameter int BITS     = 256,
+  parameter int MEMORIES = 4
 ) (
   input  logic              clk,
   output logic [CHAINS-1:0] scan_in,
@@ -122,6 +123,15 @@ module scan_shift #(
                                     : $sformatf("pattern came out after %0d edges", delay)));
       end
     end
+
+    // Check that no memory was enabled on a shift edge, so that the last shift edge launches
+    // no read whose data the first capture edge would take one clock later
+    result(scan_pkg::memory_edges >= longint'(MEMORIES) * cycles && scan_pkg::memory_enabled == 0,
+           "memory enables held low in shift",
+           scan_pkg::memory_enabled == 0
+             ? $sformatf("%0d memories, %0d memory clock edges", MEMORIES, scan_pkg::memory_edges)
+             : $sformatf("enabled or unknown at %0d of %0d memory clock edges, first %s",
+                         scan_pkg::memory_enabled, scan_pkg::memory_edges, scan_pkg::memory_first));
     $display("scan: done, %0d passed, %0d failed", passed, failed);
     $finish;
   end
