@@ -56,7 +56,7 @@ for level in acq_slice polecat_acq; do
   start=$(date +%s)
   mapfile -t lengths < "$args"
   timeout 900 poppy sim --threads "$threads" --build-threads "$threads" "${models[@]}" "${netlists[@]}" \
-    tests/scan/scan_shift.sv "tests/scan/${level}_scan_tb.sv" --top "${level}_scan_tb" "${lengths[@]}" \
+    tests/scan/scan_pkg.sv tests/scan/memory_quiet.sv tests/scan/scan_shift.sv "tests/scan/${level}_scan_tb.sv" --top "${level}_scan_tb" "${lengths[@]}" \
     2>&1 | tee "$log" | grep --line-buffered '^scan: '
   status=${PIPESTATUS[0]}
   echo "scan: $level ended in $(( $(date +%s) - start )) s with exit code $status"
