@@ -38,6 +38,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `signoff_top`_              polecat_acq        sign-off   +0.168    0          +0.114     0         0      701,745 cells
 `eco_stage`_                acq_slice          ECO        +0.338    0          +0.142     0         0      222,150 cells
 `eco_stage`_                polecat_acq        ECO        +0.373    0          +0.117     0         0      732,150 cells
+`top_equivalence`_          polecat_acq        proof      \-        \-         \-         \-        \-     \-
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -55,6 +56,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _register_fence: register_fence.rst
 .. _first_route: first_route.rst
 .. _eco_stage: eco_stage.rst
+.. _top_equivalence: top_equivalence.rst
 
 How to repeat a run
 -------------------

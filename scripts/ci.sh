@@ -37,22 +37,15 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$out.log"
 }
 
-# Prove a netlist; a proof without an answer passes only while signoff/pending lists it
+# Prove a netlist, and fail unless the proof ends PASS
 proof_step() {
   local level=$1
   local target=$2
-  local key=$3
   local log="build/ci/${target}_$level.log"
   make --no-print-directory THREADS="$threads" EQUIV_LEVEL="$level" EQUIV_WALL_S="${EQUIV_WALL_S:-900}" "$target" > "$log" 2>&1
+  local status=$?
   tail -3 "$log"
-  if grep -q "^equivalence: $level PASS" "$log"; then
-    return 0
-  fi
-  if grep -q "^equivalence: $level FAIL, no answer" "$log" && grep -q "^$key " signoff/pending; then
-    echo "ci: $level $target gave no answer, listed as $key in signoff/pending"
-    return 0
-  fi
-  return 1
+  [ "$status" -eq 0 ] && grep -q "^equivalence: $level PASS" "$log"
 }
 
 mkdir -p build/ci
@@ -61,9 +54,9 @@ mkdir -p build/ci
 step "flow" make --no-print-directory THREADS="$threads" gds
 step "flow results" python3 scripts/check_flow.py acq_slice polecat_acq
 step "floorplan check" make --no-print-directory THREADS="$threads" check-floorplan
-step "equivalence, routed slice" proof_step acq_slice equivalence-final proof_routed_slice
-step "equivalence, synthesized top" proof_step polecat_acq equivalence proof_synthesized_top
-step "equivalence, routed top" proof_step polecat_acq equivalence-final proof_routed_top
+step "equivalence, routed slice" proof_step acq_slice equivalence-final
+step "equivalence, synthesized top" proof_step polecat_acq equivalence
+step "equivalence, routed top" proof_step polecat_acq equivalence-final
 step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 

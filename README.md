@@ -15,9 +15,8 @@ slow corner (1.08 V, 125 C) with 5% OCV and a 6% aging derate on late delays.
 
 Both levels give **SIGNOFF PASS** in whole sign-off runs (`runs/signoff_slice.rst`,
 `runs/signoff_top.rst`). The design is still **not signed off** as a whole:
-the project's clock trunk check fails, and the equivalence proofs of the
-synthesized and routed top give no answer. Those items stand in
-`signoff/pending` with their figures.
+the project's clock trunk check fails. That item stands in `signoff/pending`
+with its figures.
 
 ## Targets and results
 
@@ -40,7 +39,7 @@ extracted parasitics), unless the row names another source.
 | Channels between slices | at most 40 um | 39.84 um | floorplan check |
 | DRC and LVS | clean, no waiver | clean at both levels (top: main rules) | sign-off `drc`, `lvs` |
 | Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database | **fails**: 482 of 982 items; the rule is on every trunk, but 479 um (slice) and 3,192 um (top) of trunk wire lie on Metal2 and Metal3 | `make check-trunks` |
-| Equivalence | every netlist proved | routed slice proved; synthesized and routed top give no answer | `make equivalence-final`, `signoff/pending` |
+| Equivalence | every netlist proved | synthesized and routed netlists of both levels proved; at the top an x of the RTL may take any value (`runs/top_equivalence.rst`) | `make equivalence`, `make equivalence-final` |
 | Cells | about 132,000 as placed | 100,624 placed (14,670 per slice, 41,944 top) | sign-off `placement` |
 | Power | reported | 151.3 mW, one-channel workload | sign-off `power` |
 
@@ -62,8 +61,8 @@ Closed:
   and scan targets, flow results, four-state reset, scan shift through all
   24 chains, skew, flat timing.
 
-Open (`signoff/pending`): the clock trunk check; the equivalence proofs of
-the synthesized and routed top; bench items that the pins cannot reach.
+Open (`signoff/pending`): the clock trunk check; bench items that the pins
+cannot reach.
 
 RTL freeze is declared at commit `2459295`. The slice outline is
 824.64 x 805.14 um, at 62.3% utilization after placement (63.5% routed).
