@@ -19,6 +19,7 @@ module acq_crossbar import acq_pkg::*; (
   logic [3:0][15:0][7:0] capture_data;
   logic [3:0] capture_valid;
   logic [3:0][15:0][7:0] routed;
+  logic [3:0][1:0] mode_held;
 
   // Stage 1: capture the converter buses
   always_ff @(posedge clk_sample or negedge rst_n) begin
@@ -31,13 +32,24 @@ module acq_crossbar import acq_pkg::*; (
     end
   end
 
+  // Hold a copy of the mode beside each slice's inputs. The mode changes only while the
+  // acquisition is idle, and the copies keep the lane selects of the south band off the
+  // long wire from the configuration block in the north band.
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_held <= {4{MODE_ONE}};
+    end else begin
+      mode_held <= {4{chan_mode}};
+    end
+  end
+
   // Route converter lanes to slice bytes in time order
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 16; j++) begin
-        if (chan_mode == MODE_ONE) begin
+        if (mode_held[k] == MODE_ONE) begin
           routed[k][j] = capture_data[j%4][4*k+j/4];
-        end else if (chan_mode == MODE_TWO) begin
+        end else if (mode_held[k] == MODE_TWO) begin
           routed[k][j] = capture_data[2*(k/2)+j%2][8*(k%2)+j/2];
         end else begin
           routed[k][j] = capture_data[k][j];
