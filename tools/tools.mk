@@ -11,3 +11,7 @@ EQUIV_RUN  = bash tools/equivalence.sh
 
 # Testbench build, with the simulator taking the open simulator's options
 BENCH_BUILD = poppy verilate
+
+# Hooks that the stage scripts source for the router's own commands
+ROUTE_HOOKS = tools/hooks/route.tcl
+export ROUTE_HOOKS
