@@ -130,7 +130,7 @@ define run_stage
 	echo "$(LEVEL): $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-COMMON_INPUTS := Makefile tools/tools.mk flow/settings.mk flow/$(LEVEL).mk flow/common.tcl $(FLOW_SDC) $(CONSTRAINTS)
+COMMON_INPUTS := Makefile tools/tools.mk $(ROUTE_HOOKS) flow/settings.mk flow/$(LEVEL).mk flow/common.tcl $(FLOW_SDC) $(CONSTRAINTS)
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(CONSTRAINTS) tools/synth.tcl $(COMMON_INPUTS)
@@ -154,8 +154,8 @@ FLOORPLAN_VARS := CORE_UTILIZATION REPAIR_ALLOWANCE DIE_SIZE CORE_MARGIN MACRO_H
   PIN_LAYERS_VERTICAL SOUTH_BAND SLICE_CHANNEL SLICE_SIDE SLICE_MASTER SEGMENT_SRAM_SLICES PINS_WEST PINS_EAST \
   DIE_ASPECT_RATIO PINS_SOUTH_CENTRE PIN_PITCH PIN_EDGE_GAP SCAN_CELL_MAP REGISTER_BLOCK
 export $(FLOORPLAN_VARS)
-$(B)/stamps/floorplan.md5: FORCE $(B)/1_synth.v $(SLICE_INPUTS)
-	$(call stamp,$(B)/1_synth.v $(SLICE_INPUTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(COMMON_INPUTS),$(foreach v,$(FLOORPLAN_VARS),$($(v))))
+$(B)/stamps/floorplan.md5: FORCE $(B)/1_synth.v $(SLICE_INPUTS) $(GRADE_TCL)
+	$(call stamp,$(B)/1_synth.v $(SLICE_INPUTS) $(GRADE_TCL) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(COMMON_INPUTS),$(foreach v,$(FLOORPLAN_VARS),$($(v))))
 
 $(B)/2_floorplan.odb: $(B)/stamps/floorplan.md5
 	$(call run_stage,floorplan,2_floorplan)

@@ -199,51 +199,30 @@ proc report_cell_counts {stage} {
     [dict get $counts buffers] buffers, [dict get $counts ties] ties, [dict get $counts macros] macros"
 }
 
-# List the clock nets above the leaf buffers: from the clock ports through buffers, inverters,
-# clock gates and the given blocks, each net that reaches no other clock pin
-proc clock_trunk_nets {ports {blocks {}}} {
-  set block [ord::get_db_block]
-  set queue {}
-  foreach port $ports {
-    lappend queue [[$block findBTerm $port] getNet]
-  }
-  set seen [dict create]
+# List the clock nets above the leaf buffers: each clock net that feeds a buffer, an inverter, a
+# clock gate or a clock pin of one of the given blocks, even where it also clocks registers
+proc clock_trunk_nets {{blocks {}}} {
   set trunks {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set leaf 0
+  foreach net [sta::find_all_clk_nets] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-      set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
       if {[$master isBlock]} {
-        if {[$master getName] ni $blocks} {
-          set leaf 1
-        }
-      } elseif {[llength $outputs] == 0} {
-        continue
-      } elseif {[$inst findITerm GCLK] ne "NULL" || ([llength $inputs] == 1 && [llength $outputs] == 1)} {
-        foreach output $outputs {
-          if {[$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
+        set tree [expr {[$master getName] in $blocks}]
+      } elseif {[$inst findITerm GCLK] ne "NULL"} {
+        set tree 1
       } else {
-        set leaf 1
+        set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+        set tree [expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
+      }
+      if {$tree} {
+        lappend trunks $net
+        break
       }
     }
-    if {!$leaf} {
-      lappend trunks $net
-    }
   }
-  return $trunks
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks]
 }

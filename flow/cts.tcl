@@ -88,7 +88,7 @@ foreach inst [find_macros $::env(SLICE_MASTER)] {
 
 # Give every clock net above the leaf buffers double width and spacing
 create_ndr -name $clock_ndr_name -width $clock_ndr_width -spacing $clock_ndr_spacing
-set trunks [clock_trunk_nets $::env(CLOCK_PORTS) $::env(SLICE_MASTER)]
+set trunks [clock_trunk_nets $::env(SLICE_MASTER)]
 foreach net $trunks {
   assign_ndr -ndr $clock_ndr_name -net [$net getName]
 }

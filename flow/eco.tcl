@@ -11,9 +11,12 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Route on the layers and with the room of the routing stage
+# Route on the layers and with the room of the routing stage, trunks on Metal4 and Metal5
 set top_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock Metal4-$top_layer
+set trunk_layers Metal4-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $trunk_layers
+source $::env(ROUTE_HOOKS)
+hold_net_layers $trunk_layers [lmap net [clock_trunk_nets $::env(SLICE_MASTER)] {$net getName}]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
   lassign [split $adjustment :] layer share

@@ -44,9 +44,12 @@ foreach place $places {
     -max_density $::env(SRAM_CHANNEL_DENSITY)
 }
 
-# Put the clock pin at the middle of the south edge
-set centre [expr {$die_width / 2.0}]
-place_pin_row clk_sample bottom $centre $::env(PIN_PITCH) [lindex $::env(PIN_LAYERS_VERTICAL) 0]
+# Put the clock pin at the middle of the south edge, on Metal4 and as wide as the trunk rule, so
+# that the top's trunk reaches it at full width
+source $::env(GRADE_TCL)
+set centre [expr {round($die_width / 2.0 / 0.48) * 0.48}]
+place_pin -pin_name clk_sample -layer Metal4 -location [list $centre 0] \
+  -pin_size [list [dict get $clock_ndr_width Metal4] 0.72] -force_to_die_boundary
 
 # Put the sample bus on the south edge and the rest on the north edge, both over the east column
 set south [ordered_ports $::env(PINS_SOUTH)]

@@ -88,6 +88,40 @@ spread_pins $north top $north_from $north_to $::env(PIN_LAYERS_VERTICAL)
 spread_pins $west left [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYERS_HORIZONTAL)
 spread_pins $east right [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LAYERS_HORIZONTAL)
 
+# Move the clock ports up to Metal4 or Metal5 where they stand, as wide as the trunk rule, so that
+# their trunks start there at full width
+source $::env(GRADE_TCL)
+set die [$block getDieArea]
+set span [expr {round(10.0 * $dbu)}]
+set depth [expr {round(2.0 * $dbu)}]
+foreach port $::env(CLOCK_PORTS) {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    set layer [lindex $::env(PIN_LAYERS_VERTICAL) end]
+    set crossing [lindex $::env(PIN_LAYERS_HORIZONTAL) end]
+    set size [list [dict get $clock_ndr_width $layer] 0.72]
+    set low [expr {[$box yMin] == [$die yMin] ? [$die yMin] : [$die yMax] - $depth}]
+    set strip [list [expr {$x - $span}] $low [expr {$x + $span}] [expr {$low + $depth}]]
+  } else {
+    set layer [lindex $::env(PIN_LAYERS_HORIZONTAL) end]
+    set crossing [lindex $::env(PIN_LAYERS_VERTICAL) end]
+    set size [list 0.72 [dict get $clock_ndr_width $layer]]
+    set low [expr {[$box xMin] == [$die xMin] ? [$die xMin] : [$die xMax] - $depth}]
+    set strip [list $low [expr {$y - $span}] [expr {$low + $depth}] [expr {$y + $span}]]
+  }
+  place_pin -pin_name $port -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -pin_size $size -force_to_die_boundary
+
+  # Keep the crossing layer off a strip of the edge beside the port. The router draws the first
+  # wire out of a pin at the default width, and on the crossing layer that wire ran 5 um along
+  # the edge to the root buffer. Blocked there, the trunk climbs out on the port's own layer.
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $crossing] {*}$strip
+  puts "floorplan: clock port $port on $layer at [format %.2f [expr {double($x) / $dbu}]],\
+    [format %.2f [expr {double($y) / $dbu}]] um, $crossing kept off [expr {2 * $span / $dbu}] um of the edge beside it"
+}
+
 set unplaced [ordered_ports *]
 foreach name [concat $placed $north $west $east] {
   set unplaced [lsearch -all -inline -not -exact $unplaced $name]

@@ -9,9 +9,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 set reports $build/reports
 file mkdir $reports
 
-# Keep the clock trunks on Metal4 and above
+# Keep the clock trunks on Metal4 and Metal5. On TopMetal1 and TopMetal2 the rule's wires of 3.28
+# and 4.0 um did not fit everywhere, and the router left pieces of default width there.
 set top_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock Metal4-$top_layer
+set trunk_layers Metal4-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $trunk_layers
+
+# Hold each trunk to those layers by name as well. The clock range above leaves out every net
+# that reaches the clock pin of a clock gate or a block, and detailed routing left the global
+# routes of the others for Metal2 and Metal3 where their pins stand close.
+source $::env(ROUTE_HOOKS)
+set trunks [clock_trunk_nets $::env(SLICE_MASTER)]
+hold_net_layers $trunk_layers [lmap net $trunks {$net getName}]
+puts "5_route: [llength $trunks] trunk nets held to $trunk_layers"
 
 # Leave room on the crowded lower layers, which shortens detailed routing
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
@@ -113,7 +123,7 @@ check_placement
 route_in_detail
 
 # Check the trunks: rule and layers of every clock net above the leaf buffers
-set trunks [clock_trunk_nets $::env(CLOCK_PORTS) $::env(SLICE_MASTER)]
+set trunks [clock_trunk_nets $::env(SLICE_MASTER)]
 set unruled [lmap net $trunks {expr {[$net getNonDefaultRule] eq "NULL" ? [$net getName] : [continue]}}]
 set lengths [dict create]
 set longest_low 0

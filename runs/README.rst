@@ -11,7 +11,7 @@ that far). Area is the cell and
 macro area, and at the top it includes the four slices. A row that compares
 two versions shows the one that was replaced (``crossing_names`` before the
 fix, ``scan_order`` with the striped chains, ``pin_channels`` and
-``register_fence`` before theirs), and the ``first_route`` rows show the
+``register_fence`` before theirs), and the ``clock_trunks`` rows show the
 build as it stands. Where the WNS is positive, it is the worst slack.
 
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
@@ -39,6 +39,8 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `eco_stage`_                acq_slice          ECO        +0.338    0          +0.142     0         0      222,150 cells
 `eco_stage`_                polecat_acq        ECO        +0.373    0          +0.117     0         0      732,150 cells
 `top_equivalence`_          polecat_acq        proof      \-        \-         \-         \-        \-     \-
+`clock_trunks`_             acq_slice          routing    +0.388    0          +0.134     0         0      414,697 (64 %)
+`clock_trunks`_             polecat_acq        routing    +0.151    0          +0.117     0         0      3,451,308
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -57,6 +59,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _first_route: first_route.rst
 .. _eco_stage: eco_stage.rst
 .. _top_equivalence: top_equivalence.rst
+.. _clock_trunks: clock_trunks.rst
 
 How to repeat a run
 -------------------
