@@ -114,6 +114,14 @@ export LEVEL THREADS SDC_READ_DIRS TECH_LEF CELL_LEF MACRO_LEFS LIBS_SLOW LIBS_T
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_MASTER
 export BUILD_DIR := $(B)
 
+# Write a corner's copy of a SPEF with its capacitance unit scaled as WIRE_CAP_SCALE gives
+define scale_wire_cap
+	@scale="$(patsubst $(2):%,%,$(filter $(2):%,$(WIRE_CAP_SCALE)))"; test -n "$$scale" || { echo "no WIRE_CAP_SCALE for $(2)"; exit 1; }; \
+	awk -v scale="$$scale" '/^\*C_UNIT/ && !done {if ($$2 != 1 || $$3 != "PF") exit 1; $$0 = "*C_UNIT " scale " PF"; done = 1} {print}' \
+	  $(1) > $(3).partial && mv $(3).partial $(3) || { echo "$(1) has no *C_UNIT 1 PF"; exit 1; }
+
+endef
+
 # Rewrite a stage's stamp only when the content of its inputs or settings changes
 define stamp
 	@mkdir -p $(dir $@)
@@ -249,9 +257,21 @@ $(B)/6_final.gds: $(B)/stamps/gds.md5
 	  > $(B)/logs/6_gds.log 2>&1 || { tail -20 $(B)/logs/6_gds.log; exit 1; }; \
 	echo "$(LEVEL): layout merge done in $$(( $$(date +%s) - start )) s"
 
+# Wires of the routed level, extracted from the DEF as sign-off extracts them
+$(B)/6_final.spef: $(B)/6_final.def scripts/extract_level.tcl
+	@echo "$(LEVEL): extraction of the routed level"
+	@EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_splash -exit scripts/extract_level.tcl > $(B)/logs/6_extract.log 2>&1 \
+	  || { tail -20 $(B)/logs/6_extract.log; exit 1; }
+
+# Wires of one corner, with the capacitance unit scaled
+$(B)/6_final_%.spef: $(B)/6_final.spef
+	$(call scale_wire_cap,$<,$*,$@)
+
+CORNER_SPEFS := $(foreach corner,$(CORNERS),$(B)/6_final_$(corner).spef)
+
 # Slice views for the top from the routed slice, one session a corner
-$(B)/stamps/abstract.md5: FORCE $(B)/6_final.odb
-	$(call stamp,$(B)/6_final.odb flow/abstract.tcl $(COMMON_INPUTS),$(EXTRACTION_RULES))
+$(B)/stamps/abstract.md5: FORCE $(B)/6_final.odb $(CORNER_SPEFS)
+	$(call stamp,$(B)/6_final.odb $(CORNER_SPEFS) flow/abstract.tcl $(COMMON_INPUTS),$(EXTRACTION_RULES))
 
 $(B)/abstract/acq_slice.lef: $(B)/stamps/abstract.md5
 	@mkdir -p $(B)/abstract
@@ -264,6 +284,27 @@ define run_abstract
 endef
 
 $(foreach corner,$(CORNERS),$(B)/abstract/acq_slice_$(corner).lib): $(B)/abstract/acq_slice.lef
+
+# Hand-off views of the level, each timing view in a session of its own
+HANDOFF := build/handoff/$(LEVEL)
+level-handoff: $(B)/6_final.gds $(B)/6_final.odb $(B)/6_final.v $(CORNER_SPEFS) $(SLICE_INPUTS)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) build/handoff_logs
+	@echo "$(LEVEL): hand-off views in $(HANDOFF)"
+	@cp $(B)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	@cp $(B)/6_final.v $(HANDOFF)/$(LEVEL).v
+	@for corner in $(CORNERS); do cp $(B)/6_final_$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; done
+	@for corner in $(CORNERS); do \
+	  log=build/handoff_logs/$(LEVEL)_views_$$corner.log; \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF) $(PNR_RUN) flow/abstract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	@POWER_NETLIST=$(HANDOFF)/$(LEVEL)_pg.v $(PNR_RUN) flow/power_netlist.tcl > build/handoff_logs/$(LEVEL)_pg.log 2>&1 \
+	  || { tail -20 build/handoff_logs/$(LEVEL)_pg.log; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	  log=build/handoff_logs/$(LEVEL)_sdc_$$mode.log; \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(LEVEL)_$$mode.sdc sta -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl \
+	    > $$log 2>&1 && grep -q '^handoff_sdc: wrote' $$log || { tail -20 $$log; exit 1; }; \
+	done
+	@python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # Picture of the placed level
 doc/images/$(LEVEL)_placed.png: $(B)/3_place.def flow/image.tcl flow/$(LEVEL).mk
@@ -338,6 +379,31 @@ $(B)/3_place.v: $(B)/3_place.odb flow/netlist.tcl
 	@NETLIST_STAGE=3_place $(PNR_RUN) flow/netlist.tcl > $(B)/logs/3_place_netlist.log 2>&1 || { tail -20 $(B)/logs/3_place_netlist.log; exit 1; }
 endif
 
+# Hand-off views of every level, then each level timed from them alone in a fresh session at
+# the slow and fast corners in every mode
+.PHONY: handoff
+HANDOFF_MODES := func shift capture
+handoff: gds abstract
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-handoff || exit 1; done
+	@$(MAKE) --no-print-directory handoff-timing
+
+.PHONY: handoff-timing
+handoff-timing:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  for corner in slow fast; do \
+	    libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	    test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	    for mode in $(HANDOFF_MODES); do \
+	      log=build/handoff_logs/timing_$${level}_$${mode}_$$corner.log; \
+	      LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_KIT_LIBS="$$libs" \
+	        sta -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	      grep '^handoff_timing' $$log || { echo "handoff_timing: $$level $$mode $$corner gave no figures, see $$log"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
 # Design checks that sign-off does not make: clock trunks, skew and flat timing
 .PHONY: check-trunks check-skew flat-timing flat-parasitics
 FLAT_TOP_SPEF ?=
@@ -357,8 +423,8 @@ check-trunks:
 	done; \
 	$(call tally,$(LEVELS:%=build/checks/trunks_%.log)); exit $$status
 
-# Time both levels flat, one session a corner
-check-skew flat-timing: flat-parasitics
+# Measure the skew of both levels flat, one session a corner
+check-skew: flat-parasitics
 	@mkdir -p build/checks; status=0; \
 	for corner in slow fast; do \
 	  log=build/checks/$(subst -,_,$@)_$$corner.log; \
@@ -370,6 +436,27 @@ check-skew flat-timing: flat-parasitics
 	  grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
 	done; \
 	$(call tally,build/checks/$(subst -,_,$@)_slow.log build/checks/$(subst -,_,$@)_fast.log); exit $$status
+
+# Time both levels flat in every mode, one session a corner and mode, each after a session
+# that times the top on the slice's views
+FLAT_MODES := func shift capture
+flat-timing: flat-parasitics
+	@mkdir -p build/checks build/flat_timing; status=0; \
+	for corner in slow fast; do \
+	  libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	  test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	  for mode in $(FLAT_MODES); do \
+	    export FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)"; \
+	    rm -f build/flat_timing/hier_$${mode}_$$corner.tcl; \
+	    sta -threads $(THREADS) -no_splash -exit scripts/hier_timing.tcl > build/flat_timing/hier_$${mode}_$$corner.log 2>&1; \
+	    grep '^hier_timing' build/flat_timing/hier_$${mode}_$$corner.log; \
+	    log=build/checks/flat_timing_$${mode}_$$corner.log; \
+	    sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $$log; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
+	  done; \
+	done; \
+	$(call tally,$(foreach corner,slow fast,$(FLAT_MODES:%=build/checks/flat_timing_%_$(corner).log))); exit $$status
 
 flat-parasitics:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-flat-parasitics || exit 1; done
@@ -386,4 +473,5 @@ level-flat-parasitics:
 	  EXTRACT_SPEF=build/flat_timing/$(LEVEL).spef openroad -threads $(THREADS) -no_splash -exit scripts/extract_level.tcl \
 	    > build/flat_timing/$(LEVEL)_extract.log 2>&1 || { tail -20 build/flat_timing/$(LEVEL)_extract.log; exit 1; }; \
 	fi
+	$(foreach corner,$(CORNERS),$(call scale_wire_cap,build/flat_timing/$(LEVEL).spef,$(corner),build/flat_timing/$(LEVEL)_$(corner).spef))
 endif

@@ -301,8 +301,10 @@ pins comes on top of that and belongs to your budget.
 Views delivered
 ===============
 
-The build delivers, for ``polecat_acq`` and for ``acq_slice``, with the
-long-life grade applied:
+``make handoff`` writes the views of ``polecat_acq`` and of ``acq_slice`` into
+``build/handoff/<level>/``, with the long-life grade applied, and a
+``manifest.txt`` that lists each file with its SHA-256 checksum and the commit
+it was built from:
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +313,28 @@ long-life grade applied:
    * - View
      - Contents
    * - GDS
-     - final layout with the SRAM macros merged
+     - final layout with the SRAM macros merged, and at the top the slices'
+       layouts
    * - LEF
-     - abstract with pins, blockages and the TopMetal2 supply pins
+     - abstract with pins, blockages and the supply pins on their layers
    * - Liberty
-     - timing views at the slow corner (1.08 V, 125 C, with the aging derate)
-       and the fast corner
+     - timing views at the slow (1.08 V, 125 C), typical and fast corners,
+       each written in a session of its own
    * - netlist
-     - Verilog gate netlist with the scan chains stitched
+     - final Verilog gate netlist with the scan chains stitched, and a copy
+       with the supply connections for LVS at the chip
    * - SPEF
-     - extracted parasitics of the routed layout
+     - parasitics of the routed layout for the slow, typical and fast
+       corners, which the kit extracts with one set of rules
    * - SDC
-     - constraints of the functional, shift and capture modes
+     - constraints of the functional, shift and capture modes, generated
+       with every value written out, so that each file stands alone
+
+The Liberty views carry the grade in their setup, hold and pulse-width checks,
+and their clock-to-output arcs carry no derate. Derate those arcs as you
+derate any cell of your own, and leave the checks as they are. The
+``polecat_acq`` views need the ``acq_slice`` views only where you time the
+block from its netlist.
 
 ``polecat_acq`` contains 18 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros from the
 IHP SG13G2 kit, 16 in the slice rings and 2 in the segment table. Their

@@ -93,6 +93,10 @@ ANTENNA_CELL      := sg13g2_antennanp
 ANTENNA_MARGIN    := 10
 EXTRACTION_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Wire capacitance of each timing corner, on the one extraction that the kit's rules give, as
+# sign-off scales it
+WIRE_CAP_SCALE := slow:1.12 typ:1.0 fast:0.88
+
 # Final, with plain fill cells alone since the decap cells break rule M1.b
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CELL_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds

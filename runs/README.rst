@@ -41,12 +41,16 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `top_equivalence`_          polecat_acq        proof      \-        \-         \-         \-        \-     \-
 `clock_trunks`_             acq_slice          routing    +0.388    0          +0.134     0         0      414,697 (64 %)
 `clock_trunks`_             polecat_acq        routing    +0.151    0          +0.117     0         0      3,451,308
+`timing_views`_             polecat_acq        slack      +0.128    0          +0.109     \-        \-     not kept
+`handoff_views`_            both levels        hand-off   +0.134    \-         +0.109     \-        \-     \-
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
 .. _signoff_slice: signoff_slice.rst
 .. _signoff_top: signoff_top.rst
 .. _routed_checks: routed_checks.rst
+.. _timing_views: timing_views.rst
+.. _handoff_views: handoff_views.rst
 .. _floorplan_check_fault: floorplan_check_fault.rst
 .. _read_strips: read_strips.rst
 .. _first_placement: first_placement.rst

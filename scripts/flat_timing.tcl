@@ -23,7 +23,7 @@ proc ns {value} {
 # Time setup and hold across the hierarchy
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts "flat_timing: $corner corner, setup wns [ns $setup] ns, tns [ns [total_negative_slack -max]] ns,\
+puts "flat_timing: $corner corner, $mode mode, setup wns [ns $setup] ns, tns [ns [total_negative_slack -max]] ns,\
   hold wns [ns $hold] ns, tns [ns [total_negative_slack -min]] ns"
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
@@ -53,6 +53,63 @@ dict for {name pins} $boundaries {
     puts "flat_timing: $name, $kind, [llength $ends] endpoints, worst [ns $slack] ns from $from to $to"
     report_checks -through $pins -path_delay $delay -digits 3
     check [expr {$slack >= 0}] "$name, $kind" "worst slack [ns $slack] ns over [llength $ends] endpoints"
+  }
+}
+
+# Compare each boundary item with the top timed on the slice's view of this corner, setup at
+# the slow corner and hold at the fast one. The view lumps the wire from a slice pin to its
+# first cell into the pin, and its tables interpolate the clock pin's transition, so the worst
+# slack of a set is held to 20 ps and each item to 100 ps.
+set margin 0.020
+set item_margin 0.100
+set figures_file build/flat_timing/hier_${mode}_$corner.tcl
+if {![file exists $figures_file] || [file mtime $figures_file] < [file mtime build/acq_slice/abstract/acq_slice_$corner.lib]} {
+  check 0 "hierarchical figures" "$figures_file is missing or older than the slice's view"
+} else {
+  source $figures_file
+  lassign [expr {$corner eq "fast" ? {hold min} : {setup max}}] kind delay
+  foreach {set pins by_entry label} [list inputs [slice_pins input] 1 "slice inputs" \
+    outputs [slice_pins output] 0 "top registers fed by the slices"] {
+    set flat [boundary_slacks $pins $delay $by_entry]
+    set hier [dict get $hier_figures ${set}_$kind]
+    if {![dict size $flat] || ![dict size $hier]} {
+      check 0 "$label, $kind, hierarchical against flat" "[dict size $flat] flat and [dict size $hier] hierarchical items"
+      continue
+    }
+    set worst_flat [tcl::mathfunc::min {*}[dict values $flat]]
+    set worst_hier [tcl::mathfunc::min {*}[dict values $hier]]
+    set high {0.0 {}}
+    set low {0.0 {}}
+    set total 0.0
+    set matched 0
+    set outside 0
+    dict for {item slack} $flat {
+      if {![dict exists $hier $item]} {
+        continue
+      }
+      set difference [expr {[dict get $hier $item] - $slack}]
+      set total [expr {$total + $difference}]
+      incr matched
+      if {abs($difference) > 0.010} {
+        incr outside
+      }
+      if {$difference > [lindex $high 0]} {
+        set high [list $difference $item]
+      }
+      if {$difference < [lindex $low 0]} {
+        set low [list $difference $item]
+      }
+    }
+    set missing [expr {[dict size $flat] + [dict size $hier] - 2 * $matched}]
+    set largest [expr {max([lindex $high 0], -[lindex $low 0])}]
+    puts "flat_timing: $label, $kind, flat worst [ns $worst_flat] ns, hierarchical worst [ns $worst_hier] ns,\
+      $matched items matched, mean difference [ns [expr {$matched ? $total / $matched : 0}]] ns,\
+      most optimistic [ns [lindex $high 0]] ns at [lindex $high 1], most pessimistic [ns [lindex $low 0]] ns at\
+      [lindex $low 1], $outside items differ by more than 0.010 ns, $missing items in one view only"
+    check [expr {$matched > 0 && abs($worst_hier - $worst_flat) <= $margin}] "$label, $kind, hierarchical against flat worst" \
+      "[ns [expr {$worst_hier - $worst_flat}]] ns, margin [ns $margin] ns"
+    check [expr {$matched > 0 && $largest <= $item_margin}] "$label, $kind, hierarchical against flat at each item" \
+      "from [ns [lindex $low 0]] to [ns [lindex $high 0]] ns over $matched items, margin [ns $item_margin] ns"
   }
 }
 

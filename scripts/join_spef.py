@@ -109,25 +109,20 @@ def main():
         for owner in owners[1:]:
             union(owner, owners[0])
 
-    # Take the name of each joined net from the side that drives it
-    drivers = {}
+    # Name each joined net after its top-level net, because the timer keeps a net's wires under
+    # the highest net above the driver, and wires named after a slice's inner net go unused
+    top_names = {}
     for net in top_nets:
         key = ("top", net["name"])
-        if key in parent and any((c[0] == "*I" and c[2] == "O" and c[1].split(":")[0] not in slices) or (c[0] == "*P" and c[2] == "I")
-               for c in net["conn"]):
-            drivers[find(key)] = net["name"]
-    for slice_name in slices:
-        for net in slice_nets:
-            key = (slice_name, net["name"])
-            if key in parent and any(c[0] == "*I" and c[2] == "O" for c in net["conn"]):
-                drivers[find(key)] = f"{slice_name}/{net['name']}"
+        if key in parent:
+            top_names[find(key)] = net["name"]
     groups = {}
     for key in list(parent):
         groups.setdefault(find(key), []).append(key)
     junction = {}
     joined_name = {}
     for root, members in groups.items():
-        name = drivers.get(root) or (f"{root[0]}/{root[1]}" if root[0] != "top" else root[1])
+        name = top_names.get(root) or (f"{root[0]}/{root[1]}" if root[0] != "top" else root[1])
         for member in members:
             joined_name[member] = name
     for number, (pin, owners) in enumerate(sorted(pin_nets.items())):

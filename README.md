@@ -88,7 +88,8 @@ SG13G2 kit must be installed at `$PDK_ROOT`.
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `make bench` | builds the testbench with the simulator and runs every bench run |
 | `make signoff` | builds every level to GDS, runs the whole sign-off of both levels and the project's own checks |
-| `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk, skew and flat timing checks on the routed levels |
+| `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk, skew and flat timing checks on the routed levels; flat timing also times the top on the slice's views in every mode |
+| `make handoff` | writes each level's GDS, LEF, Liberty, netlists, SPEF, standalone SDC and manifest into `build/handoff/<level>/`, then times each level from those files alone |
 
 `build/` holds every result and is never committed. Make it a link to a
 folder under `/var/cache` before the first build.
