@@ -41,10 +41,15 @@ early: place
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Build the testbench with the simulator and run every bench run
-.PHONY: bench
+# Build the testbench with the simulator and run every bench run, then the fault runs
+.PHONY: bench bench-long
 bench:
 	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) bash tests/run_bench.sh
+	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) OUT=build/tb_faults RUNS=tests/cases/bench_faults.runs BENCH_EXTRA=tb/step_fault.sv bash tests/run_bench.sh
+
+# Long records, outside CI
+bench-long:
+	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
 
 # Every level from the sources to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
@@ -55,7 +60,7 @@ signoff: gds
 	  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' build/signoff_runs/$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || status=1; \
 	done; \
-	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing; do \
+	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench-long; do \
 	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || status=1; \
 	done; \
 	python3 scripts/check_flow.py || status=1; \

@@ -5,8 +5,9 @@ Design review
 The plan of polecat-acq was reviewed before design work, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R10 come from the
 first review of the plan, and S1 to S6 from a second review of the plan and
-the requirements. Each finding below gives the failing case, its severity, the
-fix now in the design, and the test or run that covers it. A name such as
+the requirements. T1 to T6 are gaps of the testbench, found when its open
+items were closed. Each finding below gives the failing case, its severity,
+the fix now in the design, and the test or run that covers it. A name such as
 ``+test=sequence`` is a run of the top-level testbench, selected by that
 argument.
 
@@ -171,3 +172,57 @@ argument.
        The readout engine never reads a slice in two consecutive cycles.
        Assertions check both.
      - assertions in every testbench run, sign-off slack and flat timing
+   * - T1
+     - Recording start within 8 sample clocks of ``ctl_arm`` at the slice
+       pins was bounded only from the top's pins, at 16 valid clocks after
+       the ARM acknowledge.
+     - low
+     - A check bound to each slice's pins requires every valid clock at the
+       south pins 8 or more cycles after ``ctl_arm`` to carry ``ring_armed``
+       in its tag, until a freeze or halt. Only an arm may lower
+       ``ring_stopped``, and a reset clears the tag at once.
+     - slice pin checks in every run of ``make bench``
+   * - T2
+     - The age of the STATUS, EFFECTIVE and CLAMPS snapshot was polled, not
+       measured, and had no bound.
+     - low
+     - A check bound to the configuration block ages each snapshot from its
+       capture to every ``clk_reg`` edge and holds it to 9 ``clk_reg`` and
+       6 ``clk_sample`` periods. The largest age, 8.35 ``clk_reg`` cycles,
+       is given in the interface.
+     - snapshot age check in every run of ``make bench``
+   * - T3
+     - No back-to-back reads of one slice's ring was checked only inside the
+       readout engine.
+     - low
+     - A check at each slice's pins fails a read in two consecutive cycles
+       and a read while the ring is not stopped.
+     - slice pin checks in every run of ``make bench``
+   * - T4
+     - STATUS[4] was only checked to stay 0. With one slice's arm lost, or
+       one slice halted alone, STATUS[4] is set, but the next ARM does not
+       clear it, because the sequencer takes the old tags of rings stopped at
+       different addresses as a new disagreement.
+     - medium
+     - Open. The flag must not be set from the tags of the previous stop
+       while the new arm is on its way to the slices.
+     - ``+test=step_error`` with forced faults (fails)
+   * - T5
+     - d = 16 ran only with one segment and pretrigger 0, and slice ratios
+       13, 15 and 16 did not run at all, because their records take up to
+       two million sample clocks.
+     - low
+     - ``make bench-long`` runs d = 16 over 32 segments, d = 16 with
+       pretrigger 249, and ratios 13, 15 and 16, with a trigger on every
+       clock. ``make signoff`` runs it too.
+     - ``make bench-long`` (5 runs, 228 s)
+   * - T6
+     - Mutants survived the bench: a shadow register's clock gate on the
+       inverted clock, and a COMMAND write acknowledged before its status
+       round.
+     - low
+     - Every shadow register is read back in capture mode, COMMAND write
+       delays are held to the register port's table, and sample resets are
+       swept over the whole COMMAND write. The slice's survivors show at the
+       slice's own pins only, where the bound checks catch three of them.
+     - ``+test=registers``, ``+test=resets``, mutants check

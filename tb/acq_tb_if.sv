@@ -27,5 +27,6 @@ interface acq_tb_if;
   logic [31:0]  reg_wdata;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
+  logic         test_mode;
 
 endinterface

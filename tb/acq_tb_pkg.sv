@@ -16,6 +16,21 @@ package acq_tb_pkg;
   int shown_errors;
   string test_name;
 
+  // Counts of the bound checks, and the largest snapshot age in clk_reg cycles
+  int arms_checked;
+  int arm_clocks_checked;
+  int ring_reads_checked;
+  int resets_checked;
+  int snapshots_checked;
+  real snapshot_age_max = -1.0;
+
+  // Fault that the step fault module puts on the slices, when that module is built in
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_LOST_ARM = 1;
+  localparam int FAULT_HALT = 2;
+  int step_fault = FAULT_NONE;
+  int step_faults_done;
+
   function automatic void fail(string message);
     errors++;
     if (shown_errors < 40) begin
@@ -94,8 +109,9 @@ package acq_tb_pkg;
   int walk_spread = 8;
   int wave_phase = 0;
 
-  // Valid gaps: percent of cycles, converter held low (-1: random subset)
+  // Valid gaps: percent of cycles or every gap_period-th cycle, converter held low (-1: random subset)
   int gap_percent = 0;
+  int gap_period = 0;
   int gap_converter = -1;
 
   function automatic logic [7:0] random_between(int low, int high);

@@ -31,6 +31,9 @@ package acq_tests_pkg;
     longint unsigned arm_request;
     longint unsigned arm_ack;
 
+    // Sample clock in which the last sample reset was asserted
+    longint unsigned sample_reset_cycle;
+
     function new(virtual acq_tb_if pins);
       this.pins = pins;
       registers = new(pins);
@@ -66,6 +69,7 @@ package acq_tests_pkg;
       @(posedge pins.clk_sample);
       #(acq_tb_pkg::period_ns / 4.0 * 1ns);
       pins.rst_sample_n = 1'b0;
+      sample_reset_cycle = cycle;
       triggers.reset();
       clocks(length);
       #(acq_tb_pkg::period_ns / 4.0 * 1ns);
@@ -134,9 +138,26 @@ package acq_tests_pkg;
       shadow = settings;
     endtask
 
+    // Hold the acknowledge delay of a COMMAND write to the register port's table. A refused APPLY
+    // loads nothing and takes the time of a write without APPLY.
+    function void check_command_delay(int delay, logic [31:0] result, bit upper = 1);
+      int low;
+      int high;
+      if (result[16]) return;
+      low = result[0] ? 14 : 11;
+      high = result[0] ? 23 : 17;
+      if (delay < low || (upper && delay > high)) begin
+        fail($sformatf("COMMAND write with RESULT 0x%08h acknowledged after %0d register clocks, %0d to %0d expected",
+                       result, delay, low, high));
+      end
+    endfunction
+
     task command(int bits, output logic [31:0] result);
+      int delay;
       registers.write(REG_COMMAND, 32'(bits));
+      delay = registers.delay;
       registers.read(REG_RESULT, result);
+      check_command_delay(delay, result, 0);
     endtask
 
     task read_status(output logic [31:0] status);
@@ -165,6 +186,7 @@ package acq_tests_pkg;
     task apply(settings_t settings, bit with_arm = 0);
       logic [31:0] result;
       int saved;
+      int delay;
       saved = background;
       drain();
       background = BACKGROUND_CONSTANT;
@@ -176,8 +198,14 @@ package acq_tests_pkg;
       registers.write(REG_COMMAND, with_arm ? CMD_APPLY | CMD_ARM : CMD_APPLY);
       arm_request = registers.request_cycle;
       arm_ack = registers.ack_cycle;
+      delay = registers.delay;
+      if (!with_arm) begin
+        registers.read(REG_STATUS, result);
+        if (result[2:0] != 3'(STATE_IDLE) || !result[3]) fail($sformatf("STATUS 0x%08h read right after the APPLY", result));
+      end
       registers.read(REG_RESULT, result);
       check_value("RESULT after APPLY", result, with_arm ? 3 : 1);
+      check_command_delay(delay, result);
       if (!with_arm) begin
         wait_state(STATE_IDLE);
       end
@@ -186,11 +214,14 @@ package acq_tests_pkg;
 
     task arm();
       logic [31:0] result;
+      int delay;
       registers.write(REG_COMMAND, CMD_ARM);
       arm_request = registers.request_cycle;
       arm_ack = registers.ack_cycle;
+      delay = registers.delay;
       registers.read(REG_RESULT, result);
       check_value("RESULT after ARM", result, 2);
+      check_command_delay(delay, result);
     endtask
 
     task wait_beats(int count, int timeout);
@@ -1354,6 +1385,53 @@ package acq_tests_pkg;
 
       // Sweep ABORT over the end of the segment
       abort_sweep();
+
+      capture_mode_shadows();
+    endtask
+
+    // In capture mode the clock gates stand open, so every shadow register takes reg_wdata at each
+    // rising edge of clk_reg. A read of a shadow then returns the write data of the edge before its
+    // request, which tells a shadow clocked on the wrong edge from one clocked on the right one.
+    task capture_mode_shadows();
+      logic [15:0] addresses [$];
+      logic [31:0] masks [$];
+      logic [31:0] value;
+      logic [31:0] word;
+      bit done;
+      addresses = '{REG_CONTROL, REG_SEGMENTS, REG_RECORD, REG_SOURCE};
+      masks = '{32'h1f33, 32'hf, 32'hff00ff, 32'h17373};
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < trigger_units; u++) begin
+          addresses.push_back(unit_address(c, u, 0));
+          masks.push_back(32'hffff);
+          addresses.push_back(unit_address(c, u, 1));
+          masks.push_back(32'h17);
+          addresses.push_back(unit_address(c, u, 2));
+          masks.push_back(32'hffffffff);
+        end
+      end
+      wait_state(STATE_IDLE);
+      @(posedge pins.clk_reg);
+      pins.test_mode <= 1'b1;
+      note($sformatf("capture mode: %0d shadow registers", addresses.size()));
+      foreach (addresses[i]) begin
+        word = $urandom();
+        registers.access(1'b1, addresses[i], word, value, done);
+        if (!done) fail($sformatf("write of 0x%03h in capture mode not completed", addresses[i]));
+        registers.access(1'b0, addresses[i], ~word, value, done);
+        if (!done) fail($sformatf("read of 0x%03h in capture mode not completed", addresses[i]));
+        check_value($sformatf("shadow 0x%03h read in capture mode", addresses[i]), value, word & masks[i]);
+      end
+      @(posedge pins.clk_reg);
+      pins.test_mode <= 1'b0;
+
+      // Return every shadow to its default and load it, so the slices leave with a known setting
+      foreach (addresses[i]) begin
+        registers.write(addresses[i], (addresses[i] == REG_RECORD) ? 32'h007f0080 :
+                                      (addresses[i] >= 16'h100 && addresses[i][1:0] == 2'd0) ? 32'h9070 : 32'h0);
+      end
+      shadow = default_settings();
+      apply(default_settings());
     endtask
 
     // ABORT in the cycles around the end of the last segment. An ABORT that is taken must read
@@ -1603,7 +1681,10 @@ package acq_tests_pkg;
         if (value != 32'h1 && value != 32'h10000) fail($sformatf("RESULT 0x%08h of APPLY %0d register clocks after the sample reset", value, delay));
         wait_state(STATE_IDLE);
       end
-      for (int delay = 1; delay < 9; delay++) begin
+      // Let the reset meet the handshake, the loading and the status round that ends the write. An
+      // acknowledge still owed when the register domain sees the reset reaches the driver within
+      // four register clocks.
+      for (int delay = 1; delay < 30; delay++) begin
         fork
           registers.access(1'b1, REG_COMMAND, CMD_APPLY, value, done);
           begin
@@ -1612,6 +1693,10 @@ package acq_tests_pkg;
           end
         join
         if (!done) fail($sformatf("APPLY cut by a sample reset after %0d register clocks was not acknowledged", delay));
+        if (registers.ack_cycle > sample_reset_cycle + longint'(4 * 20.0 / acq_tb_pkg::period_ns)) begin
+          fail($sformatf("APPLY cut by a sample reset after %0d register clocks acknowledged %0d sample clocks after the reset",
+                         delay, registers.ack_cycle - sample_reset_cycle));
+        end
         registers.read(REG_RESULT, value);
         if (value != 32'h1 && value != 32'h10000) fail($sformatf("RESULT 0x%08h of APPLY cut by a sample reset after %0d register clocks", value, delay));
         triggers.configure(settings);
@@ -1644,6 +1729,25 @@ package acq_tests_pkg;
       put(0, HIGH, 20);
       flush_aimed();
       finish(settings);
+
+      // In capture mode the port resets every flop directly. A pulse that ends before the next edge
+      // must still leave the slices with an empty pipeline, which the slice pin checks hold.
+      background = BACKGROUND_NOISE;
+      clocks(20);
+      pins.test_mode = 1'b1;
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        clocks(10);
+        #(acq_tb_pkg::period_ns / 4.0 * 1ns);
+        pins.rst_sample_n = 1'b0;
+        #(acq_tb_pkg::period_ns / 4.0 * 1ns);
+        pins.rst_sample_n = 1'b1;
+      end
+      clocks(10);
+      pins.test_mode = 1'b0;
+      note("capture mode: three reset pulses between clock edges");
+      sample_reset(8);
+      triggers.configure(settings);
+      wait_state(STATE_IDLE);
     endtask
 
     // Gaps on one converter and on several (common valid)
@@ -1706,6 +1810,16 @@ package acq_tests_pkg;
         finish(settings);
         gap_percent = 0;
       end
+
+      // A gap every seventh clock falls at each slot of a 16-clock word in turn
+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 4, 1, 3, 6);
+      settings.units[0][0] = make_unit(TYPE_EDGE);
+      apply(settings);
+      gap_period = 7;
+      gap_converter = -1;
+      arm();
+      finish(settings);
+      gap_period = 0;
     endtask
 
     // Trigger point within a ring word at d = 4 (clock count in the header)
@@ -2222,6 +2336,117 @@ package acq_tests_pkg;
       end
     endtask
 
+    // Read STATUS and hold its state and out-of-step flag to what is expected
+    task expect_step(string when, int state, bit out_of_step);
+      logic [31:0] status;
+      registers.read(REG_STATUS, status);
+      check_value($sformatf("STATUS state %s", when), status[2:0], state);
+      check_value($sformatf("STATUS[4] %s", when), status[4], out_of_step);
+    endtask
+
+    // Slices put out of step by a fault on their control pins, reported until the next ARM
+    task test_step_error();
+      settings_t settings;
+      logic [31:0] value;
+      background = BACKGROUND_NOISE;
+      ready_mode = READY_HIGH;
+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 0, 2, 4, 8);
+      apply(settings);
+      expect_step("before any fault", STATE_IDLE, 0);
+
+      // An ARM that slice 2 misses
+      step_fault = FAULT_LOST_ARM;
+      arm();
+      reg_clocks(20);
+      step_fault = FAULT_NONE;
+      expect_step("after an ARM that slice 2 missed", STATE_WAIT, 1);
+      reg_clocks(200);
+      expect_step("200 register clocks later", STATE_WAIT, 1);
+      command(CMD_ABORT, value);
+      check_value("RESULT after ABORT", value, 4);
+      expect_step("after ABORT", STATE_IDLE, 1);
+      command(CMD_APPLY, value);
+      check_value("RESULT after APPLY", value, 1);
+      expect_step("after APPLY", STATE_IDLE, 1);
+
+      // The next ARM clears the flag, and the slices stay in step
+      arm();
+      expect_step("right after the next ARM", STATE_WAIT, 0);
+      clocks(300);
+      expect_step("300 sample clocks after the next ARM", STATE_WAIT, 0);
+
+      // A halt of slice 1 alone in mid-recording
+      step_fault = FAULT_HALT;
+      wait (step_fault == FAULT_NONE);
+      reg_clocks(20);
+      expect_step("after a halt of slice 1 alone", STATE_WAIT, 1);
+      command(CMD_ABORT, value);
+      check_value("RESULT after ABORT", value, 4);
+      expect_step("after ABORT", STATE_IDLE, 1);
+      arm();
+      expect_step("right after the ARM that follows the halt", STATE_WAIT, 0);
+      command(CMD_ABORT, value);
+      check_value("RESULT after the last ABORT", value, 4);
+      expect_step("at the end", STATE_IDLE, 0);
+
+      clocks(50);
+      if (beats.size() != 0) fail("readout after ABORT");
+      if (trigger_events.size() != 0) fail("trigger with every unit off");
+      if (step_faults_done != 2) fail($sformatf("%0d of 2 step faults put on the slices; the run needs the step fault module", step_faults_done));
+    endtask
+
+    // Check EFFECTIVE against the model before a long record
+    task check_effective(settings_t settings);
+      logic [31:0] value;
+      registers.read(REG_EFFECTIVE, value);
+      check_value("EFFECTIVE", value, {3'b0, 5'(effective_of(settings).decimation), 4'b0,
+                                      4'(effective_of(settings).seg_log2), 8'(effective_of(settings).posttrigger),
+                                      8'(effective_of(settings).pretrigger)});
+    endtask
+
+    // Record with a trigger on every clock, for the long runs outside the sign-off bench
+    task long_record(settings_t settings);
+      ready_mode = READY_HIGH;
+      background = BACKGROUND_NOISE;
+      settings.units[0][0] = make_unit(TYPE_RISING);
+      apply(settings);
+      check_effective(settings);
+      note($sformatf("long record: %0d segments of %0d words, %0d valid clocks a word",
+                     effective_of(settings).segments, effective_of(settings).record_words,
+                     effective_of(settings).clocks_per_word));
+      arm();
+      square_until_readout(settings);
+      finish(settings, 0, 1, 200000);
+    endtask
+
+    // d = 16 over 32 segments of 8 words
+    task test_long_segments();
+      long_record(make_settings(MODE_ONE, FORMAT_PEAK, 16, 5, 1, 6));
+    endtask
+
+    // d = 16 with the largest pretrigger of one segment, asked as 255 and clamped to 249
+    task test_long_pretrigger();
+      settings_t settings;
+      settings = make_settings(MODE_ONE, FORMAT_HIRES, 16, 0, 255, 6);
+      check_value("pretrigger of the model", effective_of(settings).pretrigger, 249);
+      long_record(settings);
+    endtask
+
+    // Slice ratio 13, 15 or 16 from +ratio, each in another mode and format
+    task test_long_ratio();
+      settings_t settings;
+      int ratio;
+      if (!$value$plusargs("ratio=%d", ratio)) ratio = 16;
+      case (ratio)
+        13: settings = make_settings(MODE_ONE, FORMAT_HIRES, 15, 0, 0, 6);
+        15: settings = make_settings(MODE_TWO, FORMAT_PEAK, 16, 0, 0, 6);
+        16: settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 16, 0, 0, 6);
+        default: fail($sformatf("no long run for slice ratio %0d", ratio));
+      endcase
+      check_value("slice ratio of the model", effective_of(settings).ratio, ratio);
+      long_record(settings);
+    endtask
+
     // Run the tests of a comma-separated list
     task run(string names);
       int first;
@@ -2251,6 +2476,10 @@ package acq_tests_pkg;
         "valid_gaps": test_valid_gaps();
         "trigger_point": test_trigger_point();
         "units": test_units();
+        "step_error": test_step_error();
+        "long_segments": test_long_segments();
+        "long_pretrigger": test_long_pretrigger();
+        "long_ratio": test_long_ratio();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -30,7 +30,8 @@ module adc_driver
   // Drive one word per clock, with a gap cycle now and then
   always @(posedge clk_sample) begin
     frame_t frame;
-    if (gap_percent > 0 && int'($urandom_range(99)) < gap_percent) begin
+    if ((gap_percent > 0 && int'($urandom_range(99)) < gap_percent) ||
+        (gap_period > 0 && cycle % gap_period == 0)) begin
       for (int c = 0; c < 4; c++) frame.data[c] = random_word();
       if (gap_converter >= 0) frame.valid = ~(4'b1 << gap_converter);
       else frame.valid = 4'($urandom_range(14));

@@ -11,7 +11,6 @@ module polecat_acq_tb;
   acq_tb_if pins ();
 
   logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
 
@@ -42,7 +41,7 @@ module polecat_acq_tb;
     .reg_ack        (pins.reg_ack),
     .reg_rdata      (pins.reg_rdata),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
+    .test_mode      (pins.test_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -72,6 +71,7 @@ module polecat_acq_tb;
   trigger_monitor u_trigger (
     .clk_sample     (pins.clk_sample),
     .rst_sample_n   (pins.rst_sample_n),
+    .test_mode      (pins.test_mode),
     .trig_valid     (pins.trig_valid),
     .trig_position  (pins.trig_position),
     .trig_timestamp (pins.trig_timestamp)
@@ -126,6 +126,7 @@ module polecat_acq_tb;
   initial begin
     pins.rst_sample_n = 1'b0;
     pins.rst_reg_n = 1'b0;
+    pins.test_mode = 1'b0;
     pins.reg_req = 1'b0;
     pins.reg_write = 1'b0;
     pins.reg_addr = '0;
@@ -155,6 +156,11 @@ module polecat_acq_tb;
     tests.run(test_name);
 
     if (worst_latency >= 0) $display("FIGURE trigger_latency_cycles %0d", worst_latency);
+    if (snapshot_age_max >= 0.0) $display("FIGURE snapshot_age_reg_cycles %0.2f", snapshot_age_max);
+    if (arms_checked > 0 || snapshots_checked > 0) begin
+      note($sformatf("bound checks: %0d arms, %0d recorded clocks, %0d ring reads, %0d slice resets, %0d snapshot ages",
+                     arms_checked, arm_clocks_checked, ring_reads_checked, resets_checked, snapshots_checked));
+    end
     note($sformatf("%0d triggers checked, %0d valid clocks driven", triggers_checked, history.count()));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

@@ -12,6 +12,9 @@ package reg_driver_pkg;
     longint unsigned request_cycle;
     longint unsigned ack_cycle;
 
+    // Register clocks from the first cycle of reg_req to the cycle of reg_ack
+    int delay;
+
     function new(virtual acq_tb_if pins);
       this.pins = pins;
     endfunction
@@ -26,6 +29,7 @@ package reg_driver_pkg;
       pins.reg_addr <= address;
       pins.reg_wdata <= wdata;
       request_cycle = cycle;
+      delay = 0;
       waited = 0;
       done = 0;
       rdata = '0;
@@ -34,6 +38,7 @@ package reg_driver_pkg;
         if (pins.reg_ack && pins.reg_req) begin
           rdata = pins.reg_rdata;
           done = 1;
+          delay = waited;
           break;
         end
         if (!pins.rst_reg_n && waited > 0) break;

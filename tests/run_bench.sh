@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the testbench and run every plusargs entry of the design description
+# Build the testbench and run every plusargs entry of the design description, or of the run list in RUNS
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,10 +18,18 @@ listed=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['ben
 if [ "$(echo $listed)" != "$(echo $bench_files)" ]; then
   echo "note: the bench files in $design differ from this script's list"
 fi
-files="$files $bench_files"
+
+# Bound checks on the design's inner pins run in every run here. The sign-off bench may not reach
+# inside the design, so the design description leaves them out.
+bound_checks="tb/slice_pin_checks.sv tb/snapshot_age_check.sv"
+files="$files $bench_files $bound_checks ${BENCH_EXTRA:-}"
 top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
 period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
-mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('$design'))['bench']['plusargs']]")
+if [ -n "${RUNS:-}" ]; then
+  mapfile -t runs < <(grep -v '^#\|^$' "$RUNS")
+else
+  mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('$design'))['bench']['plusargs']]")
+fi
 
 # Build with the simulation models of the kit cells
 echo "building $top"

@@ -61,8 +61,8 @@ Closed:
   and scan targets, flow results, four-state reset, scan shift through all
   24 chains, skew, flat timing.
 
-Open (`signoff/pending`): the clock trunk check; bench items that the pins
-cannot reach.
+Open (`signoff/pending`): the clock trunk check; the out-of-step flag
+STATUS[4], which the next ARM does not clear (`runs/bench_closure.rst`).
 
 RTL freeze is declared at commit `2459295`. The slice outline is
 824.64 x 805.14 um, at 62.3% utilization after placement (63.5% routed).
@@ -86,7 +86,8 @@ SG13G2 kit must be installed at `$PDK_ROOT`.
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS of both levels |
 | `make equivalence`, `make equivalence-final` | prove the synthesized or routed netlists equal to the RTL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
-| `make bench` | builds the testbench with the simulator and runs every bench run |
+| `make bench` | builds the testbench with the simulator and its bound checks, runs every bench run, then the fault run |
+| `make bench-long` | the long records, d = 16 over 32 segments and with the largest pretrigger, and slice ratios 13, 15 and 16 |
 | `make signoff` | builds every level to GDS, runs the whole sign-off of both levels and the project's own checks |
 | `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk, skew and flat timing checks on the routed levels; flat timing also times the top on the slice's views in every mode |
 | `make handoff` | writes each level's GDS, LEF, Liberty, netlists, SPEF, standalone SDC and manifest into `build/handoff/<level>/`, then times each level from those files alone |
