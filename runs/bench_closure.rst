@@ -102,8 +102,14 @@ set again, and only a second ARM, after the slices have stopped together,
 clears it. A copy of the sequencer that ignores the tags for 10 cycles after
 an ARM passes the run. A copy that never sets the flag fails it at the
 first read (``STATUS[4] after an ARM that slice 2 missed is 0x0, expected
-0x1``), and so does the run built without the fault module. The RTL fix is
-open in ``signoff/pending``.
+0x1``), and so does the run built without the fault module.
+
+The sequencer now keeps the flag clear for the four cycles after a first ARM
+in which the compared tags predate the arm (``ctl_arm``, the ring's command
+and stage-4 registers, then the tag). With that change the run passes, and
+the same run on the sequencer before it still fails at cycle 1313::
+
+   PASS test=step_error         0.4 s
 
 Long records
 ------------
@@ -221,7 +227,7 @@ gaps catch that copy only for some seeds.
 What failed or was not checked
 ------------------------------
 
-* ``+test=step_error`` fails on the RTL, as given above.
+* ``+test=step_error`` failed on the RTL before the sequencer change above.
 * The bound checks do not run in the sign-off bench, its gate-level runs or
   its mutants, because its design check refuses a bind.
 * The seven survivors are kept on the arguments above, which are reasoning,

@@ -73,6 +73,7 @@ module acq_sequencer (
   logic [4:0] arm_segment;
   logic [7:0] last_offset;
   logic       step_mismatch;
+  logic [2:0] arm_flight;
 
   // Decode commands and ring events
   assign offset_mask  = 8'hFF >> seg_log2;
@@ -187,11 +188,22 @@ module acq_sequencer (
     end
   end
 
-  // Hold a step error until the next arm
+  // Follow a first arm until the rings' tags show it
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_flight <= '0;
+    end else begin
+      arm_flight <= {arm_flight[1:0], arm_first};
+    end
+  end
+
+  // Hold a step error until the next arm. The tags compared in the first four cycles after the
+  // arm were sent before the arm reached the rings (ctl_arm, the ring's command and stage-4
+  // registers, then the tag), so they still show the old disagreement and are not counted.
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       step_error <= 1'b0;
-    end else if (arm_first) begin
+    end else if (arm_first | (|arm_flight)) begin
       step_error <= 1'b0;
     end else if (step_mismatch) begin
       step_error <= 1'b1;

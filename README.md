@@ -61,8 +61,7 @@ Closed:
   and scan targets, flow results, four-state reset, scan shift through all
   24 chains, skew, flat timing.
 
-Open (`signoff/pending`): the clock trunk check; the out-of-step flag
-STATUS[4], which the next ARM does not clear (`runs/bench_closure.rst`).
+Open (`signoff/pending`): the clock trunk check.
 
 RTL freeze is declared at commit `2459295`. The slice outline is
 824.64 x 805.14 um, at 62.3% utilization after placement (63.5% routed).
