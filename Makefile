@@ -51,19 +51,23 @@ bench:
 bench-long:
 	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
 
-# Every level from the sources to GDS, then the sign-off command and the project's own checks
+# Every level from the sources to GDS, then the sign-off command, which records its figures in
+# runs/signoff.csv, and the project's own checks
 .PHONY: signoff
+SIGNOFF_FLAGS ?= --record
 signoff: gds
 	@mkdir -p build/signoff_runs; status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff_runs/$$level > build/signoff_runs/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff_runs/$$level > build/signoff_runs/$$level.log 2>&1; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' build/signoff_runs/$$level.log; \
-	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || status=1; \
+	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || { status=1; failed="$$failed sign-off:$$level"; }; \
 	done; \
-	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench-long; do \
-	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || status=1; \
+	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench-long equivalence \
+	  equivalence-final; do \
+	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	python3 scripts/check_flow.py || status=1; \
+	python3 scripts/check_flow.py || { status=1; failed="$$failed flow-results"; }; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every level and check passed"; else echo "make signoff: failed:$$failed"; fi; \
 	exit $$status
 
 clean:

@@ -204,9 +204,9 @@ argument.
        clear it, because the sequencer takes the old tags of rings stopped at
        different addresses as a new disagreement.
      - medium
-     - Open. The flag must not be set from the tags of the previous stop
-       while the new arm is on its way to the slices.
-     - ``+test=step_error`` with forced faults (fails)
+     - The sequencer keeps the flag clear for the four cycles after a first
+       ARM, in which the compared tags still predate the arm.
+     - ``+test=step_error`` with forced faults
    * - T5
      - d = 16 ran only with one segment and pretrigger 0, and slice ratios
        13, 15 and 16 did not run at all, because their records take up to
@@ -226,3 +226,57 @@ argument.
        swept over the whole COMMAND write. The slice's survivors show at the
        slice's own pins only, where the bound checks catch three of them.
      - ``+test=registers``, ``+test=resets``, mutants check
+   * - C1
+     - Clock trunks lay partly on Metal2 and Metal3 (479 um in the slice,
+       3,192 um at the top), at clock-gate outputs, the last level of gated
+       trees and the slices' Metal2 clock pins, against the rule of Metal4
+       and above.
+     - medium
+     - Every clock net that feeds a tree cell or a slice clock pin is held to
+       Metal4 and Metal5 by name, the slice clock pin and the top's clock
+       ports stand on Metal4 and Metal5, and the trunk check allows lower
+       metal only as pin access of stated length.
+     - ``make check-trunks``, ``runs/clock_trunks.rst``
+   * - C2
+     - The top's equivalence proofs ended without an answer, because the
+       readout queue's read of its unused fourth entry is an x of the RTL
+       that the proof matched against every value.
+     - medium
+     - The proof lets an x of the RTL take any value where the reference
+       reports one, as synthesis does.
+     - ``make equivalence``, ``make equivalence-final``,
+       ``runs/top_equivalence.rst``
+   * - C3
+     - The top was thought to derate the slice views' arcs a second time.
+       Measured, the views carry the grade only in their checks, but flat
+       timing missed the wires of every slice output and the views used the
+       wrong via resistance.
+     - low
+     - Views and flat timing read the kit's via resistance and the corner
+       scaling, and flat timing annotates the slice outputs. Hierarchical and
+       flat slack agree within 20 ps per boundary set in every mode.
+     - ``make flat-timing``, ``runs/timing_views.rst``
+   * - C4
+     - Scan can load a memory enable, so the last shift edge could launch a
+       ring or segment-table read whose DOUT the first capture edge took one
+       cycle later, which only the tester's shift period made safe.
+     - medium
+     - No memory access while ``scan_en`` is high, and the segment table
+       applies its spacing rule at the macros.
+     - scan shift simulation (memory enables low in shift), assertions
+       ``shift_quiet`` and ``capture_spacing``
+   * - C5
+     - The flow had no repair on the routed, extracted database, so the last
+       violations could only be mended by a new route.
+     - low
+     - A scripted ECO stage repairs limits, setup and hold on the routed
+       database and reroutes only the touched nets.
+     - ``make eco``, ``runs/eco_stage.rst``
+   * - C6
+     - Sign-off setup failed by 0.047 ns from the configuration block's
+       channel mode register in the north band to the crossbar's stage-2
+       registers in the south band.
+     - medium
+     - The crossbar keeps its own copy of the mode beside each slice's
+       inputs.
+     - sign-off ``slack``, ``+test=channel_modes``
