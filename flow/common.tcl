@@ -226,3 +226,473 @@ proc clock_trunk_nets {{blocks {}}} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks]
 }
+
+# Read the metal patches of the routed nets from a DEF, since the wire paths leave them out. Give
+# the patches by net and the count of patch lines that could not be read.
+proc read_wire_patches {def_file} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set patches [dict create]
+  set unread 0
+  set scale 1.0
+  set in_nets 0
+  set net_name ""
+  set channel [open $def_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set scale [expr {double($dbu) / $units}]
+    }
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    regexp {^\s*- (\S+)} $line -> net_name
+    if {[string first " RECT " $line] < 0} {
+      continue
+    }
+    if {![regexp {(?:ROUTED|NEW) (\S+) .*\( (-?\d+) (-?\d+)[^)]*\) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      incr unread
+      continue
+    }
+    dict lappend patches $net_name [list $layer {*}[lmap value [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] {expr {round($value * $scale)}}]]
+  }
+  close $channel
+  return [list $patches $unread]
+}
+
+# Sort the clock tree cells from the registers and memories that the clocks reach
+proc tree_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] ne $::env(SRAM_MASTER)}]
+  }
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    return 1
+  }
+  set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+  return [expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
+}
+
+# Give the lowest routing level among some pin shapes
+proc lowest_level {boxes} {
+  set level 99
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+      set level [expr {min($level, [$layer getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
+# Size the pin access of the trunks. A trunk of the rule clears its width and twice its spacing of
+# Metal4, which spans three tracks, so where the tracks over a pin are taken its via stack stands
+# up to three tracks beyond the pin's edge, and the Metal3 jog out to it ends half a wire width
+# further. The longest piece is that reach on both sides of the longest Metal1 input pin of a tree
+# cell, along which the router may run its jog.
+proc size_pin_access {trunks} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set pitch [[$tech findLayer Metal4] getPitch]
+  set corridor [expr {round(([dict get $::clock_ndr_width Metal4] + 2 * [dict get $::clock_ndr_spacing Metal4]) * $dbu)}]
+  set tracks [expr {int(ceil(double($corridor) / $pitch))}]
+  set ::trunk_reach [expr {$tracks * $pitch + [[$tech findLayer Metal3] getWidth] / 2}]
+  set widest_pin 0
+  set widest_name ""
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![tree_cell $inst]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set side [expr {max([$box dx], [$box dy])}]
+      if {$side > $widest_pin} {
+        set widest_pin $side
+        set widest_name "[[$inst getMaster] getName] [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set ::trunk_longest_access [expr {$widest_pin + 2 * $::trunk_reach}]
+  return [dict create pitch $pitch corridor $corridor tracks $tracks widest_pin $widest_pin widest_name $widest_name]
+}
+
+# Say whether a piece is pin access: short, and within reach of one of the net's pins
+proc access {piece pins} {
+  lassign $piece xl yl xh yh
+  if {max($xh - $xl, $yh - $yl) > $::trunk_longest_access} {
+    return 0
+  }
+  foreach pin $pins {
+    if {$xl >= [$pin xMin] - $::trunk_reach && $xh <= [$pin xMax] + $::trunk_reach
+        && $yl >= [$pin yMin] - $::trunk_reach && $yh <= [$pin yMax] + $::trunk_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Say whether a box lies wholly under some pieces. The box is cut at the edges of the pieces, and
+# each cell of the cut must lie under one of them.
+proc under {box pieces} {
+  lassign $box xl yl xh yh
+  set overlapping {}
+  set xs [list $xl $xh]
+  set ys [list $yl $yh]
+  foreach other $pieces {
+    lassign $other oxl oyl oxh oyh
+    if {$oxl < $xh && $oxh > $xl && $oyl < $yh && $oyh > $yl} {
+      lappend overlapping $other
+      lappend xs [expr {max($xl, min($xh, $oxl))}] [expr {max($xl, min($xh, $oxh))}]
+      lappend ys [expr {max($yl, min($yh, $oyl))}] [expr {max($yl, min($yh, $oyh))}]
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+      set found 0
+      foreach other $overlapping {
+        lassign $other oxl oyl oxh oyh
+        if {$x > $oxl && $x < $oxh && $y > $oyl && $y < $oyh} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Say whether a narrow piece lies in metal of the rule's width: under the net's pieces of the
+# rule's width, as where the router joins two trunk pieces that stand a few nanometres apart, or,
+# widened to the rule across its length, flush with either side or centred, under itself and those
+# pieces, as where it fills the notch between two of them
+proc covered {piece wide_pieces rule_width} {
+  if {[under $piece $wide_pieces]} {
+    return 1
+  }
+  lassign $piece xl yl xh yh
+  set pieces [concat $wide_pieces [list $piece]]
+  if {$xh - $xl < $yh - $yl} {
+    foreach start [list $xl [expr {$xh - $rule_width}] [expr {($xl + $xh - $rule_width) / 2}]] {
+      if {[under [list $start $yl [expr {$start + $rule_width}] $yh] $pieces]} {
+        return 1
+      }
+    }
+  } else {
+    foreach start [list $yl [expr {$yh - $rule_width}] [expr {($yl + $yh - $rule_width) / 2}]] {
+      if {[under [list $xl $start $xh [expr {$start + $rule_width}]] $pieces]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Sort the wire below Metal4 into groups that join by metal or vias, each item a list of its
+# layers and its box, and give each item its group
+proc low_groups {items} {
+  set count [llength $items]
+  set group {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $items $i] layers xl yl xh yh
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $items $j] other_layers oxl oyl oxh oyh
+      if {$oxl > $xh || $oxh < $xl || $oyl > $yh || $oyh < $yl} {
+        continue
+      }
+      if {[llength [lmap layer $layers {expr {$layer in $other_layers ? $layer : [continue]}}]] == 0} {
+        continue
+      }
+      set a [lindex $group $i]
+      set b [lindex $group $j]
+      if {$a != $b} {
+        set group [lmap g $group {expr {$g == $b ? $a : $g}}]
+      }
+    }
+  }
+  return $group
+}
+
+# Say whether a box touches another
+proc touches {box pin} {
+  lassign $box xl yl xh yh
+  return [expr {$xl <= [$pin xMax] && $xh >= [$pin xMin] && $yl <= [$pin yMax] && $yh >= [$pin yMin]}]
+}
+
+# Measure a trunk's routed wire by layer, and hold what lies below Metal4 or under the rule's width
+# to the pin access. The patches are the net's own from read_wire_patches. The faults are the pieces
+# that break the rule, each a layer and a box.
+proc trunk_wire {net patches} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set trunk_level [[$tech findLayer Metal4] getRoutingLevel]
+  set paths [odb::dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set wire [$net getWire]
+  set layer_totals [dict create]
+  set faults {}
+  set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  set total 0
+  set low 0
+  set stray 0
+  set longest 0
+  set narrow 0
+  set tapered 0
+  set low_layers {}
+  set pieces [dict create]
+  set low_items {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+        dict lappend pieces [$layer getName] $box
+        if {[$layer getRoutingLevel] < $trunk_level} {
+          lappend low_items [list [list [$layer getName]] {*}$box]
+        }
+        continue
+      }
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      if {[[$via getTopLayer] getRoutingLevel] < $trunk_level} {
+        lappend low_items [list [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {*}$box]
+      }
+    }
+  }
+
+  foreach patch $patches {
+    set layer [$tech findLayer [lindex $patch 0]]
+    dict lappend pieces [$layer getName] [lrange $patch 1 end]
+    if {[$layer getRoutingLevel] < $trunk_level} {
+      lappend low_items [list [list [$layer getName]] {*}[lrange $patch 1 end]]
+    }
+  }
+
+  # Count the pins below Metal4 that each group of low wire reaches. Pin access reaches one, and
+  # stays within reach of it.
+  set low_pins {}
+  foreach iterm [$net getITerms] {
+    if {[lowest_level [concat {*}[lmap mpin [[$iterm getMTerm] getMPins] {$mpin getGeometry}]]] < $trunk_level} {
+      lappend low_pins [$iterm getBBox]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[lowest_level [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]] < $trunk_level} {
+      lappend low_pins [$bterm getBBox]
+    }
+  }
+  set groups [low_groups $low_items]
+  set reached [dict create]
+  foreach item $low_items g $groups {
+    foreach pin $low_pins {
+      if {[touches [lrange $item 1 end] $pin]} {
+        dict set reached $g $pin 1
+      }
+    }
+  }
+  set joined 0
+  set loose 0
+  set single {}
+  foreach g [lsort -unique $groups] {
+    set count [expr {[dict exists $reached $g] ? [dict size [dict get $reached $g]] : 0}]
+    if {$count == 1} {
+      dict set single $g [dict keys [dict get $reached $g]]
+    } elseif {$count > 1} {
+      incr joined
+    } else {
+      incr loose
+    }
+  }
+  set item_group [dict create]
+  foreach item $low_items g $groups {
+    dict set item_group [lrange $item 1 end] $g
+  }
+  dict for {layer_name layer_pieces} $pieces {
+    set layer [$tech findLayer $layer_name]
+    set rule_width [expr {[dict exists $::clock_ndr_width $layer_name] ? round([dict get $::clock_ndr_width $layer_name] * $dbu) : 0}]
+    set wide_pieces [lmap piece $layer_pieces {
+      lassign $piece xl yl xh yh
+      expr {min($xh - $xl, $yh - $yl) >= $rule_width ? $piece : [continue]}
+    }]
+    foreach piece $layer_pieces {
+      lassign $piece xl yl xh yh
+      set length [expr {max($xh - $xl, $yh - $yl)}]
+      set total [expr {$total + $length}]
+      dict incr layer_totals $layer_name $length
+      if {[$layer getRoutingLevel] >= $trunk_level} {
+        if {min($xh - $xl, $yh - $yl) < $rule_width && ![covered $piece $wide_pieces $rule_width]} {
+          if {[access $piece $pins]} {
+            incr tapered
+          } else {
+            incr narrow
+            lappend faults [list $layer_name {*}$piece]
+          }
+        }
+        continue
+      }
+      set low [expr {$low + $length}]
+      set longest [expr {max($longest, $length)}]
+      dict incr low_layers $layer_name $length
+      set g [dict get $item_group $piece]
+      if {![dict exists $single $g] || ![access $piece [dict get $single $g]]} {
+        set stray [expr {$stray + $length}]
+        lappend faults [list $layer_name {*}$piece]
+      }
+    }
+  }
+  return [dict create total $total low $low stray $stray longest $longest narrow $narrow tapered $tapered \
+    joined $joined loose $loose low_layers $low_layers layer_totals $layer_totals faults $faults pieces $pieces]
+}
+
+# List the trunks whose routed wire breaks the rule, each with its measure from trunk_wire. The
+# router's patches are read back from a DEF of the block, written for the purpose.
+proc trunk_faults {trunks def_file} {
+  write_def $def_file
+  lassign [read_wire_patches $def_file] patches unread
+  file delete $def_file
+  size_pin_access $trunks
+  set faults [dict create]
+  foreach net $trunks {
+    set name [$net getName]
+    if {[$net getWire] eq "NULL"} {
+      dict set faults $name [dict create faults {} pieces {}]
+      continue
+    }
+    set measure [trunk_wire $net [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]]
+    if {[llength [dict get $measure faults]] > 0 || [dict get $measure joined] > 0 || [dict get $measure loose] > 0} {
+      dict set faults $name $measure
+    }
+  }
+  return $faults
+}
+
+# Cut a box on a layer where it meets some keep-out boxes, along its length, and give the parts
+proc clear_pins {box keep_outs} {
+  set parts [list $box]
+  foreach keep_out $keep_outs {
+    lassign $keep_out kxl kyl kxh kyh
+    set cut {}
+    foreach part $parts {
+      lassign $part layer xl yl xh yh
+      if {$xl >= $kxh || $xh <= $kxl || $yl >= $kyh || $yh <= $kyl} {
+        lappend cut $part
+      } elseif {$xh - $xl >= $yh - $yl} {
+        if {$kxl > $xl} {
+          lappend cut [list $layer $xl $yl $kxl $yh]
+        }
+        if {$kxh < $xh} {
+          lappend cut [list $layer $kxh $yl $xh $yh]
+        }
+      } else {
+        if {$kyl > $yl} {
+          lappend cut [list $layer $xl $yl $xh $kyl]
+        }
+        if {$kyh < $yh} {
+          lappend cut [list $layer $xl $kyh $xh $yh]
+        }
+      }
+    }
+    set parts $cut
+  }
+  return $parts
+}
+
+# Reroute the trunks whose wire breaks the rule, for a few rounds at most. Each round puts
+# obstructions over the faulty pieces of every round so far, takes the wire off the faulty trunks,
+# routes them in detail, and then takes the obstructions away and routes with the given command,
+# which mends and counts what the obstructions left. The faults stand beside fixed metal, such as
+# a power strap or the edge of a memory, or over a pin whose Metal4 tracks are taken, and the
+# router repeats the same wire there unless it is kept off the spot. A narrow piece on Metal4 or
+# above is where a via of the rule's width met that metal, so the trunk's own wire across it on
+# Metal4 and Metal5 is obstructed too, to move the whole run. That wire is clear of every other
+# net already. The obstructions are cut back to the rule's spacing from the trunk's own pins,
+# which it must still reach.
+proc repair_trunk_wire {stage trunks rounds route} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set trunk_level [[$tech findLayer Metal4] getRoutingLevel]
+  set margin [expr {round([dict get $::clock_ndr_spacing Metal4] * $dbu)}]
+  set boxes {}
+  for {set round 1} {1} {incr round} {
+    set faults [trunk_faults $trunks $::build/$stage.trunks.def]
+    puts "$stage: [dict size $faults] trunks break the rule after [expr {$round - 1}] rounds of repair"
+    dict for {name measure} $faults {
+      set pieces [lmap piece [dict get $measure faults] {
+        string cat [lindex $piece 0] " (" [join [lmap value [lrange $piece 1 end] {format %.3f [expr {double($value) / $dbu}]}]] ")"
+      }]
+      puts "$stage:   $name [join $pieces {, }]"
+    }
+    if {[dict size $faults] == 0 || $round > $rounds} {
+      break
+    }
+
+    # Find the spots to keep the rerouted trunks off
+    dict for {name measure} $faults {
+      set net [$block findNet $name]
+      set pins {}
+      foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+        lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+      set spots {}
+      foreach fault [dict get $measure faults] {
+        lappend spots $fault
+        lassign $fault layer_name fxl fyl fxh fyh
+        if {[[$tech findLayer $layer_name] getRoutingLevel] < $trunk_level} {
+          continue
+        }
+        dict for {layer_name layer_pieces} [dict get $measure pieces] {
+          if {[[$tech findLayer $layer_name] getRoutingLevel] < $trunk_level} {
+            continue
+          }
+          foreach piece $layer_pieces {
+            lassign $piece xl yl xh yh
+            if {$xl <= $fxh && $xh >= $fxl && $yl <= $fyh && $yh >= $fyl} {
+              lappend spots [list $layer_name {*}$piece]
+            }
+          }
+        }
+      }
+      foreach spot $spots {
+        lappend boxes {*}[clear_pins $spot $pins]
+      }
+    }
+    set boxes [lsort -unique $boxes]
+    set obstructions {}
+    foreach box $boxes {
+      lassign $box layer_name xl yl xh yh
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] $xl $yl $xh $yh]
+    }
+
+    # Route the trunks again around the obstructions, then without them
+    global_route -start_incremental
+    dict for {name measure} $faults {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    {*}$route
+  }
+  return [dict size $faults]
+}

@@ -160,11 +160,18 @@ foreach name [lsort [dict keys $touched]] {
 close $channel
 
 # Route what changed in detail
+proc route_changes {} {
+  detailed_route -output_drc $::reports/5_eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::top_layer -verbose 1
+}
 file delete $reports/5_eco_route_drc.rpt
 if {$rerouted > 0} {
-  detailed_route -output_drc $reports/5_eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $top_layer -verbose 1
+  route_changes
 }
+
+# Reroute the trunks that break the rule, in six rounds at most
+source $::env(GRADE_TCL)
+set faulty [repair_trunk_wire 5_eco [clock_trunk_nets $::env(SLICE_MASTER)] 6 route_changes]
 
 # Check every wire of the level, since the router looks only around what it routes
 set report $reports/5_eco_drc.rpt
@@ -204,6 +211,7 @@ puts "5_eco: $removed cells removed"
 puts "5_eco: $moved cells moved, [llength $locked] locked during legalization"
 puts "5_eco: $rerouted nets rerouted"
 puts "5_eco: $violations router violations, $antennas antenna violations, $opens wiring faults"
+puts "5_eco: $faulty trunks breaking their rule"
 puts "5_eco: $spares spare cells, $spares_kept of them dont_touch"
 if {$violations > 0 || $opens > 0} {
   write_db $build/5_eco.failed.odb

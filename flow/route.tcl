@@ -122,8 +122,12 @@ global_route -end_incremental
 check_placement
 route_in_detail
 
-# Check the trunks: rule and layers of every clock net above the leaf buffers
+# Reroute the trunks that break the rule, in six rounds at most
+source $::env(GRADE_TCL)
 set trunks [clock_trunk_nets $::env(SLICE_MASTER)]
+set faulty [repair_trunk_wire 5_route $trunks 6 route_in_detail]
+
+# Check the trunks: rule and layers of every clock net above the leaf buffers
 set unruled [lmap net $trunks {expr {[$net getNonDefaultRule] eq "NULL" ? [$net getName] : [continue]}}]
 set lengths [dict create]
 set longest_low 0
@@ -158,7 +162,7 @@ dict for {layer length} $lengths {
   }
   puts "5_route: trunk wire on $layer [format %.1f [expr {double($length) / $dbu}]] um"
 }
-puts "5_route: [llength $trunks] trunk nets, [llength $unruled] without the trunk rule or wire,\
+puts "5_route: [llength $trunks] trunk nets, [llength $unruled] without the trunk rule or wire, $faulty breaking it,\
   [format %.1f [expr {double($total) / $dbu}]] um of wire, [format %.1f [expr {double($low) / $dbu}]] um below Metal4\
   in pieces of at most [format %.2f [expr {double($longest_low) / $dbu}]] um"
 

@@ -191,6 +191,96 @@ build before the fix:
 
      check_trunks: FAIL  _00157_ layers (5.04 um of wire, 5.04 um below Metal4 (Metal3 3.48, Metal2 1.56, longest piece 1.52 um, 5.04 um of it beyond pin access), 1 groups below Metal4 joining pins, 0 reaching none)
 
+Repair of the routed trunks
+---------------------------
+
+After the slice's netlist changed, the same flow and check failed 5 of
+1,263 items (slice 167 passed and 4 failed, top 1,091 passed and 1 failed).
+Each failing piece stood where a trunk had to meet metal that the router
+could not move:
+
+==============================  ===========  =====================================================
+Trunk                           Level        Piece and cause
+==============================  ===========  =====================================================
+``clknet_0__00155_``            acq_slice    Metal2 and Metal3 stack 1.56 um below the input pin
+                                             of ``clkbuf_2_1__f__00155_`` (``sg13g2_inv_4``). The
+                                             Metal4 track over the pin carries the inverter's own
+                                             output trunk, and the signal wires beside it leave
+                                             no room for a second trunk with its spacing.
+``clknet_3_1__f__00159_``       acq_slice    Metal3 jog of 1.88 um from a Metal4 trunk that runs
+                                             past ``clkbuf_leaf_6__00159_``, 0.09 um beyond the
+                                             reach.
+``clknet_5_0__f_clk_sample``    acq_slice    Three Metal4 tapers of 0.12 um under Metal5 vias
+                                             0.50 um above the top edge of a segment memory. A
+                                             Metal4 end of the rule's width would come within
+                                             0.42 um of the memory's Metal4 obstruction.
+``clknet_5_16__f_clk_sample``   acq_slice    Metal5 taper of 0.105 um at a via beside the corner
+                                             of a ``VDD`` Metal5 strap. The wide wire's end keeps
+                                             0.42 um from the corner, and the taper's end sticks
+                                             out 5 nm beyond it.
+``clknet_2_1__f__01790_``       polecat_acq  The same at a ``VSS`` Metal5 strap, 25 nm.
+==============================  ===========  =====================================================
+
+The router repeats such a wire when the trunk alone is routed again, since
+the strap, the memory and the pins stay where they are. Rerouting the four
+slice trunks without more changed only ``clknet_3_1__f__00159_``.
+
+The routing and ECO stages now end with a repair of the trunks. It finds
+the trunks that break the rule with the check's own measure, which moved
+to the shared stage procedures (``trunk_wire`` and the procedures it uses),
+so the check and the flow cannot drift apart. It then obstructs the faulty
+pieces, takes the wire off those trunks, routes them again and removes the
+obstructions, for six rounds at most. Where a narrow piece lies on Metal4
+or above, the trunk's own Metal4 and Metal5 wire across it is obstructed as
+well, so that the whole run moves off the memory edge or strap. That wire
+is clear of every other net already. The obstructions of earlier rounds
+stay in place, and each is cut back to 0.42 um from the trunk's own pins.
+After each round the stage's usual detailed route runs without the
+obstructions and stops the stage on any router violation.
+
+In the routing stage the top's three faulty trunks were clean after three
+rounds. In the slice, ``clknet_5_0__f_clk_sample`` was left after six rounds,
+moving between the memory's top edge and a Metal2 run in the 3.8 um between
+the memory and the die edge. The ECO stage repaired it in three more
+rounds. It now goes round the east end of the memory, and its wire grew
+from 690.00 to 937.24 um. Every detailed route ended with no violations.
+The top's tree was built anew, because the slice's views changed with its
+clock wire, and it now has 287 trunks instead of 363.
+
+==============================  ==================  ==================  ==================  ==================
+Figure                          acq_slice before    acq_slice after     polecat_acq before  polecat_acq after
+==============================  ==================  ==================  ==================  ==================
+Trunk wire on Metal2            165.48 um           163.92 um           848.51 um           787.77 um
+Trunk wire on Metal3            182.82 um           180.35 um           1,143.93 um         830.00 um
+Trunk wire on Metal4            7,464.85 um         7,540.75 um         51,129.39 um        47,701.22 um
+Trunk wire on Metal5            6,078.36 um         6,299.80 um         40,012.60 um        39,219.30 um
+Below Metal4 beyond access      3.32 um             0                   0                   0
+Trunks                          56                  56                  363                 287
+Items of the check              167 passed, 4       171 passed, 0       1,091 passed, 1     864 passed, 0
+                                failed              failed              failed              failed
+==============================  ==================  ==================  ==================  ==================
+
+The check gives the same results as before on the failing cases below.
+
+``make check-skew`` passed all 12 items. The sample clock skew across the
+hierarchy is 0.373 ns at the slow corner and 0.178 ns at the fast one,
+against 0.7 ns, and the worst north pin pair is 0.171 ns apart, against the
+planned 0.35 ns. Sign-off report lines of this round::
+
+   acq_slice     PASS  electrical   28 of 28 items passed, 121 s
+   acq_slice     PASS  slack        63 of 63 items passed, 121 s
+   acq_slice     PASS  clocks       15 of 15 items passed, 218 s
+   acq_slice     figures: period_ns=6.45 setup_slack_ns=0.38402 hold_slack_ns=0.049005
+   polecat_acq   PASS  electrical   28 of 28 items passed, 231 s
+   polecat_acq   PASS  slack        66 of 66 items passed, 231 s
+   polecat_acq   PASS  clocks       24 of 24 items passed, 680 s
+   polecat_acq   figures: period_ns=6.45 setup_slack_ns=0.055596 hold_slack_ns=0.11244
+
+The top's setup slack fell from +0.151 ns in the first round to +0.056 ns,
+on its new tree and the new slice views. No sign-off run was made on the
+build before this repair, so the share of the repair in that loss is not
+known.
+
 Not checked
 -----------
 
@@ -201,3 +291,10 @@ top's hold slack fell from +0.114 to +0.057 ns, on a tree that was built
 anew. The check takes the taper at a pin as pin access, since the router
 cannot be kept from it. The reach and the longest piece are the check's
 own bounds, and no rule of the kit or of the router sets them.
+
+For the repair round, the same holds: no whole sign-off run, equivalence
+proof, scan shift simulation or ``make ci`` was made on the new layouts.
+The repair stops after six rounds. A trunk that still breaks the rule then
+is named in the stage's log, and the stage goes on, so that the trunk check
+fails on it. The slice's routing stage ended in that state for one trunk,
+which the ECO stage then repaired.
