@@ -29,7 +29,19 @@ proc read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
   }
+
+  # Keep the kit's via resistance, which the platform's wire values cut to a tenth, so that the
+  # extracted wires of the routing and ECO stages time as sign-off's do
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend cuts $layer [$layer getResistance]
+    }
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach {layer ohms} $cuts {
+    $layer setResistance $ohms
+  }
 }
 
 # Open the database of an earlier stage at one corner or several
