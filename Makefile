@@ -232,8 +232,9 @@ $(B)/5_route.def: $(B)/5_route.odb
 	@test -f $@ && touch $@
 
 # Post-route repair
+export WIRE_CAP_SCALE
 $(B)/stamps/eco.md5: FORCE $(B)/5_route.odb
-	$(call stamp,$(B)/5_route.odb flow/eco.tcl $(COMMON_INPUTS),$(foreach v,$(ROUTE_VARS) $(CTS_VARS) DONT_USE_CELLS,$($(v))))
+	$(call stamp,$(B)/5_route.odb flow/eco.tcl $(COMMON_INPUTS),$(foreach v,$(ROUTE_VARS) $(CTS_VARS) DONT_USE_CELLS WIRE_CAP_SCALE,$($(v))))
 
 $(B)/5_eco.odb: $(B)/stamps/eco.md5
 	$(call run_stage,eco,5_eco)

@@ -25,12 +25,24 @@ foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
   }
 }
 
-# Extract the routed wires and give them to each corner
+# Extract the routed wires and give them to each corner, with the capacitance scaled as sign-off
+# scales it for that corner
 proc extract_corners {spef} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
   foreach corner $::corners {
-    read_spef -corner $corner $spef
+    set scale [lindex [lsearch -inline -glob $::env(WIRE_CAP_SCALE) $corner:*] 0]
+    if {$scale eq "" || ![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT [lindex [split $scale :] 1] PF\n" scaled]} {
+      error "5_eco: no capacitance scale for $corner, or no *C_UNIT 1 PF in $spef"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set channel [open $corner_spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $corner_spef
   }
 }
 
