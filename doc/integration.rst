@@ -24,20 +24,27 @@ Clocks
    * - ``clk_sample``
      - 6.45 ns (155 MHz)
      - The clock that launches the converter buses and captures trigger-out
-       and the readout stream. It enters at the centre of the south edge.
+       and the readout stream. Its pin is on Metal4 at the centre of the
+       south edge, 0.40 um wide.
    * - ``clk_reg``
      - 20 ns (50 MHz)
-     - The clock of your register master, asynchronous to ``clk_sample``. It
-       enters on the west edge.
+     - The clock of your register master, asynchronous to ``clk_sample``.
+       Its pin is on Metal5 on the west edge.
    * - both, shift mode
      - 40 ns (25 MHz)
      - Both clocks at the shift period while ``scan_en`` is 1.
 
 The block has no generated clocks and needs no phase relation between its two
 clocks. It builds its own clock trees and holds the ``clk_sample`` skew inside
-it within 0.7 ns. Its insertion delay is in its Liberty views. Balance your
-tree to the block's ``clk_sample`` pin as to any other sink with that latency.
-Both clocks must run while their resets are asserted.
+it within 0.7 ns, slices included. Its insertion delay is in its Liberty views
+(the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of each clock
+pin), and the hand-off note gives the mean arrival at the registers. Balance
+your tree to the block's ``clk_sample`` pin as to any other sink with that
+latency. Both clocks must run while their resets are asserted.
+
+Every clock net above the leaf buffers lies on Metal4 or Metal5 at twice the
+minimum width and spacing, apart from the via stack and pin access at each
+tree cell, and your trunk should reach the clock pins at that width too.
 
 
 Resets
@@ -219,7 +226,9 @@ Each spare has an ``sg13g2_tielo`` of its own beside it that holds all its
 inputs low, and its outputs are open. The spare flop is therefore held in
 reset with its clock low, and it is on no scan chain. Spares, their tie cells
 and their tie nets are dont_touch, so timing repair neither uses nor removes
-them.
+them. Sign-off's structure check reports no finding on them, so its
+configuration lists none, since an entry that matches no finding fails that
+check.
 
 .. list-table::
    :header-rows: 1
