@@ -239,19 +239,20 @@ check.
      - Tie cells
      - Spare cells per 100 um square of standard-cell area
    * - ``acq_slice``
-     - 39
-     - 234
-     - 234
-     - 5.2
+     - 37
+     - 222
+     - 222
+     - 4.9
    * - ``polecat_acq``
-     - 154
-     - 924
-     - 924
+     - 158
+     - 948
+     - 948
      - 2.8
 
-The standard-cell area is the core less the memories and, at the top, the
-slices. Each slice carries its own 234 spares. A change inside the slice is
-made on the slice's own database and reaches all four slices.
+The counts are those of the build of commit ``d4c1124``. The standard-cell
+area is the core less the memories and, at the top, the slices. Each slice
+carries its own 222 spares. A change inside the slice is made on the slice's
+own database and reaches all four slices.
 
 Finding a spare
 ---------------
