@@ -164,6 +164,11 @@ when all four converters are valid. A clock with ``smp_valid`` = 0 changes no
 trigger state, run length, decimation group, ring word or clock count, and it
 produces no hit. The timestamp still counts it.
 
+The crossbar and the trigger combiner select lanes from copies of the mode
+of their own, registered one clock after the configuration block's. A new
+mode therefore reaches stage 2 one clock after the block takes it, while the
+slices' own words are still being sent, so before any ARM can act on it.
+
 
 Trigger units
 =============

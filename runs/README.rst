@@ -43,11 +43,14 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `clock_trunks`_             polecat_acq        routing    +0.151    0          +0.117     0         0      3,451,308
 `timing_views`_             polecat_acq        slack      +0.128    0          +0.109     \-        \-     not kept
 `handoff_views`_            both levels        hand-off   +0.134    \-         +0.109     \-        \-     \-
+`signoff_final`_            acq_slice          sign-off   +0.369    0          +0.098     0         0      221,573 cells
+`signoff_final`_            polecat_acq        sign-off   +0.066    0          +0.116     0         0      735,177 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
 .. _signoff_slice: signoff_slice.rst
 .. _signoff_top: signoff_top.rst
+.. _signoff_final: signoff_final.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst
