@@ -13,86 +13,119 @@ slow corner (1.08 V, 125 C) with 5% OCV and a 6% aging derate on late delays.
 
 ![Routed top level](doc/images/polecat_acq_routed.png)
 
-Both levels give **SIGNOFF PASS** in whole sign-off runs (`runs/signoff_slice.rst`,
-`runs/signoff_top.rst`). The design is still **not signed off** as a whole:
-the project's clock trunk check fails. That item stands in `signoff/pending`
-with its figures.
+Both levels give **SIGNOFF PASS** in the whole sign-off runs of `make signoff`
+from a clean checkout, and every own check of that run passes but one: flat
+timing finds the slice views 60 ps more pessimistic than flat timing on the
+worst slice input (slack 1.34 ns), against the 20 ps that the check allows.
+That item stands in `signoff/pending` with its figures, so the design is not
+signed off as a whole. Release 1.0 is described below.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of commit `2459295`'s RTL on the
-layout built by commit `f120dba`'s flow (slow corner, grade derates,
-extracted parasitics), unless the row names another source.
+Figures come from `make signoff` run from a clean checkout of commit
+`d4c1124` (record `runs/signoff_final.rst`): the whole sign-off runs of both
+levels at the slow corner with the grade's derates and extracted parasitics,
+and the project's own checks, unless the row names another source.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
 | Sample rate, one-channel mode | 64 samples per clock, 9.92 GS/s | 64 per clock, 9.92 GS/s | bench `workload`, sign-off goals |
 | Converter input to trigger-out | at most 9 cycles, the same in every mode | 9 in every run, spread 0 | sign-off goals |
-| Setup, slice and top | no negative slack, every mode and corner | +0.378 ns slice, +0.168 ns top | sign-off `slack` |
-| Hold, slice and top | no negative slack, slow and fast corners | +0.124 ns slice, +0.114 ns top | sign-off `slack` |
-| Setup and hold across the hierarchy | no negative slack | setup +0.168 ns slow, hold +0.104 ns fast, boundary paths met | `make flat-timing` |
-| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.267 ns slow, 0.136 ns fast; slice north flops to the north band 0.230 ns (plan 0.35) | `make check-skew` |
-| Data and clock transition | 0.8 ns and 0.4 ns | met | sign-off `electrical`, grade SDC |
-| Static IR drop | 1.5% per rail at each level | 0.09% slice, 0.18% top | sign-off `ir` |
-| Slice utilization | 62% at RTL freeze | 62.3% placed, 63.5% routed | placement log, sign-off `placement` |
+| Setup, slice and top | no negative slack, every mode and corner | +0.369 ns slice, +0.066 ns top | sign-off `slack` |
+| Hold, slice and top | no negative slack, slow and fast corners | +0.098 ns slice, +0.116 ns top | sign-off `slack` |
+| Setup and hold across the hierarchy | no negative slack, views within 20 ps of flat | setup +0.066 ns slow, hold +0.116 ns fast in every mode; views against flat: top registers fed by the slices within 1 ps, slice inputs 60 ps pessimistic (**fails** the stated 20 ps) | `make flat-timing` |
+| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.471 ns slow, 0.166 ns fast; slice north flops to the north band 0.174 ns (plan 0.35) | `make check-skew` |
+| Data and clock transition | 0.8 ns and 0.4 ns | worst data 0.598 ns slice, 0.659 ns top; worst clock 0.270 ns slice, 0.296 ns top | sign-off `electrical`, `make handoff` |
+| Static IR drop | 1.5% per rail at each level | 0.13% slice, 0.20% top | sign-off `ir` |
+| Slice utilization | 62% at RTL freeze | 62.8% placed with spare cells, 64.7% routed | floorplan check, sign-off `placement` |
 | Die | at most 7 mm2, 2:1 | 3,498.72 x 1,750.14 um, 6.12 mm2 | sign-off `placement` |
+| Slice outline | at most 667,100 um2 | 824.64 x 801.36 um, 660,834 um2 | sign-off `goals` |
 | Channels between slices | at most 40 um | 39.84 um | floorplan check |
 | DRC and LVS | clean, no waiver | clean at both levels (top: main rules) | sign-off `drc`, `lvs` |
-| Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database | **fails**: 482 of 982 items; the rule is on every trunk, but 479 um (slice) and 3,192 um (top) of trunk wire lie on Metal2 and Metal3 | `make check-trunks` |
+| Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database | met: 1,242 items pass; 56 slice and 356 top trunks, every piece below Metal4 is pin access (at most 1.88 um) | `make check-trunks` |
 | Equivalence | every netlist proved | synthesized and routed netlists of both levels proved; at the top an x of the RTL may take any value (`runs/top_equivalence.rst`) | `make equivalence`, `make equivalence-final` |
-| Cells | about 132,000 as placed | 100,624 placed (14,670 per slice, 41,944 top) | sign-off `placement` |
-| Power | reported | 151.3 mW, one-channel workload | sign-off `power` |
+| Cells | about 132,000 as placed | 105,523 placed (15,147 per slice, 44,935 top, spare cells included) | sign-off `placement` |
+| Power | reported | 153.5 mW, one-channel workload | sign-off `power` |
+| CI | aims at 30 minutes | 25 min 37 s (1,537 s) on a clean clone of `d4c1124`, beside a sign-off run | `.ci/run` on a clean clone |
 
 ## Closed and open
 
 Closed:
-- specification, interface, constraints notes, integration notes and the
-  review table (`doc/`), each finding with the run that covers it;
+- specification, interface, constraints notes, integration notes, the
+  hand-off note (`doc/handoff.rst`) and the review table (`doc/`), each
+  finding with the test or run that covers it;
 - RTL of both levels at full size, with five trigger units per slice, the
-  count nearest the planned 28,000 cells (`runs/trigger_units.rst`);
-- reference model and self-checking testbench, twelve runs, with mutants and
-  coverage above their bars at both levels;
+  count nearest the planned 28,000 cells (`runs/trigger_units.rst`); RTL
+  freeze was declared at commit `2459295`, and later RTL changes each carry
+  their finding in the commit message (memories held off in scan shift, the
+  crossbar's own copy of the channel mode, the out-of-step flag);
+- reference model and self-checking testbench, twelve runs with bound checks
+  on the slice pins and the configuration block, a forced-fault run and five
+  long records, with mutants and coverage above their bars at both levels
+  (`runs/bench_closure.rst`);
 - constraints by mode with the long-life grade, derived from the kit at
-  build time (`flow/grade.tcl`);
+  build time (`flow/grade.tcl`), and standalone hand-off SDC;
 - synthesis, floorplan, power grid, scan, placement, clock tree, routing,
-  fill and GDS at both levels;
-- whole sign-off runs of both levels (SIGNOFF PASS);
-- the project's own checks, each seen to fail once on a bad input: floorplan
-  and scan targets, flow results, four-state reset, scan shift through all
-  24 chains, skew, flat timing.
+  post-route ECO, fill and GDS at both levels, with spare cells;
+- clock trunks on Metal4 and Metal5 at double width and spacing
+  (`runs/clock_trunks.rst`), equivalence of every netlist
+  (`runs/top_equivalence.rst`), the slice views' derate convention
+  (`runs/timing_views.rst`);
+- whole sign-off runs of both levels (SIGNOFF PASS) in `make signoff` from a
+  clean checkout, and the hand-off views (`make handoff`,
+  `runs/handoff_views.rst`).
 
-Open (`signoff/pending`): the clock trunk check.
+Open (`signoff/pending`): flat timing's comparison of the slice views, which
+are 60 ps more pessimistic than flat timing on the worst slice input setup
+path against the 20 ps that the check allows (`runs/signoff_final.rst`).
 
-RTL freeze is declared at commit `2459295`. The slice outline is
-824.64 x 805.14 um, at 62.3% utilization after placement (63.5% routed).
-Later RTL changes need a reason from a report, a review or a failing test.
+The slice outline is 824.64 x 801.36 um (660,834 um2, under the 667,100 um2
+of the outline goal), at 62.8% utilization after placement. The cell count
+is below the plan: 11,048 synthesized cells per slice at five trigger units,
+the most the design accepts, against 28,000 planned, so the die is 6.12 mm2
+rather than 7 mm2, and the 2:1 outline leaves the north band mostly empty.
 
-The cell count is below the plan: 10,657 synthesized cells per slice at five
-trigger units, the most the design accepts, against 28,000 planned, so the
-die is 6.12 mm2 rather than 7 mm2, and the 2:1 outline leaves the north band
-mostly empty.
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its figures come from the
+layouts that `make signoff` built from a clean checkout of commit `d4c1124`,
+and `signoff run --release` gave SIGNOFF PASS at both levels on them, with
+every check of the command and its record within 2% of `runs/signoff.csv`
+(`runs/release_1_0.rst`). Later commits changed only documents and records,
+so `make signoff` and `make handoff` from a clean checkout rebuild the same
+layouts and views.
+
+Signed off by the command: `acq_slice` and `polecat_acq`, release bars
+included. Still open: the project's flat timing check, whose comparison of
+the slice views fails on the worst slice input setup path (listed above), so
+the design is not signed off as a whole. The kit's extra DRC rules were not
+run, as the command decides for a release of this size. The hand-off views
+and the one-page note are in `doc/handoff.rst` and `doc/integration.rst`.
 
 ## Using the repository
 
 You need the machine's installed tools: the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout,
-Python 3 and the `signoff` command, which is the project's sign-off. The IHP
-SG13G2 kit must be installed at `$PDK_ROOT`.
+equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA, Verilator,
+KLayout, Python 3 and the `signoff` command, which is the project's sign-off.
+The IHP SG13G2 kit must be installed at `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through routing and GDS, flow result and floorplan checks, equivalence proofs, four-state and scan shift simulations, early sign-off, and sign-off of lock, design, bench, coverage and mutants at both levels |
-| `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS of both levels |
+| `make ci` | the test command: flow through routing, ECO and GDS, flow result and floorplan checks, equivalence proofs, four-state and scan shift simulations, early sign-off, and sign-off of lock, design, bench, coverage and mutants at both levels |
+| `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, fill and GDS of both levels |
+| `make eco` | the post-route repair stage of both levels, on the routed databases |
 | `make equivalence`, `make equivalence-final` | prove the synthesized or routed netlists equal to the RTL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `make bench` | builds the testbench with the simulator and its bound checks, runs every bench run, then the fault run |
 | `make bench-long` | the long records, d = 16 over 32 segments and with the largest pretrigger, and slice ratios 13, 15 and 16 |
-| `make signoff` | builds every level to GDS, runs the whole sign-off of both levels and the project's own checks |
+| `make signoff` | builds every level to GDS, runs the whole sign-off of both levels with `--record` and the project's own checks, and names every failed one |
 | `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk, skew and flat timing checks on the routed levels; flat timing also times the top on the slice's views in every mode |
 | `make handoff` | writes each level's GDS, LEF, Liberty, netlists, SPEF, standalone SDC and manifest into `build/handoff/<level>/`, then times each level from those files alone |
 
 `build/` holds every result and is never committed. Make it a link to a
-folder under `/var/cache` before the first build.
+folder under `/var/cache` before the first build. Run one make command at a
+time in one build folder: the stage stamps are not guarded against two
+sessions.
 
 ## Layout of the repository
 
@@ -102,7 +135,9 @@ folder under `/var/cache` before the first build.
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | stage scripts and settings |
-| `tools/` | the tool layer: make include, synthesis script, equivalence job |
+| `scripts/` | own checks, extraction, flat timing and hand-off scripts |
+| `tools/` | the tool layer: make include, synthesis script, router hook, equivalence, simulation scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, constraints, integration notes, review table |
+| `tests/` | bench runners, run lists, scan and four-state benches, simulation models |
+| `doc/` | specification, interface, constraints, integration notes, hand-off note, review table |
 | `runs/` | run table and records |
