@@ -190,6 +190,12 @@ In shift and capture ``test_mode`` opens the clock gates and routes the reset
 ports straight to the flops. Shifting never resets a slice, because the reset
 distribution flops are off the chains.
 
+The memories are never enabled while ``scan_en`` is 1, and a memory read is
+captured on the second edge after the one that launches it. A capture
+sequence therefore needs no gap after the last shift edge beyond the time
+that ``scan_en`` takes to settle. The memory contents and outputs are on no
+chain, so a value that a chain takes from a memory is unknown to the tester.
+
 
 Spare cells
 ===========
