@@ -89,8 +89,19 @@ slice's inputs, against the 20 ps that the check allows, and each item lies
 within its 100 ps. The error is on the safe side, and those paths keep
 1.34 ns. Hold on the same pins agrees within 22 ps per item and to the
 picosecond at the worst, and the top's registers fed by the slices agree
-within 1 ps. The cause in the views' setup arcs was not found in this
-session, and the item stands in ``signoff/pending``.
+within 1 ps.
+
+Timing the worst item in both sessions (``report_checks -through
+load_slew10719/X``, from ``u_config.u_cfg_sample.u_loader.cfg_addr[0]`` to
+``u_slice_3/cfg_addr[0]``) shows that the difference arises before the slice
+pin, not in the view's setup arc. The hierarchical session reaches the pin at
+5.407 ns and flat timing at 5.350 ns, because every buffer of the top's chain
+that drives ``cfg_addr[0]`` into the four slices sees about 4 fF more load
+per slice pin in the hierarchical session. The view gives the pin 7.5 fF,
+the slice's input wire (6.1 fF at the slow corner) and its input cell
+lumped. The joined parasitics hold every capacitor of that wire, so why the
+flat session loads the drivers less was not found in this session. The item
+stands in ``signoff/pending``.
 
 What limits the top
 -------------------
