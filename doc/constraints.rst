@@ -361,6 +361,8 @@ view lumps the slice's wire from a pin to its first cell into the pin's
 capacitance, so a top buffer that drives the pins of several slices sees a
 slightly different load, and its tables interpolate the transition at the
 clock pin. Most items therefore come out a little pessimistic on the views.
+On the build of commit ``d4c1124`` the worst slice input setup item is 60 ps
+pessimistic, which fails the 20 ps of its set (``runs/signoff_final.rst``).
 Paths that start or end at a top port are left out, because their budgets
 count from the mean clock arrival over the registers, and the flat netlist
 has the slice registers among them.

@@ -254,7 +254,9 @@ argument.
      - low
      - Views and flat timing read the kit's via resistance and the corner
        scaling, and flat timing annotates the slice outputs. Hierarchical and
-       flat slack agree within 20 ps per boundary set in every mode.
+       flat slack agree within 20 ps per boundary set in every mode, except
+       the setup of the slice inputs at the slow corner, where the views
+       read 60 ps less slack (open, ``runs/signoff_final.rst``).
      - ``make flat-timing``, ``runs/timing_views.rst``
    * - C4
      - Scan can load a memory enable, so the last shift edge could launch a
