@@ -46,7 +46,7 @@ and the project's own checks, unless the row names another source.
 | Equivalence | every netlist proved | synthesized and routed netlists of both levels proved; at the top an x of the RTL may take any value (`runs/top_equivalence.rst`) | `make equivalence`, `make equivalence-final` |
 | Cells | about 132,000 as placed | 105,523 placed (15,147 per slice, 44,935 top, spare cells included) | sign-off `placement` |
 | Power | reported | 153.5 mW, one-channel workload | sign-off `power` |
-| CI | aims at 30 minutes | 25 min 37 s (1,537 s) on a clean clone of `d4c1124`, beside a sign-off run | `.ci/run` on a clean clone |
+| CI | aims at 30 minutes | 20 min 47 s (1,247 s) on a clean clone of `7b61f16`, 12 steps passed | `.ci/run` on a clean clone |
 
 ## Closed and open
 
