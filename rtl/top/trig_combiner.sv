@@ -42,16 +42,57 @@ module trig_combiner import acq_pkg::*; (
   // Hold local copies of the mode and the sources, which change only while the
   // acquisition is idle, so that the stage-6 lane selection starts from nearby
   // registers and not from the configuration block across the die
-  source_cfg_t source_held;
-  logic [1:0]  mode_held;
+  logic [1:0] mode_held;
+  logic       sequence_held;
 
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
-      source_held <= '0;
-      mode_held   <= '0;
+      mode_held     <= '0;
+      sequence_held <= 1'b0;
     end else begin
-      source_held <= source;
-      mode_held   <= chan_mode;
+      mode_held     <= chan_mode;
+      sequence_held <= source.sequence_en;
+    end
+  end
+
+  // Hold each source's channel and unit once for each lane, beside the lane's own
+  // selection of slice unit and placement, so that no lane waits on a selection that
+  // fans out to all the others
+  logic [1:0][3:0][1:0] lane_channel;
+  logic [1:0][3:0][2:0] lane_unit;
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_channel <= '0;
+      lane_unit    <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        lane_channel[0][m] <= source.a_channel;
+        lane_channel[1][m] <= source.b_channel;
+        lane_unit[0][m]    <= source.a_unit;
+        lane_unit[1][m]    <= source.b_unit;
+      end
+    end
+  end
+
+  // Hold each source's channel and unit decoded, one bit for each unit of each channel,
+  // so that the settings reach the stage-7 width comparisons without a decode. After a
+  // reset both sources name unit 0 of channel 0, as the lane copies do.
+  logic [1:0][3:0][UNITS-1:0] unit_select;
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_select <= '0;
+      for (int x = 0; x < 2; x++) begin
+        unit_select[x][0][0] <= 1'b1;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          unit_select[0][c][u] <= source.a_channel == 2'(c) && source.a_unit == 3'(u);
+          unit_select[1][c][u] <= source.b_channel == 2'(c) && source.b_unit == 3'(u);
+        end
+      end
     end
   end
 
@@ -148,13 +189,7 @@ module trig_combiner import acq_pkg::*; (
   end
 
   // Stage 6: lanes of sources A (index 0) and B (index 1)
-  logic [1:0][1:0] source_channel;
-  logic [1:0][2:0] source_unit;
-  logic [1:0] source_ok;
   unit_cfg_t [1:0] source_config;
-
-  assign source_channel = {source_held.b_channel, source_held.a_channel};
-  assign source_unit    = {source_held.b_unit, source_held.a_unit};
 
   logic [1:0][3:0][15:0] stage6_hits;
   logic [1:0][3:0] stage6_first_valid;
@@ -187,26 +222,36 @@ module trig_combiner import acq_pkg::*; (
     logic [3:0] entry_state;
     logic [3:0][15:0] entry_run;
 
-    // Select the source unit in every slice
+    // Select the source unit's settings and carried state, none for a unit that does not exist
     always_comb begin
-      source_ok[x]       = channel_present(mode_held, source_channel[x]);
       source_config[x]   = '0;
       carry_state_source = 1'b0;
-      carry_run_source   = 16'hFFFF;
-      unit_hits          = '0;
-      unit_first_valid   = '0;
-      unit_first_pos     = '0;
-      unit_first_value   = '0;
-      unit_second_valid  = '0;
-      unit_second_pos    = '0;
-      unit_last_pos      = '0;
-      unit_last_value    = '0;
-      for (int u = 0; u < UNITS; u++) begin
-        if (source_unit[x] == 3'(u)) begin
-          source_config[x]   = unit_cfg[source_channel[x]][u];
-          carry_state_source = carry_state[source_channel[x]][u];
-          carry_run_source   = carry_run[source_channel[x]][u];
-          for (int k = 0; k < 4; k++) begin
+      carry_run_source   = '0;
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          source_config[x]   = source_config[x] | (unit_select[x][c][u] ? unit_cfg[c][u] : '0);
+          carry_state_source = carry_state_source | (unit_select[x][c][u] & carry_state[c][u]);
+          carry_run_source   = carry_run_source | (unit_select[x][c][u] ? carry_run[c][u] : '0);
+        end
+      end
+      if (unit_select[x] == '0) begin
+        carry_run_source = 16'hFFFF;
+      end
+    end
+
+    // Select the source unit in each slice
+    always_comb begin
+      unit_hits         = '0;
+      unit_first_valid  = '0;
+      unit_first_pos    = '0;
+      unit_first_value  = '0;
+      unit_second_valid = '0;
+      unit_second_pos   = '0;
+      unit_last_pos     = '0;
+      unit_last_value   = '0;
+      for (int k = 0; k < 4; k++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          if (lane_unit[x][k] == 3'(u)) begin
             unit_hits[k]         = tu_hits[k][16*u+:16];
             unit_first_valid[k]  = tu_first_valid[k][u];
             unit_first_pos[k]    = tu_first_pos[k][4*u+:4];
@@ -223,15 +268,15 @@ module trig_combiner import acq_pkg::*; (
     // Place the channel's slices on lanes, zero where the source never hits
     always_comb begin
       for (int m = 0; m < 4; m++) begin
-        if (source_ok[x] && 3'(m) < lane_count) begin
-          hits[m]         = unit_hits[lane_slice(mode_held, source_channel[x], m)];
-          first_valid[m]  = unit_first_valid[lane_slice(mode_held, source_channel[x], m)];
-          first_pos[m]    = unit_first_pos[lane_slice(mode_held, source_channel[x], m)];
-          first_value[m]  = unit_first_value[lane_slice(mode_held, source_channel[x], m)];
-          second_valid[m] = unit_second_valid[lane_slice(mode_held, source_channel[x], m)];
-          second_pos[m]   = unit_second_pos[lane_slice(mode_held, source_channel[x], m)];
-          last_pos[m]     = unit_last_pos[lane_slice(mode_held, source_channel[x], m)];
-          last_value[m]   = unit_last_value[lane_slice(mode_held, source_channel[x], m)];
+        if (channel_present(mode_held, lane_channel[x][m]) && 3'(m) < lane_count) begin
+          hits[m]         = unit_hits[lane_slice(mode_held, lane_channel[x][m], m)];
+          first_valid[m]  = unit_first_valid[lane_slice(mode_held, lane_channel[x][m], m)];
+          first_pos[m]    = unit_first_pos[lane_slice(mode_held, lane_channel[x][m], m)];
+          first_value[m]  = unit_first_value[lane_slice(mode_held, lane_channel[x][m], m)];
+          second_valid[m] = unit_second_valid[lane_slice(mode_held, lane_channel[x][m], m)];
+          second_pos[m]   = unit_second_pos[lane_slice(mode_held, lane_channel[x][m], m)];
+          last_pos[m]     = unit_last_pos[lane_slice(mode_held, lane_channel[x][m], m)];
+          last_value[m]   = unit_last_value[lane_slice(mode_held, lane_channel[x][m], m)];
         end else begin
           hits[m]         = '0;
           first_valid[m]  = 1'b0;
@@ -369,7 +414,7 @@ module trig_combiner import acq_pkg::*; (
   trig_sequence u_sequence (
     .clk_sample(clk_sample),
     .rst_n(rst_n),
-    .sequence_en(source_held.sequence_en),
+    .sequence_en(sequence_held),
     .a_hits(stage7_hits[0]),
     .b_hits(stage7_hits[1]),
     .word_open(word_open),
