@@ -74,6 +74,7 @@ module acq_sequencer (
   logic [7:0] last_offset;
   logic       step_mismatch;
   logic [2:0] arm_flight;
+  logic [2:0] state_next;
 
   // Decode commands and ring events
   assign offset_mask  = 8'hFF >> seg_log2;
@@ -87,19 +88,26 @@ module acq_sequencer (
   assign last_offset  = (event_addr + posttrigger) & offset_mask;
 
   // Step through the states
+  always_comb begin
+    state_next = state;
+    if (halt) begin
+      state_next = STATE_IDLE;
+    end else if (arm_first | arm_next) begin
+      state_next = STATE_WAIT;
+    end else if (freeze) begin
+      state_next = STATE_POST;
+    end else if (finish) begin
+      state_next = STATE_READOUT;
+    end else if (readout_done & (state == STATE_READOUT)) begin
+      state_next = STATE_IDLE;
+    end
+  end
+
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-    end else if (halt) begin
-      state <= STATE_IDLE;
-    end else if (arm_first | arm_next) begin
-      state <= STATE_WAIT;
-    end else if (freeze) begin
-      state <= STATE_POST;
-    end else if (finish) begin
-      state <= STATE_READOUT;
-    end else if (readout_done & (state == STATE_READOUT)) begin
-      state <= STATE_IDLE;
+    end else begin
+      state <= state_next;
     end
   end
 
@@ -112,10 +120,8 @@ module acq_sequencer (
       if (arm_first | arm_next) begin
         segment <= arm_segment;
       end
-      if (arm_first) begin
-        seg_done <= 6'd0;
-      end else if (arm_next | finish) begin
-        seg_done <= seg_done + 6'd1;
+      if (arm_first | arm_next | finish) begin
+        seg_done <= arm_first ? 6'd0 : seg_done + 6'd1;
       end
     end
   end

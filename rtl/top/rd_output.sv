@@ -32,6 +32,9 @@ module rd_output #(
   logic [COUNT_WIDTH-1:0]   count;
   logic                     advance;
   logic                     rd_final;
+  logic [127:0]             head_data;
+  logic                     head_last;
+  logic                     head_final;
 
   // Step a pointer around the queue
   function automatic logic [POINTER_WIDTH-1:0] next_pointer(logic [POINTER_WIDTH-1:0] pointer);
@@ -69,6 +72,21 @@ module rd_output #(
 
   assign free = COUNT_WIDTH'(DEPTH) - count;
 
+  // Read the head of the queue. The read pointer steps only through the entries, and one
+  // loaded past them by scan reads 0 rather than an undefined entry.
+  always_comb begin
+    head_data  = '0;
+    head_last  = 1'b0;
+    head_final = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        head_data  = queue_data[i];
+        head_last  = queue_last[i];
+        head_final = queue_final[i];
+      end
+    end
+  end
+
   // Output registers
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,9 +96,9 @@ module rd_output #(
       rd_final <= 1'b0;
     end else begin
       if (advance) begin
-        rd_data  <= queue_data[read_pointer];
-        rd_last  <= queue_last[read_pointer];
-        rd_final <= queue_final[read_pointer];
+        rd_data  <= head_data;
+        rd_last  <= head_last;
+        rd_final <= head_final;
       end
       rd_valid <= (count != '0) | (rd_valid & ~rd_ready);
     end

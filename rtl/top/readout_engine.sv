@@ -66,6 +66,8 @@ module readout_engine (
 
   // Read issue side
   logic [1:0]   issue_state;
+  logic [1:0]   issue_next;
+  logic         record_begin;
   logic [4:0]   issue_segment;
   logic [7:0]   base;
   logic [7:0]   offset;
@@ -148,7 +150,24 @@ module readout_engine (
   assign issue_last  = (words_left == 9'd1);
   assign issue_final = issue_last & (issue_segment == last_segment);
 
+  // Begin a record once its segment's table entry is held
+  assign record_begin = (issue_state == ISSUE_WAIT) & (table_state == TABLE_HELD)
+                      & (table_segment == issue_segment);
+
   // Walk the record addresses of each segment
+  always_comb begin
+    issue_next = issue_state;
+    if (start) begin
+      issue_next = ISSUE_WAIT;
+    end else if (record_begin) begin
+      issue_next = ISSUE_READ;
+    end else if (issue & issue_final) begin
+      issue_next = ISSUE_IDLE;
+    end else if (issue & issue_last) begin
+      issue_next = ISSUE_WAIT;
+    end
+  end
+
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       issue_state   <= ISSUE_IDLE;
@@ -156,25 +175,20 @@ module readout_engine (
       base          <= 8'd0;
       offset        <= 8'd0;
       words_left    <= 9'd0;
-    end else if (start) begin
-      issue_state   <= ISSUE_WAIT;
-      issue_segment <= 5'd0;
-      base          <= 8'd0;
-    end else if (issue_state == ISSUE_WAIT) begin
-      if ((table_state == TABLE_HELD) & (table_segment == issue_segment)) begin
-        issue_state <= ISSUE_READ;
-        offset      <= (table_entry[7:0] - pretrigger) & offset_mask;
-        words_left  <= record_words;
-      end
-    end else if (issue) begin
-      offset     <= (offset + 8'd1) & offset_mask;
-      words_left <= words_left - 9'd1;
-      if (issue_final) begin
-        issue_state <= ISSUE_IDLE;
-      end else if (issue_last) begin
-        issue_state   <= ISSUE_WAIT;
+    end else begin
+      issue_state <= issue_next;
+
+      if (start) begin
+        issue_segment <= 5'd0;
+        base          <= 8'd0;
+      end else if (issue & issue_last & ~issue_final) begin
         issue_segment <= issue_segment + 5'd1;
         base          <= base + segment_step;
+      end
+
+      if (~start & (record_begin | issue)) begin
+        offset     <= (record_begin ? table_entry[7:0] - pretrigger : offset + 8'd1) & offset_mask;
+        words_left <= record_begin ? record_words : words_left - 9'd1;
       end
     end
   end
@@ -249,22 +263,22 @@ module readout_engine (
     end else begin
       if (start) begin
         next_is_header <= 1'b1;
-      end else if (load_header) begin
-        next_is_header <= 1'b0;
-      end else if (load_word) begin
-        next_is_header <= pins_last & ~pins_final;
+      end else if (load_header | load_word) begin
+        next_is_header <= load_word & pins_last & ~pins_final;
+      end
+
+      if (load_header | load_word) begin
+        rob_is_header <= load_header;
       end
 
       if (load_header) begin
-        rob_count     <= 3'd1;
-        rob_beat      <= 2'd0;
-        rob_is_header <= 1'b1;
+        rob_count <= 3'd1;
+        rob_beat  <= 2'd0;
       end else if (load_word) begin
-        rob_count     <= 3'd4;
-        rob_beat      <= 2'd0;
-        rob_is_header <= 1'b0;
-        rob_last      <= pins_last;
-        rob_final     <= pins_final;
+        rob_count <= 3'd4;
+        rob_beat  <= 2'd0;
+        rob_last  <= pins_last;
+        rob_final <= pins_final;
       end else if (rob_pop) begin
         rob_count <= rob_count - 3'd1;
         rob_beat  <= rob_beat + 2'd1;

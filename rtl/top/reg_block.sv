@@ -137,10 +137,8 @@ module reg_block import acq_pkg::*; (
       cmd_req <= reload_start || command_start;
     end
 
-    if (reload_start) begin
-      cmd_bits <= RELOAD_BITS;
-    end else if (command_start) begin
-      cmd_bits <= {1'b0, reg_wdata[2:0]};
+    if (reload_start || command_start) begin
+      cmd_bits <= reload_start ? RELOAD_BITS : {1'b0, reg_wdata[2:0]};
     end
 
     reload_pending <= !sample_up || (reload_pending && !(cmd_req && cmd_ack && cmd_bits[3]));
@@ -305,6 +303,74 @@ module reg_block import acq_pkg::*; (
   end
 
   // Serve the register port
+  port_state_t port_next;
+  logic        ack_next;
+  logic [31:0] rdata_next;
+  logic [31:0] result_next;
+
+  always_comb begin
+    port_next   = port_state;
+    ack_next    = 1'b0;
+    rdata_next  = reg_rdata;
+    result_next = result;
+
+    case (port_state)
+      PORT_IDLE: begin
+        if (access) begin
+          if (!reg_write) begin
+            if (!(is_shadow && restore) && !(is_status && !status_known)) begin
+              ack_next   = 1'b1;
+              rdata_next = read_data;
+            end
+          end else if (is_command) begin
+            if (!sample_up) begin
+              result_next = RESULT_IN_RESET;
+              ack_next    = 1'b1;
+            end else if (command_start) begin
+              port_next = PORT_COMMAND;
+            end
+          end else if (is_shadow) begin
+            ack_next = shadow_write;
+          end else begin
+            ack_next = 1'b1;
+          end
+        end
+      end
+
+      PORT_COMMAND: begin
+        if (!sample_up) begin
+          result_next = RESULT_IN_RESET;
+          ack_next    = 1'b1;
+          port_next   = PORT_IDLE;
+        end else if (cmd_req && cmd_ack) begin
+          result_next = {21'd0, cmd_result[5:3], 5'd0, cmd_result[2:0]};
+        end else if (!cmd_req && !cmd_ack) begin
+          port_next = PORT_STATUS_START;
+        end
+      end
+
+      // Hold the ack until a status round started after the command has
+      // landed, so STATUS, EFFECTIVE and CLAMPS read after it show its effect
+      PORT_STATUS_START: begin
+        if (!sample_up) begin
+          ack_next  = 1'b1;
+          port_next = PORT_IDLE;
+        end else if (status_start) begin
+          port_next = PORT_STATUS_END;
+        end
+      end
+
+      PORT_STATUS_END: begin
+        if (!sample_up || status_capture) begin
+          ack_next  = 1'b1;
+          port_next = PORT_IDLE;
+        end
+      end
+
+      default: port_next = PORT_IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_state   <= PORT_IDLE;
@@ -314,72 +380,16 @@ module reg_block import acq_pkg::*; (
       status_copy  <= SNAPSHOT_IN_RESET;
       status_known <= 1'b0;
     end else begin
-      reg_ack <= 1'b0;
+      port_state <= port_next;
+      reg_ack    <= ack_next;
+      reg_rdata  <= rdata_next;
+      result     <= result_next;
 
       // Drop the old snapshot while the sample domain is in reset
-      if (!sample_up) begin
-        status_copy  <= SNAPSHOT_IN_RESET;
-        status_known <= 1'b1;
-      end else if (status_capture) begin
-        status_copy  <= status_snapshot;
+      if (!sample_up || status_capture) begin
+        status_copy  <= sample_up ? status_snapshot : SNAPSHOT_IN_RESET;
         status_known <= 1'b1;
       end
-
-      case (port_state)
-        PORT_IDLE: begin
-          if (access) begin
-            if (!reg_write) begin
-              if (!(is_shadow && restore) && !(is_status && !status_known)) begin
-                reg_ack   <= 1'b1;
-                reg_rdata <= read_data;
-              end
-            end else if (is_command) begin
-              if (!sample_up) begin
-                result  <= RESULT_IN_RESET;
-                reg_ack <= 1'b1;
-              end else if (command_start) begin
-                port_state <= PORT_COMMAND;
-              end
-            end else if (is_shadow) begin
-              reg_ack <= shadow_write;
-            end else begin
-              reg_ack <= 1'b1;
-            end
-          end
-        end
-
-        PORT_COMMAND: begin
-          if (!sample_up) begin
-            result     <= RESULT_IN_RESET;
-            reg_ack    <= 1'b1;
-            port_state <= PORT_IDLE;
-          end else if (cmd_req && cmd_ack) begin
-            result <= {21'd0, cmd_result[5:3], 5'd0, cmd_result[2:0]};
-          end else if (!cmd_req && !cmd_ack) begin
-            port_state <= PORT_STATUS_START;
-          end
-        end
-
-        // Hold the ack until a status round started after the command has
-        // landed, so STATUS, EFFECTIVE and CLAMPS read after it show its effect
-        PORT_STATUS_START: begin
-          if (!sample_up) begin
-            reg_ack    <= 1'b1;
-            port_state <= PORT_IDLE;
-          end else if (status_start) begin
-            port_state <= PORT_STATUS_END;
-          end
-        end
-
-        PORT_STATUS_END: begin
-          if (!sample_up || status_capture) begin
-            reg_ack    <= 1'b1;
-            port_state <= PORT_IDLE;
-          end
-        end
-
-        default: port_state <= PORT_IDLE;
-      endcase
     end
   end
 
