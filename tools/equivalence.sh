@@ -43,13 +43,10 @@ for dir in ${RTL_INCLUDE:-}; do ref_args+=(-I "$dir"); done
 for port in ${EQUIV_REMOVE_PORTS:-}; do ref_args+=(--remove-port "$port"); done
 gatesyn ref "${ref_args[@]}" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-# Let an x of the reference take any value, as synthesis does, where its findings name one. Under
-# golden_x free the netlist has to match every value of an x that only unreachable states show, such
-# as a read past the end of an array, and the search then relates no registers.
-golden_x=free
+# Keep golden_x free, so the netlist has to agree with every value that an x of the reference
+# could hold. Print the findings that name an open value, since a failed proof may start there.
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-  golden_x=dont_care
-  echo "equivalence: the reference leaves values open, so an x of it may be any value:"
+  echo "equivalence: the reference leaves values open, and the proof must hold for each of them:"
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/  /'
   grep -E '^Warning: \[SV-276\]' "$work/ref.log" | sed 's/^/  /' || true
 fi
@@ -74,7 +71,7 @@ quoted() { local out=""; for word in "$@"; do out+="${out:+, }'$word'"; done; ec
   echo "verilog_design2_top: '$level'"
   echo "liberty_files: $(quoted $EQUIV_LIBS)"
   echo "mode: replace"
-  echo "golden_x: $golden_x"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: $(quoted $EQUIV_CLOCKS)"
   if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
