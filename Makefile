@@ -169,10 +169,11 @@ $(B)/1_synth.v: $(B)/stamps/synth.md5
 FLOORPLAN_VARS := CORE_UTILIZATION REPAIR_ALLOWANCE DIE_SIZE CORE_MARGIN MACRO_HALO MACRO_HALO_Y SRAM_PIN_CHANNEL \
   SRAM_PAIR_GAP SRAM_EDGE_CLEARANCE SRAM_CHANNEL_DENSITY PINS_SOUTH PINS_NORTH PIN_LAYERS_HORIZONTAL \
   PIN_LAYERS_VERTICAL SOUTH_BAND SLICE_CHANNEL SLICE_SIDE SLICE_MASTER SEGMENT_SRAM_SLICES PINS_WEST PINS_EAST \
-  DIE_ASPECT_RATIO PINS_SOUTH_CENTRE PIN_PITCH PIN_EDGE_GAP SCAN_CELL_MAP REGISTER_BLOCK
+  DIE_ASPECT_RATIO PINS_SOUTH_CENTRE PIN_PITCH PIN_EDGE_GAP SCAN_CELL_MAP \
+  EAST_CROSSINGS EAST_CROSSING_FILL NORTH_BAND SOUTH_BAND_CELLS BAND_UTILIZATION BAND_CROSSINGS ROUTE_ADJUSTMENTS
 export $(FLOORPLAN_VARS)
 $(B)/stamps/floorplan.md5: FORCE $(B)/1_synth.v $(SLICE_INPUTS) $(GRADE_TCL)
-	$(call stamp,$(B)/1_synth.v $(SLICE_INPUTS) $(GRADE_TCL) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(COMMON_INPUTS),$(foreach v,$(FLOORPLAN_VARS),$($(v))))
+	$(call stamp,$(B)/1_synth.v $(SLICE_INPUTS) $(GRADE_TCL) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/outline_slice.tcl flow/outline_top.tcl $(COMMON_INPUTS),$(foreach v,$(FLOORPLAN_VARS),$($(v))))
 
 $(B)/2_floorplan.odb: $(B)/stamps/floorplan.md5
 	$(call run_stage,floorplan,2_floorplan)
@@ -341,6 +342,13 @@ level-abstract: $(B)/abstract/acq_slice.lef
 level-images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
 level-check-floorplan: $(B)/3_place.def
 	@CHECK_DEF=$(or $(CHECK_DEF),$<) LEVEL_LIMITS=signoff/$(LEVEL).limits.toml openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+
+# Nets across the cut lines of a placed level, against the router's capacity there
+CUT_STAGE ?= 3_place
+level-cut-lines: $(B)/$(CUT_STAGE).odb
+	@CUT_STAGE=$(CUT_STAGE) $(PNR_RUN) flow/cut_lines.tcl > $(B)/logs/cut_lines_$(CUT_STAGE).log 2>&1 \
+	  || { tail -20 $(B)/logs/cut_lines_$(CUT_STAGE).log; exit 1; }
+	@grep ': cut ' $(B)/logs/cut_lines_$(CUT_STAGE).log
 
 # Synthesize and count the level at each trigger unit count, in folders of its own
 TRIGGER_SWEEP ?= 1 2 3 4 5

@@ -17,8 +17,12 @@ SRAM_PIN_CHANNEL     := 40
 SRAM_PAIR_GAP        := 11.34
 SRAM_EDGE_CLEARANCE  := 60
 SRAM_CHANNEL_DENSITY := 60
-PIN_PITCH            := 0.96
+PIN_PITCH            := 0.48
 PIN_EDGE_GAP         := 10
+# Nets that pass the memory column, counted across the lower pair at the first placement of
+# this outline, and the share of the router's adjusted capacity that they may take
+EAST_CROSSINGS       := 565
+EAST_CROSSING_FILL   := 100
 PINS_SOUTH := smp_data* smp_valid
 PINS_NORTH := cfg_valid cfg_addr* cfg_data* ctl_* tu_valid tu_hits* tu_first_* tu_second_* tu_last_* \
               ring_* rdo_* rst_n scan_en test_mode scan_in* scan_out*

@@ -211,6 +211,210 @@ proc report_cell_counts {stage} {
     [dict get $counts buffers] buffers, [dict get $counts ties] ties, [dict get $counts macros] macros"
 }
 
+# Return the bounding box of every signal net's pins, in microns
+proc net_pin_boxes {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set pins 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      incr pins
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      incr pins
+    }
+    if {$pins > 1} {
+      lappend boxes [list [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+    }
+  }
+  return $boxes
+}
+
+# Count the nets whose pins lie on both sides of a cut line and whose span meets its length. A
+# cut at x = position runs from y = from to y = to, and a cut at y = position from x = from to x = to.
+proc cut_nets {boxes axis position from to} {
+  set count 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$axis eq "x"} {
+      if {$x0 < $position && $position < $x1 && $y1 >= $from && $y0 <= $to} {
+        incr count
+      }
+    } elseif {$y0 < $position && $position < $y1 && $x1 >= $from && $x0 <= $to} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Count the routing tracks that cross a cut line, less those under a macro or its halo and under
+# a supply strap, each layer scaled by the global router's adjustment. Returns the total and the
+# share of each layer.
+proc cut_capacity {axis position from to} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set halo $::env(MACRO_HALO)
+  set adjustments [dict create]
+  foreach pair $::env(ROUTE_ADJUSTMENTS) {
+    lassign [split $pair :] name value
+    dict set adjustments $name $value
+  }
+
+  # Find the stretches of the cut that macros take out on every layer
+  set macro_stretches {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $dbu}}] x0 y0 x1 y1
+    if {$axis eq "x" && $x0 - $halo <= $position && $position <= $x1 + $halo} {
+      lappend macro_stretches [list [expr {$y0 - $halo}] [expr {$y1 + $halo}]]
+    } elseif {$axis eq "y" && $y0 - $halo <= $position && $position <= $y1 + $halo} {
+      lappend macro_stretches [list [expr {$x0 - $halo}] [expr {$x1 + $halo}]]
+    }
+  }
+
+  set total 0.0
+  set shares {}
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+      continue
+    }
+    set direction [$layer getDirection]
+    if {($axis eq "x" && $direction ne "HORIZONTAL") || ($axis eq "y" && $direction ne "VERTICAL")} {
+      continue
+    }
+    set name [$layer getName]
+    if {![dict exists $adjustments $name] || [dict get $adjustments $name] >= 1.0} {
+      continue
+    }
+
+    # Add the straps of this layer that the cut crosses
+    set stretches $macro_stretches
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire_box [$swire getWires] {
+          if {[$wire_box getTechLayer] ne $layer} {
+            continue
+          }
+          lassign [lmap v [list [$wire_box xMin] [$wire_box yMin] [$wire_box xMax] [$wire_box yMax]] {expr {double($v) / $dbu}}] x0 y0 x1 y1
+          if {$axis eq "x" && $x0 <= $position && $position <= $x1} {
+            lappend stretches [list $y0 $y1]
+          } elseif {$axis eq "y" && $y0 <= $position && $position <= $y1} {
+            lappend stretches [list $x0 $x1]
+          }
+        }
+      }
+    }
+
+    # Count the free tracks along the cut
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridY] : [$grid getGridX]}]
+    set free 0
+    foreach track $tracks {
+      set t [expr {double($track) / $dbu}]
+      if {$t < $from || $t > $to} {
+        continue
+      }
+      set blocked 0
+      foreach stretch $stretches {
+        if {[lindex $stretch 0] <= $t && $t <= [lindex $stretch 1]} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        incr free
+      }
+    }
+    set usable [expr {$free * (1.0 - [dict get $adjustments $name])}]
+    set total [expr {$total + $usable}]
+    lappend shares "$name [format %.0f $usable]"
+  }
+  return [list $total [join $shares {, }]]
+}
+
+# Print the nets that cross each cut line against the router's capacity there
+proc report_cut_lines {stage lines} {
+  set boxes [net_pin_boxes]
+  foreach line $lines {
+    lassign $line label axis position from to
+    set nets [cut_nets $boxes $axis $position $from $to]
+    lassign [cut_capacity $axis $position $from $to] capacity shares
+    puts "$stage: cut $label at $axis = [format %.1f $position] um ([format %.1f $from]..[format %.1f $to] um):\
+      $nets nets, capacity [format %.0f $capacity] tracks ($shares), [format %.0f [expr {100.0 * $nets / max($capacity, 1.0)}]]%"
+  }
+}
+
+# Find the cut lines of this level: across each memory of a slice, and at the top through the
+# north band between slices, through each memory and at the east edge of the register block's
+# place over the west slice's memory column
+proc level_cut_lines {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_lx [expr {double([$core xMin]) / $dbu}]
+  set core_ux [expr {double([$core xMax]) / $dbu}]
+  set core_uy [expr {double([$core yMax]) / $dbu}]
+  set lines {}
+  if {$::env(SLICE_MASTER) eq ""} {
+    set index 0
+    foreach memory [find_macros $::env(SRAM_MASTER)] {
+      set box [$memory getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lappend lines [list "memory $index" y $y $core_lx $core_ux]
+      incr index
+    }
+    return $lines
+  }
+
+  set slices [find_macros $::env(SLICE_MASTER)]
+  set band_bottom 0.0
+  foreach slice $slices {
+    set band_bottom [expr {max($band_bottom, double([[$slice getBBox] yMax]) / $dbu)}]
+  }
+  for {set k 1} {$k < [llength $slices]} {incr k} {
+    set west [expr {double([[[lindex $slices [expr {$k - 1}]] getBBox] xMax]) / $dbu}]
+    set east [expr {double([[[lindex $slices $k] getBBox] xMin]) / $dbu}]
+    lappend lines [list "slices [expr {$k - 1}]-$k" x [expr {($west + $east) / 2.0}] $band_bottom $core_uy]
+  }
+  set index 0
+  foreach memory [find_macros $::env(SRAM_MASTER)] {
+    set box [$memory getBBox]
+    lappend lines [list "memory $index" x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $band_bottom $core_uy]
+    incr index
+  }
+  set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+  set west [expr {double([[[lindex $slices 0] getBBox] xMin]) / $dbu}]
+  set register_edge [expr {$west + double([$sram getWidth]) / $dbu + $::env(MACRO_HALO)}]
+  lappend lines [list "register" x $register_edge $band_bottom $core_uy]
+  return $lines
+}
+
 # List the clock nets above the leaf buffers: each clock net that feeds a buffer, an inverter, a
 # clock gate or a clock pin of one of the given blocks, even where it also clocks registers
 proc clock_trunk_nets {{blocks {}}} {

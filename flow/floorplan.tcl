@@ -11,6 +11,8 @@ read_constraints
 # Size the outline from the netlist unless it is fixed
 set site_width  0.48
 set row_height  3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
 set margin      $::env(CORE_MARGIN)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {$::env(DIE_SIZE) ne ""} {
@@ -29,7 +31,7 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 
 # Lay the lower tracks on the cells' grid, which the technology's pitches miss
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
 make_tracks TopMetal1
 make_tracks TopMetal2

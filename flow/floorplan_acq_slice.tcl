@@ -9,11 +9,11 @@ set master [[lindex $memories 0] getMaster]
 set sram_width  [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
-# Stack them in two facing pairs along the west edge, centred between the north and south edges
+# Stack them in two facing pairs along the west edge, as near the north edge as its clearance
+# allows, so that the read data has the shortest way to the readout pins
 set channel   $::env(SRAM_PIN_CHANNEL)
 set pair_gap  $::env(SRAM_PAIR_GAP)
-set column_height [expr {4 * $sram_height + 2 * $channel + $pair_gap}]
-set top [expr {($core_ly + $core_uy + $column_height) / 2.0}]
+set top [expr {$core_uy - $::env(SRAM_EDGE_CLEARANCE)}]
 set x   $core_lx
 set places {}
 foreach {upper lower} $memories {

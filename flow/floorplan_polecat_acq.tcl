@@ -16,8 +16,8 @@ set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 set channel [expr {floor($::env(SLICE_CHANNEL) / $site_width + 1e-6) * $site_width}]
 set slice_y [snap_down [expr {$::env(SOUTH_BAND)}] $core_ly $row_height]
 set slice_x {}
-set x [expr {ceil($::env(SLICE_SIDE) / $site_width - 1e-6) * $site_width}]
-if {$x + 4 * $slice_width + 3 * $channel > $core_ux + 1e-3} {
+set x [expr {round(($die_width - 4 * $slice_width - 3 * $channel) / 2.0 / $site_width) * $site_width}]
+if {$x < $::env(SLICE_SIDE) - $site_width || $x + 4 * $slice_width + 3 * $channel > $core_ux + 1e-3} {
   error "floorplan: the slices reach beyond the core"
 }
 foreach slice $slices {
@@ -48,22 +48,6 @@ foreach memory $memories k $::env(SEGMENT_SRAM_SLICES) {
 }
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 
-# Fence the register block at the west end of the north band, by the register port
-# Only its named cells, the registers, are members, and the placer keeps all other cells out.
-set block [ord::get_db_block]
-set fence [list $core_lx [expr {$slice_y + $slice_height + $::env(MACRO_HALO)}] \
-  [expr {[lindex $slice_x 0] + $sram_width + $::env(MACRO_HALO)}] $core_uy]
-set region [odb::dbRegion_create $block register_block]
-odb::dbBox_create $region {*}[lmap value $fence {expr {round($value * $dbu)}}]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match $::env(REGISTER_BLOCK) [$inst getName]]} {
-    $region addInst $inst
-    incr members
-  }
-}
-puts "floorplan: register block fenced in [join [lmap v $fence {format %.1f $v}] { }] um, $members cells"
-
 # Put the sample clock and reset at the middle of the south edge
 set centre [expr {$die_width / 2.0}]
 set centre_pins [ordered_ports $::env(PINS_SOUTH_CENTRE)]
@@ -91,6 +75,7 @@ spread_pins $east right [expr {$slice_y + $slice_height}] $core_uy $::env(PIN_LA
 # Move the clock ports up to Metal4 or Metal5 where they stand, as wide as the trunk rule, so that
 # their trunks start there at full width
 source $::env(GRADE_TCL)
+set block [ord::get_db_block]
 set die [$block getDieArea]
 set span [expr {round(10.0 * $dbu)}]
 set depth [expr {round(2.0 * $dbu)}]

@@ -35,17 +35,58 @@ puts "outline: cells [format %.0f $cell_area] um2 + scan swap of $scan_flops flo
   = placed [format %.0f $placed_area] um2"
 puts "outline: core area = placed / $::env(CORE_UTILIZATION)% = [format %.0f $core_area] um2"
 
-# Make the core as wide as the memory column and an east column that holds the north pins
+# Make the core as wide as the memory column and an east column that holds the north pins and
+# carries the nets that pass the memory column, at the router's adjusted capacity of the
+# vertical layers
 set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
 set sram_width  [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set column_width [expr {$sram_width + $::env(MACRO_HALO)}]
 set north_pins [llength [ordered_ports $::env(PINS_NORTH)]]
 set pin_span [expr {$north_pins * $::env(PIN_PITCH)}]
-set east_width [expr {$pin_span + 2 * $::env(PIN_EDGE_GAP)}]
-set core_width [expr {$column_width + $east_width}]
+set pin_width [expr {$pin_span + 2 * $::env(PIN_EDGE_GAP)}]
+puts "outline: north pins need [format %.2f $pin_width] um\
+  ($north_pins at $::env(PIN_PITCH) um = [format %.2f $pin_span] um, $::env(PIN_EDGE_GAP) um at each end)"
+
+set tracks_per_um 0.0
+set shares {}
+foreach pair $::env(ROUTE_ADJUSTMENTS) {
+  lassign [split $pair :] name adjustment
+  set layer [[ord::get_db_tech] findLayer $name]
+  set routing_level [$layer getRoutingLevel]
+  if {[$layer getDirection] ne "VERTICAL"
+      || $routing_level < [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+      || $routing_level > [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    continue
+  }
+  set share [expr {(1.0 - $adjustment) / $track_pitch_x}]
+  set tracks_per_um [expr {$tracks_per_um + $share}]
+  lappend shares "$name [format %.3f $share]"
+}
+set crossing_width [expr {$::env(EAST_CROSSINGS) / ($tracks_per_um * $::env(EAST_CROSSING_FILL) / 100.0)}]
+puts "outline: $::env(EAST_CROSSINGS) nets pass the memory column, at [format %.3f $tracks_per_um] tracks per um\
+  ([join $shares {, }]) filled to $::env(EAST_CROSSING_FILL)%, need [format %.2f $crossing_width] um"
+
+# Widen the east column until four slices side by side, with their channels, give a 2:1 die
+# whose north band holds the top's band above the south band and the slices
+set east_width [expr {max($pin_width, $crossing_width)}]
+set top_channel [expr {floor($::env(SLICE_CHANNEL) / $site_width + 1e-6) * $site_width}]
+set top_side    [expr {ceil($::env(SLICE_SIDE) / $site_width - 1e-6) * $site_width}]
+while 1 {
+  set core_width [expr {$column_width + $east_width}]
+  set slice_width  [expr {ceil(($core_width + 2 * $margin) / $site_width) * $site_width}]
+  set slice_height [expr {ceil(($core_area / $core_width + 2 * $margin) / $row_height) * $row_height}]
+  set top_width [expr {4 * $slice_width + 3 * $top_channel + 2 * $top_side}]
+  set top_height [expr {round($top_width / $::env(DIE_ASPECT_RATIO) / $row_height) * $row_height}]
+  set band [expr {$top_height - $margin - $::env(SOUTH_BAND) - $slice_height}]
+  if {$band >= $::env(NORTH_BAND)} {
+    break
+  }
+  set east_width [expr {$east_width + $site_width}]
+}
+puts "outline: the top's north band of $::env(NORTH_BAND) um needs an east column of [format %.2f $east_width] um\
+  (die [format %.2f $top_width] x [format %.2f $top_height] um, band [format %.2f $band] um)"
 puts "outline: core width = memory column [format %.2f $column_width] um + east column [format %.2f $east_width] um\
-  ($north_pins north pins at $::env(PIN_PITCH) um = [format %.2f $pin_span] um, $::env(PIN_EDGE_GAP) um at each end)\
   = [format %.2f $core_width] um"
 
 # Take the height from the area, and see that the memory column fits with its clearances

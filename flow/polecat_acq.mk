@@ -4,19 +4,22 @@
 CLOCK_PORTS := clk_sample clk_reg
 
 # Floorplan
-DIE_ASPECT_RATIO    := 2.0
 DIE_SIZE            :=
 MAX_ROUTING_LAYER   := TopMetal2
 MACRO_HALO          := 2.0
 # Keep the first row's NWell off the memories' NWell along their top and bottom edges (rule NW.b1)
 MACRO_HALO_Y         := 4.0
 SLICE_MASTER        := acq_slice
-SOUTH_BAND          := 100
-SLICE_CHANNEL       := 40
-SLICE_SIDE          := 40
 SRAM_EDGE_CLEARANCE := 20
 SEGMENT_SRAM_SLICES := 1 2
-REGISTER_BLOCK      := u_config.u_reg_block.*
+# North band: the cells outside the south band's crossbar at a placed utilization of at most
+# BAND_UTILIZATION, with the repair, tie and spare cells that placement adds as a share of the
+# synthesized cells (18% in release 1.0), and the nets that cross each kind of vertical cut line
+# of the band at placement
+SOUTH_BAND_CELLS    := u_crossbar.*
+REPAIR_ALLOWANCE    := 18
+BAND_UTILIZATION    := 65
+BAND_CROSSINGS      := channel:1278 memory:1089 register:390
 PINS_SOUTH_CENTRE   := clk_sample rst_sample_n
 PINS_NORTH          := trig_valid trig_position* trig_timestamp* rd_valid rd_last rd_ready rd_data*
 PINS_WEST           := clk_reg rst_reg_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*

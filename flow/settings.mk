@@ -24,9 +24,16 @@ SDC_READ_DIRS := /opt/signoff build/grade
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* \
                   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 
+# Die and bands. The slice's outline makes room for the top's north band of NORTH_BAND, so that
+# four slices side by side give a 2:1 die that holds it.
+DIE_ASPECT_RATIO := 2.0
+SOUTH_BAND       := 100
+NORTH_BAND       := 500
+SLICE_CHANNEL    := 40
+SLICE_SIDE       := 40
+
 # Floorplan, where each level sets what it uses
 CORE_UTILIZATION     :=
-DIE_ASPECT_RATIO     :=
 DIE_SIZE             :=
 SRAM_PIN_CHANNEL     :=
 SRAM_PAIR_GAP        :=
@@ -36,16 +43,17 @@ REPAIR_ALLOWANCE     :=
 PIN_PITCH            :=
 PIN_EDGE_GAP         :=
 SLICE_MASTER         :=
-SOUTH_BAND           :=
-SLICE_CHANNEL        :=
-SLICE_SIDE           :=
 SEGMENT_SRAM_SLICES  :=
-REGISTER_BLOCK       :=
+SOUTH_BAND_CELLS     :=
+BAND_UTILIZATION     :=
+BAND_CROSSINGS       :=
 PINS_SOUTH           :=
 PINS_SOUTH_CENTRE    :=
 PINS_NORTH           :=
 PINS_WEST            :=
 PINS_EAST            :=
+EAST_CROSSINGS       :=
+EAST_CROSSING_FILL   :=
 CORE_MARGIN          := 3.78
 MIN_ROUTING_LAYER    := Metal2
 PIN_LAYERS_HORIZONTAL := Metal3 Metal5

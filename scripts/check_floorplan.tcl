@@ -345,23 +345,6 @@ if {$level eq "acq_slice"} {
     }
   }
   check $ok "segment memories at the north edge over slice memory columns, west of their north pins, pins south" [join $detail ", "]
-
-  # See that the register block stands by the register port, over the west slice's memory column
-  lassign [box [lindex $slices 0 0]] sx0 sy0 sx1 sy1
-  set west_x [expr {$sx0 + [north_pins_start [[lindex $slices 0 0] getMaster]]}]
-  set members 0
-  set outside 0
-  foreach inst $cells {
-    if {[string match $::env(REGISTER_BLOCK) [$inst getName]]} {
-      incr members
-      lassign [box $inst] x0 y0 x1 y1
-      if {$x1 > $west_x || $y0 < $sy1} {
-        incr outside
-      }
-    }
-  }
-  check [expr {$members > 0 && $outside == 0}] "register block by the register port" \
-    "$members cells, $outside of them east of [format %.1f $west_x] um or below [format %.1f $sy1] um"
 }
 
 # Hold the routing layers and supply pins to the limits

@@ -20,3 +20,11 @@ set_input_delay {*}$register_arrival -min 0.0 -add_delay $test_controls
 # two clocks have no fixed phase and the controls never change in functional operation.
 set_false_path -from [get_clocks clk_sample] -through $test_controls -to [get_clocks clk_reg]
 set_false_path -from [get_clocks clk_reg] -through $test_controls -to [get_clocks clk_sample]
+
+# Give the test controls and the scan inputs six sample periods in layout. They change only in
+# scan shift, whose clocks run at 40 ns, and sign-off times them in that mode and holds the
+# controls constant in the others. At one sample period the control tree across the die to
+# the slices' scan-enable networks would be sized for a timing that never occurs.
+set shift_inputs [get_ports {scan_en test_mode scan_in*}]
+set_multicycle_path -setup 6 -from $shift_inputs
+set_multicycle_path -hold 5 -from $shift_inputs
