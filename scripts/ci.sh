@@ -59,6 +59,7 @@ step "equivalence, synthesized top" proof_step polecat_acq equivalence
 step "equivalence, routed top" proof_step polecat_acq equivalence-final
 step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
+step "bench with bound checks and fault run" make --no-print-directory THREADS="$threads" bench
 
 # Constraints and taps on each placed level
 for level in acq_slice polecat_acq; do
