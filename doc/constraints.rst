@@ -211,6 +211,17 @@ In shift mode every other port takes 40% of the 40 ns period. Scan chains 0 to
 ``clk_sample``. Chain 19 is the top's chain on ``clk_reg``, and its ports are
 timed against that clock.
 
+In func and capture mode the top cuts the scan inputs of chains 0 to 15 from
+the slices' ``scan_in`` pins, with ``set_false_path -from`` the ports
+``scan_in[0]`` to ``scan_in[15]`` ``-to u_slice_*/scan_in*``. With
+``scan_en`` at 0 the scan mux of every slice register takes its functional
+input, but the cells' setup and hold checks on the scan data input carry no
+condition on the scan enable, so the slice view and flat timing still time
+these paths. ``make flat-timing`` gives the proof in each of the two modes.
+It times both netlists flat with the mode's case analysis and fails if a path
+from these ports reaches a slice register anywhere but at a scan data input
+whose scan enable is held at 0. In shift mode the ports are timed in full.
+
 The slice boundary is registered on both sides. A boundary path takes one
 sample period, shared out as a slice side, a top side and a fifth of the period
 for the wire between the slice pin and the top's logic. The trigger summaries
@@ -358,11 +369,14 @@ corner it compares two sets of boundary items, each slice input by the top pin
 that drives it and each top register that a slice output feeds. The worst
 slack of each set must agree within 20 ps, and each item within 100 ps. The
 view lumps the slice's wire from a pin to its first cell into the pin's
-capacitance, so a top buffer that drives the pins of several slices sees a
-slightly different load, and its tables interpolate the transition at the
-clock pin. Most items therefore come out a little pessimistic on the views.
-On the build of commit ``d4c1124`` the worst slice input setup item is 60 ps
-pessimistic, which fails the 20 ps of its set (``runs/signoff_final.rst``).
+capacitance, which differs from the flat load only by the wire's resistance,
+and its tables interpolate the transition at the clock pin. Flat timing joins
+the two levels' wires of each net that crosses a slice pin into one net and
+grounds the coupling capacitance of the slice's side at its own node. The
+timer grounds every other coupling capacitance in the same way, but would
+drop these, because their nodes belong to the slice's inner net. On the build
+of commit ``d4c1124`` the worst items of both sets then agree within 1 ps at
+the slow and the fast corner (record *Flat timing of the slice inputs*).
 Paths that start or end at a top port are left out, because their budgets
 count from the mean clock arrival over the registers, and the flat netlist
 has the slice registers among them.

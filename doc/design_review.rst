@@ -253,11 +253,12 @@ argument.
        wrong via resistance.
      - low
      - Views and flat timing read the kit's via resistance and the corner
-       scaling, and flat timing annotates the slice outputs. Hierarchical and
-       flat slack agree within 20 ps per boundary set in every mode, except
-       the setup of the slice inputs at the slow corner, where the views
-       read 60 ps less slack (open, ``runs/signoff_final.rst``).
-     - ``make flat-timing``, ``runs/timing_views.rst``
+       scaling, and flat timing annotates the slice outputs and keeps the
+       coupling capacitance of the slice side of each boundary net, which it
+       used to drop. Hierarchical and flat slack agree within 1 ps per
+       boundary set in every mode.
+     - ``make flat-timing``, records *Slice timing views* and *Flat timing
+       of the slice inputs*
    * - C4
      - Scan can load a memory enable, so the last shift edge could launch a
        ring or segment-table read whose DOUT the first capture edge took one

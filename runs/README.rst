@@ -46,6 +46,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `signoff_final`_            acq_slice          sign-off   +0.369    0          +0.098     0         0      221,573 cells
 `signoff_final`_            polecat_acq        sign-off   +0.066    0          +0.116     0         0      735,177 cells
 `release_1_0`_              both levels        release    +0.066    0          +0.098     0         0      \-
+`flat_timing_inputs`_       polecat_acq        flat       +0.066    0          +0.116     \-        \-     \-
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -53,6 +54,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _signoff_top: signoff_top.rst
 .. _signoff_final: signoff_final.rst
 .. _release_1_0: release_1_0.rst
+.. _flat_timing_inputs: flat_timing_inputs.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst

@@ -56,6 +56,45 @@ dict for {name pins} $boundaries {
   }
 }
 
+# Check in func and capture that the scan inputs of chains 0 to 15, which the top cuts from the
+# slices' scan_in pins, reach a slice register only at a scan data input whose scan enable the
+# mode holds at 0. The cells' scan data checks carry no condition on the enable, so the timer
+# still times those inputs.
+if {$mode in {func capture}} {
+  set scan_names {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_names "scan_in\[$chain\]"
+  }
+  set scan_ports [get_ports $scan_names]
+  set ends [find_timing_paths -from $scan_ports -path_delay min_max -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]
+  set slice_ends 0
+  set selected {}
+  foreach path_end $ends {
+    set end [get_property $path_end endpoint]
+    if {![string match u_slice_* [get_full_name $end]]} {
+      continue
+    }
+    incr slice_ends
+    set enable_value {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+      if {[get_property $pin lib_pin_name] eq "SCE"} {
+        set enable_value [sta::pin_sim_logic_value $pin]
+      }
+    }
+    if {[get_property $end lib_pin_name] ne "SCD" || $enable_value ne "0"} {
+      lappend selected "[get_full_name [get_property $path_end startpoint]] -> [get_full_name $end] (enable $enable_value)"
+    }
+  }
+  puts "flat_timing: scan inputs of the slice chains, [llength $scan_ports] ports, $slice_ends timed slice endpoints,\
+    [llength $selected] not a scan data input held off"
+  foreach item [lrange $selected 0 9] {
+    puts "flat_timing:   $item"
+  }
+  check [expr {[llength $scan_ports] == 16 && ![llength $selected]}] "scan inputs of the slice chains, $mode" \
+    "[llength $selected] slice endpoints reached other than a scan data input with its enable at 0"
+}
+
 # Compare each boundary item with the top timed on the slice's view of this corner, setup at
 # the slow corner and hold at the fast one. The view lumps the wire from a slice pin to its
 # first cell into the pin, and its tables interpolate the clock pin's transition, so the worst

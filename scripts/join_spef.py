@@ -131,6 +131,7 @@ def main():
     # Write every net, the joined ones last
     joined = {}
     written = 0
+    grounded = 0
     with open(out_path, "w") as out:
         out.write('*SPEF "ieee 1481-1999"\n*DESIGN "polecat_acq"\n*DATE ""\n*VENDOR ""\n*PROGRAM "join_spef"\n'
                   '*VERSION ""\n*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"\n*DIVIDER /\n*DELIMITER :\n'
@@ -146,6 +147,14 @@ def main():
                     kind, name = inner(slice_name, node)
                     return junction.get(name, name) if kind == "pin" else name
 
+                # Ground the slice side's coupling capacitors of a joined net at its own node. The timer
+                # keeps a coupling capacitor only at a node of the net it is reading, and these nodes
+                # belong to the slice's inner net, so it would drop them.
+                cap_lines = net["cap_lines"]
+                if slice_name is not None and key in joined_name:
+                    cap_lines = ground_coupling(net)
+                    grounded += sum(len(line) == 3 for line in net["cap_lines"])
+
                 conn = []
                 for c in net["conn"]:
                     if slice_name is None and c[0] == "*I" and c[1] in junction:
@@ -153,7 +162,7 @@ def main():
                     if slice_name is not None and c[0] == "*P":
                         continue
                     conn.append([c[0], rename(c[1])] + c[2:])
-                caps = [[rename(n) for n in line[:-1]] + [line[-1]] for line in net["cap_lines"]]
+                caps = [[rename(n) for n in line[:-1]] + [line[-1]] for line in cap_lines]
                 res = [[rename(line[0]), rename(line[1]), line[2]] for line in net["res"]]
                 name = net["name"] if slice_name is None else f"{slice_name}/{net['name']}"
                 if key in joined_name:
@@ -167,7 +176,23 @@ def main():
                 written += 1
         for name, entry in joined.items():
             write_net(out, name, entry["cap"], entry["conn"], entry["cap_lines"], entry["res"])
-    print(f"join_spef: wrote {out_path}, {written} nets and {len(joined)} joined across {len(junction)} slice pins")
+    print(f"join_spef: wrote {out_path}, {written} nets and {len(joined)} joined across {len(junction)} slice pins, "
+          f"{grounded} coupling capacitors of the slice side grounded")
+
+
+def ground_coupling(net):
+    """Return the capacitors of a net with each coupling one grounded at the node on the net's side."""
+    own = {conn[1] for conn in net["conn"]}
+    own_node = re.compile(re.escape(net["name"]) + r":\d+")
+    lines = []
+    for line in net["cap_lines"]:
+        if len(line) == 3:
+            nodes = [node for node in line[:2] if node in own or own_node.fullmatch(node)]
+            if not nodes:
+                raise SystemExit(f"join_spef: no node of {net['name']} in the capacitor {' '.join(line)}")
+            line = [nodes[0], line[2]]
+        lines.append(line)
+    return lines
 
 
 def write_net(out, name, cap, conn, caps, res):

@@ -13,3 +13,13 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join $sdc_folder ports.sdc]
 source [file join $sdc_folder crossings.sdc]
+
+# Cut the scan inputs of chains 0 to 15 from the slices' scan_in pins. scan_en at 0 holds the
+# scan mux of every slice register on its functional input, but the cells' scan data checks
+# carry no condition on the scan enable, so the slice view still times these pins. Flat
+# timing checks that the ports reach only scan data inputs whose enable is held at 0.
+set slice_scan_in {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend slice_scan_in "scan_in\[$chain\]"
+}
+set_false_path -from [get_ports $slice_scan_in] -to [get_pins {u_slice_*/scan_in*}]
