@@ -370,6 +370,43 @@ proc report_cut_lines {stage lines} {
   }
 }
 
+# Print the placed utilization of the top's bands, below and above the slices, less the macros
+proc report_band_fill {stage} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set slices [find_macros $::env(SLICE_MASTER)]
+  if {[llength $slices] == 0} {
+    return
+  }
+  set slice_bottom [expr {double([[[lindex $slices 0] getBBox] yMin]) / $dbu}]
+  set slice_top [expr {double([[[lindex $slices 0] getBBox] yMax]) / $dbu}]
+  set width [expr {double([$core dx]) / $dbu}]
+  set bands [dict create south [list [expr {double([$core yMin]) / $dbu}] $slice_bottom] \
+    north [list $slice_top [expr {double([$core yMax]) / $dbu}]]]
+  foreach band {south north} {
+    lassign [dict get $bands $band] low high
+    set area [expr {$width * ($high - $low)}]
+    set cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set box [$inst getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$y < $low || $y > $high || [$master isFiller]} {
+        continue
+      }
+      set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      if {[$master isBlock]} {
+        set area [expr {$area - ([$master getWidth] / $dbu + 2 * $::env(MACRO_HALO)) * ([$master getHeight] / $dbu + 2 * $::env(MACRO_HALO_Y))}]
+      } else {
+        set cells [expr {$cells + $inst_area}]
+      }
+    }
+    puts "$stage: $band band [format %.1f [expr {$high - $low}]] um, cells [format %.0f $cells] um2 in\
+      [format %.0f $area] um2 free of macros, [format %.1f [expr {100.0 * $cells / $area}]]%"
+  }
+}
+
 # Find the cut lines of this level: across each memory of a slice, and at the top through the
 # north band between slices, through each memory and at the east edge of the register block's
 # place over the west slice's memory column

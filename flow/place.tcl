@@ -8,6 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Place for timing at the slow corner
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 report_cut_lines 3_place [level_cut_lines]
+report_band_fill 3_place
 
 # Sum the area and centre of the placed cells in each square of the spare grid
 set block [ord::get_db_block]
