@@ -49,6 +49,16 @@ every capture, so they are given the whole period of each clock they reach. At
 the top they are timed against both clocks, and two false paths keep a control
 that is launched on one clock from being timed against the other.
 
+The top's flow SDC also gives ``scan_en``, ``test_mode`` and every
+``scan_in`` port a multicycle of six sample periods for setup (five for
+hold). These ports change only in shift mode, whose clocks run at 40 ns, more
+than six sample periods, and sign-off times them there at that period and
+holds the controls constant in func and capture. Timed at one sample period,
+the path from ``scan_en`` on the east edge to the scan-enable network inside
+``u_slice_1`` missed by 0.32 ns on the narrower die, and repair would have
+sized a tree for a timing that never occurs. The exception is in the flow SDC
+alone, and the sign-off modes do not read it.
+
 
 Long-life grade
 ===============

@@ -242,8 +242,9 @@ argument.
        readout queue's read of its unused fourth entry is an x of the RTL
        that the proof matched against every value.
      - medium
-     - The proof lets an x of the RTL take any value where the reference
-       reports one, as synthesis does.
+     - Release 1.0 let an x of the RTL take any value where the reference
+       reported one. In release 1.1 every choice of the RTL has a defined
+       value (finding O8), and the proofs run with x free.
      - ``make equivalence``, ``make equivalence-final``,
        ``runs/top_equivalence.rst``
    * - C3
@@ -283,3 +284,101 @@ argument.
      - The crossbar keeps its own copy of the mode beside each slice's
        inputs.
      - sign-off ``slack``, ``+test=channel_modes``
+
+Review of the release 1.1 outline
+=================================
+
+Release 1.1 keeps the function and the limits and makes the die smaller by
+narrower, taller slices. The outline was reviewed before the layout work, by
+recomputing the budgets of the new slice and die from the release 1.0
+databases. Findings O1 to O4 are that review's. O5 to O9 were open after
+release 1.0 and are closed in the same release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The register block's fence held only its 1,263 registers, so their
+       decode and the sample-side configuration copies stood outside it, and
+       2,113 nets crossed its east edge at x = 459 um after placement. A
+       band of about 420 um gives that edge 1,100 to 1,430 router tracks.
+     - high
+     - The fence is dropped. With the sample-side copies inside it, 3,272
+       nets crossed the edge, since the copies drive the whole band. Without
+       it 355 cross the same line. The line stays a cut line of the band.
+     - cut-line report of placement, ``runs/outline_1_1.rst``
+   * - O2
+     - Capacity counted as raw Metal3 and Metal5 tracks (about 34 per
+       7.2 um) where the router offers 19 to 23. The cut through the segment
+       SRAM over slice 1 carried 1,158 nets in release 1.0, 75% of the raw
+       tracks of a smaller band but over the router's capacity.
+     - medium
+     - The band's height comes from the nets across each cut line at the
+       router's adjusted capacity of Metal3 and Metal5 (3.21 tracks per um),
+       with an SRAM's height taken out of a cut through it, beside the area
+       term at 65%. The floorplan prints every term.
+     - outline terms in the floorplan log, cut-line report of placement
+   * - O3
+     - An east column of about 264 um: 681 to 722 nets passed the lower SRAM
+       pair in release 1.0, where 264 um gives about 620 to 660 router
+       tracks.
+     - medium
+     - The east column's width is the largest of the north pin row, the nets
+       that cross the memory column at the first placement (565 at 2.50
+       tracks per um) and the width at which the die holds the north band.
+       The last sets 288.4 um.
+     - outline terms in the floorplan log, cut-line report of placement
+   * - O4
+     - North pins over the memory column's strip would lie under the
+       segment-table SRAMs over slices 1 and 2 and take most of that strip's
+       tracks before any cell.
+     - medium
+     - The north pins take Metal2 and Metal4 in turn at 0.48 um, all over
+       the east column.
+     - ``make check-floorplan`` (north pins over the east column, pitch and
+       layers, segment SRAMs west of the north pins)
+   * - O5
+     - The top's worst setup (+0.066 ns at sign-off of release 1.0) ran from
+       the combiner's held source selection through six ``sg13g2_buf_16``
+       (0.79 ns) to the lanes of every channel.
+     - medium
+     - The combiner holds the selection once per source and lane, and
+       decoded once per source, loaded in the same cycle. The latency stays
+       9 cycles.
+     - sign-off ``slack``, bench runs, ``make equivalence``
+   * - O6
+     - Flat timing read the slice inputs 60 ps more optimistic than the
+       views, against 20 ps allowed, so the check failed.
+     - medium
+     - Flat timing keeps the coupling capacitance of the slice side of each
+       boundary net, which the timer dropped (see C3).
+     - ``make flat-timing``, ``runs/flat_timing_inputs.rst``
+   * - O7
+     - In func and capture the top timed the scan inputs into the slices'
+       ``scan_in`` pins through the views, though ``scan_en`` at 0 deselects
+       them. One build's worst path was there, at -0.214 ns.
+     - low
+     - A false path from ``scan_in[0]`` to ``scan_in[15]`` to the slices'
+       ``scan_in`` pins in func and capture, with its proof in flat timing.
+     - ``make flat-timing`` (scan inputs item), sign-off ``exceptions``
+   * - O8
+     - The proofs let an x of the RTL take any value. The readout queue's
+       read past its last entry and 11 parallel choices without a default
+       were x in the reference.
+     - medium
+     - Each gives a defined value. The proofs run with x free.
+     - ``make equivalence``, ``make equivalence-final``
+   * - O9
+     - The bound checks of the bench and the forced-fault run closed three
+       bench items but ran only in ``make bench``, outside CI and
+       ``make signoff``.
+     - low
+     - CI runs ``make bench``.
+     - CI step *bench with bound checks and fault run*
+

@@ -806,84 +806,122 @@ and synthesis gives far fewer.
      - 9,505
      - 10,657
 
-The design uses five units, the count nearest the plan's 28,000 cells. The
-outline is computed from the synthesized netlist as follows:
+The design uses five units, the count nearest the plan's 28,000 cells.
+
+The slice's area comes from the synthesized netlist, and its width from the
+routing that the top and the slice need. The outline is computed as follows:
 
 - placed area = cell area + scan swap + repair allowance + memories, where the
   scan swap is the area that the scan flops add over the flops they replace
   and the repair allowance is 11% of the cell area,
 - core area = placed area / 0.62,
-- core width = memory column + east column, where the east column is as wide
-  as the north pin row (0.96 um per pin and 10 um at each end),
+- core width = memory column + east column,
 - core height = core area / core width.
 
+The east column is as wide as the largest of three terms, which the
+floorplan prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Rule
+     - Release 1.1
+   * - north pins
+     - 394 pins at 0.48 um and 10 um at each end
+     - 209.1 um
+   * - nets beside the memory column
+     - 565 nets crossing the memory column at the first placement, at the
+       router's adjusted capacity of Metal2 and Metal4 (2.50 tracks per um)
+     - 226.0 um
+   * - north band
+     - the least width at which four slices give a 2:1 die whose north band
+       is 500 um
+     - 288.4 um
+
+The third term sets the width, so the slice is as narrow as the top allows.
 The outline adds the core margin and is rounded up to whole sites and rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Four units
-     - Five units
+     - Release 1.0
+     - Release 1.1
    * - slice outline
-     - 793.92 x 786.24 um
-     - 824.64 x 797.58 um
-   * - north pins
-     - 362
-     - 394
-   * - placed utilization
-     - 62.0%
-     - 61.8%
-
-The four-unit figures are those of the run *Slice outline at 62 %
-utilization*, and the five-unit figures those of the run *Trigger unit count
-of the slice*.
+     - 824.64 x 801.36 um
+     - 714.72 x 926.10 um
+   * - east column
+     - 398.2 um, set by the north pins at 0.96 um
+     - 288.4 um, set by the north band
+   * - nets across the busiest memory, after placement
+     - 722 of 996 tracks
+     - 515 of 721 tracks
 
 Because the SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, a row of
 SRAMs across the slice would cut all north-south routing. The four ring SRAMs
 (416.64 x 118.78 um each) therefore stand in one column along the west edge,
-centred between the north and south edges and at least 60 um clear of each,
-as two pairs. In a pair the upper SRAM is placed R0 and the lower one MX, so
-that their pins face each other across a pin channel of about 44 um, in which
-cell density is held to 60%. No cells are placed in the gap between the pairs.
-The east column is free of macros over the full height and holds the trigger
-units and the north-south buses.
+as two pairs, with the top of the column 60 um below the north edge, so that
+the read data has the shortest way to the ``rdo_*`` pins. The column ends
+about 280 um above the south edge. In a pair the upper SRAM is placed R0 and
+the lower one MX, so that their pins face each other across a pin channel of
+about 44 um, in which cell density is held to 60%. No cells are placed in the
+gap between the pairs. The east column is free of macros over the full height
+and holds the trigger units and the north-south buses. Every net between the
+logic below and above a memory passes the column in the east column, and the
+placement report counts these nets at each memory against the router's
+capacity there.
 
 The 129 ``smp_*`` pins are on the south edge and all other pins on the north
-edge, both rows centred over the east column at 0.96 um per pin. The pins
-alternate between Metal2 and Metal4, so pins on one layer are four tracks
-apart. The north edge holds 234 + 32 x ``TRIGGER_UNITS`` pins. ``clk_sample``
-is at the middle of the south edge.
+edge, both rows centred over the east column at 0.48 um per pin. The pins
+alternate between Metal2 and Metal4, so pins on one layer are 0.96 um (two
+tracks) apart. No pin stands over the memory column, whose strip along the
+north edge lies under the top's segment-table SRAMs. The north edge holds
+234 + 32 x ``TRIGGER_UNITS`` pins. ``clk_sample`` is at the middle of the
+south edge.
 
 Top
 ---
 
 The top is a 2:1 die built from four slices. The slices stand side by side,
 ``u_slice_0`` at the west, with plain channels of at most 40 um between them
-(39.84 um on the site grid) and 40.32 um at each side edge. The die is as wide
-as the four slices, three channels and two sides, and its height is half its
-width, rounded to the row grid. The slices stand on a south band of about
-95 um (94.5 um of core), and the north band takes the rest of the height.
-Because the die keeps its 2:1 outline while the slices came out small, the
-north band is far higher than the top's logic needs and is mostly empty.
+(39.84 um on the site grid) and at least 40 um at each side edge. The slices
+stand on a south band of about 95 um (94.5 um of core), and the north band
+takes the rest of the height.
+
+The north band's height is the largest of the terms that the floorplan
+prints. The first is the area of the top's cells outside the south band's
+crossbar, with the scan swap and an 18% repair allowance, at 65% placed
+utilization, with the segment-table SRAMs and their halos, over the core
+width. The others take the nets that cross each kind of vertical cut line of
+the band at placement, at the router's adjusted capacity of Metal3 and Metal5
+(3.21 tracks per um of band). A cut through a segment-table SRAM loses the
+SRAM's height and halo. TopMetal1 and TopMetal2 carry the power grid and are
+not counted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Four units
-     - Five units
-   * - die
-     - 3,375.84 x 1,689.66 um
-     - about 3,499 x 1,750 um
-   * - die area
-     - 5.70 mm\ :sup:`2`
-     - about 6.1 mm\ :sup:`2`
+   * - Term
+     - Nets at placement
+     - Band needed
+   * - cells at 65%
+     - 
+     - 333 um
+   * - between slices (slices 1 and 2)
+     - 1,403
+     - 437 um
+   * - through a segment-table SRAM (over slice 2)
+     - 1,176
+     - 493 um
+   * - the register block's edge over slice 0
+     - 355
+     - 110 um
 
-The four-unit die was built in the run *Slice outline at 62 % utilization*.
-The five-unit die follows from the slice of the run *Trigger unit count of the
-slice*, and the top is being rebuilt at that size. Both are within the
-7 mm\ :sup:`2` limit.
+The SRAM cut sets the band. The slice outline is sized for a band of 500 um,
+which leaves 7 um for the clock tree and the repair buffers that come after
+placement. The die is then 3,059.04 x 1,530.90 um (4.683 mm\ :sup:`2`), and
+the north band 502.7 um.
 
 .. list-table::
    :header-rows: 1
@@ -901,17 +939,20 @@ slice*, and the top is being rebuilt at that size. Both are within the
      - at most 40 um wide
      - clock branch (central channel), a few control and scan nets
    * - north band
-     - die width x the rest of the height
-     - register block at the west end, two segment-table SRAMs at the north
-       edge, the rest of the top's logic
+     - die width x about 503 um
+     - two segment-table SRAMs at the north edge, the top's logic
 
 The segment-table SRAMs stand at the north edge, placed R0 so that their pins
 face south, over the memory columns of slices 1 and 2 and west of those
 slices' north pins. The nets from the slice pins therefore rise into free
-rows. The register block is fenced at the west end of the north band, over the
-memory column of slice 0 and from the top of the slices to the north edge,
-beside the register port. The rest of the top's logic is placed freely in the
-north band.
+rows. The top's logic is placed without a fence. A fence of the register
+block's registers alone left their decode and the sample-side copies of the
+configuration outside it, and about 2,100 nets crossed its east edge. With the
+sample-side copies inside, 3,272 nets crossed it, because the copies drive
+the whole band. Without a fence 355 nets cross the same line. The combiner
+has no part that belongs to one slice: lane *m* of a trigger source takes the
+slice that the channel mode and the source's channel give, so the combiner
+stands at the middle of the band, between the two segment-table SRAMs.
 
 Bands and channels
 ------------------
@@ -966,7 +1007,7 @@ width and spacing. The top's tree is balanced against the slices' insertion
 delay from their timing views, so that the sample-clock skew across the
 hierarchy stays within 0.7 ns. The slice's north flops must be within 0.35 ns
 of the north band's flops. ``clk_reg`` enters on the west edge and has a small
-tree of its own beside the register block.
+tree of its own.
 
 Clock gates stand behind ``clock_gate`` (``sg13g2_slgcp_1``). No clock gate
 stands between an SRAM's clock and the flops that capture its output.
