@@ -62,7 +62,7 @@ signoff: gds
 	  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' build/signoff_runs/$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || { status=1; failed="$$failed sign-off:$$level"; }; \
 	done; \
-	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench-long equivalence \
+	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench bench-long equivalence \
 	  equivalence-final; do \
 	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
