@@ -47,6 +47,8 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `signoff_final`_            polecat_acq        sign-off   +0.066    0          +0.116     0         0      735,177 cells
 `release_1_0`_              both levels        release    +0.066    0          +0.098     0         0      \-
 `flat_timing_inputs`_       polecat_acq        flat       +0.066    0          +0.116     \-        \-     \-
+`outline_1_1`_              acq_slice          ECO        +0.161    0          +0.063     0         0      421,348 (65 %)
+`outline_1_1`_              polecat_acq        ECO        +0.378    0          +0.115     0         0      3,469,060
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -55,6 +57,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _signoff_final: signoff_final.rst
 .. _release_1_0: release_1_0.rst
 .. _flat_timing_inputs: flat_timing_inputs.rst
+.. _outline_1_1: outline_1_1.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst
