@@ -122,3 +122,30 @@ The checker gives the count of unknown registers, not their names, so the
 under ``golden_x: free``. The routed top's verdict counts no clock tick
 during the reset, where the slice's counts 8; that was not looked into. The
 whole CI script was not run, nor the whole sign-off of either level.
+
+Release 1.1: no x left to the proof
+-----------------------------------
+
+The RTL of release 1.1 gives every choice of the top a defined value: the
+readout queue reads 0 past its third entry, and the 11 parallel choices that
+the reference builder had closed with an x default (the sequencer's state and
+segment flag, the readout engine's issue state, offset, word count and two
+header flags, the register block's command, status copy and port state) now
+hold their register explicitly. The proof job runs every level with x free,
+so the netlist has to match the reference for every value that an x could
+take. On the build of commit ``96906a6`` (``make equivalence`` and
+``make equivalence-final``)::
+
+   equivalence: acq_slice PASS
+   equivalence: polecat_acq PASS
+   equivalence: acq_slice PASS
+   equivalence: polecat_acq PASS
+
+The reference builder still notes one ``x Index`` in ``polecat_acq``. It comes
+from two reads with a 2-bit index into a vector of four entries
+(``tu_valid[lane_slice(...)]`` in the combiner and
+``channel_word[slice_channel[k]]`` in the configuration loader), which no index
+value can leave, and the proof passes with x free. The change of the RTL was
+checked by the bench (12 runs and the fault run pass). A proof of the new RTL
+against the release 1.0 RTL was tried and gave no answer within 190 s, so
+none is claimed.
