@@ -70,6 +70,13 @@ from = ["u_slice_*.tu_hits[0]", "u_slice_*.tu_hits[16]", "u_slice_*.tu_hits[32]"
 reason = "bit 0 of each unit's hit mask is tied low inside the slice, because position 0 never holds a hit that the word decides alone; the slice's timing view has no arc for a constant pin, so the crossing search takes it for an asynchronous input"
 
 # Scan
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan data of chains 0 to 15, false in func and capture because scan_en = 0 holds every slice scan mux on its functional input; make flat-timing checks that these ports reach only scan data pins whose enable is held at 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
