@@ -20,42 +20,6 @@ proc ns {value} {
   return [format %.3f $value]
 }
 
-# Time setup and hold across the hierarchy
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-puts "flat_timing: $corner corner, $mode mode, setup wns [ns $setup] ns, tns [ns [total_negative_slack -max]] ns,\
-  hold wns [ns $hold] ns, tns [ns [total_negative_slack -min]] ns"
-report_checks -path_delay max -group_path_count 5 -format end -digits 3
-report_checks -path_delay min -group_path_count 5 -format end -digits 3
-check [expr {$setup >= 0}] "setup across the hierarchy" "wns [ns $setup] ns"
-check [expr {$hold >= 0}] "hold across the hierarchy" "wns [ns $hold] ns"
-
-# Time the paths that cross a slice boundary, one way and the other
-set boundaries [dict create \
-  "slice north registers to the top" [get_pins "[join [lmap slice $slices {string cat $slice /tu_* " " $slice /ring_*}]]"] \
-  "top crossbar to the slice inputs" [get_pins "[join [lmap slice $slices {string cat $slice /smp_*}]]"]]
-dict for {name pins} $boundaries {
-  foreach {kind delay} {setup max hold min} {
-    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint]
-    set worst {}
-    foreach path_end $ends {
-      set slack [get_property $path_end slack]
-      if {$worst eq {} || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-      }
-    }
-    if {$worst eq {}} {
-      check 0 "$name, $kind" "no paths through [llength $pins] pins"
-      continue
-    }
-    lassign $worst slack from to
-    puts "flat_timing: $name, $kind, [llength $ends] endpoints, worst [ns $slack] ns from $from to $to"
-    report_checks -through $pins -path_delay $delay -digits 3
-    check [expr {$slack >= 0}] "$name, $kind" "worst slack [ns $slack] ns over [llength $ends] endpoints"
-  }
-}
-
 # Check in func and capture that the scan inputs of chains 0 to 15, which the top cuts from the
 # slices' scan_in pins, reach a slice register only at a scan data input whose scan enable the
 # mode holds at 0. The cells' scan data checks carry no condition on the enable, so the timer
@@ -91,8 +55,53 @@ if {$mode in {func capture}} {
   foreach item [lrange $selected 0 9] {
     puts "flat_timing:   $item"
   }
-  check [expr {[llength $scan_ports] == 16 && ![llength $selected]}] "scan inputs of the slice chains, $mode" \
+  set scan_ok [expr {[llength $scan_ports] == 16 && ![llength $selected]}]
+  check $scan_ok "scan inputs of the slice chains, $mode" \
     "[llength $selected] slice endpoints reached other than a scan data input with its enable at 0"
+
+  # Give the constraints' exception its flat form once the check holds. The constraints end it
+  # at the slices' scan_in pins, which are hierarchical pins here and cannot end a path, so the
+  # same paths are cut where they pass those pins.
+  if {$scan_ok} {
+    set_false_path -from $scan_ports -through [get_pins u_slice_*/scan_in*]
+    puts "flat_timing: scan inputs of the slice chains cut through [llength [get_pins u_slice_*/scan_in*]] slice pins, as the constraints cut them"
+  }
+}
+
+# Time setup and hold across the hierarchy
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts "flat_timing: $corner corner, $mode mode, setup wns [ns $setup] ns, tns [ns [total_negative_slack -max]] ns,\
+  hold wns [ns $hold] ns, tns [ns [total_negative_slack -min]] ns"
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+check [expr {$setup >= 0}] "setup across the hierarchy" "wns [ns $setup] ns"
+check [expr {$hold >= 0}] "hold across the hierarchy" "wns [ns $hold] ns"
+
+# Time the paths that cross a slice boundary, one way and the other
+set boundaries [dict create \
+  "slice north registers to the top" [get_pins "[join [lmap slice $slices {string cat $slice /tu_* " " $slice /ring_*}]]"] \
+  "top crossbar to the slice inputs" [get_pins "[join [lmap slice $slices {string cat $slice /smp_*}]]"]]
+dict for {name pins} $boundaries {
+  foreach {kind delay} {setup max hold min} {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint]
+    set worst {}
+    foreach path_end $ends {
+      set slack [get_property $path_end slack]
+      if {$worst eq {} || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+    if {$worst eq {}} {
+      check 0 "$name, $kind" "no paths through [llength $pins] pins"
+      continue
+    }
+    lassign $worst slack from to
+    puts "flat_timing: $name, $kind, [llength $ends] endpoints, worst [ns $slack] ns from $from to $to"
+    report_checks -through $pins -path_delay $delay -digits 3
+    check [expr {$slack >= 0}] "$name, $kind" "worst slack [ns $slack] ns over [llength $ends] endpoints"
+  }
 }
 
 # Compare each boundary item with the top timed on the slice's view of this corner, setup at
