@@ -11,6 +11,49 @@ registers are given in *polecat-acq specification* and *polecat-acq
 interface*.
 
 
+Outline and pins
+================
+
+The block is 3,059.04 x 1,530.90 um (4.683 mm\ :sup:`2`). Its four slices,
+714.72 x 926.10 um each, stand side by side 94.5 um above the core's south
+edge, with 39.84 um channels between them, and the top's own logic and its
+two SRAMs fill the 502.7 um band above them. Signal pins on the north and
+south edges take Metal2 and Metal4, and those on the west and east edges
+Metal3 and Metal5. The supply pins are TopMetal2 straps across the die, 5 um
+wide at a pitch of 75.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Edge
+     - Ports
+     - Where
+   * - south
+     - ``adc0`` to ``adc3`` buses
+     - each spread below its slice, lanes in order, ``adc0`` at the west
+       (x = 43.2 to 3,015.8 um)
+   * - south
+     - ``clk_sample``, ``rst_sample_n``
+     - x = 1,524.48 um (Metal4, 0.40 um wide) and 1,534.56 um
+   * - north
+     - ``trig_*``, ``rd_*``
+     - x = 1,214.4 to 1,546.6 um, between the two SRAMs
+   * - west
+     - ``clk_reg``, ``rst_reg_n``, ``reg_*``
+     - y = 1,027.3 to 1,524.2 um, beside the north band; ``clk_reg`` on
+       Metal5 at y = 1,027.32 um
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - y = 1,030.3 to 1,521.2 um, beside the north band
+
+Inside each slice the north pins stand at 0.48 um, Metal2 and Metal4 in turn,
+between x = 472.3 and 661.0 um of the slice, over the slice's east column.
+The slice's four SRAMs occupy its west column from 62.7 um below its north
+edge down to 283.5 um above its south edge, and the top's two SRAMs stand
+over the SRAM columns of slices 1 and 2.
+
+
 Clocks
 ======
 
@@ -245,19 +288,19 @@ check.
      - Tie cells
      - Spare cells per 100 um square of standard-cell area
    * - ``acq_slice``
-     - 37
-     - 222
-     - 222
-     - 4.9
+     - 44
+     - 264
+     - 264
+     - 5.9
    * - ``polecat_acq``
-     - 158
-     - 948
-     - 948
-     - 2.8
+     - 139
+     - 834
+     - 834
+     - 4.4
 
-The counts are those of the build of commit ``d4c1124``. The standard-cell
-area is the core less the memories and, at the top, the slices. Each slice
-carries its own 222 spares. A change inside the slice is made on the slice's
+The counts are those of the release 1.1 build. The standard-cell area is the
+core less the memories and, at the top, the slices. Each slice carries its
+own 264 spares. A change inside the slice is made on the slice's
 own database and reaches all four slices.
 
 Finding a spare
