@@ -49,6 +49,8 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `flat_timing_inputs`_       polecat_acq        flat       +0.066    0          +0.116     \-        \-     \-
 `outline_1_1`_              acq_slice          ECO        +0.161    0          +0.063     0         0      421,348 (65 %)
 `outline_1_1`_              polecat_acq        ECO        +0.378    0          +0.115     0         0      3,469,060
+`signoff_1_1`_              acq_slice          sign-off   +0.251    0          +0.056     0         0      223,394 cells
+`signoff_1_1`_              polecat_acq        sign-off   +0.437    0          +0.114     0         0      722,474 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -58,6 +60,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _release_1_0: release_1_0.rst
 .. _flat_timing_inputs: flat_timing_inputs.rst
 .. _outline_1_1: outline_1_1.rst
+.. _signoff_1_1: signoff_1_1.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst

@@ -1,34 +1,34 @@
 name,figure,value
 acq_slice,bench_samples_per_cycle,64
 acq_slice,bench_trigger_latency_cycles,9
-acq_slice,cell_area_um2,221573
-acq_slice,core_area_um2,648503
-acq_slice,die_area_um2,660834
+acq_slice,cell_area_um2,223394
+acq_slice,core_area_um2,649445
+acq_slice,die_area_um2,661902
 acq_slice,excepted_endpoints,768
 acq_slice,exceptions,8
-acq_slice,hold_slack_ns,0.097625
+acq_slice,hold_slack_ns,0.056407
 acq_slice,multicycles,3
 acq_slice,period_ns,6.45
-acq_slice,power_mw,25.2625
-acq_slice,setup_slack_ns,0.36875
+acq_slice,power_mw,25.2189
+acq_slice,setup_slack_ns,0.250843
 acq_slice,synth_cells,11048
 acq_slice,timed_endpoints,14839
-acq_slice,wire_length_um,954379
+acq_slice,wire_length_um,1.01493e+06
 polecat_acq,bench_samples_per_cycle,64
 polecat_acq,bench_trigger_latency_cycles,9
-polecat_acq,cell_area_um2,735177
-polecat_acq,core_area_um2,6.08342e+06
-polecat_acq,die_area_um2,6.12325e+06
-polecat_acq,excepted_endpoints,22768
-polecat_acq,exceptions,22
-polecat_acq,hold_slack_ns,0.116219
+polecat_acq,cell_area_um2,722474
+polecat_acq,core_area_um2,4.64826e+06
+polecat_acq,die_area_um2,4.68308e+06
+polecat_acq,excepted_endpoints,23080
+polecat_acq,exceptions,24
+polecat_acq,hold_slack_ns,0.114077
 polecat_acq,max_delays_ns,6.45
 polecat_acq,multicycles,3
 polecat_acq,period_ns,6.45
-polecat_acq,power_mw,153.505
+polecat_acq,power_mw,152.741
 polecat_acq,sample_rate_gsps,9.92248
-polecat_acq,setup_slack_ns,0.066196
-polecat_acq,synth_cells,26819
-polecat_acq,timed_endpoints,48332
+polecat_acq,setup_slack_ns,0.436571
+polecat_acq,synth_cells,26997
+polecat_acq,timed_endpoints,48930
 polecat_acq,trigger_latency_spread_cycles,0
-polecat_acq,wire_length_um,4.72764e+06
+polecat_acq,wire_length_um,4.15045e+06
