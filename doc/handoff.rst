@@ -4,11 +4,11 @@ polecat-acq hand-off
 
 You receive two hardened levels: ``polecat_acq``, the block that you place on
 the chip, with its four ``acq_slice`` instances inside, and ``acq_slice``
-alone, for its own timing and layout views. Every figure below comes from
-``make signoff`` run from a clean checkout of commit ``d4c1124``
-(``runs/signoff_final.rst``), and the timing figures were read again from the
-hand-off views alone by ``make handoff`` in a fresh timing session
-(``runs/handoff_views.rst``). Timing is at the slow corner (1.08 V, 125 C)
+alone, for its own timing and layout views. This is release 1.1. Every
+figure below comes from ``make signoff`` run from a clean checkout of commit
+``0584ccc`` (``runs/signoff_1_1.rst``), and the timing figures were read
+again from the hand-off views alone by ``make handoff`` in a fresh timing
+session. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV and the 6% aging derate for setup, and at the fast corner
 (1.32 V, -40 C) for hold.
 
@@ -25,27 +25,29 @@ Timing
      - Mode, corner and endpoint
    * - ``acq_slice``
      - setup
-     - +0.369 ns
-     - func and capture, slow, ``g_unit[3].u_unit.known[15]/D`` from
-       ``u_config.unit_config[194]``
+     - +0.251 ns
+     - func and capture, slow, ``u_decimator.early[37]/D`` from
+       ``samples[75]``
    * - ``acq_slice``
      - hold
-     - +0.098 ns
-     - every mode, fast, ``u_config.write_data[2]/D`` from the port
-       ``cfg_data[2]``
+     - +0.056 ns
+     - func and capture, fast, ``u_memory.g_sram[0].u_sram.u_macro/A_DIN[6]``
+       from ``u_packer.write_data[6]``
    * - ``polecat_acq``
      - setup
-     - +0.066 ns
-     - func and capture, slow, ``u_combiner.stage7_hits[41]/D`` from
-       ``u_combiner.source_held[9]``
+     - +0.437 ns
+     - func and capture, slow, ``u_combiner.stage7_hits[50]/D`` from
+       ``u_combiner.unit_select[0]``
    * - ``polecat_acq``
      - hold
-     - +0.116 ns
-     - every mode, fast, ``u_reset_dist.stage2[3]/D``
+     - +0.114 ns
+     - every mode, fast, ``u_reset_dist.stage2[2]/D``
 
 The top is timed with the slice's Liberty views. Paths inside a slice are in
 the slice's figures, and the flat check of both levels together met setup by
-+0.066 ns and hold by +0.116 ns (``make flat-timing``).
++0.251 ns and hold by +0.056 ns, both inside a slice, and agreed with the
+views within 4 ps on every path across a slice boundary
+(``make flat-timing``).
 
 Transitions
 ===========
@@ -61,23 +63,23 @@ Transitions
      - Limit
    * - ``acq_slice``
      - data
-     - ``u_packer.write_data[78]`` (``_15694_/A``)
-     - 0.598 ns
+     - ``net3052`` (``load_slew4067/A``)
+     - 0.682 ns
      - 0.8 ns
    * - ``acq_slice``
      - clock
-     - ``clknet_5_21__f_clk_sample`` (``clkbuf_leaf_141_clk_sample/A``)
-     - 0.270 ns
+     - ``clknet_5_16__f_clk_sample`` (``clkbuf_leaf_112_clk_sample/A``)
+     - 0.280 ns
      - 0.4 ns
    * - ``polecat_acq``
      - data
-     - ``net11293`` (``_29452_/B1``)
-     - 0.659 ns
+     - ``net1471`` (``_38955_/A1``)
+     - 0.679 ns
      - 0.8 ns
    * - ``polecat_acq``
      - clock
-     - ``clknet_leaf_1_clk_sample`` (``u_config.u_cfg_sample.u_copy_gate.u_cell/CLK``)
-     - 0.296 ns
+     - ``clknet_0_clk_sample`` (``clkbuf_2_1__f_clk_sample/A``)
+     - 0.299 ns
      - 0.4 ns
 
 Clock trunks
@@ -101,23 +103,22 @@ width and spacing. Wire below Metal4 is allowed only as pin access, within
      - Metal4 (um)
      - Metal5 (um)
    * - ``acq_slice``
-     - 56
-     - 171 passed
-     - 164.61
-     - 181.32
-     - 7,463.97
-     - 6,054.68
+     - 58
+     - 177 passed
+     - 173.59
+     - 239.53
+     - 8,069.24
+     - 6,025.94
    * - ``polecat_acq``
-     - 356
-     - 1,071 passed
-     - 845.78
-     - 925.36
-     - 50,186.07
-     - 38,230.32
+     - 304
+     - 915 passed
+     - 809.00
+     - 1,100.77
+     - 30,856.90
+     - 47,880.85
 
-Sample-clock skew across the hierarchy is 0.471 ns at the slow corner
-(limit 0.7 ns), and the mean clock arrival at the registers is 0.934 ns in
-the slice and 1.566 ns at the top.
+Sample-clock skew across the hierarchy is 0.473 ns at the slow corner and
+0.204 ns at the fast corner (limit 0.7 ns).
 
 Power, outline and pins
 =======================
@@ -131,13 +132,14 @@ Power, outline and pins
      - Outline
      - Pin sides
    * - ``acq_slice``
-     - 0.13% (1.56 mV), worst rail
-     - 824.64 x 801.36 um
+     - 0.12% (1.39 mV), worst rail
+     - 714.72 x 926.10 um
      - south: ``smp_*``, ``clk_sample`` (Metal4, centre); north, over the
-       east column: every other port. Supplies on TopMetal1 straps.
+       east column at 0.48 um, Metal2 and Metal4 in turn: every other port.
+       Supplies on TopMetal1 straps.
    * - ``polecat_acq``
-     - 0.20% (2.36 mV), worst rail
-     - 3,498.72 x 1,750.14 um
+     - 0.19% (2.28 mV), worst rail
+     - 3,059.04 x 1,530.90 um
      - south: ``adc*`` in lane order, ``clk_sample`` (Metal4) and
        ``rst_sample_n`` at the centre; north: ``trig_*``, ``rd_*``; west:
        ``reg_*``, ``clk_reg`` (Metal5), ``rst_reg_n``; east: ``scan_*``,
@@ -145,6 +147,11 @@ Power, outline and pins
 
 The drop is that of each level's own grid with ideal supplies on its pins.
 Your grid's drop up to the block's TopMetal2 pins comes on top of it.
+
+Each slice carries 264 spare cells in 44 groups and the top 834 in 139
+groups, inverters, buffers, NAND, NOR, multiplexer and flop cells with their
+inputs tied low, for metal-only changes. *polecat-acq integration* gives
+their names and places.
 
 Building the views
 ==================
