@@ -96,26 +96,26 @@ the combiner, the sequencer and the readout read crossed the fence's edge,
 so the fence is dropped. The floorplan check's item that held the register
 block's registers west of slice 0's pins goes with it.
 
-========================================  ==================  ==================
-Top, after placement                      release 1.0         release 1.1
-========================================  ==================  ==================
-die                                       3,498.72 x 1,750.14 3,059.04 x 1,530.90
-die area                                  6.123 mm2           4.683 mm2
-north band                                846.7 um            502.7 um
-north band utilization                    20.0%               40.7%
-south band utilization                    29.8%               33.9%
-cut slices 0-1                            901 of 2,881        1,137 of 1,711
-cut slices 1-2                            1,091 of 2,881      1,413 of 1,711
-cut slices 2-3                            398 of 2,881        1,136 of 1,711
-cut through memory 0 (over slice 1)       1,078 of 2,455      1,028 of 1,244
-cut through memory 1 (over slice 2)       705 of 2,455        1,170 of 1,286
-cut at the register block's edge          2,113 of 2,874      373 of 1,703
-global route, edges over adjusted         596 (841 tracks)    5,657 (7,249)
-global route, edges short of free tracks  0                   0
-worst setup, placement                    +0.130 ns           +0.496 ns
-worst setup, global route                 +0.106 ns           +0.315 ns
-worst setup, ECO stage                    +0.034 ns           +0.378 ns
-========================================  ==================  ==================
+========================================  ===================  ===================
+Top, after placement                      release 1.0          release 1.1
+========================================  ===================  ===================
+die                                       3,498.72 x 1,750.14  3,059.04 x 1,530.90
+die area                                  6.123 mm2            4.683 mm2
+north band                                846.7 um             502.7 um
+north band utilization                    20.0%                40.7%
+south band utilization                    29.8%                33.9%
+cut slices 0-1                            901 of 2,881         1,137 of 1,711
+cut slices 1-2                            1,091 of 2,881       1,413 of 1,711
+cut slices 2-3                            398 of 2,881         1,136 of 1,711
+cut through memory 0 (over slice 1)       1,078 of 2,455       1,028 of 1,244
+cut through memory 1 (over slice 2)       705 of 2,455         1,170 of 1,286
+cut at the register block's edge          2,113 of 2,874       373 of 1,703
+global route, edges over adjusted         596 (841 tracks)     5,657 (7,249)
+global route, edges short of free tracks  0                    0
+worst setup, placement                    +0.130 ns            +0.496 ns
+worst setup, global route                 +0.106 ns            +0.315 ns
+worst setup, ECO stage                    +0.034 ns            +0.378 ns
+========================================  ===================  ===================
 
 The capacities count TopMetal2's free tracks too, which the outline's terms
 leave out. The busiest cut is the one through the segment memory over slice

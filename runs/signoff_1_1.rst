@@ -120,31 +120,31 @@ Release 1.0 figures are from ``runs/signoff_final.rst`` and the hand-off
 note of that release, release 1.1 figures from this run and ``make handoff``
 on its build.
 
-==============================================  =====================  =====================
-Figure                                          release 1.0            release 1.1
-==============================================  =====================  =====================
-die                                             3,498.72 x 1,750.14 um 3,059.04 x 1,530.90 um
-die area                                        6.123 mm2              4.683 mm2
-slice outline                                   824.64 x 801.36 um     714.72 x 926.10 um
-north band, height and placed utilization       846.7 um, 20.0 %       502.7 um, 40.7 %
-south band, placed utilization                  29.8 %                 33.9 %
-slice placed utilization                        62.8 %                 63.2 %
-cells placed, slice and top                     15,147 and 44,935      15,286 and 43,589
-synthesized cells, top                          26,819                 26,997
-wire length, slice and top                      954,379 and 4,727,640  1,014,930 and 4,150,450 um
-power, one-channel workload                     153.5 mW               152.7 mW
-setup, slice (slow)                             +0.369 ns              +0.251 ns
-hold, slice (fast)                              +0.098 ns              +0.056 ns
-setup, top (slow)                               +0.066 ns              +0.437 ns
-hold, top (fast)                                +0.116 ns              +0.114 ns
-sample-clock skew, slow                         0.471 ns               0.473 ns
-worst data transition, slice and top            0.598 and 0.659 ns     0.682 and 0.679 ns
-worst clock transition, slice and top           0.270 and 0.296 ns     0.280 and 0.299 ns
-static IR drop, slice and top                   0.13 % and 0.20 %      0.12 % and 0.19 %
-nets across the busiest slice memory            722 of 996 tracks      515 of 721 tracks
-nets across the busiest band cut line           2,113 of 2,874         1,170 of 1,286
-nets across the register block's edge           2,113                  373
-==============================================  =====================  =====================
+=========================================  ========================  ==========================
+Figure                                     release 1.0               release 1.1
+=========================================  ========================  ==========================
+die                                        3,498.72 x 1,750.14 um    3,059.04 x 1,530.90 um
+die area                                   6.123 mm2                 4.683 mm2
+slice outline                              824.64 x 801.36 um        714.72 x 926.10 um
+north band, height and placed utilization  846.7 um, 20.0 %          502.7 um, 40.7 %
+south band, placed utilization             29.8 %                    33.9 %
+slice placed utilization                   62.8 %                    63.2 %
+cells placed, slice and top                15,147 and 44,935         15,286 and 43,589
+synthesized cells, top                     26,819                    26,997
+wire length, slice and top                 954,379 and 4,727,640 um  1,014,930 and 4,150,450 um
+power, one-channel workload                153.5 mW                  152.7 mW
+setup, slice (slow)                        +0.369 ns                 +0.251 ns
+hold, slice (fast)                         +0.098 ns                 +0.056 ns
+setup, top (slow)                          +0.066 ns                 +0.437 ns
+hold, top (fast)                           +0.116 ns                 +0.114 ns
+sample-clock skew, slow                    0.471 ns                  0.473 ns
+worst data transition, slice and top       0.598 and 0.659 ns        0.682 and 0.679 ns
+worst clock transition, slice and top      0.270 and 0.296 ns        0.280 and 0.299 ns
+static IR drop, slice and top              0.13 % and 0.20 %         0.12 % and 0.19 %
+nets across the busiest slice memory       722 of 996 tracks         515 of 721 tracks
+nets across the busiest band cut line      2,113 of 2,874            1,170 of 1,286
+nets across the register block's edge      2,113                     373
+=========================================  ========================  ==========================
 
 The slice lost 0.12 ns of setup margin: its worst path, from the input
 register through the decimator's adder, runs on longer wires in the taller
