@@ -51,6 +51,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `outline_1_1`_              polecat_acq        ECO        +0.378    0          +0.115     0         0      3,469,060
 `signoff_1_1`_              acq_slice          sign-off   +0.251    0          +0.056     0         0      223,394 cells
 `signoff_1_1`_              polecat_acq        sign-off   +0.437    0          +0.114     0         0      722,474 cells
+`release_1_1`_              both levels        release    +0.251    0          +0.056     0         0      \-
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -61,6 +62,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _flat_timing_inputs: flat_timing_inputs.rst
 .. _outline_1_1: outline_1_1.rst
 .. _signoff_1_1: signoff_1_1.rst
+.. _release_1_1: release_1_1.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst
