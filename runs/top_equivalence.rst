@@ -142,10 +142,10 @@ take. On the build of commit ``96906a6`` (``make equivalence`` and
    equivalence: polecat_acq PASS
 
 The reference builder still notes one ``x Index`` in ``polecat_acq``. It comes
-from two reads with a 2-bit index into a vector of four entries
-(``tu_valid[lane_slice(...)]`` in the combiner and
-``channel_word[slice_channel[k]]`` in the configuration loader), which no index
-value can leave, and the proof passes with x free. The change of the RTL was
+from two reads of a vector of four entries (``tu_valid[lane_slice(...)]`` in
+the combiner and ``channel_word[slice_channel[k]]`` in the configuration
+loader), whose index is built so that it never takes the value for which the
+builder marks an x, and the proof passes with x free. The change of the RTL was
 checked by the bench (12 runs and the fault run pass). A proof of the new RTL
 against the release 1.0 RTL was tried and gave no answer within 190 s, so
 none is claimed.
