@@ -45,7 +45,7 @@ and the project's own checks, unless the row names another source.
 | Equivalence | every netlist proved | synthesized and routed netlists of both levels proved, with every x of the RTL free | `make equivalence`, `make equivalence-final` |
 | Cells | about 132,000 as placed | 104,733 placed (15,286 per slice, 43,589 top, spare cells included) | sign-off `placement` |
 | Power | reported | 152.7 mW, one-channel workload | sign-off `power` |
-| CI | aims at 30 minutes | 29 min 45 s (1,785 s) on a clean clone of `1bfe827` beside a whole `make signoff`, 13 steps passed | `.ci/run` on a clean clone |
+| CI | aims at 30 minutes | 21 min 54 s (1,314 s) on a clean clone of `71cf292` with an empty HOME on a quiet machine, 13 steps passed | `.ci/run` on a clean clone |
 
 ## Closed and open
 
