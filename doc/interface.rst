@@ -570,8 +570,8 @@ channels 0 and 1.
    * - ID
      - [15:8]
      - version
-     - 0x01
-     -
+     - 0x02
+     - 0x01 in releases 1.0 and 1.1
    * - ID
      - [7:0]
      - units
@@ -678,6 +678,12 @@ channels 0 and 1.
      - 0
      - the slices disagreed on their ring state, until the next ARM
    * - STATUS
+     - [5]
+     - gap
+     - 0
+     - an invalid clock reached the rings while they were recording, since
+       the last ARM that was taken
+   * - STATUS
      - [13:8]
      - segments
      - 0
@@ -745,7 +751,7 @@ channels 0 and 1.
      - 0
      - upper pulse width
 
-The ID register reads 0x50430105 with five trigger units. The RW registers are
+The ID register reads 0x50430205 with five trigger units. The RW registers are
 shadow registers in the register domain, and they read back what you wrote.
 EFFECTIVE and CLAMPS describe the active configuration, set by the last APPLY
 that was taken or by the reload after a sample domain reset. STATUS, EFFECTIVE
@@ -755,6 +761,62 @@ view and is always current. While the sample domain is in reset, STATUS reads
 0 apart from bit 16, EFFECTIVE reads 0x00007F80 (pretrigger 128, posttrigger
 127) and CLAMPS reads 0. After a register domain reset, a read of any of these
 three is held until the first fresh snapshot has arrived.
+
+Gap flag
+--------
+
+A clock at the converter pins is invalid when any of the four
+``adc*_valid`` is 0. An invalid clock stores nothing in the rings, so a record
+written across it looks contiguous, while the timestamp counts every cycle.
+STATUS[5] tells you that this may have happened. When it reads 0, every record
+of the acquisition is contiguous in time.
+
+The flag is set by an invalid clock that reaches the rings while they are
+recording. The rings record from the first clock of segment 0 after an ARM
+until they have stopped after the last segment, and they pause between
+segments while they stop and are armed again. If the invalid clock is at the
+converter pins in cycle *t*, the flag is set at the rising edge of
+``clk_sample`` that ends cycle *t* + 5, and a STATUS read shows it once the
+next status snapshot has arrived (see *Measured values*). The flag stays set
+until one of these clears it:
+
+- an ARM that is taken. The ARM's handshake reaches the sequencer in some
+  cycle *a*, and the flag is 0 at the rising edges that end cycles *a* to
+  *a* + 3. Clocks at the converter pins in cycles *a* - 5 to *a* - 2 reached
+  the rings before the ARM and are ignored. Clock *a* - 1 is the first that
+  the ARM's segment 0 records, and it can set the flag.
+- a reset of the sample domain.
+
+An ARM that is refused leaves the flag as it is, and so do APPLY, ABORT and
+a reset of the register domain. Invalid clocks before the first ARM, while the
+rings are stopped, in READOUT, or between an ABORT and the next ARM, do not set
+the flag.
+
+The flag cannot tell whether the stored window holds the invalid clock's
+position. A record with a gap that was later overwritten in the ring, or one
+written before the trigger's pretrigger window began, may still show the flag.
+STATUS[5] can therefore read 1 for a record without a gap, but never 0 for a
+record with one. The flag is taken from slice 1's reports at its north pins,
+because all four slices take the same valid and run in step. STATUS[4] shows
+it if they do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Event
+     - STATUS[5]
+   * - ARM taken
+     - 0, from the rising edge that ends cycle *a* on
+   * - ARM refused
+     - unchanged
+   * - sample domain reset, while it lasts
+     - 0 (STATUS reads 0 apart from bit 16)
+   * - first STATUS read after the sample domain reset ends
+     - 0, both before and after the first fresh snapshot
+   * - register domain reset
+     - the sample domain's flag is unchanged, and the read that follows the
+       reset is held until the first fresh snapshot, which shows it
 
 Commands
 --------

@@ -3,16 +3,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-design=designs/polecat_acq.json
+design=${DESIGN:-designs/polecat_acq.json}
 out=${OUT:-build/tb}
 jobs=${JOBS:-4}
 mkdir -p "$out/logs"
 
-# Read the file lists and runs
-bench_files="model/acq_model_pkg.sv model/sample_history_pkg.sv model/trigger_model_pkg.sv
-  model/sequence_model_pkg.sv model/record_model_pkg.sv tb/acq_tb_pkg.sv tb/acq_scoreboard_pkg.sv
-  tb/acq_tb_if.sv tb/reg_driver.sv tb/acq_tests_pkg.sv tb/adc_driver.sv tb/readout_monitor.sv
-  tb/trigger_monitor.sv tb/polecat_acq_tb.sv"
+# Read the file lists and runs, with the bench and model under SOURCE_ROOT when it is given
+root=${SOURCE_ROOT:+$SOURCE_ROOT/}
+bench_files=$(for file in model/acq_model_pkg.sv model/sample_history_pkg.sv model/trigger_model_pkg.sv \
+  model/sequence_model_pkg.sv model/record_model_pkg.sv tb/acq_tb_pkg.sv tb/acq_scoreboard_pkg.sv \
+  tb/acq_tb_if.sv tb/reg_driver.sv tb/acq_tests_pkg.sv tb/adc_driver.sv tb/readout_monitor.sv \
+  tb/trigger_monitor.sv tb/polecat_acq_tb.sv; do echo "$root$file"; done)
 files=${RTL_FILES:-$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")}
 listed=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")
 if [ "$(echo $listed)" != "$(echo $bench_files)" ]; then
@@ -21,7 +22,7 @@ fi
 
 # Bound checks on the design's inner pins run in every run here. The sign-off bench may not reach
 # inside the design, so the design description leaves them out.
-bound_checks="tb/slice_pin_checks.sv tb/snapshot_age_check.sv"
+bound_checks="${root}tb/slice_pin_checks.sv ${root}tb/snapshot_age_check.sv"
 files="$files $bench_files $bound_checks ${BENCH_EXTRA:-}"
 top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
 period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
