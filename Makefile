@@ -494,25 +494,6 @@ level-flat-parasitics:
 	$(foreach corner,$(CORNERS),$(call scale_wire_cap,build/flat_timing/$(LEVEL).spef,$(corner),build/flat_timing/$(LEVEL)_$(corner).spef))
 endif
 
-# Release 1.2: the metal-only change at the top. Its RTL, bench, model and constraints are
-# copies of the frozen sources with the patches of eco/ applied.
-ECO_SRC     := build/eco_src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-sources eco-bench
-eco-sources: $(ECO_SRC)/stamp
-$(ECO_SRC)/stamp: $(ECO_PATCHES) $(shell find rtl tb model constraints -type f)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model constraints $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@touch $@
 
-# Every bench run and the fault runs on the patched RTL
-eco-bench: eco-sources
-	DESIGN=designs/polecat_acq_eco.json SOURCE_ROOT=$(ECO_SRC) BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) \
-	  OUT=build/tb_eco bash tests/run_bench.sh
-	DESIGN=designs/polecat_acq_eco.json SOURCE_ROOT=$(ECO_SRC) BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) \
-	  OUT=build/tb_eco_faults RUNS=tests/cases/bench_faults.runs BENCH_EXTRA=$(ECO_SRC)/tb/step_fault.sv \
-	  bash tests/run_bench.sh
+# Release 1.2
+include eco/eco.mk

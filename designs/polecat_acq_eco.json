@@ -92,7 +92,11 @@
       "+test=registers",
       "+test=resets",
       "+test=valid_gaps,trigger_point",
-      "+test=units"
+      "+test=units",
+      "+test=gap_flag",
+      "+test=gap_arm",
+      "+test=gap_resets",
+      "+test=gap_short_resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -810,10 +810,13 @@ it if they do not.
      - 0, from the rising edge that ends cycle *a* on
    * - ARM refused
      - unchanged
-   * - sample domain reset, while it lasts
+   * - sample domain reset, while the register domain sees it
      - 0 (STATUS reads 0 apart from bit 16)
-   * - first STATUS read after the sample domain reset ends
+   * - first STATUS read after the register domain sees the reset end
      - 0, both before and after the first fresh snapshot
+   * - sample domain reset too short for the register domain to see
+     - the last snapshot's value until the first snapshot taken after the
+       reset, which reads 0
    * - register domain reset
      - the sample domain's flag is unchanged, and the read that follows the
        reset is held until the first fresh snapshot, which shows it
@@ -934,6 +937,15 @@ A reset of the sample domain alone has these effects at the ports:
   ``clk_sample`` cycles after the top's sample logic.
 - The register port keeps working. STATUS[16] is set, and a COMMAND write is
   acknowledged at once with RESULT = 0x00010000.
+- The register domain sees the reset through a two-flop synchronizer, two or
+  three ``clk_reg`` edges after the reset asserts and after it ends. STATUS[16]
+  and the in-reset values of STATUS, EFFECTIVE and CLAMPS take effect in the
+  same ``clk_reg`` cycle, and STATUS[16] clears in the cycle after the
+  register domain sees the reset end. A reset shorter than about one
+  ``clk_reg`` period can end unseen. STATUS[16] then never reads 1, and the
+  three registers keep the last snapshot until the first snapshot taken after
+  the reset (release 1.1 and earlier set STATUS[16] one cycle before the
+  other bits changed).
 - The timestamp is 0 in the cycle that begins with the second rising edge of
   ``clk_sample`` at which ``rst_sample_n`` is high, and it counts up by one in
   every cycle after that.

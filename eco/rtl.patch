@@ -1,6 +1,6 @@
 diff -ru a/rtl/polecat_acq.sv b/rtl/polecat_acq.sv
 --- a/rtl/polecat_acq.sv	2026-12-20 22:15:06.879159512 +0000
-+++ b/rtl/polecat_acq.sv	2026-12-20 22:15:11.899512243 +0000
++++ b/rtl/polecat_acq.sv	2026-12-20 22:31:46.871505329 +0000
 @@ -59,6 +59,7 @@
    logic [2:0] seq_state;
    logic [5:0] seg_done;
@@ -38,7 +38,7 @@ diff -ru a/rtl/polecat_acq.sv b/rtl/polecat_acq.sv
      .ctl_freeze     (ctl_freeze),
 diff -ru a/rtl/top/acq_config.sv b/rtl/top/acq_config.sv
 --- a/rtl/top/acq_config.sv	2026-12-20 22:15:06.879891224 +0000
-+++ b/rtl/top/acq_config.sv	2026-12-20 22:15:07.098271640 +0000
++++ b/rtl/top/acq_config.sv	2026-12-20 22:31:46.872444840 +0000
 @@ -37,7 +37,8 @@
    output logic loading,
    input  logic [2:0] seq_state,
@@ -70,7 +70,7 @@ diff -ru a/rtl/top/acq_config.sv b/rtl/top/acq_config.sv
  endmodule
 diff -ru a/rtl/top/acq_sequencer.sv b/rtl/top/acq_sequencer.sv
 --- a/rtl/top/acq_sequencer.sv	2026-12-20 22:15:06.879994987 +0000
-+++ b/rtl/top/acq_sequencer.sv	2026-12-20 22:15:07.095767473 +0000
++++ b/rtl/top/acq_sequencer.sv	2026-12-20 22:31:46.872635874 +0000
 @@ -14,6 +14,7 @@
    output logic [2:0]       seq_state,
    output logic [5:0]       seg_done,
@@ -109,7 +109,7 @@ diff -ru a/rtl/top/acq_sequencer.sv b/rtl/top/acq_sequencer.sv
    assign table_index     = segment;
 diff -ru a/rtl/top/cfg_sample.sv b/rtl/top/cfg_sample.sv
 --- a/rtl/top/cfg_sample.sv	2026-12-20 22:15:06.880139858 +0000
-+++ b/rtl/top/cfg_sample.sv	2026-12-20 22:15:07.099286710 +0000
++++ b/rtl/top/cfg_sample.sv	2026-12-20 22:31:46.872780459 +0000
 @@ -15,7 +15,7 @@
    // status handshake
    input  logic status_req,
@@ -144,7 +144,7 @@ diff -ru a/rtl/top/cfg_sample.sv b/rtl/top/cfg_sample.sv
    always_ff @(posedge clk or negedge rst_n) begin
 diff -ru a/rtl/top/reg_block.sv b/rtl/top/reg_block.sv
 --- a/rtl/top/reg_block.sv	2026-12-20 22:15:06.880336751 +0000
-+++ b/rtl/top/reg_block.sv	2026-12-20 22:15:07.100771176 +0000
++++ b/rtl/top/reg_block.sv	2026-12-20 22:31:47.110223330 +0000
 @@ -23,7 +23,7 @@
    // status handshake
    output logic status_req,
@@ -178,12 +178,31 @@ diff -ru a/rtl/top/reg_block.sv b/rtl/top/reg_block.sv
    logic        status_known;
    logic [31:0] read_data;
  
-@@ -287,7 +287,8 @@
+@@ -106,6 +106,18 @@
+     end
+   end
+ 
++  // Delay the view of the sample domain's reset by one cycle, so that STATUS[16] changes in
++  // the same cycle as the snapshot copy it goes with
++  logic sample_up_seen;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      sample_up_seen <= 1'b0;
++    end else begin
++      sample_up_seen <= sample_up;
++    end
++  end
++
+   // Qualify the port and both handshakes
+   logic access;
+   logic command_busy;
+@@ -287,7 +299,8 @@
                                     1'b0, shadow_source.b_unit, 2'd0, shadow_source.b_channel,
                                     1'b0, shadow_source.a_unit, 2'd0, shadow_source.a_channel};
        ADDR_RESULT:    read_data = result;
 -      ADDR_STATUS:    read_data = {15'd0, !sample_up, 2'd0, status_copy[10:5], 3'd0, status_copy[4:0]};
-+      ADDR_STATUS:    read_data = {15'd0, !sample_up, 2'd0, status_copy[10:5],
++      ADDR_STATUS:    read_data = {15'd0, !sample_up_seen, 2'd0, status_copy[10:5],
 +                                   2'd0, status_copy[42], status_copy[4:0]};
        ADDR_EFFECTIVE: read_data = {3'd0, status_copy[35:31], 4'd0, status_copy[30:27],
                                     status_copy[26:19], status_copy[18:11]};

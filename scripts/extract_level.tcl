@@ -2,6 +2,9 @@
 
 set level $::env(LEVEL)
 set def_file build/$level/6_final.def
+if {[info exists ::env(EXTRACT_DEF)]} {
+  set def_file $::env(EXTRACT_DEF)
+}
 set spef_file $::env(EXTRACT_SPEF)
 
 # Read the routed level

@@ -1,0 +1,121 @@
+# Release 1.2: the metal-only change at the top. Its RTL, bench, model and constraints are
+# copies of the frozen sources with the patches of eco/ applied. The constraints find the
+# grade two folders up, so the copies' folder holds a link back to build/.
+ECO_SRC     := build/eco_src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-sources eco-bench
+eco-sources: $(ECO_SRC)/stamp
+$(ECO_SRC)/stamp: $(ECO_PATCHES) $(shell find rtl tb model constraints -type f)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model constraints $(ECO_SRC)/
+	@ln -s .. $(ECO_SRC)/build
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Every bench run and the fault runs on the patched RTL
+eco-bench: eco-sources
+	DESIGN=designs/polecat_acq_eco.json SOURCE_ROOT=$(ECO_SRC) BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) \
+	  OUT=build/tb_eco bash tests/run_bench.sh
+	DESIGN=designs/polecat_acq_eco.json SOURCE_ROOT=$(ECO_SRC) BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) \
+	  OUT=build/tb_eco_faults RUNS=tests/cases/bench_faults.runs BENCH_EXTRA=$(ECO_SRC)/tb/step_fault.sv \
+	  bash tests/run_bench.sh
+
+# The change on the top's final database of the frozen flow: the netlist edit on the spare
+# cells, the new wiring routed up to Metal3 with every other wire held, the splice into the
+# patched DEF, and the views that sign-off reads
+ECO_B := build/polecat_acq_eco
+.PHONY: eco-change
+eco-change: eco-sources
+	@$(MAKE) --no-print-directory LEVEL=polecat_acq $(ECO_B)/6_final.gds $(ECO_B)/6_final.v $(ECO_B)/1_synth.v \
+	  $(foreach corner,$(CORNERS),$(ECO_B)/6_final_$(corner).spef)
+
+ifeq ($(LEVEL),polecat_acq)
+ECO_RTL := $(call json_list,designs/polecat_acq_eco.json,["files"])
+ECO_FLOW_SDC := $(call json_list,designs/polecat_acq_eco.json,["flow"]["sdc"])
+
+$(ECO_B)/stamps/netlist.md5: FORCE $(B)/6_final.odb
+	$(call stamp,$(B)/6_final.odb eco/gap_flag.tcl,)
+
+$(ECO_B)/7_eco_netlist.def: $(ECO_B)/stamps/netlist.md5
+	@mkdir -p $(ECO_B)/logs
+	@echo "eco: netlist change on the spare cells"
+	@BUILD_DIR=$(ECO_B) ECO_BASE=$(B)/6_final.odb ECO_OUT=$(ECO_B)/7_eco_netlist ECO_PLAN=$(ECO_B)/eco_plan.txt \
+	  $(PNR_RUN) eco/gap_flag.tcl > $(ECO_B)/logs/7_eco_netlist.log 2>&1 || { tail -20 $(ECO_B)/logs/7_eco_netlist.log; exit 1; }
+	@grep '^eco: [0-9]* spare cells used' $(ECO_B)/logs/7_eco_netlist.log
+
+$(ECO_B)/7_eco_routed.def: $(ECO_B)/7_eco_netlist.def eco/route_eco.tcl
+	@echo "eco: routing the new wiring"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(ECO_B) ECO_DEF=$< ECO_PLAN=$(ECO_B)/eco_plan.txt ECO_DRC=$(ECO_B)/reports/7_eco_route_drc.rpt \
+	  ECO_ROUTED=$@.partial $(PNR_RUN) eco/route_eco.tcl > $(ECO_B)/logs/7_eco_route.log 2>&1 \
+	  || { tail -20 $(ECO_B)/logs/7_eco_route.log; exit 1; }; \
+	mv $@.partial $@; grep "^eco_route: [0-9]* router" $(ECO_B)/logs/7_eco_route.log; \
+	echo "eco: routed in $$(( $$(date +%s) - start )) s"
+
+$(ECO_B)/6_final.def: $(ECO_B)/7_eco_routed.def eco/splice_def.py
+	@python3 eco/splice_def.py $(ECO_B)/7_eco_netlist.def $(ECO_B)/7_eco_routed.def $(ECO_B)/eco_plan.txt $@
+
+$(ECO_B)/6_final.v: $(ECO_B)/6_final.def eco/final_eco.tcl
+	@BUILD_DIR=$(ECO_B) ECO_DEF=$< $(PNR_RUN) eco/final_eco.tcl > $(ECO_B)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(ECO_B)/logs/6_final.log; exit 1; }
+	@grep '^eco_final' $(ECO_B)/logs/6_final.log
+
+$(ECO_B)/6_final.gds: $(ECO_B)/6_final.def $(BLOCK_GDS) flow/gds_merge.py
+	@echo "eco: layout merge"
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS)" -rd blocks="$(BLOCK_GDS)" -rd layer_map=$(LAYER_MAP) -rd out=$@ \
+	  > $(ECO_B)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_B)/logs/6_gds.log; exit 1; }
+
+$(ECO_B)/6_final.spef: $(ECO_B)/6_final.def scripts/extract_level.tcl
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_splash -exit scripts/extract_level.tcl \
+	  > $(ECO_B)/logs/6_extract.log 2>&1 || { tail -20 $(ECO_B)/logs/6_extract.log; exit 1; }
+
+$(ECO_B)/6_final_%.spef: $(ECO_B)/6_final.spef
+	$(call scale_wire_cap,$<,$*,$@)
+
+# The patched RTL, synthesized as the frozen flow synthesizes the top, for the equivalence proof
+$(ECO_B)/stamps/synth.md5: FORCE $(GRADE_SDC)
+	$(call stamp,$(ECO_RTL) $(ECO_FLOW_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES))
+
+$(ECO_B)/1_synth.v: $(ECO_B)/stamps/synth.md5
+	@mkdir -p $(ECO_B)/logs
+	@echo "eco: synthesis of the patched RTL"
+	@SYNTH_TOP=polecat_acq SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_B)/1_synth.stages \
+	SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SYNTH_FILES="$(ECO_RTL)" \
+	SYNTH_INCLUDES="" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC="$(ECO_FLOW_SDC)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) > $(ECO_B)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_B)/logs/1_synth.log; exit 1; }
+endif
+
+# Via3 to TopMetal2 of the changed top against the release, and the same comparison seen to
+# fail on a copy of the release with one Metal4 shape added
+.PHONY: eco-layers eco-equivalence
+eco-layers: eco-change
+	@mkdir -p build/checks
+	@klayout -b -r eco/compare_layers.py -rd released=build/polecat_acq/6_final.gds \
+	  -rd candidate=$(ECO_B)/6_final.gds 2>&1 | tee build/checks/eco_layers.log | grep -v ': same'
+	@grep -q '^compare_layers: PASS' build/checks/eco_layers.log
+	@klayout -b -r tests/cases/upper_layer_change.py -rd source=build/polecat_acq/6_final.gds \
+	  -rd out=$(ECO_B)/upper_layer_change.gds > build/checks/eco_layers_bad.log 2>&1
+	@klayout -b -r eco/compare_layers.py -rd released=build/polecat_acq/6_final.gds \
+	  -rd candidate=$(ECO_B)/upper_layer_change.gds >> build/checks/eco_layers_bad.log 2>&1; \
+	if grep -q '^compare_layers: FAIL' build/checks/eco_layers_bad.log; then \
+	  echo "eco-layers: the comparison fails on a release copy with a Metal4 shape added, as it must"; \
+	else \
+	  echo "eco-layers: the comparison missed a Metal4 shape added to a release copy"; exit 1; \
+	fi
+
+# The changed top's routed netlist proved equal to the patched RTL, in functional mode
+eco-equivalence: eco-change
+	@$(MAKE) --no-print-directory LEVEL=polecat_acq level-eco-equivalence
+
+ifeq ($(LEVEL),polecat_acq)
+level-eco-equivalence:
+	@RTL_FILES="$(ECO_RTL)" RTL_INCLUDE="" EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
+	$(EQUIV_RUN) polecat_acq $(ECO_B)/6_final.v $(B)/1_synth.stages $(ECO_B)/equivalence_final
+endif

@@ -1,0 +1,118 @@
+# polecat_acq_eco: release 1.2, the metal-only change on the top's spare cells
+
+include = "signoff/polecat_acq.limits.toml"
+design = "designs/polecat_acq_eco.json"
+
+[files]
+synth = "build/polecat_acq_eco/1_synth.v"
+def = "build/polecat_acq_eco/6_final.def"
+gds = "build/polecat_acq_eco/6_final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["build/eco_src/constraints/polecat_acq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco_src/constraints/polecat_acq/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["build/eco_src/constraints/polecat_acq/capture.sdc"]
+
+# Hardened slice, placed four times; the ring memories inside it stand in the included limits
+[[macro]]
+name = "acq_slice"
+lef = "build/acq_slice/abstract/acq_slice.lef"
+gds = "build/acq_slice/6_final.gds"
+lib = { slow = "build/acq_slice/abstract/acq_slice_slow.lib", typical = "build/acq_slice/abstract/acq_slice_typ.lib", fast = "build/acq_slice/abstract/acq_slice_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset straight from the port"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_sample.stage2*", "u_reset_sync_reg.stage2*"]
+modes = ["func"]
+reason = "each domain's synchronized reset clears a reset synchronizer of the other domain, which releases it on its own clock"
+
+# Configuration handshakes between clk_reg and clk_sample
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_reg_block.cmd_req*", "u_config.u_reg_block.status_req*", "u_config.u_cfg_sample.cmd_ack*", "u_config.u_cfg_sample.status_ack*"]
+reason = "four-phase level handshakes, each request and acknowledge through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_reg_block.*.q*", "u_config.u_reg_block.cmd_bits*"]
+reason = "shadow registers and command bits hold still from the request's rise until the acknowledge falls, and the sample domain copies them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_cfg_sample.cmd_result*", "u_config.u_cfg_sample.status_snapshot*", "spare_11_13_dfrbp_1"]
+reason = "the command result and the status snapshot hold still while their acknowledge is high, and the register domain takes them only on its synchronized acknowledge; snapshot bit 42 (STATUS[5]) is the spare flop spare_11_13_dfrbp_1, loaded by the same enable as the other snapshot bits"
+
+# Constant slice outputs
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.tu_hits[0]", "u_slice_*.tu_hits[16]", "u_slice_*.tu_hits[32]", "u_slice_*.tu_hits[48]", "u_slice_*.tu_hits[64]"]
+reason = "bit 0 of each unit's hit mask is tied low inside the slice, because position 0 never holds a hit that the word decides alone; the slice's timing view has no arc for a constant pin, so the crossing search takes it for an asynchronous input"
+
+# Scan
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan data of chains 0 to 15, false in func and capture because scan_en = 0 holds every slice scan mux on its functional input; make flat-timing checks that these ports reach only scan data pins whose enable is held at 0"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted and stitched after placement, and the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+# The kit's extra rules take over 11 minutes on the top's die; a release leaves them out
+# at this size too, so the top's runs judge the main rules only.
+[decks]
+extra_rules = false
+
+# The change starts from the top's final database of release 1.1, as make builds it from the
+# frozen sources. Only Metal1 to Metal3 and their vias may change.
+[frozen]
+start = "build/polecat_acq/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_14_11_dfrbp_1", "spare_11_13_dfrbp_1", "spare_12_13_dfrbp_1"]
+reason = "the three spare flops of the change (the gap flag, snapshot bit 42 and its register copy) are new sinks of clock leaves with room for them; no tree cell is added or moved"
+
+# A metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
