@@ -91,7 +91,8 @@ $(ECO_B)/1_synth.v: $(ECO_B)/stamps/synth.md5
 endif
 
 # Via3 to TopMetal2 of the changed top against the release, and the same comparison seen to
-# fail on a copy of the release with one Metal4 shape added
+# fail on a copy of the release with one Metal4 shape added; the splice seen to refuse a joined
+# net that lost a released segment
 .PHONY: eco-layers eco-equivalence
 eco-layers: eco-change
 	@mkdir -p build/checks
@@ -106,6 +107,14 @@ eco-layers: eco-change
 	  echo "eco-layers: the comparison fails on a release copy with a Metal4 shape added, as it must"; \
 	else \
 	  echo "eco-layers: the comparison missed a Metal4 shape added to a release copy"; exit 1; \
+	fi
+	@python3 tests/cases/splice_lost_segment.py $(ECO_B)/7_eco_netlist.def $(ECO_B)/7_eco_routed.def \
+	  $(ECO_B)/eco_plan.txt $(ECO_B)/lost_segment.def > build/checks/eco_splice_bad.log 2>&1
+	@if python3 eco/splice_def.py $(ECO_B)/7_eco_netlist.def $(ECO_B)/lost_segment.def $(ECO_B)/eco_plan.txt \
+	    $(ECO_B)/lost_segment_spliced.def >> build/checks/eco_splice_bad.log 2>&1; then \
+	  echo "eco-layers: the splice kept a joined net that lost a released segment"; exit 1; \
+	else \
+	  echo "eco-layers: the splice refuses a joined net that lost a released segment, as it must"; \
 	fi
 
 # The changed top's routed netlist proved equal to the patched RTL, in functional mode

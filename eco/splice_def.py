@@ -3,7 +3,9 @@
 
 Every net of the plan takes the routing session's wiring in place of its own. A net marked
 `branch` kept its released wiring in that session, and each of its released segments and vias
-must be found again there. Every other net is copied unchanged.
+must be found again there. The router drops a released patch where a branch makes it
+redundant, and such a patch is put back, so that no released shape goes. Every other net is
+copied unchanged.
 """
 import re
 import sys
@@ -71,7 +73,7 @@ def split_wiring(entry):
 
 
 def pieces(wiring):
-    """Segments of each path as (layer, axis, line, from, to), and vias as (name, x, y)."""
+    """Segments of each path as (layer, axis, line, from, to), and its vias and patches."""
     segments = []
     vias = set()
     for line in wiring:
@@ -90,6 +92,8 @@ def pieces(wiring):
                 points.append(last)
                 index = close + 1
             elif words[index] == "RECT":
+                dx1, dy1, dx2, dy2 = (int(word) for word in words[index + 2:index + 6])
+                vias.add(("RECT " + layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
                 index = words.index(")", index) + 1
             else:
                 vias.add((words[index], last))
@@ -142,6 +146,7 @@ if missing:
 # Replace or extend the wiring of each net of the plan
 paths = 0
 kept = 0
+restored = 0
 for name in sorted(route_nets | branch_nets):
     head, old_wiring = split_wiring(entries[name])
     _, new_wiring = split_wiring(routed[name])
@@ -151,8 +156,16 @@ for name in sorted(route_nets | branch_nets):
         old_segments, old_vias = pieces(old_wiring)
         new_segments, new_vias = pieces(new_wiring)
         lost = [segment for segment in old_segments if not covered(segment, new_segments)]
-        if lost or not old_vias <= new_vias:
-            sys.exit(f"splice: {name} lost {len(lost)} segments and {len(old_vias - new_vias)} vias of its released wiring")
+        lost += [via for via in old_vias - new_vias if not via[0].startswith("RECT")]
+        for kind, box in sorted(old_vias - new_vias):
+            if kind.startswith("RECT"):
+                layer = kind.split()[1]
+                x1, y1, x2, y2 = box
+                new_wiring.append(f"NEW {layer} ( {x1} {y1} ) RECT ( 0 0 {x2 - x1} {y2 - y1} )")
+                restored += 1
+        if lost:
+            sys.exit(f"splice: {name} lost {len(lost)} segments, vias or patches of its released wiring:"
+                     f" {lost[:3]}")
         kept += 1
     paths += len(new_wiring)
     entries[name] = join_entry(head, new_wiring)
@@ -162,4 +175,5 @@ with open(out_def, "w") as channel:
     for name in order:
         channel.write(entries[name])
     channel.write(after)
-print(f"splice: {len(route_nets)} nets routed again, {len(branch_nets)} joined nets with every released segment and via kept, {paths} paths, wrote {out_def}")
+print(f"splice: {len(route_nets)} nets routed again, {len(branch_nets)} joined nets with every released segment and via"
+      f" kept, {restored} released patches put back, {paths} paths, wrote {out_def}")
