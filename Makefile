@@ -51,19 +51,23 @@ bench:
 bench-long:
 	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
 
-# Every level from the sources to GDS, then the sign-off command, which records its figures in
-# runs/signoff.csv, and the project's own checks
+# Every level from the sources to GDS, and the release 1.2 change on the top, then the sign-off
+# command on the slice, the top as released and the changed top, which records its figures in
+# runs/signoff.csv, and the project's own checks of each
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_LEVELS := $(LEVELS) polecat_acq_eco
 signoff: gds
+	@$(MAKE) --no-print-directory eco-change
 	@mkdir -p build/signoff_runs; status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff_runs/$$level > build/signoff_runs/$$level.log 2>&1; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' build/signoff_runs/$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || { status=1; failed="$$failed sign-off:$$level"; }; \
 	done; \
 	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench bench-long equivalence \
-	  equivalence-final; do \
+	  equivalence-final eco-bench eco-layers eco-equivalence eco-fourstate eco-scan-sim eco-check-trunks eco-check-skew \
+	  eco-flat-timing; do \
 	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	python3 scripts/check_flow.py || { status=1; failed="$$failed flow-results"; }; \

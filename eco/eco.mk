@@ -1,13 +1,14 @@
-# Release 1.2: the metal-only change at the top. Its RTL, bench, model and constraints are
-# copies of the frozen sources with the patches of eco/ applied. The constraints find the
+# Release 1.2: the metal-only change at the top. Its RTL, bench, model, constraints and
+# four-state bench are copies of the frozen sources with the patches of eco/ applied. The constraints find the
 # grade two folders up, so the copies' folder holds a link back to build/.
 ECO_SRC     := build/eco_src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-sources eco-bench
 eco-sources: $(ECO_SRC)/stamp
-$(ECO_SRC)/stamp: $(ECO_PATCHES) $(shell find rtl tb model constraints -type f)
+$(ECO_SRC)/stamp: $(ECO_PATCHES) $(shell find rtl tb model constraints tests/fourstate -type f)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl tb model constraints $(ECO_SRC)/
+	@mkdir -p $(ECO_SRC)/tests && cp -r tests/fourstate $(ECO_SRC)/tests/
 	@ln -s .. $(ECO_SRC)/build
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
@@ -127,4 +128,81 @@ level-eco-equivalence:
 	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
 	$(EQUIV_RUN) polecat_acq $(ECO_B)/6_final.v $(B)/1_synth.stages $(ECO_B)/equivalence_final
+endif
+
+# Four-state reset simulation of the changed top's routed netlist, with the slice's netlist
+.PHONY: eco-fourstate eco-scan-sim
+eco-fourstate: eco-change
+	@FOURSTATE_LEVELS=polecat_acq TESTS_ROOT=$(ECO_SRC) OUT=build/fourstate_eco THREADS=$(THREADS) \
+	  FOURSTATE_DEFINES=-DFOURSTATE_NETLIST \
+	  FOURSTATE_FILES="$(ECO_SRC)/rtl/acq_pkg.sv build/acq_slice/6_final.v $(ECO_B)/6_final.v" \
+	  bash tools/fourstate.sh
+
+# Scan shift through every chain of the slice's and the changed top's routed netlists
+eco-scan-sim: eco-change
+	@OUT=build/scan_sim_eco TOP_SCAN_LOG=build/polecat_acq/logs/3_scan.log THREADS=$(THREADS) \
+	  bash tools/scan_sim.sh build/acq_slice/6_final.v $(ECO_B)/6_final.v
+
+# The release's design checks on the changed top: clock trunks, skew across the hierarchy and
+# flat timing against the slice's views, each in its own folder
+ECO_FLAT := FLAT_TOP_BUILD=$(ECO_B) FLAT_SDC_ROOT=$(ECO_SRC) FLAT_TOP_SIGNOFF=polecat_acq_eco FLAT_DIR=build/flat_timing_eco
+.PHONY: eco-check-trunks eco-check-skew eco-flat-timing eco-flat-parasitics
+eco-check-trunks: eco-change
+	@mkdir -p build/checks
+	@$(MAKE) --no-print-directory LEVEL=polecat_acq TRUNK_DEF=$(ECO_B)/6_final.def level-check-trunks 2>&1 \
+	  | tee build/checks/eco_trunks.log; test $${PIPESTATUS[0]} -eq 0
+
+eco-flat-parasitics: eco-change
+	@$(MAKE) --no-print-directory LEVEL=acq_slice level-flat-parasitics
+	@mkdir -p build/flat_timing_eco
+	@cp build/flat_timing/acq_slice_*.spef build/flat_timing_eco/
+	@if [ ! build/flat_timing_eco/polecat_acq.spef -nt $(ECO_B)/6_final.def ]; then \
+	  echo "eco: extraction for flat timing"; \
+	  $(MAKE) --no-print-directory LEVEL=polecat_acq EXTRACT_DEF=$(ECO_B)/6_final.def \
+	    EXTRACT_SPEF=build/flat_timing_eco/polecat_acq.spef level-eco-extract; \
+	fi
+	@$(MAKE) --no-print-directory LEVEL=polecat_acq level-eco-flat-corners
+
+eco-check-skew: eco-flat-parasitics
+	@$(MAKE) --no-print-directory level-eco-check-skew
+
+eco-flat-timing: eco-flat-parasitics
+	@mkdir -p build/checks; status=0; \
+	for corner in slow fast; do \
+	  libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	  test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	  for mode in $(FLAT_MODES); do \
+	    export $(ECO_FLAT) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs"; \
+	    rm -f build/flat_timing_eco/hier_$${mode}_$$corner.tcl; \
+	    sta -threads $(THREADS) -no_splash -exit scripts/hier_timing.tcl > build/flat_timing_eco/hier_$${mode}_$$corner.log 2>&1; \
+	    grep '^hier_timing' build/flat_timing_eco/hier_$${mode}_$$corner.log; \
+	    log=build/checks/eco_flat_timing_$${mode}_$$corner.log; \
+	    sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $$log; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
+	  done; \
+	done; \
+	$(call tally,$(foreach corner,slow fast,$(FLAT_MODES:%=build/checks/eco_flat_timing_%_$(corner).log))); exit $$status
+
+level-eco-check-skew:
+	@mkdir -p build/checks; status=0; \
+	for corner in slow fast; do \
+	  log=build/checks/eco_check_skew_$$corner.log; \
+	  libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	  test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	  $(ECO_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    sta -threads $(THREADS) -no_splash -exit scripts/check_skew.tcl 2>&1 | tee $$log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
+	done; \
+	$(call tally,build/checks/eco_check_skew_slow.log build/checks/eco_check_skew_fast.log); exit $$status
+
+ifeq ($(LEVEL),polecat_acq)
+level-eco-extract:
+	@EXTRACT_DEF=$(EXTRACT_DEF) EXTRACT_SPEF=$(EXTRACT_SPEF) openroad -threads $(THREADS) -no_splash -exit \
+	  scripts/extract_level.tcl > build/flat_timing_eco/polecat_acq_extract.log 2>&1 \
+	  || { tail -20 build/flat_timing_eco/polecat_acq_extract.log; exit 1; }
+
+level-eco-flat-corners:
+	$(foreach corner,$(CORNERS),$(call scale_wire_cap,build/flat_timing_eco/polecat_acq.spef,$(corner),build/flat_timing_eco/polecat_acq_$(corner).spef))
 endif

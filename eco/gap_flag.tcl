@@ -150,9 +150,11 @@ foreach kind [dict keys $free_spares] {
   puts "eco: [llength [dict get $free_spares $kind]] free spares of $kind"
 }
 
-# Spares whose output pin the released wiring shuts in. The first routing of this change left
-# a short or a spacing violation at each of these pins, so the next nearest spare is taken.
-set shut_in {spare_12_13_mux2_1 spare_4_13_mux2_1}
+# Spares whose output pin the released wiring shuts in. Earlier routings of this change left a
+# short or a spacing violation with a held wire at each of these pins, so the next nearest
+# spare is taken.
+set shut_in {spare_12_13_mux2_1 spare_4_13_mux2_1 spare_5_13_buf_2 spare_11_13_buf_2 spare_13_10_buf_2 spare_13_12_buf_2
+  spare_12_12_buf_2 spare_4_13_buf_2}
 
 set used {}
 proc take_spare {kind point purpose} {
@@ -463,31 +465,88 @@ join_pin $bit9_mux A0 $bit9_old
 join_pin $bit9_mux A1 $id_read
 join_pin $bit9_mux X $bit9_new
 
-# Drive each leg longer than 550 um through a spare buffer near its middle
-set legs {}
-foreach iterm $new_sinks {
-  set net [$iterm getNet]
-  set from [driver $net]
-  if {$from eq "NULL"} { continue }
-  set length [distance [pin_centre $from] [pin_centre $iterm]]
-  if {$length > 550 * $dbu} { lappend legs [list $net $iterm $length] }
-}
+# Drive the long legs through spare buffers. A spare gate or flop, and a released net, drives
+# at most 120 um of new leg itself, and a spare buf_2 at most 400 um, which leaves room for the
+# router's detours within the 0.8 ns transition limit; a longer leg is taken over by a buf_2
+# nearest its source, and by a second one nearer its end where it is still too long.
+set weak_leg [expr {120 * $dbu}]
+set buffer_leg [expr {400 * $dbu}]
 set leg_count 0
-foreach leg $legs {
-  lassign $leg net iterm length
-  set from [pin_centre [driver $net]]
-  set to [pin_centre $iterm]
-  set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
-  set buffer [take_spare buf_2 $middle "buffer on [$net getName], [um $length] um to [[$iterm getInst] getName]"]
-  set driven [new_net eco_leg_[incr leg_count]]
-  set cell [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
-  $iterm disconnect
-  set pins [dict get $gained [$net getName]]
-  dict set gained [$net getName] [lsearch -all -inline -not -exact $pins "[$cell getName]/$pin"]
+
+proc move_sinks {net sinks buffer purpose} {
+  set driven [new_net eco_leg_[incr ::leg_count]]
+  set names {}
+  foreach iterm $sinks {
+    set cell [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    if {[dict exists $::gained [$net getName]]} {
+      set pins [dict get $::gained [$net getName]]
+      dict set ::gained [$net getName] [lsearch -all -inline -not -exact $pins "[$cell getName]/$pin"]
+    }
+    lappend names "[$cell getName]/$pin"
+  }
   join_pin $buffer A $net
   join_pin $buffer X $driven
-  join_pin $cell $pin $driven
+  foreach iterm $sinks {
+    join_pin [$iterm getInst] [[$iterm getMTerm] getName] $driven
+  }
+  return $driven
+}
+
+proc released_tap {net iterm} {
+  set best NULL
+  foreach other [$net getITerms] {
+    if {$other eq $iterm || [lsearch $::new_sinks $other] >= 0} { continue }
+    set d [distance [pin_centre $other] [pin_centre $iterm]]
+    if {$best eq "NULL" || $d < $best_distance} {
+      set best $other
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# Finish a leg from a buffer: split it once more where its far end is still too long
+proc finish_leg {buffer sink} {
+  set length [distance [pin_centre [$buffer findITerm X]] [pin_centre $sink]]
+  if {$length <= $::buffer_leg} { return }
+  set from [pin_centre [$buffer findITerm X]]
+  set to [pin_centre $sink]
+  set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+  set second [take_spare buf_2 $middle "second buffer, [um $length] um to [[$sink getInst] getName]"]
+  move_sinks [$sink getNet] [list $sink] $second "second buffer"
+}
+
+set by_net {}
+foreach iterm $new_sinks {
+  dict lappend by_net [[$iterm getNet] getName] $iterm
+}
+dict for {name sinks} $by_net {
+  set net [$block findNet $name]
+  set from [driver $net]
+  if {$from eq "NULL"} { continue }
+  set new_net [expr {[string match spare_* [[$from getInst] getName]]}]
+  if {$new_net} {
+    set limit [expr {[master_kind [$from getInst]] eq "buf_2" ? $buffer_leg : $weak_leg}]
+    set far {}
+    foreach iterm $sinks {
+      if {[distance [pin_centre $from] [pin_centre $iterm]] > $limit} { lappend far $iterm }
+    }
+    if {[llength $far] == 0} { continue }
+    set buffer [take_spare buf_2 [pin_centre $from] "buffer on $name, [llength $far] far sinks"]
+    move_sinks $net $far $buffer "buffer"
+    foreach iterm $far { finish_leg $buffer $iterm }
+  } else {
+    foreach iterm $sinks {
+      set tap [released_tap $net $iterm]
+      set length [distance [pin_centre $tap] [pin_centre $iterm]]
+      if {$length <= $weak_leg} { continue }
+      set buffer [take_spare buf_2 [pin_centre $tap] "buffer on $name at [[$tap getInst] getName], [um $length] um to [[$iterm getInst] getName]"]
+      move_sinks $net [list $iterm] $buffer "buffer"
+      finish_leg $buffer $iterm
+    }
+  }
 }
 
 # Record the changed nets for the routing session: a net that only gained sinks keeps its

@@ -170,6 +170,23 @@ for name in sorted(route_nets | branch_nets):
     paths += len(new_wiring)
     entries[name] = join_entry(head, new_wiring)
 
+    # Report the new wire of the net by layer, and its new vias
+    old_segments, old_vias = pieces(old_wiring) if name in branch_nets else ([], set())
+    new_segments, new_vias = pieces(new_wiring)
+    lengths = {}
+    for segment in new_segments:
+        if name in branch_nets and covered(segment, old_segments):
+            continue
+        lengths[segment[0]] = lengths.get(segment[0], 0) + segment[4] - segment[3]
+    cuts = {}
+    for via, point in new_vias - old_vias:
+        if not via.startswith("RECT"):
+            layer = via.split("_")[0]
+            cuts[layer] = cuts.get(layer, 0) + 1
+    kind = "branch" if name in branch_nets else "net"
+    print(f"splice: {kind} {name}: " + ", ".join(f"{layer} {length / 1000:.1f} um" for layer, length in sorted(lengths.items()))
+          + (", vias " + ", ".join(f"{count} {layer}" for layer, count in sorted(cuts.items())) if cuts else ""))
+
 with open(out_def, "w") as channel:
     channel.write(before)
     for name in order:

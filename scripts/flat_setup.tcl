@@ -4,6 +4,19 @@ set corner $::env(FLAT_CORNER)
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
+
+# The top's build, constraints and sign-off run, and the folder of this check's files, which a
+# changed top sets apart from the release's
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set top_build [setting FLAT_TOP_BUILD build/polecat_acq]
+set sdc_root [setting FLAT_SDC_ROOT .]
+set top_signoff [setting FLAT_TOP_SIGNOFF polecat_acq]
+set flat_dir [setting FLAT_DIR build/flat_timing]
+proc level_build {level} {
+  return [expr {$level eq "polecat_acq" ? $::top_build : "build/$level"}]
+}
 if {![info exists hierarchical]} {
   set hierarchical 0
 }
@@ -25,12 +38,12 @@ foreach lib $libs {
   read_liberty $lib
 }
 foreach level $levels {
-  if {![file exists build/$level/6_final.v]} {
-    puts "$::script_name: build/$level/6_final.v is missing"
+  if {![file exists [level_build $level]/6_final.v]} {
+    puts "$::script_name: [level_build $level]/6_final.v is missing"
     puts "0 passed, 1 failed"
     exit 1
   }
-  read_verilog build/$level/6_final.v
+  read_verilog [level_build $level]/6_final.v
 }
 link_design polecat_acq
 
@@ -40,12 +53,13 @@ proc find_parasitics {level} {
   if {$level eq "polecat_acq" && [info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
     return [list $::env(FLAT_TOP_SPEF) "given in FLAT_TOP_SPEF"]
   }
-  if {![file exists build/$level/6_final.def]} {
+  if {![file exists [level_build $level]/6_final.def]} {
     return {}
   }
-  set routed [file mtime build/$level/6_final.def]
-  set candidates [concat [glob -nocomplain build/signoff/$level/parasitics/[dict get $::corner_names $::corner].spef] \
-    [glob -nocomplain build/signoff_runs/*/parasitics/[dict get $::corner_names $::corner].spef]]
+  set routed [file mtime [level_build $level]/6_final.def]
+  set name [expr {$level eq "polecat_acq" ? $::top_signoff : $level}]
+  set candidates [concat [glob -nocomplain build/signoff/$name/parasitics/[dict get $::corner_names $::corner].spef] \
+    [glob -nocomplain build/signoff_runs/$name/parasitics/[dict get $::corner_names $::corner].spef]]
   set best {}
   foreach path $candidates {
     set channel [open $path]
@@ -59,7 +73,7 @@ proc find_parasitics {level} {
   if {$best ne {}} {
     return [list $best "sign-off extraction at the $::corner corner"]
   }
-  set own build/flat_timing/${level}_$::corner.spef
+  set own $::flat_dir/${level}_$::corner.spef
   if {[file exists $own] && [file mtime $own] >= $routed} {
     return [list $own "the flow's extraction, with the wire capacitance of the $::corner corner"]
   }
@@ -83,11 +97,11 @@ foreach level [lreverse $levels] {
 # Read the top's wires alone with the slice views, or else join both levels' wires into one flat
 # SPEF. The timer does not join a net's wires across a slice pin, so a net that crosses one
 # would lose the wires on the far side.
-file mkdir build/flat_timing
+file mkdir $flat_dir
 if {$hierarchical} {
   read_spef [lindex $spef_files 0]
 } else {
-  set joined build/flat_timing/joined_$corner.spef
+  set joined $flat_dir/joined_$corner.spef
   set sources [lmap path [concat $spef_files scripts/join_spef.py] {list $path [file mtime $path]}]
   set stamp_file $joined.sources
   set stamp {}
@@ -163,7 +177,7 @@ proc slice_pins {direction} {
 # Read the mode's constraints with the tree's own delays, the port budgets against the mean
 # arrival of the built tree
 set ::clock_tree_built 1
-read_sdc constraints/polecat_acq/$mode.sdc
+read_sdc $sdc_root/constraints/polecat_acq/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$hierarchical} {
   puts "$::script_name: $corner corner, $mode mode, propagated clocks, slices as their timing view"

@@ -110,7 +110,7 @@ dict for {name pins} $boundaries {
 # slack of a set is held to 20 ps and each item to 100 ps.
 set margin 0.020
 set item_margin 0.100
-set figures_file build/flat_timing/hier_${mode}_$corner.tcl
+set figures_file $flat_dir/hier_${mode}_$corner.tcl
 if {![file exists $figures_file] || [file mtime $figures_file] < [file mtime build/acq_slice/abstract/acq_slice_$corner.lib]} {
   check 0 "hierarchical figures" "$figures_file is missing or older than the slice's view"
 } else {

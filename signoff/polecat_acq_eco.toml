@@ -97,8 +97,8 @@ extra_rules = false
 start = "build/polecat_acq/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_14_11_dfrbp_1", "spare_11_13_dfrbp_1", "spare_12_13_dfrbp_1"]
-reason = "the three spare flops of the change (the gap flag, snapshot bit 42 and its register copy) are new sinks of clock leaves with room for them; no tree cell is added or moved"
+except = ["spare_14_11_dfrbp_1", "spare_11_13_dfrbp_1", "spare_12_13_dfrbp_1", "spare_10_13_dfrbp_1"]
+reason = "the four spare flops of the change (the gap flag, snapshot bit 42, its register copy and the one-cycle-late view of the sample domain's reset for STATUS[16]) are new sinks of clock leaves that had room for them; no tree cell is added, moved or resized"
 
 # A metal-only change adds, removes, moves and resizes no cell
 [[goal]]
