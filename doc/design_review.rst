@@ -382,3 +382,92 @@ release 1.0 and are closed in the same release.
      - CI runs ``make bench``.
      - CI step *bench with bound checks and fault run*
 
+
+Review of the release 1.2 change
+================================
+
+The change of release 1.2 (STATUS[5] ``gap`` and ID version 0x02, made in the
+metal layers on the top's spare cells) was worked through before it was made,
+once across its function and its boundaries (resets, modes, ARM timing) and
+once against its budgets (spares, drive, routing capacity, masks, CI time).
+Findings E1 to E5 came from that work. E6 was found by the bench of the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The spare procedure of the integration notes destroys the whole wire
+       of each joined net and routes it again up to TopMetal2. A joined net
+       that crossed the band on Metal5, or a new 1,000 um crossing to the
+       register block, gets new Via3 to Metal5 shapes, and the frozen check
+       compares cells only on the base layers, so the changed masks would
+       pass. Capping the top layer on the routed database stops at the old
+       guides.
+     - high
+     - Every joined net keeps its released wiring, and each new connection is
+       a branch. The new wiring is routed in a session of its own, with every
+       other net held as fixed special wiring and Via3 blocked outside the
+       joined nets' own cuts, and spliced into the patched DEF. Via3 and above
+       are compared with the release on the GDS.
+     - ``make eco-layers`` (layer comparison, seen to fail on a release copy
+       with a Metal4 shape added; splice check, seen to fail on a lost
+       segment); sign-off ``frozen``
+   * - E2
+     - The spares and their tie nets are dont_touch, so taking a spare input
+       off its tie net is refused. Repair commands never use dont_touch
+       cells, so hold and transition cannot be repaired with spares by them.
+     - medium
+     - The change script clears dont_touch on each chosen spare and its tie
+       net, and places every buffer itself, each by query as the nearest free
+       spare.
+     - ``build/polecat_acq_eco/logs/7_eco_netlist.log``; sign-off ``slack``
+       and ``electrical`` on ``polecat_acq_eco``
+   * - E3
+     - Clock leaves hold up to 8 sinks, the cells' fanout limit. A new flop
+       on the nearest full leaf makes 9 and fails the electrical check, and a
+       spare buffer as a new leaf would make its input a trunk below Metal4.
+     - medium
+     - Each new flop joins the nearest leaf of its domain with at most 7
+       sinks. Hold is timed again on that leaf's other sinks.
+     - Sign-off ``electrical``, ``slack`` at the fast corner and
+       ``make eco-check-trunks``
+   * - E4
+     - ARM at cycle *a*, one invalid clock at *a* + 100 while waiting, trigger
+       at *a* + 10,000: the stored window is wholly valid, yet a flag of
+       "invalid clock in WAIT or POST" reads 1. Clocks in flight at the ARM
+       and POST clocks after the rings stopped set it too, and ``smp_valid``
+       exists only in the south band.
+     - medium
+     - STATUS[5] means an invalid clock came while the rings were recording,
+       so a record may hold a gap. It is set from ``tu_valid`` = 0 with
+       ``ring_stopped`` = 0 at slice 1's north pins, and clocks in flight at
+       an ARM are ignored as for STATUS[4].
+     - ``+test=gap_flag``, ``+test=gap_arm``, ``+test=valid_gaps``
+   * - E5
+     - The snapshot bits have no reset. A spare flop as the new snapshot bit,
+       reset like the others, clears while ``status_capture`` is 1 and the
+       register copy samples a changing bit. Equivalence also fails on its
+       reset.
+     - medium
+     - The snapshot copy's RESET_B is held high by a spare inv_2 on its own
+       tie net. The sticky flop and the register copy keep their domains'
+       resets.
+     - ``make eco-equivalence``, sign-off ``equiv`` and ``rtl``,
+       ``+test=gap_resets``
+   * - E6
+     - A sample domain reset of 3 or 4 ``clk_sample`` cycles: for one
+       ``clk_reg`` cycle STATUS read 0x0001002a, STATUS[16] set beside the
+       old snapshot, because STATUS[16] came from the synchronized view
+       directly and the copy one cycle later (present since release 1.0).
+     - low
+     - STATUS[16] is taken from that view one register cycle late, so it
+       changes with the copy. The interface states what the register domain
+       sees of a reset too short for it.
+     - ``+test=gap_short_resets``

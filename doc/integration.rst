@@ -109,6 +109,14 @@ STATUS[3] before it arms. After a register domain reset the settings return to
 their defaults while a running acquisition carries on. The outcomes at each
 port are listed in *polecat-acq interface*, section *Resets*.
 
+From release 1.2 (ID 0x50430205) STATUS[5] reads 1 when an invalid converter
+clock reached the rings while they were recording, since the last ARM that was
+taken, so that a record of the acquisition may hold a time gap. Software that
+needs contiguous records reads STATUS after the readout and repeats the
+acquisition while the bit is 1. The bit can read 1 for a record without a gap,
+never 0 for one with a gap. Its cycles are given in *polecat-acq interface*,
+section *Gap flag*.
+
 
 Port timing
 ===========
@@ -303,6 +311,49 @@ core less the memories and, at the top, the slices. Each slice carries its
 own 264 spares. A change inside the slice is made on the slice's
 own database and reaches all four slices.
 
+Release 1.2 uses 37 of the top's spares for the gap flag of STATUS[5] and the
+new version. The slice's spares are all free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Top's spares used in release 1.2
+     - Left at the top
+     - Left in each slice
+   * - ``sg13g2_inv_2``
+     - 2
+     - 137
+     - 44
+   * - ``sg13g2_buf_2``
+     - 19
+     - 120
+     - 44
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 137
+     - 44
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 137
+     - 44
+   * - ``sg13g2_mux2_1``
+     - 8
+     - 131
+     - 44
+   * - ``sg13g2_dfrbp_1``
+     - 4
+     - 135
+     - 44
+
+The four flops of release 1.2 are on no scan chain, so scan does not test
+them: ``u_sequencer.gap`` (``spare_14_11_dfrbp_1``), snapshot bit 42
+(``spare_11_13_dfrbp_1``), its register copy (``spare_12_13_dfrbp_1``) and the
+register domain's later view of the sample domain's reset
+(``spare_10_13_dfrbp_1``). Eight spares near the register block and the
+sequencer have an output pin that the released wiring shuts in, and the
+release 1.2 script skips them (``eco/gap_flag.tcl`` lists them).
+
 Finding a spare
 ---------------
 
@@ -324,23 +375,35 @@ Using a spare in an ECO
 -----------------------
 
 A metal-only change starts from the final database of the level, and it
-adds, removes and moves no cell, fill included.
+adds, removes, moves and resizes no cell, fill included. Release 1.2 is made
+this way (``make eco-change``), and its scripts in ``eco/`` serve as the
+pattern.
 
-1. Open the database and call ``global_route -start_incremental``.
-2. Take each input of the chosen spare off its tie net and join it to its
-   new net, and join the output to the net that it is to drive. A flop's
-   clock pin goes to a leaf net of the clock tree near it.
-3. Destroy the wires of every net whose pins changed, the tie net included,
-   with ``odb::dbWire_destroy``.
-4. Call ``global_route -end_incremental`` and then ``detailed_route``, and
-   repeat the antenna check.
-5. Time the result on extracted wires at both corners before you release
-   the new metal masks.
+1. On the final database, take each input of the chosen spare off its tie net
+   and join it to its new net, and join the output to the net that it is to
+   drive. Clear the dont_touch of the spare and of its tie net first, since
+   the database refuses to change either. A flop's clock pin goes to a leaf
+   net of its domain with at most 7 sinks, because the cells' fanout limit
+   is 8. Drive every leg longer than about 120 um from a gate, or 400 um
+   from a buffer, through a spare ``sg13g2_buf_2`` nearest its source.
+2. Write the database and its DEF, and a list of the nets that gained a pin
+   and of those whose pins changed otherwise.
+3. Route the new wiring in a session of its own from that DEF. Make every
+   other net special, with its wiring as fixed special wiring, and destroy
+   the wiring of the nets whose pins changed. Leave the wiring of each net
+   that only gained a pin in place, so that the router adds a branch to it,
+   and block Via3 everywhere but on those nets' own cuts, so that no new
+   wire goes above Metal3.
+4. Splice the new wiring into the DEF of step 2, and check that every net
+   that gained a pin still holds each of its released segments and vias.
+5. Compare Via3 and above of the new GDS with the release's, time the result
+   on extracted wires at both corners, and run sign-off with a ``[frozen]``
+   table whose start is the release database.
 
-The tie cell stays in place. Where only some inputs of a spare are used,
-leave the others on the tie net. Sign-off's frozen check, with the release
-database as its start and ``base_layers`` kept, confirms that only metal and
-vias changed.
+Repair commands do not use dont_touch cells, so hold and transition repairs
+on spares are made by the script in step 1. Destroying and routing again the
+whole wire of a joined net instead of adding a branch changes its upper
+layers, which the frozen check's cell comparison does not see.
 
 
 Supplies and layers

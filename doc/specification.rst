@@ -744,6 +744,28 @@ back as a snapshot, through a second four-phase handshake that repeats
 continuously. The register map is given in *polecat-acq interface*, section
 *Register map*.
 
+Gap flag
+--------
+
+STATUS[5] (release 1.2) tells software that a record may hold a time gap. The
+sequencer keeps a sticky bit that is set in a cycle in which slice 1 reports
+``tu_valid`` = 0 with ``ring_stopped`` = 0 at its north pins, that is, a clock
+with an invalid converter word reached the recording rings. It is cleared by
+the sample domain's reset and in the four cycles that also clear STATUS[4]
+(the cycle in which an ARM is taken and the three after it), because the
+reports at the pins in those cycles belong to clocks that reached the rings
+before the ARM. The four slices take one valid and run in step, so slice 1's
+reports stand for all of them. The bit is the 43rd bit of the status snapshot
+(``status_snapshot[42]``, without reset like the other snapshot bits) and of
+its register copy (``status_copy[42]``, reset with the register domain).
+The exact cycles and the outcome of each reset are given in *polecat-acq
+interface*, section *Gap flag*.
+
+From release 1.2 the register domain's view of the sample domain's reset is
+registered once more before it drives STATUS[16], so that STATUS[16] changes in
+the same ``clk_reg`` cycle as the snapshot copy. The ID register's version
+field reads 0x02.
+
 
 Resets
 ======
@@ -1117,3 +1139,32 @@ synchronizer. The ``reset_dist`` flops are kept off the chains, so shifting
 cannot reset a slice. ``scan_en`` is driven through a buffer tree. ``rst_n``,
 ``scan_en`` and ``test_mode`` are not registered in the slice, and the chains
 are stitched by the flow (``scan_out`` is tied to 0 in the RTL).
+
+
+Metal-only change of release 1.2
+================================
+
+Release 1.2 adds the gap flag, the later STATUS[16] view and the new version
+in the top's metal layers alone, on the spare cells of release 1.1. The slice
+is unchanged. The change is a script on the top's final database of release
+1.1, which make builds from the frozen sources, and the RTL, bench, model,
+four-state bench and constraints of the change are patches that make applies
+to copies of those sources.
+
+The logic takes 37 of the top's 834 spare cells: 4 flops, 8 multiplexers,
+2 NAND, 2 NOR, 2 inverters and 19 buffers. The script finds every net that it
+joins by query on the released netlist (the slice's pins, the register names
+and the gates that drive their D pins), and takes for each new cell the
+nearest free spare of its type. A spare gate, flop or released net drives at
+most 120 um of new leg, and a spare buffer at most 400 um. A longer leg is
+driven by a buffer nearest its source, which keeps every new pin within the
+0.8 ns transition limit. Each new flop joins the nearest leaf of its clock
+domain that has at most 7 sinks. The sticky flag and the register copy reset
+with their domains. The snapshot bit has no reset, and a spare inverter on its
+own tie net holds its RESET_B high.
+
+Only Metal1 to Metal3 and Via1 and Via2 change. Every joined net keeps its
+released wiring, and each new connection is a branch routed in a session in
+which every other net is fixed special wiring and Via3 is blocked outside the
+joined nets' own cuts. The run record *Release 1.2 change* gives the spares,
+the nets, the legs and the sign-off figures.

@@ -206,3 +206,10 @@ level-eco-extract:
 level-eco-flat-corners:
 	$(foreach corner,$(CORNERS),$(call scale_wire_cap,build/flat_timing_eco/polecat_acq.spef,$(corner),build/flat_timing_eco/polecat_acq_$(corner).spef))
 endif
+
+# Picture of the change's new wires over the released wiring around them
+.PHONY: eco-picture
+eco-picture: eco-change
+	@mkdir -p doc/images
+	@klayout -b -r eco/picture.py -rd released=build/polecat_acq/6_final.gds -rd candidate=$(ECO_B)/6_final.gds \
+	  -rd plan=$(ECO_B)/eco_plan.txt -rd out=doc/images/polecat_acq_eco_change.png
