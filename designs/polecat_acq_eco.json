@@ -90,13 +90,9 @@
       "+test=segments",
       "+test=readout_flow",
       "+test=registers",
-      "+test=resets",
-      "+test=valid_gaps,trigger_point",
-      "+test=units",
-      "+test=gap_flag",
-      "+test=gap_arm",
-      "+test=gap_resets",
-      "+test=gap_short_resets"
+      "+test=resets,gap_resets,gap_short_resets",
+      "+test=gap_flag,gap_arm,valid_gaps,trigger_point",
+      "+test=units"
     ],
     "timescale": "1ns/1ps"
   },

@@ -937,15 +937,16 @@ A reset of the sample domain alone has these effects at the ports:
   ``clk_sample`` cycles after the top's sample logic.
 - The register port keeps working. STATUS[16] is set, and a COMMAND write is
   acknowledged at once with RESULT = 0x00010000.
-- The register domain sees the reset through a two-flop synchronizer, two or
-  three ``clk_reg`` edges after the reset asserts and after it ends. STATUS[16]
-  and the in-reset values of STATUS, EFFECTIVE and CLAMPS take effect in the
-  same ``clk_reg`` cycle, and STATUS[16] clears in the cycle after the
-  register domain sees the reset end. A reset shorter than about one
-  ``clk_reg`` period can end unseen. STATUS[16] then never reads 1, and the
-  three registers keep the last snapshot until the first snapshot taken after
-  the reset (release 1.1 and earlier set STATUS[16] one cycle before the
-  other bits changed).
+- The register domain sees the reset through synchronizers: two or three
+  ``clk_reg`` edges after the reset asserts, and later after it ends, because
+  the sample domain's own release comes first. In the testbench's sweep of
+  reset lengths STATUS[16] read 1 from the third ``clk_reg`` edge after
+  ``rst_sample_n`` fell until the sixth edge after it rose. STATUS[16] and
+  the in-reset values of STATUS, EFFECTIVE and CLAMPS take effect in the same
+  ``clk_reg`` cycle (release 1.1 and earlier set STATUS[16] one cycle before
+  the other bits changed). A reset that ends before the register domain has
+  seen it leaves STATUS[16] at 0, and the three registers then keep the last
+  snapshot until the first snapshot taken after the reset.
 - The timestamp is 0 in the cycle that begins with the second rising edge of
   ``clk_sample`` at which ``rst_sample_n`` is high, and it counts up by one in
   every cycle after that.

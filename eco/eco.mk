@@ -213,3 +213,21 @@ eco-picture: eco-change
 	@mkdir -p doc/images
 	@klayout -b -r eco/picture.py -rd released=build/polecat_acq/6_final.gds -rd candidate=$(ECO_B)/6_final.gds \
 	  -rd plan=$(ECO_B)/eco_plan.txt -rd out=doc/images/polecat_acq_eco_change.png
+
+# Slack of the change's new paths and of the clock leaves it joined, on the release and on the
+# changed top, one session a corner
+.PHONY: eco-new-paths
+eco-new-paths: eco-change
+	@mkdir -p build/checks; status=0; \
+	for corner in slow fast; do \
+	  libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	  test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	  for build in release:build/polecat_acq:. change:$(ECO_B):$(ECO_SRC); do \
+	    IFS=: read -r label top sdc <<< "$$build"; \
+	    PATHS_CORNER=$$corner PATHS_TOP_BUILD=$$top PATHS_SDC_ROOT=$$sdc PATHS_PLAN=$(ECO_B)/eco_plan.txt \
+	      PATHS_LABEL=$$label PATHS_LIBS="$$libs" sta -threads $(THREADS) -no_splash -exit eco/new_paths.tcl \
+	      > build/checks/eco_new_paths_$${label}_$$corner.log 2>&1 || status=1; \
+	    grep '^new_paths' build/checks/eco_new_paths_$${label}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status

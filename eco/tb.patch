@@ -1,6 +1,6 @@
 diff -ru a/tb/acq_tb_pkg.sv b/tb/acq_tb_pkg.sv
---- a/tb/acq_tb_pkg.sv	2026-12-20 22:21:03.290642681 +0000
-+++ b/tb/acq_tb_pkg.sv	2026-12-20 22:21:10.176965352 +0000
+--- a/tb/acq_tb_pkg.sv	2026-12-20 22:51:35.604008465 +0000
++++ b/tb/acq_tb_pkg.sv	2026-12-20 22:52:35.650234395 +0000
 @@ -59,6 +59,11 @@
    localparam logic [15:0] REG_EFFECTIVE = 16'h00B;
    localparam logic [15:0] REG_CLAMPS = 16'h00C;
@@ -13,7 +13,7 @@ diff -ru a/tb/acq_tb_pkg.sv b/tb/acq_tb_pkg.sv
    localparam int CMD_APPLY = 1;
    localparam int CMD_ARM = 2;
    localparam int CMD_ABORT = 4;
-@@ -253,6 +258,27 @@
+@@ -253,6 +258,77 @@
    int ready_mode = READY_HIGH;
    int ready_percent = 50;
  
@@ -25,16 +25,66 @@ diff -ru a/tb/acq_tb_pkg.sv b/tb/acq_tb_pkg.sv
 +  bit     command_had_arm;
 +  longint command_request;
 +  int     gap_reads_checked;
++  int     in_reset_reads_checked;
 +
 +  // ARM arrival at the sequencer, from the bound check when it is built in
 +  bit              arm_arrival_watched;
 +  int              arm_arrivals;
 +  longint unsigned arm_arrival_cycle;
 +
-+  function automatic void check_gap_flag(logic [31:0] status);
++  // Last sample reset at the pin, for the snapshot that the register domain still holds
++  realtime sample_reset_start = -1.0;
++  realtime sample_reset_end = -1.0;
++  bit      sample_reset_active;
++  bit      sample_reset_shown;
++  bit      stale_flag_allowed;
++
++  // Snapshot age bound, nine register clocks and six sample clocks
++  function automatic realtime snapshot_age_bound();
++    return (9 * 20.0 + 6 * period_ns) * 1ns;
++  endfunction
++
++  function automatic bit gap_flag_allowed();
++    return gap_window_start >= 0 && invalid_driven && last_invalid_cycle >= gap_window_start;
++  endfunction
++
++  // Note a sample reset at the pin. Until the register domain shows it, reads may return the
++  // snapshot from before it, and with it a flag that was allowed then.
++  function automatic void note_sample_reset_start();
++    stale_flag_allowed = gap_flag_allowed() ||
++                         (stale_flag_allowed && !sample_reset_shown &&
++                          (sample_reset_active || $realtime <= sample_reset_end + snapshot_age_bound()));
++    sample_reset_start = $realtime;
++    sample_reset_active = 1'b1;
++    sample_reset_shown = 1'b0;
++    gap_window_start = -1;
++  endfunction
++
++  function automatic void note_sample_reset_end();
++    sample_reset_end = $realtime;
++    sample_reset_active = 1'b0;
++  endfunction
++
++  // Check a STATUS read taken at a register clock edge. While STATUS[16] is set the rest reads 0.
++  // A flag from before a sample reset may stay only until the register domain shows the reset,
++  // or, for a reset that it never shows, until the first snapshot taken after the reset.
++  function automatic void check_gap_flag(logic [31:0] status, realtime taken);
++    bit after_reset;
 +    gap_reads_checked++;
-+    if (status[5] && !(gap_window_start >= 0 && invalid_driven && last_invalid_cycle >= gap_window_start)) begin
-+      fail($sformatf("STATUS 0x%08h shows the gap flag with no invalid clock since the last ARM taken", status));
++    after_reset = sample_reset_start >= 0 && taken >= sample_reset_start;
++    if (status[16]) begin
++      in_reset_reads_checked++;
++      if (after_reset) sample_reset_shown = 1'b1;
++      if (status != 32'h00010000) begin
++        fail($sformatf("STATUS 0x%08h shows the sample domain in reset, yet is not 0 apart from bit 16", status));
++      end
++    end else if (status[5] && !gap_flag_allowed()) begin
++      if (!stale_flag_allowed || (after_reset && sample_reset_shown)) begin
++        fail($sformatf("STATUS 0x%08h shows the gap flag with no invalid clock since the last ARM taken", status));
++      end else if (after_reset && !sample_reset_active && taken > sample_reset_end + snapshot_age_bound()) begin
++        fail($sformatf("STATUS 0x%08h still shows the gap flag from before a sample reset %0.1f ns after the reset ended, beyond the snapshot age bound of %0.1f ns",
++                       status, (taken - sample_reset_end) / 1ns, snapshot_age_bound() / 1ns));
++      end
 +    end
 +  endfunction
 +
@@ -42,8 +92,8 @@ diff -ru a/tb/acq_tb_pkg.sv b/tb/acq_tb_pkg.sv
    longint unsigned timestamp_zero;
  
 diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
---- a/tb/acq_tests_pkg.sv	2026-12-20 22:21:03.292053426 +0000
-+++ b/tb/acq_tests_pkg.sv	2026-12-20 22:29:06.306881871 +0000
+--- a/tb/acq_tests_pkg.sv	2026-12-20 22:51:35.604081854 +0000
++++ b/tb/acq_tests_pkg.sv	2026-12-20 23:18:57.582028168 +0000
 @@ -34,6 +34,10 @@
      // Sample clock in which the last sample reset was asserted
      longint unsigned sample_reset_cycle;
@@ -55,15 +105,20 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
      function new(virtual acq_tb_if pins);
        this.pins = pins;
        registers = new(pins);
-@@ -70,6 +74,7 @@
+@@ -70,10 +74,12 @@
        #(acq_tb_pkg::period_ns / 4.0 * 1ns);
        pins.rst_sample_n = 1'b0;
        sample_reset_cycle = cycle;
-+      gap_window_start = -1;
++      note_sample_reset_start();
        triggers.reset();
        clocks(length);
        #(acq_tb_pkg::period_ns / 4.0 * 1ns);
-@@ -1191,7 +1196,7 @@
+       pins.rst_sample_n = 1'b1;
++      note_sample_reset_end();
+       timestamp_zero = cycle + 2;
+     endtask
+ 
+@@ -1191,7 +1197,7 @@
  
        // Identity and defaults
        registers.read(REG_ID, value);
@@ -72,7 +127,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
        registers.read(REG_CONTROL, value);
        check_value("CONTROL default", value, 0);
        registers.read(REG_SEGMENTS, value);
-@@ -1205,7 +1210,7 @@
+@@ -1205,7 +1211,7 @@
        registers.read(REG_CLAMPS, value);
        check_value("CLAMPS default", value, 0);
        read_status(value);
@@ -81,7 +136,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
        for (int c = 0; c < 4; c++) begin
          for (int u = 0; u < trigger_units; u++) begin
            for (int r = 0; r < 3; r++) begin
-@@ -1255,7 +1260,7 @@
+@@ -1255,7 +1261,7 @@
        // Read-only registers ignore writes, unmapped addresses read 0
        registers.write(REG_ID, 32'hffffffff);
        registers.read(REG_ID, value);
@@ -90,7 +145,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
        registers.write(REG_EFFECTIVE, 32'hffffffff);
        registers.read(REG_EFFECTIVE, value);
        check_value("EFFECTIVE after a write", value, 32'h00007f80);
-@@ -1507,7 +1512,7 @@
+@@ -1507,7 +1513,7 @@
        reg_reset(5);
        registers.access(1'b0, REG_ID, '0, value, done);
        if (!done) fail("read of ID in the first cycle after the register reset not completed");
@@ -99,7 +154,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
        registers.read(REG_CONTROL, value);
        check_value("CONTROL after the register reset", value, 0);
        registers.read(REG_RESULT, value);
-@@ -1776,13 +1781,16 @@
+@@ -1776,13 +1782,16 @@
          push_noise_clocks(40);
        end
        finish(settings);
@@ -116,7 +171,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
        push_noise_clocks(16);
        for (int s = 0; s < 2; s++) begin
          put(1, LOW, 14);
-@@ -1796,6 +1804,7 @@
+@@ -1796,6 +1805,7 @@
          push_noise_clocks(40);
        end
        finish(settings);
@@ -124,7 +179,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
  
        // Random gaps on one converter at a time, and on random sets
        background = BACKGROUND_WAVE;
-@@ -1809,6 +1818,7 @@
+@@ -1809,6 +1819,7 @@
          arm();
          finish(settings);
          gap_percent = 0;
@@ -132,7 +187,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
        end
  
        // A gap every seventh clock falls at each slot of a 16-clock word in turn
-@@ -1820,6 +1830,7 @@
+@@ -1820,6 +1831,7 @@
        arm();
        finish(settings);
        gap_period = 0;
@@ -140,7 +195,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
      endtask
  
      // Trigger point within a ring word at d = 4 (clock count in the header)
-@@ -2395,6 +2406,431 @@
+@@ -2395,6 +2407,598 @@
        if (step_faults_done != 2) fail($sformatf("%0d of 2 step faults put on the slices; the run needs the step fault module", step_faults_done));
      endtask
  
@@ -438,39 +493,206 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
 +      end
 +    endtask
 +
-+    // Short sample resets with the flag set, each followed by reads from the first register cycle
-+    // on. A reset shorter than a register clock can end before the register domain has seen it.
-+    task test_gap_short_resets();
-+      settings_t settings;
-+      logic [31:0] value;
-+      int short_resets [$];
-+      short_resets = '{1, 2, 3, 4, 6, 8, 12, 20};
-+      background = BACKGROUND_NOISE;
-+      ready_mode = READY_HIGH;
-+      settings = make_settings(MODE_FOUR, FORMAT_SAMPLE, 0, 0, 128, 127);
-+      apply(settings);
-+      foreach (short_resets[i]) begin
-+        string line;
-+        arm();
-+        expect_gap("right after the ARM that follows the reset", 0, STATE_WAIT);
-+        drive_gap(1, 3, "recording");
-+        expect_gap($sformatf("before a sample reset of %0d clock(s)", short_resets[i]), 1, STATE_WAIT);
-+        sample_reset(short_resets[i]);
-+        line = "";
-+        for (int read = 0; read < 6; read++) begin
-+          registers.read(REG_STATUS, value);
-+          line = {line, $sformatf(" 0x%08h", value)};
-+          check_value($sformatf("STATUS[5] in read %0d after a sample reset of %0d clock(s)", read, short_resets[i]), value[5], 0);
-+          if (value[16] && value != 32'h10000) begin
-+            fail($sformatf("STATUS 0x%08h in read %0d after a sample reset of %0d clock(s) shows the sample domain in reset, yet is not 0 apart from bit 16",
-+                           value, read, short_resets[i]));
++    // Reads around a sample reset, by register clock edge after the anchor. A read takes four
++    // register clocks, so four passes over the same reset, each one clock later, read every edge.
++    localparam int SWEEP_READS = 12;
++    localparam int SWEEP_FIRST = 2;
++    localparam int SWEEP_LAST = 4 * SWEEP_READS + 1;
++
++    logic [31:0] sweep_trace [int];
++    realtime     sweep_time [int];
++
++    // Run one pass of a sweep. The two clocks return to the same phase every 400 sample clocks
++    // (2,580 ns, 129 register clocks), so anchoring there gives every pass the same edges.
++    task sweep_pass(settings_t settings, int length, int anchor_phase, logic [15:0] address, int read_offset,
++                    output realtime reset_start, output realtime reset_end);
++      longint unsigned anchor;
++      realtime anchor_time;
++      drain();
++      @(posedge pins.clk_sample);
++      while (cycle % 400 != anchor_phase) @(posedge pins.clk_sample);
++      anchor = reg_cycle;
++      anchor_time = $realtime;
++      fork
++        begin
++          clocks(4);
++          sample_reset(length);
++        end
++        begin
++          logic [31:0] value;
++          reg_clocks(read_offset);
++          for (int r = 0; r < SWEEP_READS; r++) begin
++            int at;
++            registers.read(address, value);
++            at = int'(registers.taken_reg_cycle - anchor);
++            if (!sweep_trace.exists(at)) begin
++              sweep_trace[at] = value;
++              sweep_time[at] = registers.taken_time - anchor_time;
++            end else if (address == REG_STATUS && sweep_trace[at][16] != value[16]) begin
++              fail($sformatf("STATUS[16] differs between two passes at register clock %0d of the same sample reset of %0d clock(s)",
++                             at, length));
++            end
 +          end
 +        end
-+        note($sformatf("STATUS after a sample reset of %0d clock(s):%s", short_resets[i], line));
-+        triggers.configure(settings);
-+        wait_state(STATE_IDLE);
++      join
++      reset_start = sample_reset_start - anchor_time;
++      reset_end = sample_reset_end - anchor_time;
++      triggers.configure(settings);
++      wait_state(STATE_IDLE);
++    endtask
++
++    // Sweep STATUS over a sample reset with the flag set, and return the edges of STATUS[16]
++    task sweep_status(settings_t settings, int length, int anchor_phase, output int first, output int last);
++      logic [31:0] held;
++      logic [31:0] value;
++      realtime reset_start;
++      realtime reset_end;
++      string line;
++      sweep_trace.delete();
++      sweep_time.delete();
++
++      // Five passes, the last repeating the first one read later
++      for (int pass = 0; pass < 5; pass++) begin
++        arm();
++        expect_gap("right after the ARM", 0, STATE_WAIT);
++        drive_gap(1, 3, "recording");
++        read_status(value);
++        check_value($sformatf("STATUS[5] before a sample reset of %0d clock(s)", length), value[5], 1);
++        if (pass == 0) held = value;
++        else check_value($sformatf("STATUS before a sample reset of %0d clock(s)", length), value, held);
++        sweep_pass(settings, length, anchor_phase, REG_STATUS, pass, reset_start, reset_end);
 +        expect_gap("after the reload", 0, STATE_IDLE);
 +      end
++
++      // Find the STATUS[16] window
++      first = -1;
++      last = -1;
++      line = "";
++      for (int at = SWEEP_FIRST; at <= SWEEP_LAST; at++) begin
++        if (!sweep_trace.exists(at)) begin
++          fail($sformatf("no STATUS read at register clock %0d of a sample reset of %0d clock(s)", at, length));
++          continue;
++        end
++        if (at == SWEEP_FIRST || sweep_trace[at] != sweep_trace[at - 1]) line = {line, $sformatf(" %0d:%08h", at, sweep_trace[at])};
++        if (sweep_trace[at][16]) begin
++          if (first < 0) first = at;
++          else if (at != last + 1) fail($sformatf("STATUS[16] sets twice in a sample reset of %0d clock(s)", length));
++          last = at;
++        end
++      end
++      note($sformatf("STATUS by register clock, sample reset of %0d clock(s) from %0.2f to %0.2f ns:%s",
++                     length, reset_start / 1ns, reset_end / 1ns, line));
++
++      // Check a reset that was seen
++      if (first >= 0) begin
++        note($sformatf("STATUS[16] read 1 from %0.2f to %0.2f ns", sweep_time[first] / 1ns, sweep_time[last] / 1ns));
++        for (int at = SWEEP_FIRST; at <= SWEEP_LAST; at++) begin
++          if (!sweep_trace.exists(at)) continue;
++          value = sweep_trace[at];
++          if (at < first) begin
++            check_value($sformatf("STATUS at register clock %0d, before STATUS[16] sets in a sample reset of %0d clock(s)", at, length),
++                        value, held);
++          end else if (at <= last) begin
++            check_value($sformatf("STATUS at register clock %0d, STATUS[16] set in a sample reset of %0d clock(s)", at, length),
++                        value, 32'h00010000);
++          end else begin
++            check_value($sformatf("STATUS[5] at register clock %0d, after STATUS[16] cleared in a sample reset of %0d clock(s)", at, length),
++                        value[5], 0);
++          end
++        end
++        if (last == SWEEP_LAST) fail($sformatf("STATUS[16] still set at the end of the sweep of a sample reset of %0d clock(s)", length));
++      end else begin
++
++        // Check a reset that was not seen against the snapshot age bound
++        if (length * acq_tb_pkg::period_ns >= 2 * 20.0) begin
++          fail($sformatf("sample reset of %0.2f ns, two register clocks or more, never shown by STATUS[16]", length * acq_tb_pkg::period_ns));
++        end
++        for (int at = SWEEP_FIRST; at <= SWEEP_LAST; at++) begin
++          if (!sweep_trace.exists(at)) continue;
++          value = sweep_trace[at];
++          if (value[5] && sweep_time[at] > reset_end + snapshot_age_bound()) begin
++            fail($sformatf("STATUS 0x%08h at register clock %0d, %0.1f ns after a sample reset of %0d clock(s) that was not seen, keeps the flag beyond the snapshot age bound",
++                           value, at, (sweep_time[at] - reset_end) / 1ns, length));
++          end
++          if (value != held && value[5]) begin
++            fail($sformatf("STATUS 0x%08h at register clock %0d after a sample reset of %0d clock(s) is neither the last snapshot nor clear of the flag",
++                           value, at, length));
++          end
++        end
++      end
++    endtask
++
++    // Sweep EFFECTIVE or CLAMPS over the same reset, against the STATUS[16] window
++    task sweep_copy(settings_t settings, int length, int anchor_phase, logic [15:0] address, int first, int last);
++      effective_t eff;
++      logic [31:0] held;
++      logic [31:0] in_reset;
++      logic [31:0] expected;
++      logic [31:0] value;
++      realtime reset_start;
++      realtime reset_end;
++      string name;
++      string line;
++      eff = effective_of(settings);
++      name = (address == REG_EFFECTIVE) ? "EFFECTIVE" : "CLAMPS";
++      expected = (address == REG_EFFECTIVE) ?
++                 {3'b0, 5'(eff.decimation), 4'b0, 4'(eff.seg_log2), 8'(eff.posttrigger), 8'(eff.pretrigger)} : 32'(eff.clamps);
++      in_reset = (address == REG_EFFECTIVE) ? 32'h00007f80 : 32'h0;
++      if (expected == in_reset) fail($sformatf("%s of the sweep's settings equals its in-reset value", name));
++      sweep_trace.delete();
++      sweep_time.delete();
++      for (int pass = 0; pass < 4; pass++) begin
++        registers.read(address, held);
++        check_value($sformatf("%s before a sample reset of %0d clock(s)", name, length), held, expected);
++        sweep_pass(settings, length, anchor_phase, address, pass, reset_start, reset_end);
++      end
++      line = "";
++      for (int at = SWEEP_FIRST; at <= SWEEP_LAST; at++) begin
++        if (!sweep_trace.exists(at)) begin
++          fail($sformatf("no %s read at register clock %0d of a sample reset of %0d clock(s)", name, at, length));
++          continue;
++        end
++        value = sweep_trace[at];
++        if (at == SWEEP_FIRST || value != sweep_trace[at - 1]) line = {line, $sformatf(" %0d:%08h", at, value)};
++        if (first >= 0 && at < first) begin
++          check_value($sformatf("%s at register clock %0d, before STATUS[16] sets", name, at), value, expected);
++        end else if (first >= 0 && at <= last) begin
++          check_value($sformatf("%s at register clock %0d, STATUS[16] set", name, at), value, in_reset);
++        end else if (value != in_reset && value != expected) begin
++          fail($sformatf("%s 0x%08h at register clock %0d after a sample reset of %0d clock(s)", name, value, at, length));
++        end
++      end
++      note($sformatf("%s by register clock, sample reset of %0d clock(s):%s", name, length, line));
++    endtask
++
++    // Short sample resets with the flag set, each read at every register clock around it. A reset
++    // shorter than about a register clock can end before the register domain has seen it.
++    task test_gap_short_resets();
++      settings_t settings;
++      int lengths [$];
++      int seen;
++      lengths = '{1, 2, 3, 4, 6, 8, 12, 20};
++      background = BACKGROUND_NOISE;
++      ready_mode = READY_HIGH;
++
++      // Clamped settings, so that EFFECTIVE and CLAMPS differ from their in-reset values
++      settings = make_settings(3, FORMAT_SAMPLE, 0, 1, 200, 3);
++      apply(settings);
++      seen = 0;
++      foreach (lengths[i]) begin
++        int first;
++        int last;
++        int anchor_phase;
++        anchor_phase = (97 * i) % 400;
++        sweep_status(settings, lengths[i], anchor_phase, first, last);
++        if (first >= 0) seen++;
++        if (i % 3 == 0) begin
++          sweep_copy(settings, lengths[i], anchor_phase, REG_EFFECTIVE, first, last);
++          sweep_copy(settings, lengths[i], anchor_phase, REG_CLAMPS, first, last);
++        end
++      end
++      note($sformatf("%0d of %0d short sample resets seen by the register domain, %0d STATUS reads with STATUS[16] set",
++                     seen, lengths.size(), in_reset_reads_checked));
 +    endtask
 +
 +    // Cycle relative to the ARM's arrival a
@@ -572,7 +794,7 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
      // Check EFFECTIVE against the model before a long record
      task check_effective(settings_t settings);
        logic [31:0] value;
-@@ -2476,6 +2912,10 @@
+@@ -2476,6 +3080,10 @@
          "valid_gaps": test_valid_gaps();
          "trigger_point": test_trigger_point();
          "units": test_units();
@@ -584,8 +806,8 @@ diff -ru a/tb/acq_tests_pkg.sv b/tb/acq_tests_pkg.sv
          "long_segments": test_long_segments();
          "long_pretrigger": test_long_pretrigger();
 diff -ru a/tb/adc_driver.sv b/tb/adc_driver.sv
---- a/tb/adc_driver.sv	2026-12-20 22:21:03.292170407 +0000
-+++ b/tb/adc_driver.sv	2026-12-20 22:21:10.177372163 +0000
+--- a/tb/adc_driver.sv	2026-12-20 22:51:35.604213143 +0000
++++ b/tb/adc_driver.sv	2026-12-20 22:51:35.609704014 +0000
 @@ -55,6 +55,10 @@
  
      // Record what is at the pins in this cycle
@@ -598,8 +820,8 @@ diff -ru a/tb/adc_driver.sv b/tb/adc_driver.sv
        triggers.step(history.count(), frame.data);
        history.add(frame.data, cycle);
 diff -ru a/tb/polecat_acq_tb.sv b/tb/polecat_acq_tb.sv
---- a/tb/polecat_acq_tb.sv	2026-12-20 22:21:03.292214699 +0000
-+++ b/tb/polecat_acq_tb.sv	2026-12-20 22:21:10.177541075 +0000
+--- a/tb/polecat_acq_tb.sv	2026-12-20 22:51:35.604267700 +0000
++++ b/tb/polecat_acq_tb.sv	2026-12-20 22:51:35.609768104 +0000
 @@ -162,6 +162,7 @@
                       arms_checked, arm_clocks_checked, ring_reads_checked, resets_checked, snapshots_checked));
      end
@@ -609,9 +831,49 @@ diff -ru a/tb/polecat_acq_tb.sv b/tb/polecat_acq_tb.sv
      else $display("BENCH FAIL: %0d errors", errors);
      $finish;
 diff -ru a/tb/reg_driver.sv b/tb/reg_driver.sv
---- a/tb/reg_driver.sv	2026-12-20 22:21:03.292323850 +0000
-+++ b/tb/reg_driver.sv	2026-12-20 22:21:10.177230516 +0000
-@@ -49,6 +49,16 @@
+--- a/tb/reg_driver.sv	2026-12-20 22:51:35.604388832 +0000
++++ b/tb/reg_driver.sv	2026-12-20 22:52:29.042535921 +0000
+@@ -15,6 +15,10 @@
+     // Register clocks from the first cycle of reg_req to the cycle of reg_ack
+     int delay;
+ 
++    // Register clock edge at which the port took the read data of the last access
++    realtime         taken_time;
++    longint unsigned taken_reg_cycle;
++
+     function new(virtual acq_tb_if pins);
+       this.pins = pins;
+     endfunction
+@@ -23,6 +27,7 @@
+     task access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                 output logic [31:0] rdata, output bit done);
+       int waited;
++      realtime edge_time;
+       @(posedge pins.clk_reg);
+       pins.reg_req <= 1'b1;
+       pins.reg_write <= write;
+@@ -33,14 +38,20 @@
+       waited = 0;
+       done = 0;
+       rdata = '0;
++      edge_time = $realtime;
+       forever begin
+         @(posedge pins.clk_reg);
+         if (pins.reg_ack && pins.reg_req) begin
+           rdata = pins.reg_rdata;
+           done = 1;
+           delay = waited;
++
++          // The acknowledge and its data were registered at the edge before this one
++          taken_time = edge_time;
++          taken_reg_cycle = reg_cycle - 1;
+           break;
+         end
++        edge_time = $realtime;
+         if (!pins.rst_reg_n && waited > 0) break;
+         waited++;
+         if (waited > 4000) begin
+@@ -49,6 +60,16 @@
          end
        end
        ack_cycle = cycle;
@@ -623,14 +885,14 @@ diff -ru a/tb/reg_driver.sv b/tb/reg_driver.sv
 +        if (wdata[1] && gap_window_start < 0) gap_window_start = command_request - 1;
 +      end
 +      if (done && !write && address == REG_RESULT && rdata[1] && command_had_arm) gap_window_start = command_request - 1;
-+      if (done && !write && address == REG_STATUS) check_gap_flag(rdata);
++      if (done && !write && address == REG_STATUS) check_gap_flag(rdata, taken_time);
 +
        pins.reg_req <= 1'b0;
        pins.reg_write <= 1'b0;
        @(posedge pins.clk_reg);
 diff -ru a/tb/snapshot_age_check.sv b/tb/snapshot_age_check.sv
---- a/tb/snapshot_age_check.sv	2026-12-20 22:21:03.292406617 +0000
-+++ b/tb/snapshot_age_check.sv	2026-12-20 22:21:14.360227365 +0000
+--- a/tb/snapshot_age_check.sv	2026-12-20 22:51:35.604500225 +0000
++++ b/tb/snapshot_age_check.sv	2026-12-20 22:51:35.610061865 +0000
 @@ -1,4 +1,4 @@
 -// Status snapshot age check
 +// Status snapshot age and ARM arrival checks
