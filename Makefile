@@ -402,12 +402,13 @@ $(B)/3_place.v: $(B)/3_place.odb flow/netlist.tcl
 endif
 
 # Hand-off views of every level, then each level timed from them alone in a fresh session at
-# the slow and fast corners in every mode
+# the slow and fast corners in every mode, and then the same for the release 1.2 change
 .PHONY: handoff
 HANDOFF_MODES := func shift capture
 handoff: gds abstract
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-handoff || exit 1; done
 	@$(MAKE) --no-print-directory handoff-timing
+	@$(MAKE) --no-print-directory eco-handoff
 
 .PHONY: handoff-timing
 handoff-timing:

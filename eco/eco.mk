@@ -228,6 +228,76 @@ eco-new-paths: eco-change
 	      PATHS_LABEL=$$label PATHS_LIBS="$$libs" sta -threads $(THREADS) -no_splash -exit eco/new_paths.tcl \
 	      > build/checks/eco_new_paths_$${label}_$$corner.log 2>&1 || status=1; \
 	    grep '^new_paths' build/checks/eco_new_paths_$${label}_$$corner.log || status=1; \
+
+# Hand-off of the changed top beside the release's, with the slice's views as released, run by
+# make handoff after the release's views. The changed top keeps the released name
+# polecat_acq in its files, and its folder is polecat_acq_eco.
+ECO_HANDOFF := build/handoff/polecat_acq_eco
+ECO_HANDOFF_VIEWS := --lef build/handoff/polecat_acq/polecat_acq.lef $(ECO_HANDOFF)/polecat_acq.lef \
+  $(foreach corner,$(CORNERS),--lib build/handoff/polecat_acq/polecat_acq_$(corner).lib $(ECO_HANDOFF)/polecat_acq_$(corner).lib)
+.PHONY: eco-handoff eco-handoff-compare eco-handoff-timing
+eco-handoff:
+	@$(MAKE) --no-print-directory eco-change
+	@$(MAKE) --no-print-directory LEVEL=polecat_acq level-eco-handoff
+	@$(MAKE) --no-print-directory eco-handoff-compare
+	@$(MAKE) --no-print-directory eco-handoff-timing
+
+ifeq ($(LEVEL),polecat_acq)
+level-eco-handoff: $(ECO_B)/6_final.gds $(ECO_B)/6_final.v $(foreach corner,$(CORNERS),$(ECO_B)/6_final_$(corner).spef) $(SLICE_INPUTS)
+	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF) build/handoff_logs
+	@echo "eco: hand-off views in $(ECO_HANDOFF)"
+	@cp $(ECO_B)/6_final.gds $(ECO_HANDOFF)/polecat_acq.gds
+	@cp $(ECO_B)/6_final.v $(ECO_HANDOFF)/polecat_acq.v
+	@for corner in $(CORNERS); do cp $(ECO_B)/6_final_$$corner.spef $(ECO_HANDOFF)/polecat_acq_$$corner.spef; done
+	@for corner in $(CORNERS); do \
+	  log=build/handoff_logs/polecat_acq_eco_views_$$corner.log; \
+	  BUILD_DIR=$(ECO_B) FLOW_SDC="$(ECO_FLOW_SDC)" ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ECO_HANDOFF) \
+	    $(PNR_RUN) flow/abstract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	@BUILD_DIR=$(ECO_B) POWER_NETLIST=$(ECO_HANDOFF)/polecat_acq_pg.v $(PNR_RUN) flow/power_netlist.tcl \
+	  > build/handoff_logs/polecat_acq_eco_pg.log 2>&1 || { tail -20 build/handoff_logs/polecat_acq_eco_pg.log; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	  log=build/handoff_logs/polecat_acq_eco_sdc_$$mode.log; \
+	  HANDOFF_BUILD=$(ECO_B) HANDOFF_CONSTRAINTS=$(ECO_SRC)/constraints/polecat_acq HANDOFF_TARGET=eco-handoff \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(ECO_HANDOFF)/polecat_acq_$$mode.sdc \
+	    sta -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl \
+	    > $$log 2>&1 && grep -q '^handoff_sdc: wrote' $$log || { tail -20 $$log; exit 1; }; \
+	done
+	@python3 scripts/handoff_manifest.py $(ECO_HANDOFF)
+endif
+
+# The changed top's LEF and Liberty against the release's, where pins and outline are frozen,
+# then the same comparison seen to fail on a copy with one pin moved and on one with a pin
+# turned round
+eco-handoff-compare:
+	@mkdir -p build/checks
+	@python3 eco/compare_views.py $(ECO_HANDOFF_VIEWS) 2>&1 | tee build/checks/eco_handoff_views.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@python3 tests/cases/view_pin_changes.py $(ECO_HANDOFF)/polecat_acq.lef $(ECO_B)/pin_moved.lef \
+	  $(ECO_HANDOFF)/polecat_acq_slow.lib $(ECO_B)/pin_turned_slow.lib > build/checks/eco_handoff_views_bad.log 2>&1
+	@for case in "--lef build/handoff/polecat_acq/polecat_acq.lef $(ECO_B)/pin_moved.lef:PIN .* differs" \
+	    "--lib build/handoff/polecat_acq/polecat_acq_slow.lib $(ECO_B)/pin_turned_slow.lib:direction input became output"; do \
+	  python3 eco/compare_views.py $${case%%:*} > $(ECO_B)/compare_bad.log 2>&1; result=$$?; \
+	  cat $(ECO_B)/compare_bad.log >> build/checks/eco_handoff_views_bad.log; \
+	  if [ $$result -eq 1 ] && grep -q "$${case#*:}" $(ECO_B)/compare_bad.log && grep -q '^compare_views: FAIL' $(ECO_B)/compare_bad.log; then \
+	    grep -E "$${case#*:}|^compare_views: FAIL" $(ECO_B)/compare_bad.log; \
+	  else \
+	    echo "eco-handoff: the view comparison missed a change: $${case%%:*}"; exit 1; \
+	  fi; \
+	done
+	@echo "eco-handoff: the view comparison fails on a moved pin and on a turned pin, as it must"
+
+# The changed top timed from its hand-off folder alone, one session a corner and mode
+eco-handoff-timing:
+	@status=0; \
+	for corner in slow fast; do \
+	  libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	  test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=build/handoff_logs/timing_polecat_acq_eco_$${mode}_$$corner.log; \
+	    LEVEL=polecat_acq HANDOFF_FOLDER=polecat_acq_eco HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_KIT_LIBS="$$libs" sta -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	    grep '^handoff_timing' $$log || { echo "handoff_timing: polecat_acq_eco $$mode $$corner gave no figures, see $$log"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status

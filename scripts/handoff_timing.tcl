@@ -4,6 +4,8 @@ set level $::env(LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set folder build/handoff
+set label [expr {[info exists ::env(HANDOFF_FOLDER)] ? $::env(HANDOFF_FOLDER) : $level}]
+set views $folder/$label
 
 # Read the kit's cells and memories, the slice's own view at the top, and the level's netlist,
 # wires and constraints, all from the hand-off folder
@@ -11,7 +13,7 @@ set libs $::env(HANDOFF_KIT_LIBS)
 if {$level eq "polecat_acq"} {
   lappend libs $folder/acq_slice/acq_slice_$corner.lib
 }
-set inputs [list $folder/$level/$level.v $folder/$level/${level}_$corner.spef $folder/$level/${level}_$mode.sdc]
+set inputs [list $views/$level.v $views/${level}_$corner.spef $views/${level}_$mode.sdc]
 foreach path [concat $libs $inputs] {
   if {![file exists $path]} {
     puts "handoff_timing: $path is missing"
@@ -21,10 +23,10 @@ foreach path [concat $libs $inputs] {
 foreach lib $libs {
   read_liberty $lib
 }
-read_verilog $folder/$level/$level.v
+read_verilog $views/$level.v
 link_design $level
-read_spef $folder/$level/${level}_$corner.spef
-read_sdc $folder/$level/${level}_$mode.sdc
+read_spef $views/${level}_$corner.spef
+read_sdc $views/${level}_$mode.sdc
 
 # Find the worst path of one kind over every path group
 proc worst_path {delay} {
@@ -41,12 +43,12 @@ proc worst_path {delay} {
 # Report setup and hold
 foreach {kind delay} {setup max hold min} {
   lassign [worst_path $delay] slack endpoint
-  puts [format "handoff_timing: %s %s %s %s worst %.3f ns at %s" $level $mode $corner $kind $slack $endpoint]
+  puts [format "handoff_timing: %s %s %s %s worst %.3f ns at %s" $label $mode $corner $kind $slack $endpoint]
 }
 
 # Find the worst transition on data nets and on clock nets, each against the grade's limit for
 # its kind, and the pin that the timer's own check ranks worst against every limit it applies
-set channel [open $folder/$level/${level}_$mode.sdc]
+set channel [open $views/${level}_$mode.sdc]
 set sdc_text [read $channel]
 close $channel
 set limits [dict create]
@@ -78,9 +80,9 @@ foreach kind {data clock} {
   lassign [dict get $worst $kind] slew pin
   set net [get_nets -quiet -of_objects $pin]
   set name [expr {$net eq "" ? [get_full_name $pin] : [get_full_name $net]}]
-  puts [format "handoff_timing: %s %s %s %s transition worst %.3f ns on %s at %s, limit %s ns" $level $mode $corner \
+  puts [format "handoff_timing: %s %s %s %s transition worst %.3f ns on %s at %s, limit %s ns" $label $mode $corner \
     $kind $slew $name [get_full_name $pin] [dict get $limits $kind]]
 }
 report_check_types -max_slew -verbose -digits 3
-puts [format "handoff_timing: %s %s %s timer's worst transition slack %.3f ns against a limit of %.3f ns" $level $mode \
+puts [format "handoff_timing: %s %s %s timer's worst transition slack %.3f ns against a limit of %.3f ns" $label $mode \
   $corner [sta::max_slew_check_slack] [sta::max_slew_check_limit]]
