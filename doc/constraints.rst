@@ -313,6 +313,12 @@ The held data is bounded like the request or acknowledge that qualifies it. It
 therefore settles before the two synchronizer stages let the other domain take
 it.
 
+Release 1.2 adds snapshot bit 42 (STATUS[5]) as the spare flop
+``spare_11_13_dfrbp_1``, which keeps its own name. Its constraints, a patch
+of these that make applies to a copy, add that name to the snapshot's
+exception, and its sign-off configuration names it in the snapshot's crossing
+entry.
+
 
 Slice timing views
 ==================

@@ -4,13 +4,43 @@ polecat-acq hand-off
 
 You receive two hardened levels: ``polecat_acq``, the block that you place on
 the chip, with its four ``acq_slice`` instances inside, and ``acq_slice``
-alone, for its own timing and layout views. This is release 1.1. Every
-figure below comes from ``make signoff`` run from a clean checkout of commit
-``0584ccc`` (``runs/signoff_1_1.rst``), and the timing figures were read
-again from the hand-off views alone by ``make handoff`` in a fresh timing
-session. Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV and the 6% aging derate for setup, and at the fast corner
-(1.32 V, -40 C) for hold.
+alone, for its own timing and layout views. This is release 1.2: the top of
+release 1.1 with a change in its Metal1 to Metal3 and Via1 and Via2 alone
+(STATUS[5] ``gap``, ID version 0x02, STATUS[16] in step with the snapshot
+copy), and the slice as released. Every figure below comes from
+``make signoff`` run from a clean checkout of commit ``2c6b331``
+(``runs/eco_1_2.rst``), and the timing figures were read again from the
+hand-off views alone by ``make handoff`` in a fresh timing session. Timing is
+at the slow corner (1.08 V, 125 C) with 5% OCV and the 6% aging derate for
+setup, and at the fast corner (1.32 V, -40 C) for hold.
+
+Changed masks
+=============
+
+Only Metal1, Via1, Metal2, Via2 and Metal3 of ``polecat_acq`` differ from
+release 1.1. Via3 to TopMetal2 are equal to the release's on the GDS, shape
+for shape, and the cells, their places and sizes, the pins and the outline
+are unchanged (sign-off's frozen check against the release database: cells
+added, removed, moved and resized 0, 94 nets with new wiring). The slice's
+layout, LEF and Liberty are those of release 1.1. The top's LEF equals
+release 1.1's apart from the order of the supply pins, and its Liberty has
+the same pins and arcs, with the setup of the register port's inputs up to
+0.67 ns longer at the slow corner against the 20 ns register clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spare cells used by release 1.2
+     - Spare cells left
+   * - ``acq_slice``
+     - none
+     - 264 in each slice
+   * - ``polecat_acq``
+     - 37: 4 flops, 8 multiplexers, 2 NAND, 2 NOR, 2 inverters, 19 buffers
+     - 797
+
+The four new flops are on no scan chain.
 
 Timing
 ======
@@ -35,7 +65,7 @@ Timing
        from ``u_packer.write_data[6]``
    * - ``polecat_acq``
      - setup
-     - +0.437 ns
+     - +0.434 ns
      - func and capture, slow, ``u_combiner.stage7_hits[50]/D`` from
        ``u_combiner.unit_select[0]``
    * - ``polecat_acq``
@@ -150,14 +180,16 @@ Your grid's drop up to the block's TopMetal2 pins comes on top of it.
 
 Each slice carries 264 spare cells in 44 groups and the top 834 in 139
 groups, inverters, buffers, NAND, NOR, multiplexer and flop cells with their
-inputs tied low, for metal-only changes. *polecat-acq integration* gives
-their names and places.
+inputs tied low, for metal-only changes, of which release 1.2 uses 37 at the
+top. *polecat-acq integration* gives their names and places.
 
 Building the views
 ==================
 
 Run ``make signoff`` and then ``make handoff`` from a checkout with ``build/``
-linked to a folder of your own. The views of each level are then in
-``build/handoff/<level>/``, listed with their checksums in ``manifest.txt``.
-*polecat-acq integration* says what each view holds and how the grade is
-applied.
+linked to a folder of your own. The views of release 1.2's top are then in
+``build/handoff/polecat_acq_eco/`` (its files keep the cell name
+``polecat_acq``), the slice's in ``build/handoff/acq_slice/``, and release
+1.1's top, for comparison, in ``build/handoff/polecat_acq/``. Each folder
+lists its files with their checksums in ``manifest.txt``. *polecat-acq
+integration* says what each view holds and how the grade is applied.

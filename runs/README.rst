@@ -52,6 +52,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `signoff_1_1`_              acq_slice          sign-off   +0.251    0          +0.056     0         0      223,394 cells
 `signoff_1_1`_              polecat_acq        sign-off   +0.437    0          +0.114     0         0      722,474 cells
 `release_1_1`_              both levels        release    +0.251    0          +0.056     0         0      \-
+`eco_1_2`_                  polecat_acq_eco    sign-off   +0.434    0          +0.114     0         0      722,474 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -63,6 +64,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _outline_1_1: outline_1_1.rst
 .. _signoff_1_1: signoff_1_1.rst
 .. _release_1_1: release_1_1.rst
+.. _eco_1_2: eco_1_2.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst
@@ -96,3 +98,6 @@ synthesizes the slice alone at each trigger unit count, and
 ``make LEVEL=acq_slice level-check-floorplan CHECK_DEF=FILE`` checks another
 DEF of one level. Each stage keeps its log
 in ``build/<level>/logs`` and its timing report in ``build/<level>/reports``.
+``make eco-change`` makes the release 1.2 change on the top's final database
+and keeps its logs in ``build/polecat_acq_eco/logs``, with the plan of spares
+and nets in ``build/polecat_acq_eco/eco_plan.txt``.
