@@ -15,12 +15,6 @@ proc inst {name} {
   return $found
 }
 
-proc pin_net {inst_name pin} {
-  set iterm [[inst $inst_name] findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $inst_name/$pin has no net" }
-  return [$iterm getNet]
-}
-
 # The flop of a register, whose name the synthesis extends after a dollar sign
 proc flop_of {register} {
   set key "[string map {[ \\[ ] \\]} $register]\$"
@@ -473,9 +467,8 @@ set weak_leg [expr {120 * $dbu}]
 set buffer_leg [expr {400 * $dbu}]
 set leg_count 0
 
-proc move_sinks {net sinks buffer purpose} {
+proc move_sinks {net sinks buffer} {
   set driven [new_net eco_leg_[incr ::leg_count]]
-  set names {}
   foreach iterm $sinks {
     set cell [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
@@ -484,7 +477,6 @@ proc move_sinks {net sinks buffer purpose} {
       set pins [dict get $::gained [$net getName]]
       dict set ::gained [$net getName] [lsearch -all -inline -not -exact $pins "[$cell getName]/$pin"]
     }
-    lappend names "[$cell getName]/$pin"
   }
   join_pin $buffer A $net
   join_pin $buffer X $driven
@@ -515,7 +507,7 @@ proc finish_leg {buffer sink} {
   set to [pin_centre $sink]
   set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
   set second [take_spare buf_2 $middle "second buffer, [um $length] um to [[$sink getInst] getName]"]
-  move_sinks [$sink getNet] [list $sink] $second "second buffer"
+  move_sinks [$sink getNet] [list $sink] $second
 }
 
 set by_net {}
@@ -535,7 +527,7 @@ dict for {name sinks} $by_net {
     }
     if {[llength $far] == 0} { continue }
     set buffer [take_spare buf_2 [pin_centre $from] "buffer on $name, [llength $far] far sinks"]
-    move_sinks $net $far $buffer "buffer"
+    move_sinks $net $far $buffer
     foreach iterm $far { finish_leg $buffer $iterm }
   } else {
     foreach iterm $sinks {
@@ -543,7 +535,7 @@ dict for {name sinks} $by_net {
       set length [distance [pin_centre $tap] [pin_centre $iterm]]
       if {$length <= $weak_leg} { continue }
       set buffer [take_spare buf_2 [pin_centre $tap] "buffer on $name at [[$tap getInst] getName], [um $length] um to [[$iterm getInst] getName]"]
-      move_sinks $net [list $iterm] $buffer "buffer"
+      move_sinks $net [list $iterm] $buffer
       finish_leg $buffer $iterm
     }
   }

@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Splice the wiring of the change's routing session into the patched DEF.
+"""Splice of the change's wiring into the patched DEF"""
 
-Every net of the plan takes the routing session's wiring in place of its own. A net marked
-`branch` kept its released wiring in that session, and each of its released segments and vias
-must be found again there. The router drops a released patch where a branch makes it
-redundant, and such a patch is put back, so that no released shape goes. Every other net is
-copied unchanged.
-"""
 import re
 import sys
 
@@ -143,7 +137,9 @@ missing = [name for name in route_nets | branch_nets if name not in entries or n
 if missing:
     sys.exit(f"splice: nets of the plan missing from a DEF: {missing}")
 
-# Replace or extend the wiring of each net of the plan
+# Take the routing session's wiring for each net of the plan. A joined net kept its released
+# wiring there, and each released segment and via must be found again; the router drops a
+# released patch where a branch makes it redundant, and such a patch is put back.
 paths = 0
 kept = 0
 restored = 0

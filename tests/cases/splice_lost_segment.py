@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
-"""A copy of the change's routed DEF in which one joined net lost a released segment.
+"""Routed DEF of the change with one released segment lost"""
 
-Arguments: the patched DEF, the routed DEF, the plan, the output DEF. The joined net is the
-plan's first branch, and the segment is the first two-point path of its released wiring.
-"""
 import sys
 
+# Drop the first two-point path of the plan's first joined net
 patched, routed, plan, out = sys.argv[1:5]
 name = next(line.split()[1] for line in open(plan) if line.startswith("branch "))
 before = open(patched).read()
