@@ -55,7 +55,7 @@ release 1.1 (`runs/signoff_1_1.rst`), to the last digit.
 | Equivalence | every netlist proved | synthesized and routed netlists of both levels, and the changed top's routed netlist against the patched RTL, proved with every x of the RTL free | `make equivalence`, `make equivalence-final`, `make eco-equivalence` |
 | Cells | about 132,000 as placed | 104,733 placed (15,286 per slice, 43,589 top, spare cells included) | sign-off `placement` |
 | Power | reported | 152.8 mW, one-channel workload (release 1.1: 152.7 mW) | sign-off `power` |
-| CI | aims at 30 minutes | 21 min 54 s (1,314 s) on a clean clone of `71cf292` with an empty HOME on a quiet machine, 13 steps passed | `.ci/run` on a clean clone |
+| CI | aims at 30 minutes | 24 min 52 s (1,492 s) on a clean clone of `c0d85cb` with an empty HOME on a quiet machine, 16 steps passed; the change's bench, layout with its layer comparison, and proof take 268 s of it | `.ci/run` on a clean clone |
 
 ## Closed and open
 
@@ -132,8 +132,8 @@ die stays well under 7 mm2.
 Release 1.2 is the commit that adds this section. Its figures come from the
 layouts that `make signoff` built from a clean checkout of commit `2c6b331`;
 later commits add the hand-off of the changed top, which `make handoff`
-writes (`build/handoff/polecat_acq_eco/`), and documents and records, and
-change no layout. `signoff run --release` on `signoff/polecat_acq_eco.toml`
+writes (`build/handoff/polecat_acq_eco/`), documents and records, and tidy two
+scripts, and change no layout (the change's DEF is the same line for line). `signoff run --release` on `signoff/polecat_acq_eco.toml`
 gave SIGNOFF PASS on the same layouts, with 32 checks passed and the
 recorded figures held (`runs/eco_1_2.rst`). The frozen sources (`rtl/`, `tb/`, `model/`, `flow/`,
 `constraints/`) are those of release 1.1, so `make gds` in this checkout
