@@ -19,6 +19,7 @@ metal-only change of the top on its spare cells: only Metal1 to Metal3 and
 Via1 and Via2 differ from release 1.1, and no cell is added, removed, moved or
 resized. The slice is as released. Release 1.1 put the design into a die of
 3,059.04 x 1,530.90 um (4.68 mm2, against 6.12 mm2 in release 1.0).
+
 All three sign-off configurations, the slice, the top as released and the
 changed top (`polecat_acq_eco`), give **SIGNOFF PASS** in the whole sign-off
 runs of `make signoff` from a clean checkout, every own check of that run
