@@ -7,6 +7,13 @@ SHELL   := /bin/bash
 include tools/tools.mk
 include flow/settings.mk
 
+# Sample clock grades. Every layout is built at the fast grade, and both grades are signed off
+# on it. The constraints read the grade's period from the design description in GRADE_DESIGN.
+GRADE       ?= fast
+grade_design = designs/$(1)$(if $(filter fast,$(2)),_175).json
+GRADE_DESIGN = $(call grade_design,$(or $(LEVEL),polecat_acq),$(GRADE))
+export GRADE_DESIGN
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place cts route eco final gds abstract images check-floorplan equivalence equivalence-final early ci clean \
   trigger-units FORCE
@@ -51,14 +58,12 @@ bench:
 bench-long:
 	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
 
-# Every level from the sources to GDS, and the release 1.2 change on the top, then the sign-off
-# command on the slice, the top as released and the changed top, which records its figures in
-# runs/signoff.csv, and the project's own checks of each
+# Every level from the sources to GDS, then the sign-off command on each level at both grades,
+# which records its figures in runs/signoff.csv, and the project's own checks
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_LEVELS := $(LEVELS) polecat_acq_eco
+SIGNOFF_LEVELS := acq_slice acq_slice_175 polecat_acq polecat_acq_175
 signoff: gds
-	@$(MAKE) --no-print-directory eco-change
 	@mkdir -p build/signoff_runs; status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff_runs/$$level > build/signoff_runs/$$level.log 2>&1; \
@@ -66,8 +71,7 @@ signoff: gds
 	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || { status=1; failed="$$failed sign-off:$$level"; }; \
 	done; \
 	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench bench-long equivalence \
-	  equivalence-final eco-bench eco-layers eco-equivalence eco-fourstate eco-scan-sim eco-check-trunks eco-check-skew \
-	  eco-flat-timing; do \
+	  equivalence-final; do \
 	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	python3 scripts/check_flow.py || { status=1; failed="$$failed flow-results"; }; \
@@ -121,7 +125,7 @@ SLICE_INPUTS :=
 BLOCK_GDS    :=
 endif
 
-CONSTRAINTS := $(wildcard constraints/$(LEVEL)/*.sdc) $(GRADE_SDC)
+CONSTRAINTS := $(wildcard constraints/$(LEVEL)/*.sdc) constraints/sample_grade.sdc $(GRADE_DESIGN) $(GRADE_SDC)
 
 export LEVEL THREADS SDC_READ_DIRS TECH_LEF CELL_LEF MACRO_LEFS LIBS_SLOW LIBS_TYP LIBS_FAST PLATFORM_DIR FLOW_SDC
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_MASTER
@@ -345,7 +349,13 @@ level-gds: $(B)/6_final.gds
 level-abstract: $(B)/abstract/acq_slice.lef
 level-images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
 level-check-floorplan: $(B)/3_place.def
-	@CHECK_DEF=$(or $(CHECK_DEF),$<) LEVEL_LIMITS=signoff/$(LEVEL).limits.toml openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+	@CHECK_DEF=$(or $(CHECK_DEF),$<) LEVEL_LIMITS=signoff/$(LEVEL).limits.toml PIN_PLACES=$(PIN_PLACES) \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+
+# Write the list of the level's pin places from a routed database, by default the last built
+level-pin-places:
+	@PIN_DEF=$(or $(PIN_DEF),$(B)/6_final.def) PIN_PLACES=$(PIN_PLACES) PIN_SOURCE="$(PIN_SOURCE)" \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/pin_places.tcl
 
 # Nets across the cut lines of a placed level, against the router's capacity there
 CUT_STAGE ?= 3_place
@@ -402,13 +412,12 @@ $(B)/3_place.v: $(B)/3_place.odb flow/netlist.tcl
 endif
 
 # Hand-off views of every level, then each level timed from them alone in a fresh session at
-# the slow and fast corners in every mode, and then the same for the release 1.2 change
+# the slow and fast corners in every mode
 .PHONY: handoff
 HANDOFF_MODES := func shift capture
 handoff: gds abstract
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-handoff || exit 1; done
 	@$(MAKE) --no-print-directory handoff-timing
-	@$(MAKE) --no-print-directory eco-handoff
 
 .PHONY: handoff-timing
 handoff-timing:
@@ -499,6 +508,3 @@ level-flat-parasitics:
 	$(foreach corner,$(CORNERS),$(call scale_wire_cap,build/flat_timing/$(LEVEL).spef,$(corner),build/flat_timing/$(LEVEL)_$(corner).spef))
 endif
 
-
-# Release 1.2
-include eco/eco.mk

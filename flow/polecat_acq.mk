@@ -24,6 +24,8 @@ PINS_SOUTH_CENTRE   := clk_sample rst_sample_n
 PINS_NORTH          := trig_valid trig_position* trig_timestamp* rd_valid rd_last rd_ready rd_data*
 PINS_WEST           := clk_reg rst_reg_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
 PINS_EAST           := scan_en test_mode scan_in* scan_out*
+# Pin places of release 1.1, which every later layout keeps
+PIN_PLACES          := flow/polecat_acq_pins.txt
 
 # Power grid
 PDN_STRAP_PITCH := 75.6

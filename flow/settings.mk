@@ -16,9 +16,10 @@ SRAM_LIB_TYP  := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
 CORNERS       := slow typ fast
 
-# Constraints, which read the grade and the sign-off helper
+# Constraints, which read the long-life grade, the sample grade's design description and the
+# sign-off helper
 GRADE_SDC     := build/grade/grade.sdc
-SDC_READ_DIRS := /opt/signoff build/grade
+SDC_READ_DIRS := /opt/signoff build/grade constraints designs
 
 # Synthesis
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* \

@@ -59,6 +59,7 @@ module polecat_acq import acq_pkg::*; (
   logic [2:0] seq_state;
   logic [5:0] seg_done;
   logic       step_error;
+  logic       gap;
 
   // Samples to the slices
   logic [3:0][127:0] smp_data;
@@ -167,7 +168,8 @@ module polecat_acq import acq_pkg::*; (
     .loading     (),
     .seq_state   (seq_state),
     .seg_done    (seg_done),
-    .step_error  (step_error)
+    .step_error  (step_error),
+    .gap         (gap)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -390,6 +392,7 @@ module polecat_acq import acq_pkg::*; (
     .seq_state      (seq_state),
     .seg_done       (seg_done),
     .step_error     (step_error),
+    .gap            (gap),
     .seq_wait       (seq_wait),
     .seq_segment    (seq_segment),
     .seq_restart    (seq_restart),
@@ -410,6 +413,8 @@ module polecat_acq import acq_pkg::*; (
     .ring_count     (ring_count),
     .ring_wrapped   (ring_wrapped),
     .ring_stopped   (ring_stopped),
+    // Slice 1's valid stands for all four slices, which take one valid and run in step
+    .summary_valid  (tu_valid[1]),
     .ctl_arm        (ctl_arm),
     .ctl_segment    (ctl_segment),
     .ctl_freeze     (ctl_freeze),

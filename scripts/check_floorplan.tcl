@@ -248,6 +248,52 @@ if {$level eq "acq_slice"} {
   check_side "scan ports" $east right $die_y0 $die_y1
   set listed [concat $listed $north $west $east]
 }
+# Hold the top's signal pins to the places of the committed list, so that the part keeps its
+# place in the chip's floorplan
+if {$level eq "polecat_acq"} {
+  set channel [open $::env(PIN_PLACES)]
+  set expected {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend expected $line
+    }
+  }
+  close $channel
+  set actual {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach pin_box [$pin getBoxes] {
+        lappend actual [format "%s %s %.3f %.3f %.3f %.3f" [$bterm getName] [[$pin_box getTechLayer] getName] \
+          [um [$pin_box xMin]] [um [$pin_box yMin]] [um [$pin_box xMax]] [um [$pin_box yMax]]]
+      }
+    }
+  }
+  array set listed_place {}
+  foreach line $expected {
+    set listed_place($line) 1
+  }
+  array set actual_place {}
+  set moved {}
+  foreach line [lsort $actual] {
+    set actual_place($line) 1
+    if {![info exists listed_place($line)]} {
+      lappend moved [lindex $line 0]
+    }
+  }
+  set missing {}
+  foreach line $expected {
+    if {![info exists actual_place($line)]} {
+      lappend missing [lindex $line 0]
+    }
+  }
+  check [expr {[llength $expected] > 0 && [llength $moved] == 0 && [llength $missing] == 0}] \
+    "pin places as listed in [file tail $::env(PIN_PLACES)]" \
+    "[llength $actual] pins, [llength $expected] listed, [llength $moved] off the list: [lrange $moved 0 4], [llength $missing] listed places empty: [lrange $missing 0 4]"
+}
+
 set others {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $listed [$bterm getName]] < 0} {

@@ -61,14 +61,6 @@ step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 step "bench with bound checks and fault run" make --no-print-directory THREADS="$threads" bench
 
-# Release 1.2: the patched bench, the change on the released top with its layer comparison,
-# and the proof of the changed netlist against the patched RTL
-step "change bench" make --no-print-directory THREADS="$threads" eco-bench
-step "change layout and layers" make --no-print-directory THREADS="$threads" eco-layers
-step "equivalence, changed top" bash -c "make --no-print-directory THREADS=$threads EQUIV_WALL_S=${EQUIV_WALL_S:-900} eco-equivalence \
-  > build/ci/equivalence_changed_top.log 2>&1; status=\$?; tail -3 build/ci/equivalence_changed_top.log; \
-  [ \$status -eq 0 ] && grep -q '^equivalence: polecat_acq PASS' build/ci/equivalence_changed_top.log"
-
 # Constraints and taps on each placed level
 for level in acq_slice polecat_acq; do
   step "early $level" signoff_step "$level" "build/ci/early_$level" --early "build/$level/3_place.def"

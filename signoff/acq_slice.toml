@@ -12,14 +12,17 @@ gds = "build/acq_slice/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_slice/func.sdc"]
+vars = { GRADE_DESIGN = "designs/acq_slice.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/acq_slice/shift.sdc"]
+vars = { GRADE_DESIGN = "designs/acq_slice.json" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/acq_slice/capture.sdc"]
+vars = { GRADE_DESIGN = "designs/acq_slice.json" }
 
 # Port budgets of the slice boundary, with the top's side taking the rest of the period
 # less a fifth for the wire between them.

@@ -12,14 +12,17 @@ gds = "build/polecat_acq/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/polecat_acq/func.sdc"]
+vars = { GRADE_DESIGN = "designs/polecat_acq.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/polecat_acq/shift.sdc"]
+vars = { GRADE_DESIGN = "designs/polecat_acq.json" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/polecat_acq/capture.sdc"]
+vars = { GRADE_DESIGN = "designs/polecat_acq.json" }
 
 # Hardened slice, placed four times; the ring memories inside it stand in the included limits
 [[macro]]
@@ -27,6 +30,8 @@ name = "acq_slice"
 lef = "build/acq_slice/abstract/acq_slice.lef"
 gds = "build/acq_slice/6_final.gds"
 lib = { slow = "build/acq_slice/abstract/acq_slice_slow.lib", typical = "build/acq_slice/abstract/acq_slice_typ.lib", fast = "build/acq_slice/abstract/acq_slice_fast.lib" }
+# The slice run of the same grade, so that the top counts the slices' power at its own clock
+report = "build/signoff_runs/acq_slice/report.json"
 
 # Resets
 [[crossing]]

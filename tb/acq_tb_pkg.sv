@@ -59,6 +59,11 @@ package acq_tb_pkg;
   localparam logic [15:0] REG_EFFECTIVE = 16'h00B;
   localparam logic [15:0] REG_CLAMPS = 16'h00C;
 
+  // ID of release 1.2
+  function automatic logic [31:0] id_value();
+    return {16'h5043, 8'h02, 8'(acq_pkg::TRIGGER_UNITS)};
+  endfunction
+
   localparam int CMD_APPLY = 1;
   localparam int CMD_ARM = 2;
   localparam int CMD_ABORT = 4;
@@ -252,6 +257,77 @@ package acq_tb_pkg;
 
   int ready_mode = READY_HIGH;
   int ready_percent = 50;
+
+  // Gap flag bookkeeping. STATUS[5] may read 1 only after an invalid clock at a pin cycle at or
+  // after gap_window_start, which an ARM sets and a sample reset clears (-1).
+  bit     invalid_driven;
+  longint last_invalid_cycle;
+  longint gap_window_start = -1;
+  bit     command_had_arm;
+  longint command_request;
+  int     gap_reads_checked;
+  int     in_reset_reads_checked;
+
+  // ARM arrival at the sequencer, from the bound check when it is built in
+  bit              arm_arrival_watched;
+  int              arm_arrivals;
+  longint unsigned arm_arrival_cycle;
+
+  // Last sample reset at the pin, for the snapshot that the register domain still holds
+  realtime sample_reset_start = -1.0;
+  realtime sample_reset_end = -1.0;
+  bit      sample_reset_active;
+  bit      sample_reset_shown;
+  bit      stale_flag_allowed;
+
+  // Snapshot age bound, nine register clocks and six sample clocks
+  function automatic realtime snapshot_age_bound();
+    return (9 * 20.0 + 6 * period_ns) * 1ns;
+  endfunction
+
+  function automatic bit gap_flag_allowed();
+    return gap_window_start >= 0 && invalid_driven && last_invalid_cycle >= gap_window_start;
+  endfunction
+
+  // Note a sample reset at the pin. Until the register domain shows it, reads may return the
+  // snapshot from before it, and with it a flag that was allowed then.
+  function automatic void note_sample_reset_start();
+    stale_flag_allowed = gap_flag_allowed() ||
+                         (stale_flag_allowed && !sample_reset_shown &&
+                          (sample_reset_active || $realtime <= sample_reset_end + snapshot_age_bound()));
+    sample_reset_start = $realtime;
+    sample_reset_active = 1'b1;
+    sample_reset_shown = 1'b0;
+    gap_window_start = -1;
+  endfunction
+
+  function automatic void note_sample_reset_end();
+    sample_reset_end = $realtime;
+    sample_reset_active = 1'b0;
+  endfunction
+
+  // Check a STATUS read taken at a register clock edge. While STATUS[16] is set the rest reads 0.
+  // A flag from before a sample reset may stay only until the register domain shows the reset,
+  // or, for a reset that it never shows, until the first snapshot taken after the reset.
+  function automatic void check_gap_flag(logic [31:0] status, realtime taken);
+    bit after_reset;
+    gap_reads_checked++;
+    after_reset = sample_reset_start >= 0 && taken >= sample_reset_start;
+    if (status[16]) begin
+      in_reset_reads_checked++;
+      if (after_reset) sample_reset_shown = 1'b1;
+      if (status != 32'h00010000) begin
+        fail($sformatf("STATUS 0x%08h shows the sample domain in reset, yet is not 0 apart from bit 16", status));
+      end
+    end else if (status[5] && !gap_flag_allowed()) begin
+      if (!stale_flag_allowed || (after_reset && sample_reset_shown)) begin
+        fail($sformatf("STATUS 0x%08h shows the gap flag with no invalid clock since the last ARM taken", status));
+      end else if (after_reset && !sample_reset_active && taken > sample_reset_end + snapshot_age_bound()) begin
+        fail($sformatf("STATUS 0x%08h still shows the gap flag from before a sample reset %0.1f ns after the reset ended, beyond the snapshot age bound of %0.1f ns",
+                       status, (taken - sample_reset_end) / 1ns, snapshot_age_bound() / 1ns));
+      end
+    end
+  endfunction
 
   // Timestamp zero cycle, set at each sample-domain reset release
   longint unsigned timestamp_zero;

@@ -55,6 +55,10 @@ module adc_driver
 
     // Record what is at the pins in this cycle
     if (frame.tag != 0) tag_cycle[frame.tag] = cycle;
+    if (frame.valid != 4'hf) begin
+      invalid_driven = 1'b1;
+      last_invalid_cycle = longint'(cycle);
+    end
     if (frame.valid == 4'hf) begin
       triggers.step(history.count(), frame.data);
       history.add(frame.data, cycle);

@@ -162,6 +162,7 @@ module polecat_acq_tb;
                      arms_checked, arm_clocks_checked, ring_reads_checked, resets_checked, snapshots_checked));
     end
     note($sformatf("%0d triggers checked, %0d valid clocks driven", triggers_checked, history.count()));
+    note($sformatf("%0d STATUS reads checked for a gap flag without an invalid clock", gap_reads_checked));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

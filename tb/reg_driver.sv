@@ -15,6 +15,10 @@ package reg_driver_pkg;
     // Register clocks from the first cycle of reg_req to the cycle of reg_ack
     int delay;
 
+    // Register clock edge at which the port took the read data of the last access
+    realtime         taken_time;
+    longint unsigned taken_reg_cycle;
+
     function new(virtual acq_tb_if pins);
       this.pins = pins;
     endfunction
@@ -23,6 +27,7 @@ package reg_driver_pkg;
     task access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                 output logic [31:0] rdata, output bit done);
       int waited;
+      realtime edge_time;
       @(posedge pins.clk_reg);
       pins.reg_req <= 1'b1;
       pins.reg_write <= write;
@@ -33,14 +38,20 @@ package reg_driver_pkg;
       waited = 0;
       done = 0;
       rdata = '0;
+      edge_time = $realtime;
       forever begin
         @(posedge pins.clk_reg);
         if (pins.reg_ack && pins.reg_req) begin
           rdata = pins.reg_rdata;
           done = 1;
           delay = waited;
+
+          // The acknowledge and its data were registered at the edge before this one
+          taken_time = edge_time;
+          taken_reg_cycle = reg_cycle - 1;
           break;
         end
+        edge_time = $realtime;
         if (!pins.rst_reg_n && waited > 0) break;
         waited++;
         if (waited > 4000) begin
@@ -49,6 +60,16 @@ package reg_driver_pkg;
         end
       end
       ack_cycle = cycle;
+
+      // Follow the ARMs for the gap flag, and check every STATUS read against them
+      if (done && write && address == REG_COMMAND) begin
+        command_had_arm = wdata[1];
+        command_request = longint'(request_cycle);
+        if (wdata[1] && gap_window_start < 0) gap_window_start = command_request - 1;
+      end
+      if (done && !write && address == REG_RESULT && rdata[1] && command_had_arm) gap_window_start = command_request - 1;
+      if (done && !write && address == REG_STATUS) check_gap_flag(rdata, taken_time);
+
       pins.reg_req <= 1'b0;
       pins.reg_write <= 1'b0;
       @(posedge pins.clk_reg);

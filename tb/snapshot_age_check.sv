@@ -1,4 +1,4 @@
-// Status snapshot age check
+// Status snapshot age and ARM arrival checks
 
 module snapshot_age_check
   import acq_tb_pkg::*;
@@ -70,3 +70,28 @@ module snapshot_age_check
 endmodule
 
 bind acq_config snapshot_age_check u_snapshot_age (.*);
+
+// ARM arrival at the sequencer
+
+module arm_arrival_check
+  import acq_tb_pkg::*;
+(
+  input logic       clk_sample,
+  input logic       rst_n,
+  input logic       cmd_arm,
+  input logic [2:0] seq_state
+);
+
+  initial arm_arrival_watched = 1'b1;
+
+  // Note cycle a of each ARM taken, which the edge that ends cycle a samples
+  always @(posedge clk_sample) begin
+    if (rst_n && cmd_arm && seq_state == 3'd0) begin
+      arm_arrival_cycle = cycle - 1;
+      arm_arrivals++;
+    end
+  end
+
+endmodule
+
+bind acq_sequencer arm_arrival_check u_arm_arrival (.*);

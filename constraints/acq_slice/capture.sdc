@@ -1,8 +1,9 @@
 # acq_slice scan capture mode
 
 set timing_mode capture
-set sample_period 6.45
 set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder .. sample_grade.sdc]
+set sample_period $grade_period
 source [file join $sdc_folder clocks.sdc]
 
 # Capture at speed, with the scan muxes taking functional data and test mode holding the

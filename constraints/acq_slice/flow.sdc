@@ -1,8 +1,9 @@
 # acq_slice layout constraints
 
 set timing_mode flow
-set sample_period 6.45
 set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder .. sample_grade.sdc]
+set sample_period $grade_period
 source [file join $sdc_folder clocks.sdc]
 source [file join $sdc_folder ports.sdc]
 

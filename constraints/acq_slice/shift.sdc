@@ -1,8 +1,9 @@
 # acq_slice scan shift mode
 
 set timing_mode shift
-set sample_period 40.0
 set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder .. sample_grade.sdc]
+set sample_period 40.0
 source [file join $sdc_folder clocks.sdc]
 
 # Shift the chains at 25 MHz with scan enabled and test mode holding the clock gates open

@@ -1,9 +1,10 @@
 # polecat_acq scan capture mode
 
 set timing_mode capture
-set sample_period 6.45
-set register_period 20.0
 set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder .. sample_grade.sdc]
+set sample_period $grade_period
+set register_period 20.0
 source [file join $sdc_folder clocks.sdc]
 
 # Capture at speed, with the scan muxes taking functional data and test mode holding the

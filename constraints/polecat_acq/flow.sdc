@@ -1,9 +1,10 @@
 # polecat_acq layout constraints
 
 set timing_mode flow
-set sample_period 6.45
-set register_period 20.0
 set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder .. sample_grade.sdc]
+set sample_period $grade_period
+set register_period 20.0
 source [file join $sdc_folder clocks.sdc]
 source [file join $sdc_folder ports.sdc]
 source [file join $sdc_folder crossings.sdc]

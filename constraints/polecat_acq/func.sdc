@@ -1,9 +1,10 @@
 # polecat_acq functional mode
 
 set timing_mode func
-set sample_period 6.45
-set register_period 20.0
 set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder .. sample_grade.sdc]
+set sample_period $grade_period
+set register_period 20.0
 source [file join $sdc_folder clocks.sdc]
 
 # Hold scan and test off, because normal operation never uses them

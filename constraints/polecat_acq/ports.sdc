@@ -55,6 +55,7 @@ port_budget input $register_arrival $scan_register_delay [get_ports "scan_in\[$r
 port_budget output $register_arrival $scan_register_delay [get_ports "scan_out\[$register_chain\]"]
 
 # Both resets assert at once and release through their synchronizers (or straight from the
-# port in test mode), so bound each raw port to one sample period and skip removal.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_sample_n rst_reg_n}]
+# port in test mode), so bound each raw port to one functional sample period of the grade, in
+# every mode, and skip removal.
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {rst_sample_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_sample_n rst_reg_n}]

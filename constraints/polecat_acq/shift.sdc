@@ -1,9 +1,10 @@
 # polecat_acq scan shift mode
 
 set timing_mode shift
+set sdc_folder [file dirname [info script]]
+source [file join $sdc_folder .. sample_grade.sdc]
 set sample_period 40.0
 set register_period 40.0
-set sdc_folder [file dirname [info script]]
 source [file join $sdc_folder clocks.sdc]
 
 # Shift the chains at 25 MHz with scan enabled and test mode holding the clock gates open

@@ -37,7 +37,8 @@ module acq_config import acq_pkg::*; (
   output logic loading,
   input  logic [2:0] seq_state,
   input  logic [5:0] seg_done,
-  input  logic step_error
+  input  logic step_error,
+  input  logic gap
 );
 
   logic        cmd_req;
@@ -50,7 +51,7 @@ module acq_config import acq_pkg::*; (
   logic        status_req_sample;
   logic        status_ack;
   logic        status_ack_reg;
-  logic [41:0] status_snapshot;
+  logic [42:0] status_snapshot;
 
   logic [1:0]  shadow_chan_mode;
   logic [1:0]  shadow_format;
@@ -195,7 +196,8 @@ module acq_config import acq_pkg::*; (
     .loading            (loading),
     .seq_state          (seq_state),
     .seg_done           (seg_done),
-    .step_error         (step_error)
+    .step_error         (step_error),
+    .gap                (gap)
   );
 
 endmodule

@@ -14,6 +14,7 @@ module acq_sequencer (
   output logic [2:0]       seq_state,
   output logic [5:0]       seg_done,
   output logic             step_error,
+  output logic             gap,
 
   // Trigger combiner
   output logic             seq_wait,
@@ -40,6 +41,7 @@ module acq_sequencer (
   input  logic [3:0][15:0] ring_count,
   input  logic [3:0]       ring_wrapped,
   input  logic [3:0]       ring_stopped,
+  input  logic             summary_valid,
 
   // Slice control, one register per slice
   output logic [3:0]       ctl_arm,
@@ -213,6 +215,19 @@ module acq_sequencer (
       step_error <= 1'b0;
     end else if (step_mismatch) begin
       step_error <= 1'b1;
+    end
+  end
+
+  // Note an invalid clock that reached the recording rings, until the next arm. The
+  // clear spans the same four cycles as the step error's, so that clocks that reached
+  // the rings before the arm are not counted.
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      gap <= 1'b0;
+    end else if (arm_first | (|arm_flight)) begin
+      gap <= 1'b0;
+    end else if (!summary_valid & !ring_stopped[1]) begin
+      gap <= 1'b1;
     end
   end
 

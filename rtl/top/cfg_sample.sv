@@ -15,7 +15,7 @@ module cfg_sample import acq_pkg::*; (
   // status handshake
   input  logic status_req,
   output logic status_ack,
-  output logic [41:0] status_snapshot,
+  output logic [42:0] status_snapshot,
 
   // shadow registers, still while cmd_req is high
   input  logic [1:0] shadow_chan_mode,
@@ -49,7 +49,8 @@ module cfg_sample import acq_pkg::*; (
   output logic loading,
   input  logic [2:0] seq_state,
   input  logic [5:0] seg_done,
-  input  logic step_error
+  input  logic step_error,
+  input  logic gap
 );
 
   localparam logic [2:0] STATE_IDLE    = 3'd0;
@@ -311,10 +312,10 @@ module cfg_sample import acq_pkg::*; (
 
   // Answer the status handshake
   logic [2:0]  status_state;
-  logic [41:0] status_live;
+  logic [42:0] status_live;
 
   assign status_state = loading ? STATE_LOADING : seq_state;
-  assign status_live  = {clamps, decimation, seg_log2, posttrigger, pretrigger,
+  assign status_live  = {gap, clamps, decimation, seg_log2, posttrigger, pretrigger,
                          seg_done, step_error, loaded, status_state};
 
   always_ff @(posedge clk or negedge rst_n) begin

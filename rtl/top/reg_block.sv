@@ -23,7 +23,7 @@ module reg_block import acq_pkg::*; (
   // status handshake
   output logic status_req,
   input  logic status_ack,
-  input  logic [41:0] status_snapshot,
+  input  logic [42:0] status_snapshot,
 
   // shadow registers
   output logic [1:0] shadow_chan_mode,
@@ -47,12 +47,12 @@ module reg_block import acq_pkg::*; (
   localparam logic [15:0] ADDR_EFFECTIVE = 16'h00B;
   localparam logic [15:0] ADDR_CLAMPS    = 16'h00C;
 
-  localparam logic [31:0] ID_VALUE = {16'h5043, 8'h01, 8'(TRIGGER_UNITS)};
+  localparam logic [31:0] ID_VALUE = {16'h5043, 8'h02, 8'(TRIGGER_UNITS)};
   localparam logic [31:0] RESULT_IN_RESET = 32'h0001_0000;
   localparam logic [3:0] RELOAD_BITS = 4'b1001;
 
   // Snapshot of a sample domain just out of reset (pretrigger 128, posttrigger 127)
-  localparam logic [41:0] SNAPSHOT_IN_RESET = {6'd0, 5'd0, 4'd0, 8'd127, 8'd128, 11'd0};
+  localparam logic [42:0] SNAPSHOT_IN_RESET = {1'b0, 6'd0, 5'd0, 4'd0, 8'd127, 8'd128, 11'd0};
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -65,7 +65,7 @@ module reg_block import acq_pkg::*; (
   logic        restore;
   logic        reload_pending;
   logic [31:0] result;
-  logic [41:0] status_copy;
+  logic [42:0] status_copy;
   logic        status_known;
   logic [31:0] read_data;
 
@@ -103,6 +103,18 @@ module reg_block import acq_pkg::*; (
       running <= 1'b0;
     end else begin
       running <= 1'b1;
+    end
+  end
+
+  // Delay the view of the sample domain's reset by one cycle, so that STATUS[16] changes in
+  // the same cycle as the snapshot copy it goes with
+  logic sample_up_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_up_seen <= 1'b0;
+    end else begin
+      sample_up_seen <= sample_up;
     end
   end
 
@@ -287,7 +299,8 @@ module reg_block import acq_pkg::*; (
                                    1'b0, shadow_source.b_unit, 2'd0, shadow_source.b_channel,
                                    1'b0, shadow_source.a_unit, 2'd0, shadow_source.a_channel};
       ADDR_RESULT:    read_data = result;
-      ADDR_STATUS:    read_data = {15'd0, !sample_up, 2'd0, status_copy[10:5], 3'd0, status_copy[4:0]};
+      ADDR_STATUS:    read_data = {15'd0, !sample_up_seen, 2'd0, status_copy[10:5],
+                                   2'd0, status_copy[42], status_copy[4:0]};
       ADDR_EFFECTIVE: read_data = {3'd0, status_copy[35:31], 4'd0, status_copy[30:27],
                                    status_copy[26:19], status_copy[18:11]};
       ADDR_CLAMPS:    read_data = {26'd0, status_copy[41:36]};

@@ -16,7 +16,7 @@ module polecat_acq_fourstate_tb;
   localparam logic [15:0] ADDR_RESULT   = 16'h009;
   localparam logic [15:0] ADDR_STATUS   = 16'h00A;
   localparam logic [15:0] ADDR_TRIGGER  = 16'h101;
-  localparam logic [31:0] ID_VALUE      = {16'h5043, 8'h01, 8'(acq_pkg::TRIGGER_UNITS)};
+  localparam logic [31:0] ID_VALUE      = {16'h5043, 8'h02, 8'(acq_pkg::TRIGGER_UNITS)};
 
   // Record of 2 + 1 + 6 words, one header beat and four beats a word
   localparam int PRETRIGGER  = 2;
@@ -215,6 +215,7 @@ module polecat_acq_fourstate_tb;
     // Wait for the reload, and read the identity
     wait_status(3'd0, 40, status);
     result(status[3] === 1'b1, "configuration loaded after reset", $sformatf("STATUS 0x%08h", status));
+    result(status[5] === 1'b0, "gap flag clear after reset", $sformatf("STATUS 0x%08h", status));
     access(1'b0, ADDR_ID, '0, data);
     result(data === ID_VALUE, "ID register", $sformatf("0x%08h", data));
 

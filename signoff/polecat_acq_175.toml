@@ -1,25 +1,28 @@
-# polecat_acq_eco: release 1.2, the metal-only change on the top's spare cells
+# polecat_acq_175: implementation settings for sign-off at the fast grade
 
-include = "signoff/polecat_acq.limits.toml"
-design = "designs/polecat_acq_eco.json"
+include = "signoff/polecat_acq_175.limits.toml"
+design = "designs/polecat_acq_175.json"
 
 [files]
-synth = "build/polecat_acq_eco/1_synth.v"
-def = "build/polecat_acq_eco/6_final.def"
-gds = "build/polecat_acq_eco/6_final.gds"
+synth = "build/polecat_acq/1_synth.v"
+def = "build/polecat_acq/6_final.def"
+gds = "build/polecat_acq/6_final.gds"
 
 # Timing modes
 [[mode]]
 name = "func"
-sdc = ["build/eco_src/constraints/polecat_acq/func.sdc"]
+sdc = ["constraints/polecat_acq/func.sdc"]
+vars = { GRADE_DESIGN = "designs/polecat_acq_175.json" }
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco_src/constraints/polecat_acq/shift.sdc"]
+sdc = ["constraints/polecat_acq/shift.sdc"]
+vars = { GRADE_DESIGN = "designs/polecat_acq_175.json" }
 
 [[mode]]
 name = "capture"
-sdc = ["build/eco_src/constraints/polecat_acq/capture.sdc"]
+sdc = ["constraints/polecat_acq/capture.sdc"]
+vars = { GRADE_DESIGN = "designs/polecat_acq_175.json" }
 
 # Hardened slice, placed four times; the ring memories inside it stand in the included limits
 [[macro]]
@@ -27,6 +30,8 @@ name = "acq_slice"
 lef = "build/acq_slice/abstract/acq_slice.lef"
 gds = "build/acq_slice/6_final.gds"
 lib = { slow = "build/acq_slice/abstract/acq_slice_slow.lib", typical = "build/acq_slice/abstract/acq_slice_typ.lib", fast = "build/acq_slice/abstract/acq_slice_fast.lib" }
+# The slice run of the same grade, so that the top counts the slices' power at its own clock
+report = "build/signoff_runs/acq_slice_175/report.json"
 
 # Resets
 [[crossing]]
@@ -60,8 +65,8 @@ reason = "shadow registers and command bits hold still from the request's rise u
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.u_cfg_sample.cmd_result*", "u_config.u_cfg_sample.status_snapshot*", "spare_11_13_dfrbp_1"]
-reason = "the command result and the status snapshot hold still while their acknowledge is high, and the register domain takes them only on its synchronized acknowledge; snapshot bit 42 (STATUS[5]) is the spare flop spare_11_13_dfrbp_1, loaded by the same enable as the other snapshot bits"
+from = ["u_config.u_cfg_sample.cmd_result*", "u_config.u_cfg_sample.status_snapshot*"]
+reason = "the command result and the status snapshot hold still while their acknowledge is high, and the register domain takes them only on its synchronized acknowledge"
 
 # Constant slice outputs
 [[crossing]]
@@ -90,29 +95,3 @@ workload = "test=workload"
 # at this size too, so the top's runs judge the main rules only.
 [decks]
 extra_rules = false
-
-# The change starts from the top's final database of release 1.1, as make builds it from the
-# frozen sources. Only Metal1 to Metal3 and their vias may change.
-[frozen]
-start = "build/polecat_acq/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_14_11_dfrbp_1", "spare_11_13_dfrbp_1", "spare_12_13_dfrbp_1", "spare_10_13_dfrbp_1"]
-reason = "the four spare flops of the change (the gap flag, snapshot bit 42, its register copy and the one-cycle-late view of the sample domain's reset for STATUS[16]) are new sinks of clock leaves that had room for them; no tree cell is added, moved or resized"
-
-# A metal-only change adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
