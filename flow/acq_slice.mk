@@ -27,6 +27,9 @@ PINS_SOUTH := smp_data* smp_valid
 PINS_NORTH := cfg_valid cfg_addr* cfg_data* ctl_* tu_valid tu_hits* tu_first_* tu_second_* tu_last_* \
               ring_* rdo_* rst_n scan_en test_mode scan_in* scan_out*
 
+# Spare cell groups of six, as in release 1.1
+SPARE_GROUPS := 44
+
 # Power grid
 PDN_STRAP_PITCH := 75.6
 

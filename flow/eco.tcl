@@ -86,6 +86,10 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -skip_cell_moves -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 
+# Mend the limits again, because hold repair may swap a buffer on a long net for a delay cell,
+# whose weak output then breaks the slew limit
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+
 # Sort the cells into inserted, resized and kept
 set inserted {}
 set resized {}

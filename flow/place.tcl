@@ -33,17 +33,22 @@ foreach inst [$block getInsts] {
   dict set squares $key [list [expr {$sum + $area}] [expr {$sum_x + $x * $area}] [expr {$sum_y + $y * $area}]]
 }
 
-# Put one group of spare cells at the centre of the logic in each square that holds enough of it.
-# Every input is tied low by a tie cell of the spare's own, and the outputs stay open. Spares and
-# their ties are dont_touch, so that repair neither uses nor removes them before an ECO does.
-set least_area [expr {$::env(SPARE_MIN_FILL) / 100.0 * $pitch * $pitch}]
+# Put one group of spare cells at the centre of the logic in each of the SPARE_GROUPS squares that
+# hold the most of it. Every input is tied low by a tie cell of the spare's own, and the outputs
+# stay open. Spares and their ties are dont_touch, so that repair neither uses nor removes them
+# before an ECO does.
+set ranked [lsort -real -decreasing -index 1 [lmap key [lsort -dictionary [dict keys $squares]] {
+  list $key [lindex [dict get $squares $key] 0]
+}]]
+if {[llength $ranked] < $::env(SPARE_GROUPS)} {
+  error "3_place: [llength $ranked] squares hold logic, fewer than the $::env(SPARE_GROUPS) spare groups"
+}
+set chosen [lsort -dictionary [lmap entry [lrange $ranked 0 [expr {$::env(SPARE_GROUPS) - 1}]] {lindex $entry 0}]]
+set least_fill [expr {100.0 * [lindex $ranked [expr {$::env(SPARE_GROUPS) - 1}] 1] / $pitch / $pitch}]
 set groups 0
 set spares {}
-foreach key [lsort -dictionary [dict keys $squares]] {
+foreach key $chosen {
   lassign [dict get $squares $key] sum sum_x sum_y
-  if {$sum < $least_area} {
-    continue
-  }
   lassign $key column row
   set x [expr {round($sum_x / $sum)}]
   set y [expr {round($sum_y / $sum)}]
@@ -90,7 +95,8 @@ foreach spare $spares {
   set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 puts "3_place: [llength $spares] spare cells in $groups groups on a $::env(SPARE_PITCH) um grid,\
-  [format %.0f $spare_area] um2 without their ties"
+  [format %.0f $spare_area] um2 without their ties, the least logic fill of a chosen square\
+  [format %.1f $least_fill]%"
 global_connect
 
 estimate_parasitics -placement

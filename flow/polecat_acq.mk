@@ -27,6 +27,9 @@ PINS_EAST           := scan_en test_mode scan_in* scan_out*
 # Pin places of release 1.1, which every later layout keeps
 PIN_PLACES          := flow/polecat_acq_pins.txt
 
+# Spare cell groups of six, as in release 1.1
+SPARE_GROUPS := 139
+
 # Power grid
 PDN_STRAP_PITCH := 75.6
 

@@ -71,11 +71,11 @@ PLACE_DENSITY  := 0.70
 DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
                   sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*
 
-# Spare cells, a group in each square of the grid whose logic covers at least SPARE_MIN_FILL %
+# Spare cells, a group in each of the squares of the grid that hold the most logic, SPARE_GROUPS
+# of them at each level
 SPARE_CELLS    := sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_dfrbp_1
 SPARE_TIE      := sg13g2_tielo
 SPARE_PITCH    := 100
-SPARE_MIN_FILL := 10
 
 # Floorplan check
 PLACED_UTILIZATION_TOLERANCE := 3
