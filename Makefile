@@ -11,6 +11,7 @@ include flow/settings.mk
 # on it. The constraints read the grade's period from the design description in GRADE_DESIGN.
 GRADE       ?= fast
 grade_design = designs/$(1)$(if $(filter fast,$(2)),_175).json
+grade_names  = $(1) $(1)_175
 GRADE_DESIGN = $(call grade_design,$(or $(LEVEL),polecat_acq),$(GRADE))
 export GRADE_DESIGN
 
@@ -48,15 +49,16 @@ early: place
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Build the testbench with the simulator and run every bench run, then the fault runs
+# Build the testbench with the simulator and run every bench run, then the fault runs, at the
+# sample period of the grade (fast unless GRADE=standard)
 .PHONY: bench bench-long
 bench:
-	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) bash tests/run_bench.sh
-	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) OUT=build/tb_faults RUNS=tests/cases/bench_faults.runs BENCH_EXTRA=tb/step_fault.sv bash tests/run_bench.sh
+	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) bash tests/run_bench.sh
+	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) OUT=build/tb_faults RUNS=tests/cases/bench_faults.runs BENCH_EXTRA=tb/step_fault.sv bash tests/run_bench.sh
 
 # Long records, outside CI
 bench-long:
-	BENCH_BUILD="$(BENCH_BUILD)" JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
+	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
 
 # Every level from the sources to GDS, then the sign-off command on each level at both grades,
 # which records its figures in runs/signoff.csv, and the project's own checks
@@ -205,7 +207,7 @@ $(B)/3_scan.odb: $(B)/stamps/scan.md5
 	$(call run_stage,scan,3_scan)
 
 # Placement
-PLACE_VARS := PLACE_DENSITY DONT_USE_CELLS SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_MIN_FILL
+PLACE_VARS := PLACE_DENSITY DONT_USE_CELLS SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_GROUPS
 export $(PLACE_VARS) PLACED_UTILIZATION_TOLERANCE DIE_AREA_MAX SCAN_ENABLE_FANOUT_MAX
 $(B)/stamps/place.md5: FORCE $(B)/3_scan.odb
 	$(call stamp,$(B)/3_scan.odb flow/place.tcl $(COMMON_INPUTS),$(foreach v,$(PLACE_VARS),$($(v))))
@@ -318,10 +320,13 @@ level-handoff: $(B)/6_final.gds $(B)/6_final.odb $(B)/6_final.v $(CORNER_SPEFS) 
 	done
 	@POWER_NETLIST=$(HANDOFF)/$(LEVEL)_pg.v $(PNR_RUN) flow/power_netlist.tcl > build/handoff_logs/$(LEVEL)_pg.log 2>&1 \
 	  || { tail -20 build/handoff_logs/$(LEVEL)_pg.log; exit 1; }
-	@for mode in $(HANDOFF_MODES); do \
-	  log=build/handoff_logs/$(LEVEL)_sdc_$$mode.log; \
-	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(LEVEL)_$$mode.sdc sta -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl \
-	    > $$log 2>&1 && grep -q '^handoff_sdc: wrote' $$log || { tail -20 $$log; exit 1; }; \
+	@for name in $(call grade_names,$(LEVEL)); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=build/handoff_logs/$${name}_sdc_$$mode.log; \
+	    GRADE_DESIGN=designs/$$name.json HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${name}_$$mode.sdc \
+	      sta -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl \
+	      > $$log 2>&1 && grep -q '^handoff_sdc: wrote' $$log || { tail -20 $$log; exit 1; }; \
+	  done; \
 	done
 	@python3 scripts/handoff_manifest.py $(HANDOFF)
 
@@ -418,19 +423,38 @@ HANDOFF_MODES := func shift capture
 handoff: gds abstract
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-handoff || exit 1; done
 	@$(MAKE) --no-print-directory handoff-timing
+	@$(MAKE) --no-print-directory handoff-places
+
+# The top's LEF against the die and pin places of release 1.1, then the same comparison seen to
+# fail on a copy with one pin moved
+.PHONY: handoff-places
+handoff-places:
+	@mkdir -p build/checks
+	@python3 scripts/compare_lef_places.py build/handoff/polecat_acq/polecat_acq.lef flow/polecat_acq_pins.txt \
+	  2>&1 | tee build/checks/handoff_places.log; test $${PIPESTATUS[0]} -eq 0
+	@python3 tests/cases/lef_moved_pin.py build/handoff/polecat_acq/polecat_acq.lef build/checks/pin_moved.lef \
+	  > build/checks/handoff_places_bad.log 2>&1
+	@if python3 scripts/compare_lef_places.py build/checks/pin_moved.lef flow/polecat_acq_pins.txt \
+	    >> build/checks/handoff_places_bad.log 2>&1; then \
+	  echo "handoff-places: the comparison passed a LEF with a moved pin"; exit 1; \
+	fi
+	@grep '^compare_lef_places: FAIL' build/checks/handoff_places_bad.log
+	@echo "handoff-places: the comparison fails on a moved pin, as it must"
 
 .PHONY: handoff-timing
 handoff-timing:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  for corner in slow fast; do \
-	    libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
-	    test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
-	    for mode in $(HANDOFF_MODES); do \
-	      log=build/handoff_logs/timing_$${level}_$${mode}_$$corner.log; \
-	      LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_KIT_LIBS="$$libs" \
-	        sta -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1 || status=1; \
-	      grep '^handoff_timing' $$log || { echo "handoff_timing: $$level $$mode $$corner gave no figures, see $$log"; status=1; }; \
+	  for name in $(call grade_names,$$level); do \
+	    for corner in slow fast; do \
+	      libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	      test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	      for mode in $(HANDOFF_MODES); do \
+	        log=build/handoff_logs/timing_$${name}_$${mode}_$$corner.log; \
+	        LEVEL=$$level HANDOFF_GRADE=$$name HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_KIT_LIBS="$$libs" \
+	          sta -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	        grep '^handoff_timing' $$log || { echo "handoff_timing: $$name $$mode $$corner gave no figures, see $$log"; status=1; }; \
+	      done; \
 	    done; \
 	  done; \
 	done; \

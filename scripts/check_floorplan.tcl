@@ -248,8 +248,8 @@ if {$level eq "acq_slice"} {
   check_side "scan ports" $east right $die_y0 $die_y1
   set listed [concat $listed $north $west $east]
 }
-# Hold the top's signal pins to the places of the committed list, so that the part keeps its
-# place in the chip's floorplan
+# Hold the top's die and signal pins to the places of the committed list, so that the part keeps
+# its place in the chip's floorplan
 if {$level eq "polecat_acq"} {
   set channel [open $::env(PIN_PLACES)]
   set expected {}
@@ -259,7 +259,7 @@ if {$level eq "polecat_acq"} {
     }
   }
   close $channel
-  set actual {}
+  set actual [list [format "die outline %.3f %.3f %.3f %.3f" $die_x0 $die_y0 $die_x1 $die_y1]]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
@@ -290,8 +290,8 @@ if {$level eq "polecat_acq"} {
     }
   }
   check [expr {[llength $expected] > 0 && [llength $moved] == 0 && [llength $missing] == 0}] \
-    "pin places as listed in [file tail $::env(PIN_PLACES)]" \
-    "[llength $actual] pins, [llength $expected] listed, [llength $moved] off the list: [lrange $moved 0 4], [llength $missing] listed places empty: [lrange $missing 0 4]"
+    "die and pin places as listed in [file tail $::env(PIN_PLACES)]" \
+    "[llength $actual] places, [llength $expected] listed, [llength $moved] off the list: [lrange $moved 0 4], [llength $missing] listed places empty: [lrange $missing 0 4]"
 }
 
 set others {}
@@ -319,6 +319,17 @@ proc north_pins_start {master} {
   }
   return $start
 }
+
+# Count the spare cells, one of each kind in every group
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] in $::env(SPARE_CELLS)} {
+    incr spare_count
+  }
+}
+set spare_planned [expr {$::env(SPARE_GROUPS) * [llength $::env(SPARE_CELLS)]}]
+check [expr {$spare_count == $spare_planned}] "spare cells" \
+  "$spare_count placed, $::env(SPARE_GROUPS) groups of [llength $::env(SPARE_CELLS)] planned"
 
 # Hold the macros to their places and orientations
 if {$level eq "acq_slice"} {

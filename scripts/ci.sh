@@ -61,14 +61,17 @@ step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 step "bench with bound checks and fault run" make --no-print-directory THREADS="$threads" bench
 
-# Constraints and taps on each placed level
+# Constraints and taps on each placed level, at both grades
 for level in acq_slice polecat_acq; do
-  step "early $level" signoff_step "$level" "build/ci/early_$level" --early "build/$level/3_place.def"
+  for name in "$level" "${level}_175"; do
+    step "early $name" signoff_step "$name" "build/ci/early_$name" --early "build/$level/3_place.def"
+  done
 done
 
-# Lock, design, bench, coverage and mutants at each level
-for level in acq_slice polecat_acq; do
-  step "function $level" signoff_step "$level" "build/ci/function_$level" --only lock,design,bench,coverage,mutants
+# Lock, design, bench, coverage and mutants at each level, at the fast grade whose constraints
+# build the layouts; make signoff runs both grades in full
+for name in acq_slice_175 polecat_acq_175; do
+  step "function $name" signoff_step "$name" "build/ci/function_$name" --only lock,design,bench,coverage,mutants
 done
 
 if [ "$failed" -ne 0 ]; then

@@ -4,8 +4,8 @@ set level $::env(LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set folder build/handoff
-set label [expr {[info exists ::env(HANDOFF_FOLDER)] ? $::env(HANDOFF_FOLDER) : $level}]
-set views $folder/$label
+set views $folder/$level
+set label $::env(HANDOFF_GRADE)
 
 # Read the kit's cells and memories, the slice's own view at the top, and the level's netlist,
 # wires and constraints, all from the hand-off folder
@@ -13,7 +13,7 @@ set libs $::env(HANDOFF_KIT_LIBS)
 if {$level eq "polecat_acq"} {
   lappend libs $folder/acq_slice/acq_slice_$corner.lib
 }
-set inputs [list $views/$level.v $views/${level}_$corner.spef $views/${level}_$mode.sdc]
+set inputs [list $views/$level.v $views/${level}_$corner.spef $views/${label}_$mode.sdc]
 foreach path [concat $libs $inputs] {
   if {![file exists $path]} {
     puts "handoff_timing: $path is missing"
@@ -26,7 +26,7 @@ foreach lib $libs {
 read_verilog $views/$level.v
 link_design $level
 read_spef $views/${level}_$corner.spef
-read_sdc $views/${level}_$mode.sdc
+read_sdc $views/${label}_$mode.sdc
 
 # Find the worst path of one kind over every path group
 proc worst_path {delay} {
@@ -48,7 +48,7 @@ foreach {kind delay} {setup max hold min} {
 
 # Find the worst transition on data nets and on clock nets, each against the grade's limit for
 # its kind, and the pin that the timer's own check ranks worst against every limit it applies
-set channel [open $views/${level}_$mode.sdc]
+set channel [open $views/${label}_$mode.sdc]
 set sdc_text [read $channel]
 close $channel
 set limits [dict create]

@@ -8,8 +8,10 @@ read_def $::env(PIN_DEF)
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Write one line per signal port: name, layer and pin box in um
-set lines {}
+# Write the die as one line, then one line per signal port: name, layer and pin box in um
+set die [$block getDieArea]
+set lines [list [format "die outline %.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \
+  [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -24,8 +26,8 @@ foreach bterm [$block getBTerms] {
 }
 
 set out [open $::env(PIN_PLACES) w]
-puts $out "# Signal pin places of $::env(LEVEL): port, layer and box in um, written by"
+puts $out "# Die and signal pin places of $::env(LEVEL): port, layer and box in um, written by"
 puts $out "# scripts/pin_places.tcl from $::env(PIN_SOURCE)"
 puts $out [join [lsort $lines] "\n"]
 close $out
-puts "pin_places: wrote [llength $lines] pins to $::env(PIN_PLACES)"
+puts "pin_places: wrote the die and [expr {[llength $lines] - 1}] pins to $::env(PIN_PLACES)"
