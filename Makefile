@@ -532,3 +532,72 @@ level-flat-parasitics:
 	$(foreach corner,$(CORNERS),$(call scale_wire_cap,build/flat_timing/$(LEVEL).spef,$(corner),build/flat_timing/$(LEVEL)_$(corner).spef))
 endif
 
+
+# Critical paths of one placed or routed level at the grade GRADE, in func mode at the slow
+# corner. PATH_BUILD holds the level's layout, by default this build's, and PATH_STAGE picks
+# 3_place or 6_final. The top reads the slice's views from PATH_SLICE.
+.PHONY: path-report
+PATH_STAGE     ?= 6_final
+PATH_THRESHOLD ?= 0.0
+PATH_GROUPS    ?= 30
+export PATH_THRESHOLD PATH_GROUPS
+
+ifdef LEVEL
+PATH_BUILD ?= $(B)
+PATH_SLICE ?= $(PATH_BUILD)/../acq_slice/abstract
+PATH_OUT   := build/path_report/$(notdir $(patsubst %/,%,$(dir $(abspath $(PATH_BUILD)))))/$(LEVEL)
+ifeq ($(LEVEL),polecat_acq)
+PATH_LIBS   = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(PATH_SLICE)/acq_slice_slow.lib
+PATH_LEFS   = $(SRAM_LEF) $(PATH_SLICE)/acq_slice.lef
+else
+PATH_LIBS   = $(LIBS_SLOW)
+PATH_LEFS   = $(MACRO_LEFS)
+endif
+
+# Take the netlist and wires of the stage. A routed build of this tree has its own rule for
+# the slow corner's wires, another build may hold them, and otherwise they are extracted here.
+ifeq ($(PATH_STAGE),3_place)
+PATH_NETLIST = $(PATH_OUT)/3_place.v
+PATH_SPEF    = $(PATH_OUT)/3_place.spef
+PATH_CLOCKS  = ideal
+else ifeq ($(PATH_STAGE),6_final)
+PATH_NETLIST = $(PATH_BUILD)/6_final.v
+PATH_SPEF    = $(if $(filter $(B),$(PATH_BUILD))$(wildcard $(PATH_BUILD)/6_final_slow.spef),$(PATH_BUILD)/6_final_slow.spef,$(PATH_OUT)/6_final_slow.spef)
+PATH_CLOCKS  = propagated
+else
+$(error PATH_STAGE is $(PATH_STAGE), not 3_place or 6_final)
+endif
+
+# Estimate the placed level's wires. They keep the platform's wire values without the slow
+# corner's capacitance scale, as placement's own timing does, so that the two compare.
+$(PATH_OUT)/3_place.spef $(PATH_OUT)/3_place.v &: $(PATH_BUILD)/3_place.def scripts/estimate_level.tcl
+	@mkdir -p $(PATH_OUT)
+	@echo "$(LEVEL): wire estimate of $<"
+	@LIBS_SLOW="$(PATH_LIBS)" MACRO_LEFS="$(PATH_LEFS)" ESTIMATE_DEF=$< ESTIMATE_SPEF=$(PATH_OUT)/3_place.spef \
+	  ESTIMATE_NETLIST=$(PATH_OUT)/3_place.v openroad -threads $(THREADS) -no_splash -exit scripts/estimate_level.tcl \
+	  > $(PATH_OUT)/3_place_estimate.log 2>&1 || { tail -20 $(PATH_OUT)/3_place_estimate.log; exit 1; }
+	@grep '^estimate:' $(PATH_OUT)/3_place_estimate.log
+
+# Extract the routed level of another build and scale the wires to the slow corner
+$(PATH_OUT)/6_final.spef: $(PATH_BUILD)/6_final.def scripts/extract_level.tcl
+	@mkdir -p $(PATH_OUT)
+	@echo "$(LEVEL): extraction of $<"
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ MACRO_LEFS="$(PATH_LEFS)" openroad -threads $(THREADS) -no_splash -exit \
+	  scripts/extract_level.tcl > $(PATH_OUT)/6_final_extract.log 2>&1 || { tail -20 $(PATH_OUT)/6_final_extract.log; exit 1; }
+
+$(PATH_OUT)/6_final_slow.spef: $(PATH_OUT)/6_final.spef
+	$(call scale_wire_cap,$<,slow,$@)
+
+path-report: $(PATH_NETLIST) $(PATH_SPEF) $(PATH_LIBS) $(GRADE_SDC)
+	@mkdir -p $(PATH_OUT)
+	@echo "$(LEVEL): path report of $(PATH_BUILD)/$(PATH_STAGE) at the $(GRADE) grade"
+	@start=$$(date +%s); \
+	PATH_NETLIST=$(PATH_NETLIST) PATH_SPEF=$(PATH_SPEF) PATH_LIBS="$(PATH_LIBS)" PATH_CLOCKS=$(PATH_CLOCKS) \
+	  sta -threads $(THREADS) -no_splash -exit scripts/path_report.tcl 2>&1 | tee $(PATH_OUT)/$(PATH_STAGE)_$(GRADE).log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "$(LEVEL): path report done in $$(( $$(date +%s) - start )) s, see $(PATH_OUT)/$(PATH_STAGE)_$(GRADE).log"; \
+	exit $$status
+else
+path-report:
+	@echo "path-report: name the level in LEVEL"; exit 1
+endif
