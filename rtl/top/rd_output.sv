@@ -23,6 +23,7 @@ module rd_output #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int GROUPS        = 17;
 
   logic [127:0]             queue_data [DEPTH];
   logic [DEPTH-1:0]         queue_last;
@@ -31,6 +32,9 @@ module rd_output #(
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic                     advance;
+  logic [GROUPS-1:0]        queued;
+  logic [GROUPS-1:0]        queued_idle;
+  logic [GROUPS-1:0]        load;
   logic                     rd_final;
   logic [127:0]             head_data;
   logic                     head_last;
@@ -70,6 +74,22 @@ module rd_output #(
     end
   end
 
+  // Copy the advance terms for each output byte and for rd_last with rd_final, so that rd_ready
+  // reaches each load through one gate. In every cycle queued equals count != 0, queued_idle
+  // equals count != 0 with rd_valid low, and so each load equals advance. The terms rely on
+  // the engine pushing only while free is not zero.
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      queued      <= '0;
+      queued_idle <= '0;
+    end else begin
+      queued      <= {GROUPS{push | (count > COUNT_WIDTH'(1)) | ((count != '0) & rd_valid & ~rd_ready)}};
+      queued_idle <= {GROUPS{push & (count == '0) & (~rd_valid | rd_ready)}};
+    end
+  end
+
+  assign load = queued_idle | (queued & {GROUPS{rd_ready}});
+
   assign free = COUNT_WIDTH'(DEPTH) - count;
 
   // Read the head of the queue. The read pointer steps only through the entries, and one
@@ -95,8 +115,12 @@ module rd_output #(
       rd_last  <= 1'b0;
       rd_final <= 1'b0;
     end else begin
-      if (advance) begin
-        rd_data  <= head_data;
+      for (int i = 0; i < 16; i++) begin
+        if (load[i]) begin
+          rd_data[8*i+:8] <= head_data[8*i+:8];
+        end
+      end
+      if (load[16]) begin
         rd_last  <= head_last;
         rd_final <= head_final;
       end

@@ -190,6 +190,10 @@ module trig_combiner import acq_pkg::*; (
 
   // Stage 6: lanes of sources A (index 0) and B (index 1)
   unit_cfg_t [1:0] source_config;
+  logic [1:0][3:0][2:0] lane_kind;
+  logic [1:0][3:0] lane_polarity;
+  logic [1:0][3:0][15:0] lane_width_a;
+  logic [1:0][3:0][15:0] lane_width_b;
 
   logic [1:0][3:0][15:0] stage6_hits;
   logic [1:0][3:0] stage6_first_valid;
@@ -236,6 +240,26 @@ module trig_combiner import acq_pkg::*; (
       end
       if (unit_select[x] == '0) begin
         carry_run_source = 16'hFFFF;
+      end
+    end
+
+    // Hold the selected settings once for each lane. The copies lag unit_select by a cycle,
+    // which no trigger can see. The settings change only with an apply, taken while the
+    // sequencer is idle, and the earliest arm waits for the slice load that the apply starts.
+    // A reset gives the copies unit 0's default settings, which are zero.
+    always_ff @(posedge clk_sample or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_kind[x]     <= '0;
+        lane_polarity[x] <= '0;
+        lane_width_a[x]  <= '0;
+        lane_width_b[x]  <= '0;
+      end else begin
+        for (int m = 0; m < 4; m++) begin
+          lane_kind[x][m]     <= source_config[x].kind;
+          lane_polarity[x][m] <= source_config[x].polarity;
+          lane_width_a[x][m]  <= source_config[x].width_a;
+          lane_width_b[x][m]  <= source_config[x].width_b;
+        end
       end
     end
 
@@ -354,10 +378,10 @@ module trig_combiner import acq_pkg::*; (
   for (genvar x = 0; x < 2; x++) begin : g_source_hits
     for (genvar m = 0; m < 4; m++) begin : g_lane
       trig_conditional u_conditional (
-        .kind(source_config[x].kind),
-        .polarity(source_config[x].polarity),
-        .width_a(source_config[x].width_a),
-        .width_b(source_config[x].width_b),
+        .kind(lane_kind[x][m]),
+        .polarity(lane_polarity[x][m]),
+        .width_a(lane_width_a[x][m]),
+        .width_b(lane_width_b[x][m]),
         .hits(stage6_hits[x][m]),
         .first_valid(stage6_first_valid[x][m]),
         .first_pos(stage6_first_pos[x][m]),
