@@ -3,13 +3,15 @@ polecat-acq timing budgets
 ==========================
 
 polecat-acq is timed at two levels, ``acq_slice`` and ``polecat_acq``, in three
-modes each. The constraints of a level stand in ``constraints/<level>/`` and are
-arranged by clock and interface. ``clocks.sdc`` creates the clocks and reads the
-long-life grade, ``ports.sdc`` sets drivers, loads and the port budgets, and at
-the top ``crossings.sdc`` bounds the paths between the two clocks. A mode file
-sets the periods and the case analysis of its mode and then reads these files.
-The sign-off configuration of each level lists the three mode files, and the
-layout flow reads ``flow.sdc``.
+modes each, and at two speed grades. The constraints of a level stand in
+``constraints/<level>/`` and are arranged by clock and interface.
+``clocks.sdc`` creates the clocks and reads the long-life grade, ``ports.sdc``
+sets drivers, loads and the port budgets, and at the top ``crossings.sdc``
+bounds the paths between the two clocks. A mode file reads the sample clock's
+grade, sets the periods and the case analysis of its mode and then reads these
+files. One set of files serves both speed grades. Each level has a sign-off
+configuration for each grade, which lists the three mode files, and the layout
+flow reads ``flow.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -20,12 +22,12 @@ layout flow reads ``flow.sdc``.
      - scan_en
      - test_mode
    * - ``func.sdc``
-     - 6.45 ns
+     - grade period
      - 20 ns
      - 0
      - 0
    * - ``capture.sdc``
-     - 6.45 ns
+     - grade period
      - 20 ns
      - 0
      - 1
@@ -35,13 +37,14 @@ layout flow reads ``flow.sdc``.
      - 1
      - 1
    * - ``flow.sdc``
-     - 6.45 ns
+     - grade period
      - 20 ns
      - free
      - free
 
-The slice has no ``clk_reg``. Every clock has a setup uncertainty of 0.2 ns and
-a hold uncertainty of 0.05 ns in every mode.
+The grade period is 6.45 ns at the standard grade and 5.714 ns at the fast
+grade. The slice has no ``clk_reg``. Every clock has a setup uncertainty of
+0.2 ns and a hold uncertainty of 0.05 ns in every mode.
 
 The flow SDC leaves ``scan_en`` and ``test_mode`` free, so that placement and
 repair see the shift paths and fix their hold. Both controls stay still around
@@ -58,6 +61,43 @@ the path from ``scan_en`` on the east edge to the scan-enable network inside
 ``u_slice_1`` missed by 0.32 ns on the narrower die, and repair would have
 sized a tree for a timing that never occurs. The exception is in the flow SDC
 alone, and the sign-off modes do not read it.
+
+
+Sample clock grade
+==================
+
+The functional period of ``clk_sample`` stands in no constraint file. Every
+mode file first reads ``constraints/sample_grade.sdc``, which takes the period
+from the design description that the environment variable ``GRADE_DESIGN``
+names. The func, capture and flow files use it as the sample period, and the
+shift file sets its own 40 ns. No file holds the period, or a bound derived
+from it, as a number. ``sample_grade.sdc`` stops with an error when
+``GRADE_DESIGN`` is not set or when the description gives no period for
+``clk_sample``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clk_sample
+     - design descriptions
+     - sign-off configurations
+   * - standard
+     - 6.45 ns (155 MHz)
+     - ``designs/acq_slice.json``, ``designs/polecat_acq.json``
+     - ``signoff/acq_slice.toml``, ``signoff/polecat_acq.toml``
+   * - fast
+     - 5.714 ns (175 MHz)
+     - ``designs/acq_slice_175.json``, ``designs/polecat_acq_175.json``
+     - ``signoff/acq_slice_175.toml``, ``signoff/polecat_acq_175.toml``
+
+make sets ``GRADE_DESIGN`` to the description of the level it works on, at
+the grade given by ``GRADE``. The default is ``GRADE=fast``, and
+``make GRADE=standard`` selects the standard grade. Every layout is built at
+the fast grade, so the layout stages run with the default. Each sign-off
+configuration sets ``GRADE_DESIGN`` in the ``vars`` of each of its three
+modes, to its own grade's description. Both grades are therefore signed off
+on the same databases, with the standard grade timing them at 6.45 ns.
 
 
 Long-life grade
@@ -125,21 +165,24 @@ The slice routes up to Metal5, so its trunks use the first two rows.
 Register to register
 ====================
 
-A sample-clock path has 6.45 ns less 0.2 ns of uncertainty, 6.25 ns, for
-clock-to-output, logic, wire and setup at the slow corner (1.08 V, 125 C). With
-the late derate of 1.113 this leaves 5.62 ns of underated slow-corner delay. A
-register-clock path has 19.8 ns. Hold is checked with 0.05 ns of uncertainty at
-the fast corner as well.
+A sample-clock path at the standard grade has 6.45 ns less 0.2 ns of
+uncertainty, 6.25 ns, for clock-to-output, logic, wire and setup at the slow
+corner (1.08 V, 125 C). With the late derate of 1.113 this leaves 5.62 ns of
+underated slow-corner delay. At the fast grade the path has 5.51 ns, which is
+5.714 ns less the uncertainty, and this leaves 4.95 ns. A register-clock path
+has 19.8 ns at both grades. Hold is checked with 0.05 ns of uncertainty at the
+fast corner as well.
 
 SRAM reads are the one exception. The SRAM's clock-to-output takes nearly the
-whole period at the slow corner, so its data output is captured on the second
-edge after the read. ``clocks.sdc`` of each level therefore sets a multicycle
-path of two cycles for setup (and one for hold) from its SRAMs to their capture
-registers, the ring SRAMs to ``u_memory.rdo_data`` in the slice and the
-segment-table SRAMs to ``u_seg_table.read_entry`` and ``read_timestamp`` at the
-top. The exception is valid because the ring and the segment table allow no
-access on the edge after a read. This rule is held in logic in every mode, and
-an assertion checks it in every simulation.
+whole period at the slow corner, and more than the fast grade's period once
+derated, so its data output is captured on the second edge after the read.
+``clocks.sdc`` of each level therefore sets a multicycle path of two cycles for
+setup (and one for hold) from its SRAMs to their capture registers, the ring
+SRAMs to ``u_memory.rdo_data`` in the slice and the segment-table SRAMs to
+``u_seg_table.read_entry`` and ``read_timestamp`` at the top. The exception is
+valid because the ring and the segment table allow no access on the edge after
+a read. This rule is held in logic in every mode, and an assertion checks it in
+every simulation.
 
 Scan loads any state into the registers that drive the memory enables, and the
 tester chooses the gap between the last shift edge and the first capture edge.
@@ -184,37 +227,53 @@ driven by ``sg13g2_buf_4`` and every output drives 20 fF.
      - ports
      - clock
      - outside
-     - inside, less uncertainty
+     - inside at 6.45 ns, less uncertainty
+     - inside at 5.714 ns, less uncertainty
    * - converter buses
      - ``adc*``
      - clk_sample
      - 2.6 ns
      - 3.65 ns
+     - 2.91 ns
    * - trigger-out
      - ``trig_*``
      - clk_sample
      - 3.2 ns
      - 3.05 ns
+     - 2.31 ns
    * - readout
      - ``rd_*`` (both ways)
      - clk_sample
      - 2.9 ns
      - 3.35 ns
+     - 2.61 ns
    * - register port
      - ``reg_*`` (both ways)
      - clk_reg
      - 10 ns
+     - 9.8 ns
      - 9.8 ns
    * - scan, shift mode
      - ``scan_in``, ``scan_out``
      - chain's clock
      - 10 ns
      - 29.8 ns
+     - 29.8 ns
    * - scan, other modes
      - ``scan_in``, ``scan_out``
      - chain's clock
      - 40% of the period
      - 3.67 ns, 11.8 ns
+     - 3.23 ns, 11.8 ns
+
+The budgets outside the block are given in nanoseconds and are the same at
+both grades, because the converters and the parts that read trigger-out and
+readout are no faster at the fast grade. The time inside is the functional
+period less the uncertainty and the outside budget. At the fast grade the
+converter inputs have 5.714 - 0.2 - 2.6 = 2.914 ns, trigger-out
+5.714 - 0.2 - 3.2 = 2.314 ns, and the readout 5.714 - 0.2 - 2.9 = 2.614 ns
+each way. The port paths of ``clk_sample`` thus lose the whole 0.74 ns by
+which the fast period is shorter.
 
 In shift mode every other port takes 40% of the 40 ns period. Scan chains 0 to
 15 run through the slices and chains 16 to 18 through top registers on
@@ -236,7 +295,10 @@ The slice boundary is registered on both sides. A boundary path takes one
 sample period, shared out as a slice side, a top side and a fifth of the period
 for the wire between the slice pin and the top's logic. The trigger summaries
 give the top more, because the top joins the states of four slices before its
-register.
+register. The shares are fractions of the period, so they scale with the
+grade. The slice's port delay is 75% of the period for ``tu_*`` (4.84 ns at
+6.45 ns, 4.29 ns at 5.714 ns) and 60% for every other port (3.87 ns and
+3.43 ns).
 
 .. list-table:: Slice boundary
    :header-rows: 1
@@ -245,46 +307,51 @@ register.
      - slice side
      - top side
      - slice port delay
-     - inside the slice, less uncertainty
+     - inside at 6.45 ns, less uncertainty
+     - inside at 5.714 ns, less uncertainty
    * - ``tu_*`` outputs
-     - 25%, 1.61 ns
-     - 55%, 3.55 ns
-     - 4.84 ns
+     - 25%
+     - 55%
+     - 75%
      - 1.41 ns
+     - 1.23 ns
    * - ``smp_*``, ``cfg_*``, ``ctl_*``, ``rdo_read``, ``rdo_addr``, ``rst_n``
-     - 40%, 2.58 ns
-     - 40%, 2.58 ns
-     - 3.87 ns
+     - 40%
+     - 40%
+     - 60%
      - 2.38 ns
+     - 2.09 ns
    * - ``ring_*``, ``rdo_data`` outputs
-     - 40%, 2.58 ns
-     - 40%, 2.58 ns
-     - 3.87 ns
+     - 40%
+     - 40%
+     - 60%
      - 2.38 ns
+     - 2.09 ns
 
 The slice's ``rst_n`` is timed as a synchronous input, because in functional
 mode the top releases it from its reset distribution registers on
 ``clk_sample``, and every slice must leave reset in the same cycle. Its tree
-reaches every register of the slice within 2.38 ns less the recovery time, so
-it is the tightest input of the slice. These budgets stand as
-``[[timing.port]]`` entries in ``signoff/acq_slice.toml``.
+reaches every register of the slice within 2.38 ns at the standard grade and
+2.09 ns at the fast grade, less the recovery time, so it is the tightest input
+of the slice. These budgets stand as ``[[timing.port]]`` entries in both slice
+configurations, written as percentages of the period.
 
 
 Resets and crossings
 ====================
 
 The reset ports of the top are asynchronous. Each raw port is bounded to one
-sample period (6.45 ns) from the port, with the clock latency ignored and no
-removal check. In functional mode the port reaches only its reset
-synchronizer. In the test modes ``test_mode`` makes the synchronizers
-transparent, and the port then reaches every register of its domain within the
-same bound.
+functional sample period of the grade (6.45 or 5.714 ns) from the port, in
+every mode, with the clock latency ignored and no removal check. In functional
+mode the port reaches only its reset synchronizer. In the test modes
+``test_mode`` makes the synchronizers transparent, and the port then reaches
+every register of its domain within the same bound.
 
 ``clk_reg`` and ``clk_sample`` have no fixed phase and cross only inside the
-configuration block. Every crossing is bounded to one sample period with
-``set_max_delay -ignore_clock_latency`` and has no hold check. No path between
-the clocks is cut entirely, and no clock group is declared, so a crossing that
-misses these exceptions shows as a failing path.
+configuration block. Every crossing is bounded to one functional sample period
+of the grade with ``set_max_delay -ignore_clock_latency`` and has no hold
+check. No path between the clocks is cut entirely, and no clock group is
+declared, so a crossing that misses these exceptions shows as a failing path.
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +378,14 @@ misses these exceptions shows as a failing path.
 
 The held data is bounded like the request or acknowledge that qualifies it. It
 therefore settles before the two synchronizer stages let the other domain take
-it.
+it. The gap flag's snapshot bit (bit 42, STATUS[5]) is part of
+``status_snapshot``, so the snapshot's exception covers it.
 
-Release 1.2 adds snapshot bit 42 (STATUS[5]) as the spare flop
-``spare_11_13_dfrbp_1``, which keeps its own name. Its constraints, a patch
-of these that make applies to a copy, add that name to the snapshot's
-exception, and its sign-off configuration names it in the snapshot's crossing
-entry.
+The bound of the crossings and of the reset ports is the functional sample
+period of the grade in every mode, shift and capture included. In shift mode
+it is not the 40 ns shift period. Sign-off holds these bounds to the grade's
+limit of one functional sample period in every mode, so a bound taken from
+the mode's own period would fail the shift mode at both grades.
 
 
 Slice timing views
@@ -398,7 +466,9 @@ count from the mean clock arrival over the registers, and the flat netlist
 has the slice registers among them.
 
 The views are written from ``flow.sdc``, with ``scan_en`` and ``test_mode``
-free, so each view holds the slice's paths of every mode at once.
+free, so each view holds the slice's paths of every mode at once. They are
+written from the layout of the fast grade, and the top is signed off on the
+same views at both grades.
 
 
 Hand-off constraints
@@ -406,29 +476,33 @@ Hand-off constraints
 
 ``make handoff`` writes one SDC file for each mode and level into
 ``build/handoff/<level>/``. Each file is generated by
-``scripts/handoff_sdc.tcl``, which reads the mode file with every
-constraint command recorded, and writes each command with its values and
-object names spelled out, under the comment that stands above it in the
-source. The files therefore read nothing else. They hold the clocks and
-their uncertainty, the grade's derates and transition limits, drivers and
-loads, the port budgets, the case analysis and every exception with its
-reason, and they end with the clocks propagated. A port budget counts from
-one register pin, the one nearest the mean clock arrival at the slow,
-typical and fast corners together. Sign-off picks that register at each
-corner on its own, so a port path may differ by the few picoseconds between
-the two registers' arrivals.
+``scripts/handoff_sdc.tcl``, which reads the mode file with every constraint
+command recorded, and writes each command with its values and object names
+spelled out, under the comment that stands above it in the source. The files
+therefore read nothing else. They hold the clocks and their uncertainty, the
+grade's derates and transition limits, drivers and loads, the port budgets, the
+case analysis and every exception with its reason, and they end with the clocks
+propagated. The periods and bounds in them are those of the grade that make is
+given, the fast grade unless you set ``GRADE=standard``. A port budget counts
+from one register pin, the one nearest the mean clock arrival at the slow,
+typical and fast corners together. Sign-off picks that register at each corner
+on its own, so a port path may differ by the few picoseconds between the two
+registers' arrivals.
 
 
 Synthesis and layout
 ====================
 
-The SDC files read ``build/grade/grade.sdc`` and ``/opt/signoff/sdc.tcl``, so
-run ``flow/grade.tcl`` before synthesis, and allow synthesis to read both
-folders. Register and pin names in ``crossings.sdc`` are those of the flat
-netlist. The shadow registers are found by the outputs of their ``reg_shadow``
-instances (``u_config.u_reg_block.g_channel[0].g_unit[1].u_levels.q[3]``, for
-example), and the qualified crossings of the sign-off configuration name the
-same registers (``u_config.u_reg_block.*.q*`` and
+The SDC files read ``build/grade/grade.sdc``, ``/opt/signoff/sdc.tcl``,
+``constraints/sample_grade.sdc`` and the design description that
+``GRADE_DESIGN`` names. Run ``flow/grade.tcl`` before synthesis, set
+``GRADE_DESIGN`` (make sets it from ``GRADE``), and allow synthesis to read the
+folders ``/opt/signoff``, ``build/grade``, ``constraints`` and ``designs``.
+Register and pin names in ``crossings.sdc`` are those of the flat netlist. The
+shadow registers are found by the outputs of their ``reg_shadow`` instances
+(``u_config.u_reg_block.g_channel[0].g_unit[1].u_levels.q[3]``, for example),
+and the qualified crossings of both top sign-off configurations name the same
+registers (``u_config.u_reg_block.*.q*`` and
 ``u_config.u_reg_block.cmd_bits*``). If a register of the configuration block
 is renamed, check that every exception still matches its paths. A pattern that
 matches nothing leaves the path timed between the nearest edges of the two

@@ -6,10 +6,12 @@ The plan of polecat-acq was reviewed before design work, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R10 come from the
 first review of the plan, and S1 to S6 from a second review of the plan and
 the requirements. T1 to T6 are gaps of the testbench, found when its open
-items were closed. Each finding below gives the failing case, its severity,
-the fix now in the design, and the test or run that covers it. A name such as
-``+test=sequence`` is a run of the top-level testbench, selected by that
-argument.
+items were closed. The later sections hold the reviews of later releases, O1
+to O9 for release 1.1's outline, E1 to E6 for release 1.2's change and F1 to
+F5 for release 2.0's speed grade. Each finding below gives the failing case,
+its severity, the fix now in the design, and the test or run that covers it. A
+name such as ``+test=sequence`` is a run of the top-level testbench, selected
+by that argument.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +238,7 @@ argument.
        Metal4 and Metal5 by name, the slice clock pin and the top's clock
        ports stand on Metal4 and Metal5, and the trunk check allows lower
        metal only as pin access of stated length.
-     - ``make check-trunks``, ``runs/clock_trunks.rst``
+     - ``make check-trunks``, run record *Clock trunks on Metal4 and Metal5*
    * - C2
      - The top's equivalence proofs ended without an answer, because the
        readout queue's read of its unused fourth entry is an x of the RTL
@@ -246,7 +248,7 @@ argument.
        reported one. In release 1.1 every choice of the RTL has a defined
        value (finding O8), and the proofs run with x free.
      - ``make equivalence``, ``make equivalence-final``,
-       ``runs/top_equivalence.rst``
+       run record *Equivalence of the top*
    * - C3
      - The top was thought to derate the slice views' arcs a second time.
        Measured, the views carry the grade only in their checks, but flat
@@ -275,7 +277,7 @@ argument.
      - low
      - A scripted ECO stage repairs limits, setup and hold on the routed
        database and reroutes only the touched nets.
-     - ``make eco``, ``runs/eco_stage.rst``
+     - ``make eco``, run record *Post-route ECO stage and spare cells*
    * - C6
      - Sign-off setup failed by 0.047 ns from the configuration block's
        channel mode register in the north band to the crossbar's stage-2
@@ -312,7 +314,7 @@ release 1.0 and are closed in the same release.
      - The fence is dropped. With the sample-side copies inside it, 3,272
        nets crossed the edge, since the copies drive the whole band. Without
        it 355 cross the same line. The line stays a cut line of the band.
-     - cut-line report of placement, ``runs/outline_1_1.rst``
+     - cut-line report of placement, run record *The release 1.1 outline*
    * - O2
      - Capacity counted as raw Metal3 and Metal5 tracks (about 34 per
        7.2 um) where the router offers 19 to 23. The cut through the segment
@@ -358,7 +360,7 @@ release 1.0 and are closed in the same release.
      - medium
      - Flat timing keeps the coupling capacitance of the slice side of each
        boundary net, which the timer dropped (see C3).
-     - ``make flat-timing``, ``runs/flat_timing_inputs.rst``
+     - ``make flat-timing``, run record *Flat timing of the slice inputs*
    * - O7
      - In func and capture the top timed the scan inputs into the slices'
        ``scan_in`` pins through the views, though ``scan_en`` at 0 deselects
@@ -391,7 +393,9 @@ metal layers on the top's spare cells) was worked through before it was made,
 once across its function and its boundaries (resets, modes, ARM timing) and
 once against its budgets (spares, drive, routing capacity, masks, CI time).
 Findings E1 to E5 came from that work. E6 was found by the bench of the
-change.
+change. Release 2.0 carries the same function as ordinary RTL on a new mask
+set, so the spare-cell fixes of E1 to E3 and E5 and the runs named for them
+belong to release 1.2's masks alone.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +475,90 @@ change.
        changes with the copy. The interface states what the register domain
        sees of a reset too short for it.
      - ``+test=gap_short_resets``
+
+
+Review of the release 2.0 speed grade
+=====================================
+
+Release 2.0 adds a fast grade with ``clk_sample`` at 5.714 ns (175 MHz) on
+the layout that also serves the standard grade at 6.45 ns. The function, the
+die and the pins stay as they are. The grade was reviewed before the layout
+work, by working the shorter period through the constraints, the sign-off
+configurations, the spare cells and the worst paths of earlier releases.
+Findings F1 to F5 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The crossings and the reset ports are bounded to one sample period,
+       5.714 ns at the fast grade, while the fast grade's limit read 5.71 ns.
+       The sign-off constraint check then fails in every fast run of the top.
+       A bound taken from the mode's own period instead is 40 ns in shift
+       mode and fails at both grades.
+     - high
+     - The fast grade's locked ``max_delay_ns`` limit is 5.714 ns. The bound
+       is one functional sample period of the grade in every mode, shift
+       included.
+     - sign-off ``sdc`` at both grades in every mode (configurations
+       ``polecat_acq`` and ``polecat_acq_175``)
+   * - F2
+     - A fast configuration that named the standard design description would
+       run the bench, the gate simulation and power at 6.45 ns, 12.9% off the
+       5.714 ns of its constraints. Power would then fail, and the goals of
+       185 mW and 30.5 mW would never be checked. The top counts slice power
+       from the newest slice run, so a standard slice run would make the fast
+       top read about 13 mW low.
+     - high
+     - Each grade has a design description of its own, which gives
+       ``clk_sample``'s period. Each top configuration names the slice run
+       of its own grade as its macro's report, which for the fast top is
+       ``build/signoff_runs/acq_slice_175/report.json``.
+     - sign-off power and goals of both fast configurations, and the levels
+       check, which names the slice run of the same grade
+   * - F3
+     - The spare cells were written as 264 groups per slice and 834 at the
+       top, which counts cells as groups. Built that way a slice would hold
+       about 26,800 um\ :sup:`2` of spares instead of the present
+       4,500 um\ :sup:`2`, and its utilization would rise by 4.5 points.
+     - medium
+     - A slice gets 44 groups of six cells (264 cells) and the top 139
+       groups (834 cells), set per level as ``SPARE_GROUPS``. Placement puts
+       them in the squares of the 100 um grid that hold the most logic.
+     - spare count of ``make check-floorplan``, sign-off placement on the
+       fast layout
+   * - F4
+     - Two of the gains expected at the top are not there. The unit
+       selection is already a registered one-hot, and its 0.39 ns is fan-out
+       rather than decoding. Spreading the combiner at a lower density cost
+       0.11 ns in release 1.1.
+     - medium
+     - The settings of the selected units (``source_config`` in the
+       combiner, an AND-OR choice of static configuration on every sample)
+       are held in registers, one copy for each of the eight lanes, so that
+       stage 7 starts from a register beside its lane. The combiner stays
+       compact.
+     - worst paths of the first fast build against release 1.2's (run
+       record *Release 2.0: the 175 MHz speed grade*, sections *First fast
+       build* and *Paths under 0.74 ns at 155 MHz*), sign-off slack of the
+       top
+   * - F5
+     - With the port budgets kept in nanoseconds, the port paths lose the
+       whole 0.74 ns. Inside the block the converter inputs fall from 3.65
+       to 2.91 ns, trigger-out from 3.05 to 2.31 ns and the readout from
+       3.35 to 2.61 ns. ``rd_ready`` into the readout's output stage took
+       3.22 ns in release 1.0 and up to 2.91 ns in release 1.1.
+     - medium
+     - The port paths are listed with their fast budgets. ``rd_ready``
+       reaches each byte of the output stage through one gate, and the rest
+       of the advance decision is registered. Every path with less than
+       0.74 ns of slack at 155 MHz is read at the first fast placement.
+     - port paths of the first fast build (same run record, section *Port
+       paths against the fast budgets*), sign-off slack of the top at the
+       fast grade

@@ -10,6 +10,13 @@ west edge. Scan and test ports are on the east edge. Its function, ports and
 registers are given in *polecat-acq specification* and *polecat-acq
 interface*.
 
+This guide covers release 2.0, a new mask set of the same block. It is sold in
+two speed grades on one layout, which differ only in the period of
+``clk_sample`` (*polecat-acq specification*, section *Speed grades*). The
+outline and every top pin are those of release 1.1, so the block drops into
+your floorplan where releases 1.1 and 1.2 stood. The function and registers
+are those of release 1.2.
+
 
 Outline and pins
 ================
@@ -53,6 +60,13 @@ The slice's four SRAMs occupy its west column from 62.7 um below its north
 edge down to 283.5 um above its south edge, and the top's two SRAMs stand
 over the SRAM columns of slices 1 and 2.
 
+Release 2.0 keeps release 1.1's die and puts every top signal pin at its
+release 1.1 place and on its release 1.1 layer. The places stand in a list,
+``flow/polecat_acq_pins.txt``, that ``scripts/pin_places.tcl`` wrote from
+release 1.1's routed database. The floorplan check fails on any pin or die
+edge off that list, and the hand-off compares the delivered LEF with it. The
+slice keeps its outline of 714.72 x 926.10 um.
+
 
 Clocks
 ======
@@ -65,7 +79,8 @@ Clocks
      - Period
      - What you must provide
    * - ``clk_sample``
-     - 6.45 ns (155 MHz)
+     - 6.45 ns (155 MHz) at the standard grade, 5.714 ns (175 MHz) at the
+       fast grade
      - The clock that launches the converter buses and captures trigger-out
        and the readout stream. Its pin is on Metal4 at the centre of the
        south edge, 0.40 um wide.
@@ -77,13 +92,33 @@ Clocks
      - 40 ns (25 MHz)
      - Both clocks at the shift period while ``scan_en`` is 1.
 
+Both grades are signed off on the same layout, and a part that passes the
+fast grade may be sold at either grade. ``clk_reg`` and the shift clock are
+the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_sample``
+     - One-channel acquisition rate
+     - Readout throughput
+   * - standard
+     - 6.45 ns (155 MHz)
+     - 9.92 GS/s
+     - 19.8 Gbit/s
+   * - fast
+     - 5.714 ns (175 MHz)
+     - 11.2 GS/s
+     - 22.4 Gbit/s
+
 The block has no generated clocks and needs no phase relation between its two
 clocks. It builds its own clock trees and holds the ``clk_sample`` skew inside
-it within 0.7 ns, slices included. Its insertion delay is in its Liberty views
-(the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of each clock
-pin), and the hand-off note gives the mean arrival at the registers. Balance
-your tree to the block's ``clk_sample`` pin as to any other sink with that
-latency. Both clocks must run while their resets are asserted.
+it within 0.7 ns at both grades, slices included. Its insertion delay is in
+its Liberty views (the ``max_clock_tree_path`` and ``min_clock_tree_path``
+arcs of each clock pin), and the hand-off note gives the mean arrival at the
+registers. Balance your tree to the block's ``clk_sample`` pin as to any other
+sink with that latency. Both clocks must run while their resets are asserted.
 
 Every clock net above the leaf buffers lies on Metal4 or Metal5 at twice the
 minimum width and spacing, apart from the via stack and pin access at each
@@ -155,6 +190,12 @@ the block must keep within it.
 The minimum delay outside the block is 0 on every port. Your paths into the
 block must therefore hold their value until after the clock edge at its pin.
 
+The budgets are the same in nanoseconds at both grades. Your logic around the
+block therefore keeps the same timing at either grade, while the block itself
+runs ``clk_sample`` at the period of its grade. The time that each port path
+has inside the block at each grade is given in *polecat-acq timing budgets*,
+section *Port budgets*.
+
 
 Converter buses
 ===============
@@ -173,20 +214,21 @@ Trigger-out
 
 ``trig_valid`` is a one-cycle pulse on ``clk_sample`` for each accepted
 trigger, 9 cycles after the converter word that holds the trigger sample was
-at the pins, in every channel mode. ``trig_position`` and ``trig_timestamp``
-are valid with it and hold their values in between.
+at the pins, in every channel mode and at both grades. ``trig_position`` and
+``trig_timestamp`` are valid with it and hold their values in between.
 
 
 Readout consumer
 ================
 
 The readout stream delivers one 128-bit beat per cycle while ``rd_ready`` is
-high, 19.8 Gbit/s at 155 MHz. A full readout is at most 1,024 data beats plus
-one header beat per segment, about 6.8 us at full rate. You may slow it down
-or stop it with ``rd_ready`` for any time, and nothing is lost. Take the beats
-on ``clk_sample``. A sample domain reset ends the stream at once without
-``rd_last``, so your consumer must drop a segment that has not ended when
-``rst_sample_n`` asserts.
+high, 19.8 Gbit/s at 155 MHz and 22.4 Gbit/s at 175 MHz. A full readout is at
+most 1,024 data beats plus one header beat per segment. At full rate it takes
+about 6.8 us at the standard grade and 6.0 us at the fast grade. You may slow
+it down or stop it with ``rd_ready`` for any time, and nothing is lost. Take
+the beats on ``clk_sample``. A sample domain reset ends the stream at once
+without ``rd_last``, so your consumer must drop a segment that has not ended
+when ``rst_sample_n`` asserts.
 
 
 Register master
@@ -222,7 +264,7 @@ from your test controller.
      - ``scan_en``
      - ``test_mode``
    * - functional
-     - 6.45 ns
+     - 6.45 ns or 5.714 ns
      - 20 ns
      - 0
      - 0
@@ -232,14 +274,16 @@ from your test controller.
      - 1
      - 1
    * - capture
-     - 6.45 ns
+     - 6.45 ns or 5.714 ns
      - 20 ns
      - 0
      - 1
 
-In shift and capture ``test_mode`` opens the clock gates and routes the reset
-ports straight to the flops. Shifting never resets a slice, because the reset
-distribution flops are off the chains.
+Functional mode and capture run ``clk_sample`` at the period of the part's
+grade, and shift runs at 40 ns at both grades. In shift and capture
+``test_mode`` opens the clock gates and routes the reset ports straight to the
+flops. Shifting never resets a slice, because the reset distribution flops are
+off the chains.
 
 The memories are never enabled while ``scan_en`` is 1, and a memory read is
 captured on the second edge after the one that launches it. A capture
@@ -254,11 +298,12 @@ Spare cells
 Both levels carry spare cells in their base layers, so that a logic change
 after release can be made in the metal layers alone. After global placement
 the flow divides the core into squares of 100 um from its lower-left corner
-and puts one group of spares in each square whose placed logic covers at
-least 10 % of it, at the centre of that logic. The legalizer then places the
-group with the other cells, so each spare stays inside or at the edge of its
-square. The memories, the slices at the top and the squares without logic
-get none.
+and sums the area of the placed logic in each. It puts one group of spares in
+each of the 44 squares of a slice that hold the most logic, and in each of
+the 139 such squares at the top, at the centre of that logic. The legalizer
+then places the group with the other cells, so each spare stays inside or at
+the edge of its square. The memories, and at the top the slices, count as no
+logic, so a square that holds nothing else gets no group.
 
 .. list-table::
    :header-rows: 1
@@ -306,53 +351,13 @@ check.
      - 834
      - 4.4
 
-The counts are those of the release 1.1 build. The standard-cell area is the
-core less the memories and, at the top, the slices. Each slice carries its
-own 264 spares. A change inside the slice is made on the slice's
-own database and reaches all four slices.
+The flow places these counts exactly, and they equal those of release 1.1.
+The standard-cell area is the core less the memories and, at the top, the
+slices. Each slice carries its own 264 spares. A change inside the slice is
+made on the slice's own database and reaches all four slices.
 
-Release 1.2 uses 37 of the top's spares for the gap flag of STATUS[5] and the
-new version. The slice's spares are all free.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Top's spares used in release 1.2
-     - Left at the top
-     - Left in each slice
-   * - ``sg13g2_inv_2``
-     - 2
-     - 137
-     - 44
-   * - ``sg13g2_buf_2``
-     - 19
-     - 120
-     - 44
-   * - ``sg13g2_nand2_1``
-     - 2
-     - 137
-     - 44
-   * - ``sg13g2_nor2_1``
-     - 2
-     - 137
-     - 44
-   * - ``sg13g2_mux2_1``
-     - 8
-     - 131
-     - 44
-   * - ``sg13g2_dfrbp_1``
-     - 4
-     - 135
-     - 44
-
-The four flops of release 1.2 are on no scan chain, so scan does not test
-them: ``u_sequencer.gap`` (``spare_14_11_dfrbp_1``), snapshot bit 42
-(``spare_11_13_dfrbp_1``), its register copy (``spare_12_13_dfrbp_1``) and the
-register domain's later view of the sample domain's reset
-(``spare_10_13_dfrbp_1``). Eight spares near the register block and the
-sequencer have an output pin that the released wiring shuts in, and the
-release 1.2 script skips them (``eco/gap_flag.tcl`` lists them).
+Release 2.0 is a new layout, and the function that release 1.2 added in metal
+is part of its RTL. Every spare of both levels is therefore free.
 
 Finding a spare
 ---------------
@@ -375,9 +380,9 @@ Using a spare in an ECO
 -----------------------
 
 A metal-only change starts from the final database of the level, and it
-adds, removes, moves and resizes no cell, fill included. Release 1.2 is made
-this way (``make eco-change``), and its scripts in ``eco/`` serve as the
-pattern.
+adds, removes, moves and resizes no cell, fill included. Release 1.2 was made
+this way on release 1.1's top, and it is rebuilt from its own commit,
+``c0d85cb``. The steps are as follows.
 
 1. On the final database, take each input of the chosen spare off its tie net
    and join it to its new net, and join the output to the net that it is to
@@ -385,7 +390,9 @@ pattern.
    the database refuses to change either. A flop's clock pin goes to a leaf
    net of its domain with at most 7 sinks, because the cells' fanout limit
    is 8. Drive every leg longer than about 120 um from a gate, or 400 um
-   from a buffer, through a spare ``sg13g2_buf_2`` nearest its source.
+   from a buffer, through a spare ``sg13g2_buf_2`` nearest its source. Skip
+   a spare whose output pin the released wiring shuts in, and take one from
+   a neighbouring square.
 2. Write the database and its DEF, and a list of the nets that gained a pin
    and of those whose pins changed otherwise.
 3. Route the new wiring in a session of its own from that DEF. Make every
@@ -397,13 +404,14 @@ pattern.
 4. Splice the new wiring into the DEF of step 2, and check that every net
    that gained a pin still holds each of its released segments and vias.
 5. Compare Via3 and above of the new GDS with the release's, time the result
-   on extracted wires at both corners, and run sign-off with a ``[frozen]``
-   table whose start is the release database.
+   on extracted wires at both corners and at both grades, and run sign-off of
+   both grades with a ``[frozen]`` table whose start is the release database.
 
 Repair commands do not use dont_touch cells, so hold and transition repairs
 on spares are made by the script in step 1. Destroying and routing again the
 whole wire of a joined net instead of adding a branch changes its upper
-layers, which the frozen check's cell comparison does not see.
+layers, which the frozen check's cell comparison does not see. A spare flop
+that a change uses stays off the scan chains, so scan does not test it.
 
 
 Supplies and layers
@@ -426,7 +434,9 @@ Views delivered
 ``make handoff`` writes the views of ``polecat_acq`` and of ``acq_slice`` into
 ``build/handoff/<level>/``, with the long-life grade applied, and a
 ``manifest.txt`` that lists each file with its SHA-256 checksum and the commit
-it was built from:
+it was built from. Both speed grades share one layout, so the GDS, LEF,
+Liberty views, netlists and SPEF are one set for both. Only the SDC files come
+once for each grade.
 
 .. list-table::
    :header-rows: 1
@@ -449,14 +459,35 @@ it was built from:
      - parasitics of the routed layout for the slow, typical and fast
        corners, which the kit extracts with one set of rules
    * - SDC
-     - constraints of the functional, shift and capture modes, generated
-       with every value written out, so that each file stands alone
+     - constraints of the functional, shift and capture modes at each grade,
+       generated with every value written out, so that each file stands alone
 
-The Liberty views carry the grade in their setup, hold and pulse-width checks,
-and their clock-to-output arcs carry no derate. Derate those arcs as you
-derate any cell of your own, and leave the checks as they are. The
-``polecat_acq`` views need the ``acq_slice`` views only where you time the
-block from its netlist.
+Each SDC file is named after its sign-off configuration and its mode, as
+``<name>_<mode>.sdc`` with the modes ``func``, ``shift`` and ``capture``.
+Read the files of the grade at which you sell the part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard grade, 6.45 ns
+     - Fast grade, 5.714 ns
+   * - ``polecat_acq``
+     - ``polecat_acq_func.sdc``, ``polecat_acq_shift.sdc``,
+       ``polecat_acq_capture.sdc``
+     - ``polecat_acq_175_func.sdc``, ``polecat_acq_175_shift.sdc``,
+       ``polecat_acq_175_capture.sdc``
+   * - ``acq_slice``
+     - ``acq_slice_func.sdc``, ``acq_slice_shift.sdc``,
+       ``acq_slice_capture.sdc``
+     - ``acq_slice_175_func.sdc``, ``acq_slice_175_shift.sdc``,
+       ``acq_slice_175_capture.sdc``
+
+The Liberty views carry the long-life grade in their setup, hold and
+pulse-width checks, and their clock-to-output arcs carry no derate. Derate
+those arcs as you derate any cell of your own, and leave the checks as they
+are. The ``polecat_acq`` views need the ``acq_slice`` views only where you
+time the block from its netlist.
 
 ``polecat_acq`` contains 18 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros from the
 IHP SG13G2 kit, 16 in the slice rings and 2 in the segment table. Their

@@ -27,7 +27,7 @@ Ports of polecat_acq
      - in
      -
      - south, centre
-     - sample clock, 6.45 ns
+     - sample clock, 6.45 ns (155 MHz) or 5.714 ns (175 MHz) by speed grade
    * - ``rst_sample_n``
      - 1
      - in
@@ -163,6 +163,14 @@ Ports of polecat_acq
 
 Converter bus *c* enters below slice *c*, with its lanes in order and ``adc0``
 at the west.
+
+The block comes in two speed grades, which differ only in the period of
+``clk_sample``. The standard grade runs it at 6.45 ns (155 MHz), which takes
+2.48 GS/s from each converter and 9.92 GS/s in all. The fast grade runs it at
+5.714 ns (175 MHz), which takes 2.8 GS/s from each converter and 11.2 GS/s in
+all. The ports, the registers and their protocols are the same at both
+grades, and so is every latency counted in ``clk_sample`` cycles. ``clk_reg``
+runs at 20 ns at both grades.
 
 
 Ports of acq_slice
@@ -982,8 +990,9 @@ which a read would return it. From one capture to the copy of the next, the
 request and the acknowledge cross between the domains five times, three times
 into ``clk_reg`` and twice into ``clk_sample``, and each crossing is seen
 within three edges of the receiving clock. The age is therefore at most nine
-``clk_reg`` periods and six ``clk_sample`` periods. The measured figure is the
-same in all twelve bench runs of the run *Bench closure*.
+``clk_reg`` periods and six ``clk_sample`` periods, so the bound depends on the
+speed grade. The measured figure is the same in all twelve bench runs of the
+run *Bench closure*, which ran the sample clock at 6.45 ns.
 
 .. list-table::
    :header-rows: 1
@@ -993,5 +1002,6 @@ same in all twelve bench runs of the run *Bench closure*.
      - Measured
      - Bound
    * - largest age of the STATUS, EFFECTIVE and CLAMPS snapshot
-     - 8.35 ``clk_reg`` cycles
-     - 10.94 ``clk_reg`` cycles (218.7 ns)
+     - 8.35 ``clk_reg`` cycles at 6.45 ns
+     - 10.94 ``clk_reg`` cycles (218.7 ns) at 6.45 ns, 10.71 ``clk_reg``
+       cycles (214.3 ns) at 5.714 ns

@@ -5,7 +5,9 @@ polecat-acq specification
 polecat-acq is the acquisition and trigger block of a four-channel oscilloscope
 ASIC on IHP SG13G2, closed at a long-life grade (15 years at junction
 temperatures up to 125 C). Four converters each deliver 16 unsigned 8-bit
-samples per cycle of the 155 MHz sample clock, 9.92 GS/s in all. The block maps
+samples per cycle of the sample clock. The block is sold in two speed grades,
+with the sample clock at 155 MHz (9.92 GS/s in all) or at 175 MHz (11.2 GS/s
+in all, 2.8 GS/s from each converter). The block maps
 the converter lanes onto four identical channel slices, tests trigger
 conditions at every sample position, decimates, writes the results into SRAM
 rings, stops all rings on the same word after a trigger, and streams the
@@ -34,7 +36,8 @@ Clocks and modes
      - Period
      - Domain
    * - ``clk_sample``
-     - 6.45 ns (155 MHz)
+     - 6.45 ns (155 MHz) at the standard grade, 5.714 ns (175 MHz) at the
+       fast grade
      - converter buses, slices, trigger, rings, readout, trigger-out
    * - ``clk_reg``
      - 20 ns (50 MHz), asynchronous to ``clk_sample``
@@ -51,7 +54,7 @@ There are no generated clocks. The block is timed in three modes.
      - ``scan_en``
      - ``test_mode``
    * - func
-     - 6.45 ns
+     - the grade's period
      - 20 ns
      - 0
      - 0
@@ -61,14 +64,72 @@ There are no generated clocks. The block is timed in three modes.
      - 1
      - 1
    * - capture
-     - 6.45 ns
+     - the grade's period
      - 20 ns
      - 0
      - 1
 
 ``test_mode`` forces the clock gates open, makes both reset synchronizers pass
 their reset port straight through, and selects the reset port at each slice's
-reset root. Capture runs at the functional periods (at-speed capture).
+reset root. Capture runs at the functional periods of the grade (at-speed
+capture). Shift runs at 40 ns at both grades.
+
+
+Speed grades
+============
+
+Release 2.0 is a new mask set of the same block, signed off at two speed grades
+on one layout per level. The grades differ only in the sample clock. Function,
+registers, port cycles, the 9-cycle trigger latency, ``clk_reg`` and the scan
+shift clock are the same at both. A part that passes the fast grade is sold at
+either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_sample``
+     - One-channel rate
+     - Sign-off configurations
+     - Design descriptions
+   * - standard
+     - 6.45 ns (155 MHz)
+     - 9.92 GS/s
+     - ``signoff/acq_slice.toml``, ``signoff/polecat_acq.toml``
+     - ``designs/acq_slice.json``, ``designs/polecat_acq.json``
+   * - fast
+     - 5.714 ns (175 MHz)
+     - 11.2 GS/s
+     - ``signoff/acq_slice_175.toml``, ``signoff/polecat_acq_175.toml``
+     - ``designs/acq_slice_175.json``, ``designs/polecat_acq_175.json``
+
+The standard grade runs at the sample clock of every earlier release. Each
+design description gives the grade's ``clk_sample`` period, and the
+constraints take the period from it (see *polecat-acq timing budgets*,
+section *Sample clock grade*). The layouts of both levels are built with the
+fast grade's constraints, and both grades sign off the same databases, GDS and
+views. Each top configuration takes the slice sign-off run of its own grade.
+
+The long-life grade is the same at both speeds. The die, the slice outline and
+every top pin stay where release 1.1 put them, so the part drops into the same
+place in the chip.
+
+The fast grade has goals for power on the one-channel workload. They are
+release 1.2's figures at 155 MHz, scaled by the faster clock (12.9%), with 7%
+more for the larger cells that the shorter period needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 at 155 MHz
+     - Fast grade goal
+   * - ``polecat_acq``
+     - 152.8 mW
+     - at most 185 mW
+   * - ``acq_slice``
+     - 25.2 mW
+     - at most 30.5 mW
 
 
 Pipeline and trigger latency
@@ -338,8 +399,9 @@ combiner accepts nothing more until the next segment is armed.
 
 The timestamp is a 32-bit count of all ``clk_sample`` cycles, valid or not.
 It is 0 in the first cycle after the sample domain's internal reset is
-released and wraps after 2\ :sup:`32` cycles (about 27.7 s). The timestamp of
-clock *t* is the count in cycle *t*.
+released and wraps after 2\ :sup:`32` cycles, about 27.7 s at the standard
+grade and 24.5 s at the fast grade. The timestamp of clock *t* is the count in
+cycle *t*.
 
 
 Decimation
@@ -764,7 +826,8 @@ interface*, section *Gap flag*.
 From release 1.2 the register domain's view of the sample domain's reset is
 registered once more before it drives STATUS[16], so that STATUS[16] changes in
 the same ``clk_reg`` cycle as the snapshot copy. The ID register's version
-field reads 0x02.
+field reads 0x02. Release 1.2 built the gap flag, this view and the version in
+the metal layers on spare cells. From release 2.0 they are ordinary RTL.
 
 
 Resets
@@ -807,10 +870,11 @@ Floorplan
 Slice
 -----
 
-The slice outline is derived from the synthesized netlist, so that placement
-comes out at about 62% utilization. The plan's slice of 880 x 1,525 um, with
-the SRAM column in its upper half, was sized for an estimate of 28,000 cells,
-and synthesis gives far fewer.
+The slice outline was derived from the synthesized netlist of release 1.1, so
+that placement came out at about 62% utilization. Release 2.0 keeps that
+outline at both grades. The plan's slice of 880 x 1,525 um, with the SRAM
+column in its upper half, was sized for an estimate of 28,000 cells, and
+synthesis gives far fewer.
 
 .. list-table::
    :header-rows: 1
@@ -943,7 +1007,7 @@ not counted.
 The SRAM cut sets the band. The slice outline is sized for a band of 500 um,
 which leaves 7 um for the clock tree and the repair buffers that come after
 placement. The die is then 3,059.04 x 1,530.90 um (4.683 mm\ :sup:`2`), and
-the north band 502.7 um.
+the north band 502.7 um. Release 2.0 keeps this die.
 
 .. list-table::
    :header-rows: 1
@@ -1002,6 +1066,34 @@ and ``rd_*`` are on the north edge between the two segment-table SRAMs.
 beside the north band. Pins on the north and south edges take Metal2 and
 Metal4, and pins on the side edges Metal3 and Metal5.
 
+Every top pin stands where release 1.1 placed it. The floorplan check
+(``make check-floorplan``) compares the layer and place of each signal pin
+with a list written from release 1.1's database, and fails on any pin that
+moved.
+
+Spare cells
+-----------
+
+A spare group is one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1`` and
+``sg13g2_dfrbp_1``, with their inputs on a tie-low cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+   * - ``acq_slice``, each
+     - 44
+     - 264
+   * - ``polecat_acq``
+     - 139
+     - 834
+
+Placement puts the groups in the squares of a 100 um grid that hold the most
+logic, so that a later change finds spares near the logic it joins.
+
 Power grid and IR drop
 ----------------------
 
@@ -1046,7 +1138,7 @@ is also checked at the fast corner. The last column is the time left for
 delays before the derate, which is the budget after uncertainty divided by
 1.113.
 
-.. list-table::
+.. list-table:: Standard grade, ``clk_sample`` at 6.45 ns
    :header-rows: 1
 
    * - Path
@@ -1078,6 +1170,43 @@ delays before the derate, which is the budget after uncertainty divided by
      - 29.8 ns
      - 26.8 ns
 
+.. list-table:: Fast grade, ``clk_sample`` at 5.714 ns
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Less uncertainty
+     - Before derate
+   * - register to register, ``clk_sample``
+     - 5.714 ns
+     - 5.51 ns
+     - 4.95 ns
+   * - converter pins to stage 1 (input delay 2.6 ns)
+     - 3.11 ns
+     - 2.91 ns
+     - 2.62 ns
+   * - ``trig_*`` register to pins (output delay 3.2 ns)
+     - 2.51 ns
+     - 2.31 ns
+     - 2.08 ns
+   * - ``rd_*`` to and from the pins (2.9 ns each way)
+     - 2.81 ns
+     - 2.61 ns
+     - 2.35 ns
+   * - ``reg_*`` to and from the pins (10 ns each way)
+     - 10 ns
+     - 9.8 ns
+     - 8.81 ns
+   * - scan ports in shift (10 ns each way)
+     - 30 ns
+     - 29.8 ns
+     - 26.8 ns
+
+The delays outside the block stay in nanoseconds at both grades, because the
+converters and the parts that read trigger-out and readout are no faster at
+the fast grade. The 0.74 ns that the shorter period takes away therefore comes
+wholly out of the port paths inside the block.
+
 Because output paths start at the clock pin, the insertion delay of the branch
 up the central channel (about 1.7 mm) is part of the ``trig_*`` and ``rd_*``
 budgets. Their output registers stand at the north pins.
@@ -1086,9 +1215,10 @@ Slice boundary
 --------------
 
 Every slice port is registered on both sides. The period is split between the
-slice and the top as shown, and the remaining 20% (1.29 ns) covers the setup
-uncertainty (0.2 ns) and the clock difference between slice and north-band
-flops (0.35 ns).
+slice and the top in shares of the period, so the split follows the grade. The
+remaining 20% (1.29 ns at the standard grade, 1.14 ns at the fast grade)
+covers the setup uncertainty (0.2 ns) and the clock difference between slice
+and north-band flops (0.35 ns).
 
 .. list-table::
    :header-rows: 1
@@ -1096,12 +1226,18 @@ flops (0.35 ns).
    * - Buses
      - Slice side
      - Top side
+     - At 6.45 ns
+     - At 5.714 ns
    * - ``tu_*``
-     - 25% (1.61 ns)
-     - 55% (3.55 ns)
+     - 25%
+     - 55%
+     - 1.61 ns and 3.55 ns
+     - 1.43 ns and 3.14 ns
    * - all other ports
-     - 40% (2.58 ns)
-     - 40% (2.58 ns)
+     - 40%
+     - 40%
+     - 2.58 ns each
+     - 2.29 ns each
 
 The trigger summaries get the larger top share because their path from the
 pins of slice 0 or 3 to the combiner near the centre is about 1,400 um of wire
@@ -1114,11 +1250,12 @@ SRAM read
 
 The SRAM's clock-to-output is about 5.2 ns at the slow corner and 5.8 ns
 derated. Together with the setup of the capturing flop (about 0.4 ns) this
-takes nearly all of the 6.25 ns left after uncertainty, before any wire is
-added. An SRAM read is therefore a two-cycle path. The SRAM is enabled for one
-clock edge per read, and its output is captured on the second edge after the
-read. No access is allowed on the edge in between, so that the output holds
-still until it is captured.
+takes nearly all of the 6.25 ns left after uncertainty at the standard grade,
+and more than the 5.51 ns left at the fast grade, before any wire is added. An
+SRAM read is therefore a two-cycle path at both grades. The SRAM is enabled
+for one clock edge per read, and its output is captured on the second edge
+after the read. No access is allowed on the edge in between, so that the
+output holds still until it is captured.
 
 The ring and the segment table each hold this rule in logic in every mode,
 because scan can load any state before an at-speed capture, and an assertion
@@ -1139,32 +1276,3 @@ synchronizer. The ``reset_dist`` flops are kept off the chains, so shifting
 cannot reset a slice. ``scan_en`` is driven through a buffer tree. ``rst_n``,
 ``scan_en`` and ``test_mode`` are not registered in the slice, and the chains
 are stitched by the flow (``scan_out`` is tied to 0 in the RTL).
-
-
-Metal-only change of release 1.2
-================================
-
-Release 1.2 adds the gap flag, the later STATUS[16] view and the new version
-in the top's metal layers alone, on the spare cells of release 1.1. The slice
-is unchanged. The change is a script on the top's final database of release
-1.1, which make builds from the frozen sources, and the RTL, bench, model,
-four-state bench and constraints of the change are patches that make applies
-to copies of those sources.
-
-The logic takes 37 of the top's 834 spare cells: 4 flops, 8 multiplexers,
-2 NAND, 2 NOR, 2 inverters and 19 buffers. The script finds every net that it
-joins by query on the released netlist (the slice's pins, the register names
-and the gates that drive their D pins), and takes for each new cell the
-nearest free spare of its type. A spare gate, flop or released net drives at
-most 120 um of new leg, and a spare buffer at most 400 um. A longer leg is
-driven by a buffer nearest its source, which keeps every new pin within the
-0.8 ns transition limit. Each new flop joins the nearest leaf of its clock
-domain that has at most 7 sinks. The sticky flag and the register copy reset
-with their domains. The snapshot bit has no reset, and a spare inverter on its
-own tie net holds its RESET_B high.
-
-Only Metal1 to Metal3 and Via1 and Via2 change. Every joined net keeps its
-released wiring, and each new connection is a branch routed in a session in
-which every other net is fixed special wiring and Via3 is blocked outside the
-joined nets' own cuts. The run record *Release 1.2 change* gives the spares,
-the nets, the legs and the sign-off figures.
