@@ -12,7 +12,10 @@ macro area, and at the top it includes the four slices. A row that compares
 two versions shows the one that was replaced (``crossing_names`` before the
 fix, ``scan_order`` with the striped chains, ``pin_channels`` and
 ``register_fence`` before theirs), and the ``clock_trunks`` rows show the
-build as it stands. Where the WNS is positive, it is the worst slack.
+build as it stands. The ``speed_grade_2_0`` routing rows are the first
+build at 5.714 ns, before its fixes, and its sign-off rows give each level
+at each grade on the same layouts. Where the WNS is positive, it is the
+worst slack.
 
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 Record                      Level              Reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
@@ -53,6 +56,12 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `signoff_1_1`_              polecat_acq        sign-off   +0.437    0          +0.114     0         0      722,474 cells
 `release_1_1`_              both levels        release    +0.251    0          +0.056     0         0      \-
 `eco_1_2`_                  polecat_acq_eco    sign-off   +0.434    0          +0.114     0         0      722,474 cells
+`speed_grade_2_0`_          acq_slice_175      routing    +0.219    0          +0.069     0         0      not kept
+`speed_grade_2_0`_          polecat_acq_175    routing    -0.037    not kept   not kept   0         0      not kept
+`speed_grade_2_0`_          acq_slice          sign-off   +0.512    0          +0.104     0         0      227,375 cells
+`speed_grade_2_0`_          acq_slice_175      sign-off   +0.289    0          +0.104     0         0      227,375 cells
+`speed_grade_2_0`_          polecat_acq        sign-off   +1.035    0          +0.116     0         0      742,883 cells
+`speed_grade_2_0`_          polecat_acq_175    sign-off   +0.299    0          +0.116     0         0      742,883 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -65,6 +74,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _signoff_1_1: signoff_1_1.rst
 .. _release_1_1: release_1_1.rst
 .. _eco_1_2: eco_1_2.rst
+.. _speed_grade_2_0: speed_grade_2_0.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst
