@@ -445,7 +445,7 @@ handoff-places:
 handoff-timing:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  for name in $(call grade_names,$$level); do \
+	  for name in $$level $${level}_175; do \
 	    for corner in slow fast; do \
 	      libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
 	      test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
