@@ -4,80 +4,56 @@ polecat-acq hand-off
 
 You receive two hardened levels: ``polecat_acq``, the block that you place on
 the chip, with its four ``acq_slice`` instances inside, and ``acq_slice``
-alone, for its own timing and layout views. This is release 1.2: the top of
-release 1.1 with a change in its Metal1 to Metal3 and Via1 and Via2 alone
-(STATUS[5] ``gap``, ID version 0x02, STATUS[16] in step with the snapshot
-copy), and the slice as released. Every figure below comes from
-``make signoff`` run from a clean checkout of commit ``2c6b331``
-(``runs/eco_1_2.rst``), and the timing figures were read again from the
-hand-off views alone by ``make handoff`` in a fresh timing session. Timing is
-at the slow corner (1.08 V, 125 C) with 5% OCV and the 6% aging derate for
+alone, for its own timing and layout views. This is release 2.0, a new mask
+set sold at two speed grades, standard with ``clk_sample`` at 6.45 ns
+(155 MHz) and fast at 5.714 ns (175 MHz). One layout of each level serves
+both grades. Every figure below comes from ``make signoff`` run from a clean
+checkout of commit ``d00bba8``, and the timing figures were read again from
+the hand-off views alone by ``make handoff`` in fresh timing sessions. Timing
+is at the slow corner (1.08 V, 125 C) with 5% OCV and the 6% aging derate for
 setup, and at the fast corner (1.32 V, -40 C) for hold.
-
-Changed masks
-=============
-
-Only Metal1, Via1, Metal2, Via2 and Metal3 of ``polecat_acq`` differ from
-release 1.1. Via3 to TopMetal2 are equal to the release's on the GDS, shape
-for shape, and the cells, their places and sizes, the pins and the outline
-are unchanged (sign-off's frozen check against the release database: cells
-added, removed, moved and resized 0, 94 nets with new wiring). The slice's
-layout, LEF and Liberty are those of release 1.1. The top's LEF equals
-release 1.1's apart from the order of the supply pins, and its Liberty has
-the same pins and arcs, with the setup of the register port's inputs up to
-0.67 ns longer at the slow corner against the 20 ns register clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Spare cells used by release 1.2
-     - Spare cells left
-   * - ``acq_slice``
-     - none
-     - 264 in each slice
-   * - ``polecat_acq``
-     - 37: 4 flops, 8 multiplexers, 2 NAND, 2 NOR, 2 inverters, 19 buffers
-     - 797
-
-The four new flops are on no scan chain.
 
 Timing
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 26 46
+   :widths: 14 10 14 14 48
 
    * - Level
      - Check
-     - Worst slack
-     - Mode, corner and endpoint
+     - Standard
+     - Fast
+     - Worst path at the fast grade
    * - ``acq_slice``
      - setup
-     - +0.251 ns
-     - func and capture, slow, ``u_decimator.early[37]/D`` from
-       ``samples[75]``
+     - +0.512 ns
+     - +0.289 ns
+     - ``samples[42]`` to ``u_decimator.early[16]/D``, func and capture
    * - ``acq_slice``
      - hold
-     - +0.056 ns
-     - func and capture, fast, ``u_memory.g_sram[0].u_sram.u_macro/A_DIN[6]``
-       from ``u_packer.write_data[6]``
+     - +0.104 ns
+     - +0.104 ns
+     - ``cfg_addr[2]`` to ``u_config.write_addr[2]/D``, every mode
    * - ``polecat_acq``
      - setup
-     - +0.434 ns
-     - func and capture, slow, ``u_combiner.stage7_hits[50]/D`` from
-       ``u_combiner.unit_select[0]``
+     - +1.035 ns
+     - +0.299 ns
+     - slice 3's ``tu_last_value`` to ``u_combiner.stage6_entry_run[115]/D``,
+       func and capture
    * - ``polecat_acq``
      - hold
-     - +0.114 ns
-     - every mode, fast, ``u_reset_dist.stage2[2]/D``
+     - +0.116 ns
+     - +0.116 ns
+     - ``u_reset_dist.stage1[2]`` to ``u_reset_dist.stage2[2]/D``, every mode
 
 The top is timed with the slice's Liberty views. Paths inside a slice are in
-the slice's figures, and the flat check of both levels together met setup by
-+0.251 ns and hold by +0.056 ns, both inside a slice, and agreed with the
-views within 4 ps on every path across a slice boundary
-(``make flat-timing``).
+the slice's figures. The flat check of both levels together at the fast grade
+met setup by +0.290 ns and hold by +0.116 ns, and agreed with the views
+within 11 ps on every path across a slice boundary (``make flat-timing``).
+At the standard grade the standard-grade SDC gives 0.736 ns more period to
+every ``clk_sample`` path, and the port budgets outside the block are the
+same in ns at both grades.
 
 Transitions
 ===========
@@ -93,24 +69,27 @@ Transitions
      - Limit
    * - ``acq_slice``
      - data
-     - ``net3052`` (``load_slew4067/A``)
-     - 0.682 ns
+     - ``net6447`` (``load_slew6451/A``)
+     - 0.727 ns
      - 0.8 ns
    * - ``acq_slice``
      - clock
-     - ``clknet_5_16__f_clk_sample`` (``clkbuf_leaf_112_clk_sample/A``)
-     - 0.280 ns
+     - ``clknet_5_10__f_clk_sample`` (``clkbuf_leaf_57_clk_sample/A``)
+     - 0.251 ns
      - 0.4 ns
    * - ``polecat_acq``
      - data
-     - ``net1471`` (``_38955_/A1``)
-     - 0.679 ns
+     - ``net9859`` (``_40366_/B1``)
+     - 0.672 ns
      - 0.8 ns
    * - ``polecat_acq``
      - clock
-     - ``clknet_0_clk_sample`` (``clkbuf_2_1__f_clk_sample/A``)
-     - 0.299 ns
+     - ``clknet_2_1_0_clk_sample`` (``clkbuf_3_3_0_clk_sample/A``)
+     - 0.260 ns
      - 0.4 ns
+
+Transitions are those of the slow corner, the worst, and are the same at
+both grades.
 
 Clock trunks
 ============
@@ -135,61 +114,86 @@ width and spacing. Wire below Metal4 is allowed only as pin access, within
    * - ``acq_slice``
      - 58
      - 177 passed
-     - 173.59
-     - 239.53
-     - 8,069.24
-     - 6,025.94
+     - 165.46
+     - 228.66
+     - 7,959.12
+     - 6,341.57
    * - ``polecat_acq``
-     - 304
-     - 915 passed
-     - 809.00
-     - 1,100.77
-     - 30,856.90
-     - 47,880.85
+     - 273
+     - 822 passed
+     - 780.77
+     - 1,062.78
+     - 37,139.26
+     - 50,747.46
 
-Sample-clock skew across the hierarchy is 0.473 ns at the slow corner and
-0.204 ns at the fast corner (limit 0.7 ns).
+Sample-clock skew across the hierarchy is 0.415 ns at the slow corner and
+0.185 ns at the fast corner (limit 0.7 ns). The tree does not depend on the
+grade.
 
 Power, outline and pins
 =======================
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 42
+   :widths: 14 20 20 20
 
    * - Level
-     - Static IR drop
+     - Power, standard
+     - Power, fast
+     - Static IR drop, standard and fast
+   * - ``acq_slice``
+     - 25.2 mW
+     - 28.2 mW (goal 30.5 mW)
+     - 0.10% and 0.11%
+   * - ``polecat_acq``
+     - 154.7 mW
+     - 173.7 mW (goal 185 mW)
+     - 0.17% and 0.19%
+
+Power is that of the one-channel workload, and the top's includes its four
+slices. The drop is that of each level's own grid with ideal supplies on its
+pins. Your grid's drop up to the block's TopMetal2 pins comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
      - Outline
      - Pin sides
    * - ``acq_slice``
-     - 0.12% (1.39 mV), worst rail
      - 714.72 x 926.10 um
      - south: ``smp_*``, ``clk_sample`` (Metal4, centre); north, over the
        east column at 0.48 um, Metal2 and Metal4 in turn: every other port.
        Supplies on TopMetal1 straps.
    * - ``polecat_acq``
-     - 0.19% (2.28 mV), worst rail
      - 3,059.04 x 1,530.90 um
      - south: ``adc*`` in lane order, ``clk_sample`` (Metal4) and
        ``rst_sample_n`` at the centre; north: ``trig_*``, ``rd_*``; west:
        ``reg_*``, ``clk_reg`` (Metal5), ``rst_reg_n``; east: ``scan_*``,
        ``test_mode``. Supplies on TopMetal2 straps.
 
-The drop is that of each level's own grid with ideal supplies on its pins.
-Your grid's drop up to the block's TopMetal2 pins comes on top of it.
+The die and every signal pin of the top stand where release 1.1 put them, in
+place and layer. The floorplan check and the hand-off compare them with a
+list written from release 1.1's database (``flow/polecat_acq_pins.txt``), and
+the top's LEF matched it in its outline and all 815 signal pins. The part therefore drops into the
+chip's floorplan where releases 1.1 and 1.2 stood.
 
 Each slice carries 264 spare cells in 44 groups and the top 834 in 139
 groups, inverters, buffers, NAND, NOR, multiplexer and flop cells with their
-inputs tied low, for metal-only changes, of which release 1.2 uses 37 at the
-top. *polecat-acq integration* gives their names and places.
+inputs tied low, for metal-only changes. All of them are free.
+*polecat-acq integration* gives their names and places.
 
 Building the views
 ==================
 
 Run ``make signoff`` and then ``make handoff`` from a checkout with ``build/``
-linked to a folder of your own. The views of release 1.2's top are then in
-``build/handoff/polecat_acq_eco/`` (its files keep the cell name
-``polecat_acq``), the slice's in ``build/handoff/acq_slice/``, and release
-1.1's top, for comparison, in ``build/handoff/polecat_acq/``. Each folder
+linked to a folder of your own. The views are then in
+``build/handoff/polecat_acq/`` and ``build/handoff/acq_slice/``. GDS, LEF,
+Liberty of each corner, netlists and SPEF serve both grades. The standalone
+SDC comes once for each mode and grade, ``<name>_<mode>.sdc`` with
+``<name>`` being ``polecat_acq`` or ``acq_slice`` for the standard grade and
+``polecat_acq_175`` or ``acq_slice_175`` for the fast grade. Each folder
 lists its files with their checksums in ``manifest.txt``. *polecat-acq
-integration* says what each view holds and how the grade is applied.
+integration* says what each view holds and how the long-life grade is
+applied.

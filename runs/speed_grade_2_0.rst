@@ -59,7 +59,9 @@ At the slice the first failure was the transition limit, not timing. The
 post-route stage's hold repair had turned a buffer on a long net of the
 packer into a delay cell (``load_slew5806``, 1.07 ns), and nothing mended
 the limits after it. The decimator's worst path, the plan's expected
-limit, has 21 cells and 0.05 ns of wire, and met with 0.234 ns to spare (routed path report; on the signed-off layout it is the slice's worst path at the fast grade, +0.289 ns).
+limit, has 21 cells and 0.05 ns of wire, and met with 0.234 ns to spare in
+the routed path report. On the signed-off layout it is the slice's worst
+path at the fast grade, at +0.289 ns.
 
 At the top the combiner's stage 7 failed as the plan expected: from the
 one-hot unit selection (``unit_select``) through the AND-OR choice of the
@@ -240,6 +242,53 @@ Die                                     4.683 mm2         4.683 mm2         the 
 The block's power at the fast grade is 173.7 mW against the goal of 185 mW,
 and a slice's 28.2 mW against 30.5 mW. The standard grade's setup grew at
 both levels because the layouts were repaired for 5.714 ns.
+
+Hand-off and release bars
+-------------------------
+
+``make handoff`` on the same build wrote each level's views with a
+standalone SDC for each mode at both grades (``acq_slice_func.sdc``,
+``acq_slice_175_func.sdc`` and so on), timed each level from those files
+alone in fresh sessions, and compared the top's LEF with release 1.1's die
+and pin places::
+
+   handoff_timing: acq_slice_175 func slow setup worst 0.289 ns at u_decimator.early[16]$_DFF_PN0_/D
+   handoff_timing: acq_slice_175 func fast hold worst 0.104 ns at u_config.write_addr[2]$_DFF_PN0_/D
+   handoff_timing: polecat_acq_175 func slow setup worst 0.299 ns at u_combiner.stage6_entry_run[115]$_DFF_PP0_/D
+   handoff_timing: polecat_acq_175 func fast hold worst 0.116 ns at u_reset_dist.stage2[2]$_DFF_PP0_/D
+   handoff_timing: acq_slice func slow setup worst 0.512 ns at tu_last_pos[4]
+   handoff_timing: polecat_acq func slow setup worst 1.035 ns at u_combiner.stage6_entry_run[115]$_DFF_PP0_/D
+   compare_lef_places: PASS, outline and every signal pin as listed
+   compare_lef_places: FAIL, 1 places off the list, 1 listed places missing
+   handoff-places: the comparison fails on a moved pin, as it must
+
+The first ``make handoff`` timed the standard grade only, because its loop
+over the grades took the second name from an unset shell variable and still
+ended with exit 0. The loop names both grades now, and ``make
+handoff-timing`` on the same views then gave the figures above for all four
+names, equal to sign-off's.
+
+``signoff run --release`` of each configuration on the same build, with the
+figures of ``make signoff`` in ``runs/signoff.csv``:
+
+=====================  ===============  ===========
+Configuration          Verdict          Time
+=====================  ===============  ===========
+``acq_slice``          SIGNOFF PASS     644 s
+``acq_slice_175``      SIGNOFF PASS     587 s
+``polecat_acq``        SIGNOFF PASS     1,195 s
+``polecat_acq_175``    SIGNOFF PASS     1,094 s
+=====================  ===============  ===========
+
+::
+
+   SIGNOFF PASS acq_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS acq_slice_175: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS polecat_acq: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS polecat_acq_175: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each ran alone, with ``make handoff`` beside the first three. The record check
+held every figure within 2% of ``make signoff``'s.
 
 What failed or was not run
 --------------------------
