@@ -180,6 +180,23 @@ change, and its global route had fewer edges over capacity than release
 1.1's. The clock tree was not changed: the combiner's launch and capture
 ends differ by 0.31 ns on the routed top, against 0.43 ns in release 1.2.
 
+Die and pin places
+------------------
+
+``flow/polecat_acq_pins.txt`` holds the die and the layer and box of each of
+the top's 815 signal pins, written by ``scripts/pin_places.tcl`` from the
+routed top of release 1.1 (commit ``71cf292``). ``make LEVEL=polecat_acq
+level-pin-places PIN_DEF=<routed DEF> PIN_SOURCE=<text>`` writes it again.
+The floorplan check of the top compares every pin of the placed DEF with it,
+and passed on every build of this release. On a copy of the placed top with
+``adc0_data[0]`` moved by one track (``tests/cases/def_moved_pin.py``, then
+``make -o build/polecat_acq/3_place.def LEVEL=polecat_acq
+level-check-floorplan CHECK_DEF=build/checks/pin_moved.def``), it failed on
+that pin alone::
+
+   check_floorplan: FAIL  die and pin places as listed in polecat_acq_pins.txt (816 places, 816 listed, 1 off the list: {adc0_data[0]}, 1 listed places empty: {adc0_data[0]})
+   47 passed, 1 failed
+
 Sign-off
 --------
 
