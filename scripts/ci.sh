@@ -37,6 +37,42 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$out.log"
 }
 
+# Start one step in the background, with its output and result in files of its own
+start_step() {
+  local name=$1
+  shift
+  local log="build/ci/step_${name// /_}.log"
+  echo "ci: $name: $* (side by side)"
+  (
+    start=$(date +%s)
+    "$@" > "$log" 2>&1
+    echo "$? $(( $(date +%s) - start ))" > "$log.result"
+  ) &
+}
+
+# Wait for the background steps, then print and count each one as step does
+finish_steps() {
+  wait
+  local name
+  for name in "$@"; do
+    local log="build/ci/step_${name// /_}.log"
+    cat "$log"
+    local status=1
+    local seconds=0
+    if [ -f "$log.result" ]; then
+      read -r status seconds < "$log.result"
+    fi
+    if [ "$status" -eq 0 ]; then
+      echo "ci: $name passed in $seconds s"
+      passed=$(( passed + 1 ))
+    else
+      echo "ci: $name FAILED after $seconds s"
+      failed=$(( failed + 1 ))
+      failures+=("$name")
+    fi
+  done
+}
+
 # Prove a netlist, and fail unless the proof ends PASS
 proof_step() {
   local level=$1
@@ -61,18 +97,24 @@ step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 step "bench with bound checks and fault run" make --no-print-directory THREADS="$threads" bench
 
-# Constraints and taps on each placed level, at both grades
+# Constraints and taps on each placed level, at both grades, the four side by side
+early_steps=()
 for level in acq_slice polecat_acq; do
   for name in "$level" "${level}_175"; do
-    step "early $name" signoff_step "$name" "build/ci/early_$name" --early "build/$level/3_place.def"
+    start_step "early $name" signoff_step "$name" "build/ci/early_$name" --early "build/$level/3_place.def"
+    early_steps+=("early $name")
   done
 done
+finish_steps "${early_steps[@]}"
 
 # Lock, design, bench, coverage and mutants at each level, at the fast grade whose constraints
-# build the layouts; make signoff runs both grades in full
+# build the layouts, both levels side by side; make signoff runs both grades in full
+function_steps=()
 for name in acq_slice_175 polecat_acq_175; do
-  step "function $name" signoff_step "$name" "build/ci/function_$name" --only lock,design,bench,coverage,mutants
+  start_step "function $name" signoff_step "$name" "build/ci/function_$name" --only lock,design,bench,coverage,mutants
+  function_steps+=("function $name")
 done
+finish_steps "${function_steps[@]}"
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
