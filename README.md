@@ -61,7 +61,7 @@ another source. Both grades time the same layouts.
 | Bench, mutants, coverage | every run passes; mutant bars | 12 runs and the fault run pass; mutants 96.7% killed at each level (control 80% slice, 95% top); lines 100% slice, 99.7% top; branches 99.3% slice, 99.4% top | the same | sign-off `bench`, `mutants`, `coverage` |
 | Spare cells | 44 groups of six per slice, 139 at the top | 264 per slice, 834 at the top, all free | the same | floorplan check |
 | Cells | about 132,000 as placed | 106,377 placed (15,644 per slice, 43,801 top); 68,885 logic cells | the same | sign-off `placement`, `size` |
-| CI | aims at 30 minutes | 35 min 43 s (2,143 s) on a clean clone of `90c7820` with an empty HOME, beside `make signoff`, 15 steps passed | | `.ci/run` on a clean clone |
+| CI | aims at 30 minutes | 22 min 20 s (1,340 s) on a clean clone of `8c14b88` with an empty HOME on a quiet machine, 15 steps passed, with the early and function checks side by side (1,706 s one after another on `7cd8262`) | the same run | `.ci/run` on a clean clone |
 
 ## Closed and open
 
@@ -113,8 +113,8 @@ full output queue.
 Release 2.0 is the commit that adds this section. Its figures come from the
 layouts that `make signoff` built from a clean checkout of commit `d00bba8`;
 the later commits add documents, records, pictures and the recorded figures,
-and mend the loop of `make handoff-timing` over the grades; none changes a
-layout. `signoff run --release` on each of the
+mend the loop of `make handoff-timing` over the grades and run CI's sign-off
+checks side by side; none changes a layout. `signoff run --release` on each of the
 four configurations gave SIGNOFF PASS on the same layouts, with the figures
 of `runs/signoff.csv` (`runs/speed_grade_2_0.rst`: 644 s, 587 s, 1,195 s and 1,094 s). `make handoff` on the same build wrote
 each level's views, with a standalone SDC per mode and grade
