@@ -51,3 +51,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[goal]]
 figure = "die_area_um2"
 max = 667100
+
+# One-channel workload at 155 MHz: 90% of the 25.16 mW of the release 2.0 layout.
+[[goal]]
+figure = "power_mw"
+max = 22.6

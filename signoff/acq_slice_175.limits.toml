@@ -53,7 +53,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 figure = "die_area_um2"
 max = 667100
 
-# One-channel workload at 175 MHz: the 155 MHz figure (25.2 mW) scaled by the clock, plus 7% for sizing.
+# One-channel workload at 175 MHz: 90% of the 28.25 mW of the release 2.0 layout.
 [[goal]]
 figure = "power_mw"
-max = 30.5
+max = 25.4

@@ -123,3 +123,8 @@ max = 9
 figure = "trigger_latency_spread_cycles"
 value = "bench_max_trigger_latency_cycles - bench_min_trigger_latency_cycles"
 max = 0
+
+# One-channel workload at 155 MHz, slices included: 90% of the 154.74 mW of the release 2.0 layout.
+[[goal]]
+figure = "power_mw"
+max = 139.2

@@ -126,7 +126,7 @@ figure = "trigger_latency_spread_cycles"
 value = "bench_max_trigger_latency_cycles - bench_min_trigger_latency_cycles"
 max = 0
 
-# One-channel workload at 175 MHz: the 155 MHz figure (152.8 mW) scaled by the clock, plus 7% for sizing.
+# One-channel workload at 175 MHz, slices included: 90% of the 173.74 mW of the release 2.0 layout.
 [[goal]]
 figure = "power_mw"
-max = 185
+max = 156.3
