@@ -395,7 +395,9 @@ once against its budgets (spares, drive, routing capacity, masks, CI time).
 Findings E1 to E5 came from that work. E6 was found by the bench of the
 change. Release 2.0 carries the same function as ordinary RTL on a new mask
 set, so the spare-cell fixes of E1 to E3 and E5 and the runs named for them
-belong to release 1.2's masks alone.
+belong to release 1.2's masks alone. The make targets and the configuration
+``polecat_acq_eco`` named for them exist only in release 1.2's commit,
+``c0d85cb``, where ``make signoff`` runs them.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +422,10 @@ belong to release 1.2's masks alone.
        other net held as fixed special wiring and Via3 blocked outside the
        joined nets' own cuts, and spliced into the patched DEF. Via3 and above
        are compared with the release on the GDS.
-     - ``make eco-layers`` (layer comparison, seen to fail on a release copy
-       with a Metal4 shape added; splice check, seen to fail on a lost
-       segment); sign-off ``frozen``
+     - In a checkout of release 1.2 (commit ``c0d85cb``): ``make eco-layers``
+       (layer comparison, seen to fail on a release copy with a Metal4 shape
+       added; splice check, seen to fail on a lost segment) and sign-off
+       ``frozen`` of ``polecat_acq_eco``
    * - E2
      - The spares and their tie nets are dont_touch, so taking a spare input
        off its tie net is refused. Repair commands never use dont_touch
@@ -431,8 +434,9 @@ belong to release 1.2's masks alone.
      - The change script clears dont_touch on each chosen spare and its tie
        net, and places every buffer itself, each by query as the nearest free
        spare.
-     - ``build/polecat_acq_eco/logs/7_eco_netlist.log``; sign-off ``slack``
-       and ``electrical`` on ``polecat_acq_eco``
+     - In a checkout of release 1.2 (commit ``c0d85cb``): the change's log
+       ``build/polecat_acq_eco/logs/7_eco_netlist.log`` and sign-off ``slack``
+       and ``electrical`` of ``polecat_acq_eco``
    * - E3
      - Clock leaves hold up to 8 sinks, the cells' fanout limit. A new flop
        on the nearest full leaf makes 9 and fails the electrical check, and a
@@ -440,8 +444,9 @@ belong to release 1.2's masks alone.
      - medium
      - Each new flop joins the nearest leaf of its domain with at most 7
        sinks. Hold is timed again on that leaf's other sinks.
-     - Sign-off ``electrical``, ``slack`` at the fast corner and
-       ``make eco-check-trunks``
+     - In a checkout of release 1.2 (commit ``c0d85cb``): sign-off
+       ``electrical`` and ``slack`` at the fast corner of ``polecat_acq_eco``
+       and ``make eco-check-trunks``
    * - E4
      - ARM at cycle *a*, one invalid clock at *a* + 100 while waiting, trigger
        at *a* + 10,000: the stored window is wholly valid, yet a flag of
@@ -463,8 +468,10 @@ belong to release 1.2's masks alone.
      - The snapshot copy's RESET_B is held high by a spare inv_2 on its own
        tie net. The sticky flop and the register copy keep their domains'
        resets.
-     - ``make eco-equivalence``, sign-off ``equiv`` and ``rtl``,
-       ``+test=gap_resets``
+     - In a checkout of release 1.2 (commit ``c0d85cb``):
+       ``make eco-equivalence`` and sign-off ``equiv`` and ``rtl`` of
+       ``polecat_acq_eco``. From release 2.0 on, ``+test=gap_resets`` in
+       ``make bench`` and ``make equivalence``
    * - E6
      - A sample domain reset of 3 or 4 ``clk_sample`` cycles: for one
        ``clk_reg`` cycle STATUS read 0x0001002a, STATUS[16] set beside the

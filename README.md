@@ -48,7 +48,7 @@ another source. Both grades time the same layouts.
 | Port budgets outside the block | 2.6, 3.2, 2.9 and 10 ns at both grades | met | met, `rd_ready` with 0.498 ns left of 2.614 ns inside | sign-off `slack`, `make path-report` |
 | Setup and hold across the hierarchy | no negative slack, views within 20 ps of flat | not run at this grade | 64 items pass; setup +0.290 ns and hold +0.116 ns flat; views against flat within 11 ps on every boundary item | `make flat-timing` (fast grade) |
 | Sample-clock skew across the hierarchy | at most 0.7 ns | 0.415 ns slow, 0.185 ns fast; slice north flops to the north band 0.340 ns (plan 0.35) | the same | `make check-skew` |
-| Data and clock transition | 0.8 ns and 0.4 ns | TRANSITIONS | the same | sign-off `electrical`, `make handoff` |
+| Data and clock transition | 0.8 ns and 0.4 ns | data 0.727 ns slice, 0.672 ns top; clock 0.251 ns slice, 0.260 ns top (slow corner, the worst) | the same | sign-off `electrical`, `make handoff` |
 | Static IR drop | 1.5% per rail at each level | 0.10% slice, 0.17% top | 0.11% slice, 0.19% top | sign-off `ir` |
 | Power, one-channel workload | fast grade at most 30.5 mW a slice and 185 mW in all | 25.2 mW a slice, 154.7 mW in all | 28.2 mW a slice, 173.7 mW in all | sign-off `power`, `goals` |
 | Die and pins | release 1.1's die and pin places; fast grade at most 4,683,100 um2 | 3,059.04 x 1,530.90 um, 4.683 mm2, 815 pins at their release 1.1 places | the same | sign-off `goals`, `make check-floorplan`, `make handoff` |
