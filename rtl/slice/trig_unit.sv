@@ -47,10 +47,10 @@ module trig_unit
   // Gate on valid clocks only, because the top needs the summary even when the type is off.
   // The clock after a valid one opens the gate too, so that the summary clears.
   clock_gate u_gate (
-    .clk       (clk_sample),
-    .enable    (samples_valid | stage_valid | summary_valid),
-    .test_mode (test_mode),
-    .gated_clk (gated_clk)
+    .clk         (clk_sample),
+    .enable      (samples_valid | stage_valid | summary_valid),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
   );
 
   // Compare every position with both levels

@@ -183,10 +183,10 @@ module cfg_sample import acq_pkg::*; (
   logic copy_clk;
 
   clock_gate u_copy_gate (
-    .clk       (clk),
-    .enable    (take && apply_take),
-    .test_mode (test_mode),
-    .gated_clk (copy_clk)
+    .clk         (clk),
+    .enable      (take && apply_take),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
   );
 
   always_ff @(posedge copy_clk or negedge rst_n) begin

@@ -15,10 +15,10 @@ module reg_shadow #(
   logic gated_clk;
 
   clock_gate u_gate (
-    .clk       (clk),
-    .enable    (clear || write),
-    .test_mode (test_mode),
-    .gated_clk (gated_clk)
+    .clk         (clk),
+    .enable      (clear || write),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
   );
 
   // Load the default or the written value
