@@ -410,6 +410,13 @@ scan-sim:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level build/$$level/$(SCAN_NETLIST).v || exit 1; done
 	@THREADS=$(THREADS) bash tools/scan_sim.sh build/acq_slice/$(SCAN_NETLIST).v build/polecat_acq/$(SCAN_NETLIST).v
 
+# Induction proof of the readout output stage, on a copy of the RTL patched with PROOF_PATCH if
+# that names a patch
+.PHONY: proof-output
+PROOF_PATCH ?=
+proof-output:
+	@bash tests/proof/prove_output.sh $(PROOF_PATCH)
+
 ifdef LEVEL
 # Verilog netlist of the placed level, scan chains included
 $(B)/3_place.v: $(B)/3_place.odb flow/netlist.tcl
