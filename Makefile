@@ -608,3 +608,37 @@ else
 path-report:
 	@echo "path-report: name the level in LEVEL"; exit 1
 endif
+
+# Power of each level's signed-off layout by group, kind and unit, at the grade (fast unless
+# GRADE=standard), from the sign-off runs and netlists under POWER_BUILD
+.PHONY: power-breakdown power-states power-cases
+POWER_BUILD  ?= build
+POWER_SUFFIX  = $(if $(filter fast,$(GRADE)),_175)
+POWER_SCRIPT  = python3 scripts/power_breakdown.py $(POWER_FLAGS) --liberty $(CELL_LIB_TYP) --liberty $(SRAM_LIB_TYP)
+
+power-breakdown:
+	$(POWER_SCRIPT) $(POWER_BUILD)/signoff_runs/acq_slice$(POWER_SUFFIX) $(POWER_BUILD)/acq_slice/6_final.v
+	$(POWER_SCRIPT) --liberty $(POWER_BUILD)/acq_slice/abstract/acq_slice_typ.lib \
+	  --block acq_slice=$(POWER_BUILD)/signoff_runs/acq_slice$(POWER_SUFFIX) \
+	  $(POWER_BUILD)/signoff_runs/polecat_acq$(POWER_SUFFIX) $(POWER_BUILD)/polecat_acq/6_final.v
+
+# Workload clocks by sequencer state and clock gate, from the bench with the counters bound in
+power-states:
+	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) OUT=build/tb_power RUNS=tests/power/workload.runs \
+	  BENCH_EXTRA=tests/power/state_monitor.sv bash tests/run_bench.sh
+	python3 tests/power/state_table.py "build/tb_power/logs/test=workload.log" $(GRADE_DESIGN)
+
+# The breakdown on a small sound case, which must pass, and on one case for each fault, which must fail
+POWER_FAULTS = column field instance file total clock
+power-cases:
+	@passed=0; failed=0; \
+	for fault in none $(POWER_FAULTS); do \
+	  rm -rf build/power_cases/$$fault; \
+	  python3 tests/cases/power_case.py build/power_cases/$$fault --fault $$fault > /dev/null || exit 1; \
+	  $(POWER_SCRIPT) build/power_cases/$$fault/run build/power_cases/$$fault/netlist.v > build/power_cases/$$fault.log 2>&1; \
+	  code=$$?; expected=fail; test $$fault = none && expected=pass; \
+	  if { test $$expected = pass && test $$code -eq 0; } || { test $$expected = fail && test $$code -ne 0; }; then \
+	    passed=$$((passed + 1)); verdict=PASS; else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  echo "$$verdict $$fault (exit $$code, expected $$expected): $$(grep 'power_breakdown: \(ERROR\|FAIL\|PASS\)' build/power_cases/$$fault.log | head -1)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
