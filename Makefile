@@ -49,12 +49,22 @@ early: place
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Build the testbench with the simulator and run every bench run, then the fault runs, at the
-# sample period of the grade (fast unless GRADE=standard)
-.PHONY: bench bench-long
+# Build the testbench with the simulator and run every bench run, then the fault runs and the
+# clock gating bench, at the sample period of the grade (fast unless GRADE=standard)
+.PHONY: bench bench-long bench-gating bench-gating-faults
 bench:
 	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) bash tests/run_bench.sh
 	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) OUT=build/tb_faults RUNS=tests/cases/bench_faults.runs BENCH_EXTRA=tb/step_fault.sv bash tests/run_bench.sh
+	@$(MAKE) --no-print-directory bench-gating
+
+# ABORT, invalid clocks and a unit turned on by APPLY around the clock gates, in a bench of
+# their own on the locked bench's drivers, monitors, model and scoreboard
+bench-gating:
+	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) bash tests/gating/run.sh
+
+# The clock gating bench on RTL copies with each gating fault of tests/cases/gating_faults.txt
+bench-gating-faults:
+	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) bash tests/gating/faults.sh
 
 # Long records, outside CI
 bench-long:

@@ -95,7 +95,8 @@ step "equivalence, synthesized top" proof_step polecat_acq equivalence
 step "equivalence, routed top" proof_step polecat_acq equivalence-final
 step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
-step "bench with bound checks and fault run" make --no-print-directory THREADS="$threads" bench
+step "bench with bound checks, fault run and clock gating bench" make --no-print-directory THREADS="$threads" bench
+step "clock gating bench on its faults" make --no-print-directory THREADS="$threads" bench-gating-faults
 
 # Constraints and taps on each placed level, at both grades, the four side by side
 early_steps=()
