@@ -218,6 +218,10 @@ package gating_tests_pkg;
         check_value("RESULT after ABORT in WAIT", result, 4);
         if (abort_phase(eff) >= 0) begin
           note($sformatf("ABORT at d = %0d drops clocks from phase %0d of %0d of a word", eff.decimation, abort_phase(eff), eff.clocks_per_word));
+          if (history.first_at_or_after(abort_arrival_cycle) - history.first_at_or_after(arm_arrival_cycle - 1) <
+              eff.pretrigger * eff.clocks_per_word) begin
+            fail("the ABORT arrived before the pretrigger count had passed");
+          end
         end
         check_after_abort("ABORT in WAIT", pulses);
         if (pulses != 0) fail("trig_valid from a quiet input");
@@ -287,6 +291,9 @@ package gating_tests_pkg;
         clocks(5 * (pass % 3) + pass / 3);
         command(CMD_ABORT, result);
         check_value("RESULT after ABORT in POST", result, 4);
+        if (inner_watched && abort_arrival_state != STATE_POST) begin
+          fail($sformatf("the ABORT arrived in state %0d, not in POST", abort_arrival_state));
+        end
         check_after_abort("ABORT in POST on a busy input", pulses);
         if (pulses != 1) fail($sformatf("%0d trig_valid pulses for the segment aborted in POST", pulses));
         arrivals = arm_arrivals;

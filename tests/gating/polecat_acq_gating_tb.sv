@@ -115,7 +115,7 @@ module polecat_acq_gating_tb;
   // Stop a run that hangs
   initial begin
     longint limit_us;
-    limit_us = 3000;
+    limit_us = 600;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("watchdog: run still busy after %0d us", limit_us));
