@@ -113,6 +113,7 @@ module polecat_acq import acq_pkg::*; (
   logic [31:0] table_entry;
   logic [31:0] table_timestamp;
   logic        readout_start;
+  logic        readout_run;
   logic        readout_done;
 
   // Synchronize the reset of each domain
@@ -421,6 +422,7 @@ module polecat_acq import acq_pkg::*; (
     .ctl_last_offset(ctl_last_offset),
     .ctl_halt       (ctl_halt),
     .readout_start  (readout_start),
+    .readout_run    (readout_run),
     .readout_done   (readout_done)
   );
 
@@ -442,6 +444,7 @@ module polecat_acq import acq_pkg::*; (
   readout_engine u_readout (
     .clk_sample     (clk_sample),
     .rst_n          (rst_sample_sync_n),
+    .scan_en        (scan_en),
     .chan_mode      (chan_mode),
     .format         (format),
     .decimation     (decimation),
@@ -449,6 +452,7 @@ module polecat_acq import acq_pkg::*; (
     .seg_log2       (seg_log2),
     .pretrigger     (pretrigger),
     .posttrigger    (posttrigger),
+    .run            (readout_run),
     .start          (readout_start),
     .done           (readout_done),
     .table_read     (table_read),

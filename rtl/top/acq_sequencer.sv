@@ -52,6 +52,7 @@ module acq_sequencer (
 
   // Readout engine
   output logic             readout_start,
+  output logic             readout_run,
   input  logic             readout_done
 );
 
@@ -110,6 +111,16 @@ module acq_sequencer (
       state <= STATE_IDLE;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // Open the readout's clock for every READOUT cycle. The readout stays in READOUT until its
+  // done pulse, so the drain and the clear of that pulse fall inside the window.
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_run <= 1'b0;
+    end else begin
+      readout_run <= (state_next == STATE_READOUT);
     end
   end
 

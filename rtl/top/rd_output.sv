@@ -4,7 +4,10 @@ module rd_output #(
   parameter int DEPTH = 2
 ) (
   input  logic         clk_sample,
+  input  logic         readout_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         run,
 
   // Beats from the reorder buffer
   input  logic         push,
@@ -26,8 +29,8 @@ module rd_output #(
   localparam int GROUPS        = 17;
 
   logic [127:0]             queue_data [DEPTH];
-  logic [DEPTH-1:0]         queue_last;
-  logic [DEPTH-1:0]         queue_final;
+  logic                     queue_last [DEPTH];
+  logic                     queue_final [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
@@ -48,17 +51,28 @@ module rd_output #(
   // Move a queued beat to the output when the output is empty or taken
   assign advance = (count != '0) & (~rd_valid | rd_ready);
 
-  // Store pushed beats
-  always_ff @(posedge clk_sample) begin
-    if (push) begin
-      queue_data[write_pointer]  <= push_data;
-      queue_last[write_pointer]  <= push_last;
-      queue_final[write_pointer] <= push_final;
+  // Store pushed beats, each entry on its own gate that opens while the write pointer names it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk_sample),
+      .enable      (run & (write_pointer == POINTER_WIDTH'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push & (write_pointer == POINTER_WIDTH'(i))) begin
+        queue_data[i]  <= push_data;
+        queue_last[i]  <= push_last;
+        queue_final[i] <= push_final;
+      end
     end
   end
 
   // Track the queue fill
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -78,7 +92,7 @@ module rd_output #(
   // reaches each load through one gate. In every cycle queued equals count != 0, queued_idle
   // equals count != 0 with rd_valid low, and so each load equals advance. The terms rely on
   // the engine pushing only while free is not zero.
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       queued      <= '0;
       queued_idle <= '0;
@@ -108,7 +122,7 @@ module rd_output #(
   end
 
   // Output registers
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data  <= '0;
       rd_valid <= 1'b0;
@@ -129,7 +143,7 @@ module rd_output #(
   end
 
   // Report the last beat of the readout once it is taken
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin

@@ -2,7 +2,9 @@
 
 module rd_reorder (
   input  logic              clk_sample,
+  input  logic              readout_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Layout of the record, taken at the readout start
   input  logic              configure,
@@ -10,7 +12,8 @@ module rd_reorder (
   input  logic [1:0]        format,
   input  logic [4:0]        slice_ratio,
 
-  // Words of the four slices at one address
+  // Words of the four slices at one address, with capture high whenever load can be
+  input  logic              capture,
   input  logic              load,
   input  logic [3:0][127:0] slice_data,
 
@@ -90,7 +93,7 @@ module rd_reorder (
     end
   end
 
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       gather     <= GATHER_SLICE;
       interleave <= INTERLEAVE_NONE;
@@ -100,8 +103,18 @@ module rd_reorder (
     end
   end
 
-  // Hold the 512 bits read at one address
-  always_ff @(posedge clk_sample) begin
+  // Hold the 512 bits read at one address. The slice drives rdo_data from a register, so this
+  // capture is an ordinary one-cycle path and may sit behind a gate.
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk_sample),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (load) begin
       buffer <= slice_data;
     end

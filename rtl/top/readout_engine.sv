@@ -3,6 +3,7 @@
 module readout_engine (
   input  logic              clk_sample,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Active configuration
   input  logic [1:0]        chan_mode,
@@ -14,6 +15,7 @@ module readout_engine (
   input  logic [7:0]        posttrigger,
 
   // Sequencer
+  input  logic              run,
   input  logic              start,
   output logic              done,
 
@@ -106,6 +108,16 @@ module readout_engine (
   logic [127:0] push_data;
   logic [FREE_WIDTH-1:0] free;
 
+  // Stop the readout's clock outside READOUT
+  logic readout_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk_sample),
+    .enable      (run),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
   // Derive the segment and record sizes
   assign offset_mask   = 8'hFF >> seg_log2;
   assign segment_step  = 8'(9'h100 >> seg_log2);
@@ -113,7 +125,7 @@ module readout_engine (
   assign last_segment  = 5'((6'd1 << seg_log2) - 6'd1);
 
   // Fetch each segment's table entry once its header slot is free
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_state   <= TABLE_EMPTY;
       table_segment <= 5'd0;
@@ -168,7 +180,7 @@ module readout_engine (
     end
   end
 
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_state   <= ISSUE_IDLE;
       issue_segment <= 5'd0;
@@ -194,7 +206,7 @@ module readout_engine (
   end
 
   // Read all four slices at one address
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdo_read    <= '0;
       rdo_addr    <= '0;
@@ -213,7 +225,7 @@ module readout_engine (
   end
 
   // Follow each read to its data at the slice pins
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrive       <= '0;
       arrive_last  <= '0;
@@ -236,7 +248,7 @@ module readout_engine (
   end
 
   // Count reads not yet in the buffer
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       inflight <= 2'd0;
     end else begin
@@ -252,7 +264,7 @@ module readout_engine (
                      & (pins_full | arrive[READ_LATENCY-2]);
   assign load_word   = rob_free & ~next_is_header & pins_full;
 
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_is_header <= 1'b0;
       rob_count      <= 3'd0;
@@ -288,11 +300,14 @@ module readout_engine (
 
   rd_reorder u_reorder (
     .clk_sample (clk_sample),
+    .readout_clk(readout_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .configure  (start),
     .chan_mode  (chan_mode),
     .format     (format),
     .slice_ratio(slice_ratio),
+    .capture    (pins_full),
     .load       (load_word),
     .slice_data (rdo_data),
     .beat       (rob_beat),
@@ -319,18 +334,21 @@ module readout_engine (
   rd_output #(
     .DEPTH     (QUEUE_DEPTH)
   ) u_output (
-    .clk_sample(clk_sample),
-    .rst_n     (rst_n),
-    .push      (rob_pop),
-    .push_data (push_data),
-    .push_last (rob_last & ~rob_is_header & (rob_beat == 2'd3)),
-    .push_final(rob_final & ~rob_is_header & (rob_beat == 2'd3)),
-    .free      (free),
-    .rd_data   (rd_data),
-    .rd_valid  (rd_valid),
-    .rd_last   (rd_last),
-    .rd_ready  (rd_ready),
-    .done      (done)
+    .clk_sample (clk_sample),
+    .readout_clk(readout_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run        (run),
+    .push       (rob_pop),
+    .push_data  (push_data),
+    .push_last  (rob_last & ~rob_is_header & (rob_beat == 2'd3)),
+    .push_final (rob_final & ~rob_is_header & (rob_beat == 2'd3)),
+    .free       (free),
+    .rd_data    (rd_data),
+    .rd_valid   (rd_valid),
+    .rd_last    (rd_last),
+    .rd_ready   (rd_ready),
+    .done       (done)
   );
 
   // Never read a slice on two consecutive cycles
