@@ -56,6 +56,7 @@ module polecat_acq import acq_pkg::*; (
   // Commands and status
   logic       cmd_arm;
   logic       cmd_abort;
+  logic       loading;
   logic [2:0] seq_state;
   logic [5:0] seg_done;
   logic       step_error;
@@ -139,13 +140,13 @@ module polecat_acq import acq_pkg::*; (
     .slice_rst_n(slice_rst_n)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   acq_config u_config (
     .clk_reg     (clk_reg),
     .rst_reg_n   (rst_reg_sync_n),
     .clk_sample  (clk_sample),
     .rst_sample_n(rst_sample_sync_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -166,13 +167,12 @@ module polecat_acq import acq_pkg::*; (
     .cfg_data    (cfg_data),
     .cmd_arm     (cmd_arm),
     .cmd_abort   (cmd_abort),
-    .loading     (),
+    .loading     (loading),
     .seq_state   (seq_state),
     .seg_done    (seg_done),
     .step_error  (step_error),
     .gap         (gap)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   acq_crossbar u_crossbar (
     .clk_sample(clk_sample),
@@ -342,6 +342,8 @@ module polecat_acq import acq_pkg::*; (
   trig_combiner u_combiner (
     .clk_sample     (clk_sample),
     .rst_n          (rst_sample_sync_n),
+    .scan_en        (scan_en),
+    .settings_load  (loading),
     .chan_mode      (chan_mode),
     .unit_cfg       (unit_cfg),
     .source         (source),

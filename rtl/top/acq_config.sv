@@ -6,6 +6,7 @@ module acq_config import acq_pkg::*; (
   input  logic clk_sample,
   input  logic rst_sample_n,
   input  logic test_mode,
+  input  logic scan_en,
 
   // register port pins
   input  logic reg_req,
@@ -163,6 +164,7 @@ module acq_config import acq_pkg::*; (
     .clk                (clk_sample),
     .rst_n              (rst_sample_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .reg_up             (reg_up),
     .cmd_req            (cmd_req_sample),
     .cmd_bits           (cmd_bits),

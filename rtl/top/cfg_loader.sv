@@ -3,6 +3,7 @@
 module cfg_loader import acq_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic start,
   input  logic [1:0] chan_mode,
   input  logic [1:0] format,
@@ -77,19 +78,32 @@ module cfg_loader import acq_pkg::*; (
   end
 
   // Send one word per cycle
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (sending),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+      cfg_data <= '0;
+    end else if (sending) begin
+      cfg_addr <= send_addr;
+      cfg_data <= slice_word;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending   <= 1'b0;
       send_addr <= '0;
       cfg_valid <= 1'b0;
-      cfg_addr  <= '0;
-      cfg_data  <= '0;
     end else begin
       cfg_valid <= sending;
-      if (sending) begin
-        cfg_addr <= send_addr;
-        cfg_data <= slice_word;
-      end
 
       if (start) begin
         sending   <= 1'b1;

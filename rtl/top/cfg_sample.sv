@@ -4,6 +4,7 @@ module cfg_sample import acq_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic reg_up,
 
   // command handshake
@@ -267,7 +268,18 @@ module cfg_sample import acq_pkg::*; (
   assign pre_limit = (8'hFF >> seg_log2) - posttrigger;
   assign pre_over  = raw_pretrigger > pre_limit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the clamped copies only while loading, which covers the two cycles that they
+  // take to follow the raw copy
+  logic clamp_clk;
+
+  clock_gate u_clamp_gate (
+    .clk         (clk),
+    .enable      (loading),
+    .test_enable (scan_en),
+    .gated_clk   (clamp_clk)
+  );
+
+  always_ff @(posedge clamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       chan_mode   <= MODE_ONE;
       format      <= FORMAT_SAMPLE;
@@ -298,6 +310,7 @@ module cfg_sample import acq_pkg::*; (
   cfg_loader u_loader (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (prepare),
     .chan_mode   (chan_mode),
     .format      (format),

@@ -48,7 +48,17 @@ module seg_table (
     end
   end
 
-  always_ff @(posedge clk_sample) begin
+  // Load the address and data only for an access, since the macros ignore them otherwise
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk_sample),
+    .enable      (write_enable | read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     sram_addr         <= {3'd0, write_enable ? write_index : read_index};
     sram_entry_in     <= write_entry;
     sram_timestamp_in <= write_timestamp;

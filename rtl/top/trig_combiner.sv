@@ -3,6 +3,8 @@
 module trig_combiner import acq_pkg::*; (
   input  logic clk_sample,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic settings_load,
   input  logic [1:0] chan_mode,
   input  unit_cfg_t [3:0][TRIGGER_UNITS-1:0] unit_cfg,
   input  source_cfg_t source,
@@ -39,13 +41,25 @@ module trig_combiner import acq_pkg::*; (
 
   localparam int UNITS = TRIGGER_UNITS;
 
+  // Clock the settings copies only while an apply loads the slices. The active
+  // configuration changes only in the first two cycles of that load, and the copies
+  // follow it within two more, long before the load ends and an arm can be taken.
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (clk_sample),
+    .enable      (settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
   // Hold local copies of the mode and the sources, which change only while the
   // acquisition is idle, so that the stage-6 lane selection starts from nearby
   // registers and not from the configuration block across the die
   logic [1:0] mode_held;
   logic       sequence_held;
 
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_held     <= '0;
       sequence_held <= 1'b0;
@@ -61,7 +75,7 @@ module trig_combiner import acq_pkg::*; (
   logic [1:0][3:0][1:0] lane_channel;
   logic [1:0][3:0][2:0] lane_unit;
 
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_channel <= '0;
       lane_unit    <= '0;
@@ -80,7 +94,7 @@ module trig_combiner import acq_pkg::*; (
   // reset both sources name unit 0 of channel 0, as the lane copies do.
   logic [1:0][3:0][UNITS-1:0] unit_select;
 
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_select <= '0;
       for (int x = 0; x < 2; x++) begin
@@ -247,7 +261,7 @@ module trig_combiner import acq_pkg::*; (
     // which no trigger can see. The settings change only with an apply, taken while the
     // sequencer is idle, and the earliest arm waits for the slice load that the apply starts.
     // A reset gives the copies unit 0's default settings, which are zero.
-    always_ff @(posedge clk_sample or negedge rst_n) begin
+    always_ff @(posedge settings_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_kind[x]     <= '0;
         lane_polarity[x] <= '0;
