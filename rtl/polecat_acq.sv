@@ -471,4 +471,28 @@ module polecat_acq import acq_pkg::*; (
     .rd_ready       (rd_ready)
   );
 
+`ifndef SYNTHESIS
+  // Count the words since the last arm
+  logic [8:0] words_since_arm;
+
+  always_ff @(posedge clk_sample or negedge rst_sample_sync_n) begin
+    if (!rst_sample_sync_n) begin
+      words_since_arm <= '0;
+    end else if (seq_restart) begin
+      words_since_arm <= '0;
+    end else if (tu_valid[1] && words_since_arm != '1) begin
+      words_since_arm <= words_since_arm + 9'd1;
+    end
+  end
+
+  // Check that no trigger is accepted before the pretrigger words after an arm
+  property pretrigger_kept;
+    @(posedge clk_sample) disable iff (!rst_sample_sync_n)
+      (event_valid && seq_wait && !cmd_abort) |-> words_since_arm >= {1'b0, pretrigger};
+  endproperty
+
+  assert property (pretrigger_kept)
+    else $error("trigger accepted %0d words after the arm, before the pretrigger of %0d", words_since_arm, pretrigger);
+`endif
+
 endmodule

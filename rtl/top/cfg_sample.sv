@@ -347,4 +347,15 @@ module cfg_sample import acq_pkg::*; (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check that an apply and its load fall in IDLE
+  property apply_in_idle;
+    @(posedge clk) disable iff (!rst_n)
+      ((take && apply_take) || loading) |-> seq_state == STATE_IDLE;
+  endproperty
+
+  assert property (apply_in_idle)
+    else $error("apply taken or loading with the sequencer in state %0d", seq_state);
+`endif
+
 endmodule

@@ -151,4 +151,23 @@ module rd_output #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the push against the fill, and every load copy against the advance
+  property push_room;
+    @(posedge clk_sample) disable iff (!rst_n)
+      push |-> count != COUNT_WIDTH'(DEPTH);
+  endproperty
+
+  assert property (push_room)
+    else $error("beat pushed into a full output queue");
+
+  property load_advance;
+    @(posedge clk_sample) disable iff (!rst_n)
+      load == {GROUPS{advance}};
+  endproperty
+
+  assert property (load_advance)
+    else $error("output load terms %b differ from advance %b", load, advance);
+`endif
+
 endmodule

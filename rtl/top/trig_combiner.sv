@@ -478,6 +478,36 @@ module trig_combiner import acq_pkg::*; (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the settings copies against the live choice while a trigger can be accepted
+  unit_cfg_t [1:0] live_config;
+  logic copies_match;
+
+  always_comb begin
+    live_config[0] = (source.a_unit < 3'(UNITS)) ? unit_cfg[source.a_channel][source.a_unit] : '0;
+    live_config[1] = (source.b_unit < 3'(UNITS)) ? unit_cfg[source.b_channel][source.b_unit] : '0;
+    copies_match = mode_held == chan_mode && sequence_held == source.sequence_en;
+    for (int m = 0; m < 4; m++) begin
+      copies_match &= lane_channel[0][m] == source.a_channel && lane_unit[0][m] == source.a_unit
+                   && lane_channel[1][m] == source.b_channel && lane_unit[1][m] == source.b_unit;
+      for (int x = 0; x < 2; x++) begin
+        copies_match &= lane_kind[x][m] == live_config[x].kind
+                     && lane_polarity[x][m] == live_config[x].polarity
+                     && lane_width_a[x][m] == live_config[x].width_a
+                     && lane_width_b[x][m] == live_config[x].width_b;
+      end
+    end
+  end
+
+  property settings_copied;
+    @(posedge clk_sample) disable iff (!rst_n)
+      seq_wait |-> copies_match;
+  endproperty
+
+  assert property (settings_copied)
+    else $error("combiner settings copies differ from the live configuration in WAIT");
+`endif
+
   // Stage 9: encode the position
   logic [5:0] position;
 
