@@ -427,6 +427,11 @@ PROOF_PATCH ?=
 proof-output:
 	@bash tests/proof/prove_output.sh $(PROOF_PATCH)
 
+# Each fault patch of the proof must end in a counterexample on the rule it names
+.PHONY: proof-output-faults
+proof-output-faults:
+	@bash tests/proof/prove_faults.sh
+
 ifdef LEVEL
 # Verilog netlist of the placed level, scan chains included
 $(B)/3_place.v: $(B)/3_place.odb flow/netlist.tcl

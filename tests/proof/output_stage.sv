@@ -12,6 +12,8 @@ module output_stage_proof (
   input  logic [3:0]        seg_log2,
   input  logic [7:0]        pretrigger,
   input  logic [7:0]        posttrigger,
+  input  logic              run,
+  input  logic              scan_en,
   input  logic              start,
 
   // Segment table and slice read data
@@ -38,10 +40,20 @@ module output_stage_proof (
   logic              plain_advance;
 
   // Include the engine for its push rule. With push left free, rd_output alone fails the load
-  // rule, because a push into a full queue wraps the count.
+  // rule, because a push into a full queue wraps the count. Every clock gate is the kit cell's
+  // latch and AND (sg13g2_slgcp_1.sv), and run and scan_en are free, so the readout clock can
+  // stop in any cycle and scan can hold any gate open. The buffer and queue entry gates clock
+  // only data that neither rule reads, so the proof drops them.
   readout_engine engine (
     .clk_sample(clk),
     .*
+  );
+
+  // Flip clk on every solver step, so that each step is one clock phase. No trace is lost,
+  // because the inputs still change in every phase, the flops sample at the rising edge and
+  // each gate's latch passes its enable only while clk is low.
+  clock_toggle u_clock (
+    .clk(clk)
   );
 
   // Start from a reset
@@ -63,13 +75,20 @@ module output_stage_proof (
     push_rule: assert (!(engine.u_output.push & queue_full));
   end
 
-  // Check each byte's load against the advance. No further invariant is needed, because each
-  // load copy is written from the count, push and rd_valid of the cycle before and the push rule
-  // keeps the count from wrapping, so the induction closes at a length of one cycle.
+  // Check each byte's load against the advance
   for (genvar group = 0; group < GROUPS; group++) begin : g_load
     always_comb begin
       load_rule: assert (engine.u_output.load[group] == plain_advance);
     end
+  end
+
+  // Check the load copies against the fill. The load rule alone does not close the induction,
+  // because the readout state holds while run is low and rd_ready can keep a wrong copy hidden
+  // for any number of cycles.
+  always_comb begin
+    queued_rule: assert (engine.u_output.queued == {GROUPS{engine.u_output.count != '0}});
+    idle_rule: assert (engine.u_output.queued_idle
+                       == {GROUPS{(engine.u_output.count != '0) & ~rd_valid}});
   end
 
 endmodule

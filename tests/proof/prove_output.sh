@@ -18,8 +18,9 @@ done
 # Copy the RTL and the proof files
 rm -rf "$work"
 mkdir -p "$work/rtl/top"
+cp "$root"/rtl/clock_gate.sv "$work/rtl/"
 cp "$root"/rtl/top/{readout_engine,rd_output,rd_reorder}.sv "$work/rtl/top/"
-cp "$root"/tests/proof/output_stage.{sv,sby} "$work/"
+cp "$root"/tests/proof/{output_stage.sv,output_stage.sby,clock_toggle.v,sg13g2_slgcp_1.sv} "$work/"
 
 # Damage the copy
 if [ -n "$patch_file" ]; then
@@ -37,11 +38,15 @@ grep -E 'summary:|DONE|ERROR|BMC failed|Assert failed in|Temporal induction|Assu
   | grep -v 'engine_0.induction: .*Assert failed' | sed 's/^SBY *[0-9:]* //'
 seconds=$(( $(date +%s) - start ))
 
-# Read the verdict
+# Read the verdict. A counterexample exits with 2, so that a fault run can tell it from a
+# proof that did not finish.
 verdict=$(awk '{print $1; exit}' "$work/output_stage/status" 2>/dev/null)
 if [ "$sby_status" -eq 0 ] && [ "$verdict" = PASS ]; then
-  echo "proof-output: PASS, both rules proved by induction in $seconds s"
+  echo "proof-output: PASS, both rules and the two copy checks proved by induction in $seconds s"
   exit 0
 fi
 echo "proof-output: ${verdict:-no verdict} (exit $sby_status) after $seconds s, see $work/sby.log"
+if [ "$verdict" = FAIL ]; then
+  exit 2
+fi
 exit 1
