@@ -71,3 +71,48 @@ workload = "test=workload"
 what = "unread_input"
 names = ["ctl_segment[7]"]
 reason = "the ring keeps at most 32 segments of at least 8 words, so the segment base never needs the index's top bit; the port keeps the interface's 8-bit width"
+
+# The clock gating bench: ABORT, invalid clocks and a unit turned on by APPLY around the gates
+[[extra_bench]]
+top = "polecat_acq_gating_tb"
+files = [
+  "rtl/sync_2ff.sv",
+  "rtl/reset_sync.sv",
+  "rtl/top/acq_config.sv",
+  "rtl/top/acq_crossbar.sv",
+  "rtl/top/acq_sequencer.sv",
+  "rtl/top/acq_timestamp.sv",
+  "rtl/top/cfg_loader.sv",
+  "rtl/top/cfg_sample.sv",
+  "rtl/top/rd_output.sv",
+  "rtl/top/rd_reorder.sv",
+  "rtl/top/readout_engine.sv",
+  "rtl/top/reg_block.sv",
+  "rtl/top/reg_shadow.sv",
+  "rtl/top/reset_dist.sv",
+  "rtl/top/seg_table.sv",
+  "rtl/top/trig_carry.sv",
+  "rtl/top/trig_combiner.sv",
+  "rtl/top/trig_conditional.sv",
+  "rtl/top/trig_entry.sv",
+  "rtl/top/trig_prefix_or.sv",
+  "rtl/top/trig_sequence.sv",
+  "rtl/polecat_acq.sv",
+  "model/acq_model_pkg.sv",
+  "model/sample_history_pkg.sv",
+  "model/trigger_model_pkg.sv",
+  "model/sequence_model_pkg.sv",
+  "model/record_model_pkg.sv",
+  "tb/acq_tb_pkg.sv",
+  "tb/acq_scoreboard_pkg.sv",
+  "tb/acq_tb_if.sv",
+  "tb/reg_driver.sv",
+  "tb/acq_tests_pkg.sv",
+  "tb/adc_driver.sv",
+  "tb/readout_monitor.sv",
+  "tb/trigger_monitor.sv",
+  "tests/gating/gating_tests_pkg.sv",
+  "tests/gating/polecat_acq_gating_tb.sv",
+]
+plusargs = ["+test=abort_wait", "+test=abort_post", "+test=abort_trigger", "+test=abort_gap", "+test=off_unit"]
+timescale = "1ns/1ps"

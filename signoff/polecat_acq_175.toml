@@ -95,3 +95,26 @@ workload = "test=workload"
 # at this size too, so the top's runs judge the main rules only.
 [decks]
 extra_rules = false
+
+# The clock gating bench: ABORT, invalid clocks and a unit turned on by APPLY around the gates
+[[extra_bench]]
+top = "polecat_acq_gating_tb"
+files = [
+  "model/acq_model_pkg.sv",
+  "model/sample_history_pkg.sv",
+  "model/trigger_model_pkg.sv",
+  "model/sequence_model_pkg.sv",
+  "model/record_model_pkg.sv",
+  "tb/acq_tb_pkg.sv",
+  "tb/acq_scoreboard_pkg.sv",
+  "tb/acq_tb_if.sv",
+  "tb/reg_driver.sv",
+  "tb/acq_tests_pkg.sv",
+  "tb/adc_driver.sv",
+  "tb/readout_monitor.sv",
+  "tb/trigger_monitor.sv",
+  "tests/gating/gating_tests_pkg.sv",
+  "tests/gating/polecat_acq_gating_tb.sv",
+]
+plusargs = ["+test=abort_wait", "+test=abort_post", "+test=abort_trigger", "+test=abort_gap", "+test=off_unit"]
+timescale = "1ns/1ps"
