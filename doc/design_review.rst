@@ -7,8 +7,8 @@ cases through it and recomputing its budgets. Findings R1 to R10 come from the
 first review of the plan, and S1 to S6 from a second review of the plan and
 the requirements. T1 to T6 are gaps of the testbench, found when its open
 items were closed. The later sections hold the reviews of later releases, O1
-to O9 for release 1.1's outline, E1 to E6 for release 1.2's change and F1 to
-F5 for release 2.0's speed grade. Each finding below gives the failing case,
+to O9 for release 1.1's outline, E1 to E6 for release 1.2's change, F1 to
+F5 for release 2.0's speed grade and P1 to P3 for release 2.1's clock gates. Each finding below gives the failing case,
 its severity, the fix now in the design, and the test or run that covers it. A
 name such as ``+test=sequence`` is a run of the top-level testbench, selected
 by that argument.
@@ -569,3 +569,75 @@ Findings F1 to F5 are that review's.
      - port paths of the first fast build (same run record, section *Port
        paths against the fast budgets*), sign-off slack of the top at the
        fast grade
+
+
+Review of the release 2.1 clock gates
+=====================================
+
+Release 2.1 adds clock gates and enables to the same block to cut the power
+of the one-channel workload. The gates and their enables were worked through
+before the RTL change, across the sequencer's state changes, ABORT, resets,
+invalid clocks and scan, and the power goals were checked against the
+workload. Findings P1 to P3 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A gate on the combiner's stages 7 and 8 that follows the sequencer
+       state stops one clock after an ABORT in POST on a busy input and keeps
+       that word's open tag, hits and ``taken``. At the next ARM (*t*) the
+       sequencer is in WAIT at *t* + 1 with the restart flag set, the gate's
+       first edge is *t* + 2, and in *t* + 1 the sequencer reads the stale
+       hits: a trigger at *t* + 2 with the old position and a freeze about
+       128 words short of the pretrigger count. An ABORT in the clock of an
+       accepted trigger leaves ``trig_valid`` high on every clock until the
+       next ARM.
+     - high
+     - Stages 7 and 8, acceptance, sequencing and trigger-out stay on the
+       free-running clock, as do the input capture, the crossbar, the slice
+       input register, every unit's comparisons and state summary and the
+       combiner's stage 6. The gain given up is about 1.5 mW.
+     - ``+test=abort_wait``, ``+test=abort_post`` and
+       ``+test=abort_trigger`` of ``make bench-gating``; RTL assertion
+       ``pretrigger_kept`` in every bench run; the gating bench's fault run
+       with such a gate (``make bench-gating-faults``)
+   * - P2
+     - A slice recording gate loaded like ``ctl_arm`` closes at *a* + 2
+       after an ABORT at *a*, while the ring's ``halt`` arrives at *a* + 3.
+       At d = 0 the packer then keeps ``word_ready`` and ``write_enable`` at
+       1 under the closed gate, ``ring_stopped`` falls again for the rest of
+       IDLE, an invalid clock sets STATUS[5], and the four SRAMs rewrite a
+       word on every idle clock.
+     - medium
+     - The recording gate stays open until the slice's own ``ring_stopped``
+       is 1. Ring control and the packer's ``word_ready`` and
+       ``write_enable`` stay on the free-running clock, and only the
+       decimator pipeline and the write data are gated. The enable takes
+       ``ctl_arm``'s register stages, so that the gate's first edge after an
+       ARM at *t* is *t* + 3, where the first stored word loads.
+     - locked bench ABORT runs with the slice pin checks;
+       ``+test=abort_gap`` of ``make bench-gating``; RTL assertion that a
+       stopped ring stays stopped until the next ARM; the gating bench's
+       fault runs with the gate loaded a stage late and with no hold until
+       ``ring_stopped``
+   * - P3
+     - With ``test_mode`` on every new gate, the gates are open through
+       capture. A gate on the segment table's ``read_entry`` and
+       ``read_timestamp`` then loads DOUT on the edge after the access,
+       5.8 ns derated against 5.714 ns, hidden by the two-cycle exception.
+       No new enable is ever observed by a pattern, so an enable stuck at 0
+       escapes test.
+     - medium
+     - New gates take ``scan_en`` on their test input and follow their
+       enables in capture. The release 1.0 gates keep ``test_mode``.
+       Registers that capture an SRAM's DOUT keep their enables and no gate.
+     - the flow check of each gate's test input (seen to fail on a gate tied
+       to the wrong net); ``make scan-sim``; sign-off slack in capture at
+       both grades
