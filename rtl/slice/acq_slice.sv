@@ -89,6 +89,7 @@ module acq_slice
   ) u_config (
     .clk_sample   (clk_sample),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),

@@ -6,6 +6,7 @@ module slice_config
 ) (
   input  logic                          clk_sample,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          cfg_valid,
   input  logic [5:0]                    cfg_addr,
   input  logic [31:0]                   cfg_data,
@@ -24,6 +25,7 @@ module slice_config
   logic [31:0] write_data;
   logic [1:0]  format_clamped;
   logic [4:0]  ratio_clamped;
+  logic        config_clk;
 
   // Register the bus pins
   always_ff @(posedge clk_sample or negedge rst_n) begin
@@ -38,6 +40,14 @@ module slice_config
     end
   end
 
+  // Clock the configuration words only on bus writes
+  clock_gate u_config_gate (
+    .clk         (clk_sample),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   // Clamp the ratio and format so that a word always fits one ring address
   always_comb begin
     format_clamped = (write_data[9:8] == 2'd3) ? acq_pkg::FORMAT_SAMPLE : write_data[9:8];
@@ -48,12 +58,12 @@ module slice_config
   end
 
   // Write the ring words
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio    <= '0;
       format   <= acq_pkg::FORMAT_SAMPLE;
       seg_log2 <= '0;
-    end else if (write_valid) begin
+    end else begin
       if (write_addr == 6'd0) begin
         ratio  <= ratio_clamped;
         format <= format_clamped;
@@ -90,7 +100,7 @@ module slice_config
   for (genvar u = 0; u < TRIGGER_UNITS; u++) begin : g_unit
     localparam logic [5:0] Base = 6'(8 + 4 * u);
 
-    always_ff @(posedge clk_sample or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         unit_config[u].lower    <= 8'h70;
         unit_config[u].upper    <= 8'h90;
@@ -98,7 +108,7 @@ module slice_config
         unit_config[u].polarity <= 1'b0;
         unit_config[u].width_a  <= '0;
         unit_config[u].width_b  <= '0;
-      end else if (write_valid) begin
+      end else begin
         if (write_addr == Base) begin
           unit_config[u].lower <= write_data[7:0];
           unit_config[u].upper <= write_data[15:8];
