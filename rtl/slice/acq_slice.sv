@@ -57,6 +57,8 @@ module acq_slice
   logic                          write_enable;
   logic [7:0]                    write_addr;
   logic [127:0]                  write_data;
+  logic                          record_enable;
+  logic                          record_clk;
 
   // Leave the chains to scan insertion
   assign scan_out = '0;
@@ -145,11 +147,20 @@ module acq_slice
     .ring_wrapped    (ring_wrapped),
     .ring_stopped    (ring_stopped),
     .word_done       (word_done),
-    .halt            (halt)
+    .halt            (halt),
+    .record_enable   (record_enable)
+  );
+
+  // Clock the decimator and the write data only while a segment records
+  clock_gate u_record_gate (
+    .clk         (clk_sample),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
   );
 
   slice_decimator u_decimator (
-    .clk_sample (clk_sample),
+    .record_clk (record_clk),
     .rst_n      (rst_n),
     .ratio      (ratio),
     .format     (format),
@@ -162,6 +173,7 @@ module acq_slice
 
   slice_packer u_packer (
     .clk_sample   (clk_sample),
+    .record_clk   (record_clk),
     .rst_n        (rst_n),
     .ratio        (ratio),
     .format       (format),

@@ -3,7 +3,7 @@
 module slice_decimator
   import acq_pkg::*;
 (
-  input  logic         clk_sample,
+  input  logic         record_clk,
   input  logic         rst_n,
   input  logic [4:0]   ratio,
   input  logic [1:0]   format,
@@ -100,7 +100,7 @@ module slice_decimator
   end
 
   // Register stage 4
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       early <= '0;
     end else begin
@@ -140,7 +140,7 @@ module slice_decimator
   end
 
   // Register stage 5
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       late <= '0;
     end else begin
@@ -169,7 +169,7 @@ module slice_decimator
   end
 
   // Register stage 6 on stored clocks
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       decimated <= '0;
     end else if (store) begin

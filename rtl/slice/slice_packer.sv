@@ -4,6 +4,7 @@ module slice_packer
   import acq_pkg::*;
 (
   input  logic         clk_sample,
+  input  logic         record_clk,
   input  logic         rst_n,
   input  logic [4:0]   ratio,
   input  logic [1:0]   format,
@@ -86,7 +87,7 @@ module slice_packer
   end
 
   // Fill the write data register beside the SRAM pins
-  always_ff @(posedge clk_sample or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= '0;
     end else begin

@@ -19,7 +19,8 @@ module slice_ring (
   output logic        ring_wrapped,
   output logic        ring_stopped,
   output logic        word_done,
-  output logic        halt
+  output logic        halt,
+  output logic        record_enable
 );
 
   logic        arm_request;
@@ -156,5 +157,23 @@ module slice_ring (
       ring_stopped <= ~(armed_next | complete | ((word_done | word_ready) & ~halt));
     end
   end
+
+  // Open the recording clock from the registered arm until the ring has stopped. The arm
+  // request opens it in time for the edge that loads the arm's first stage-4 word, and
+  // ring_stopped rises only once the last word is written.
+  assign record_enable = arm_request | arm_start | ~ring_stopped;
+
+`ifndef SYNTHESIS
+  // Check that a stopped ring stays stopped until an arm reaches stage 4
+  /* verilator lint_off SYNCASYNCNET */
+  property stopped_kept;
+    @(posedge clk_sample) disable iff (!rst_n)
+      (ring_stopped & ~arm_start) |=> ring_stopped;
+  endproperty
+
+  assert property (stopped_kept)
+    else $error("ring_stopped fell with no arm");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
