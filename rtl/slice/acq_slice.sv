@@ -160,15 +160,16 @@ module acq_slice
   );
 
   slice_decimator u_decimator (
-    .record_clk (record_clk),
-    .rst_n      (rst_n),
-    .ratio      (ratio),
-    .format     (format),
-    .group_mask (group_mask),
-    .samples    (samples),
-    .store      (ring_armed),
-    .count      (ring_count[11:0]),
-    .decimated  (decimated)
+    .record_clk    (record_clk),
+    .rst_n         (rst_n),
+    .ratio         (ratio),
+    .format        (format),
+    .group_mask    (group_mask),
+    .samples       (samples),
+    .record_enable (record_enable),
+    .store         (ring_armed),
+    .count         (ring_count[11:0]),
+    .decimated     (decimated)
   );
 
   slice_packer u_packer (

@@ -9,12 +9,15 @@ module slice_decimator
   input  logic [1:0]   format,
   input  logic [11:0]  group_mask,
   input  logic [127:0] samples,
+  input  logic         record_enable,
   input  logic         store,
   input  logic [11:0]  count,
   output logic [127:0] decimated
 );
 
+  logic         reduce_enable;
   logic [7:0]   sample [16];
+  logic [7:0]   group_sample [16];
   logic [127:0] first_samples;
   logic [127:0] pair_outputs;
   logic [127:0] quad_outputs;
@@ -37,9 +40,14 @@ module slice_decimator
   logic [7:0]   min_total;
   logic [127:0] decimated_next;
 
-  // Split the word into samples
+  // Decode the reductions that the format uses
+  assign reduce_enable = record_enable & (format != FORMAT_SAMPLE);
+
+  // Split the word into samples. Both copies are held at zero where no stored word can use
+  // them, to keep the selection and reduction logic still.
   for (genvar p = 0; p < 16; p++) begin : g_sample
-    assign sample[p] = samples[8*p +: 8];
+    assign sample[p]       = samples[8*p +: 8] & {8{record_enable}};
+    assign group_sample[p] = samples[8*p +: 8] & {8{reduce_enable}};
   end
 
   // Pick the first sample of every group in the word
@@ -60,12 +68,12 @@ module slice_decimator
     for (int i = 0; i < 8; i++) begin
       logic [7:0] high;
       logic [7:0] low;
-      high = (sample[2*i] >= sample[2*i+1]) ? sample[2*i] : sample[2*i+1];
-      low  = (sample[2*i] >= sample[2*i+1]) ? sample[2*i+1] : sample[2*i];
+      high = (group_sample[2*i] >= group_sample[2*i+1]) ? group_sample[2*i] : group_sample[2*i+1];
+      low  = (group_sample[2*i] >= group_sample[2*i+1]) ? group_sample[2*i+1] : group_sample[2*i];
       if (format == FORMAT_PEAK) begin
         pair_outputs[16*i +: 16] = {high, low};
       end else begin
-        pair_outputs[16*i +: 16] = {7'd0, {1'b0, sample[2*i]} + {1'b0, sample[2*i+1]}} << 7;
+        pair_outputs[16*i +: 16] = {7'd0, {1'b0, group_sample[2*i]} + {1'b0, group_sample[2*i+1]}} << 7;
       end
     end
     quad_outputs = '0;
@@ -75,11 +83,11 @@ module slice_decimator
       logic [7:0] low_a;
       logic [7:0] low_b;
       logic [9:0] sum;
-      high_a = (sample[4*i] >= sample[4*i+1]) ? sample[4*i] : sample[4*i+1];
-      low_a  = (sample[4*i] >= sample[4*i+1]) ? sample[4*i+1] : sample[4*i];
-      high_b = (sample[4*i+2] >= sample[4*i+3]) ? sample[4*i+2] : sample[4*i+3];
-      low_b  = (sample[4*i+2] >= sample[4*i+3]) ? sample[4*i+3] : sample[4*i+2];
-      sum    = 10'(sample[4*i]) + 10'(sample[4*i+1]) + 10'(sample[4*i+2]) + 10'(sample[4*i+3]);
+      high_a = (group_sample[4*i] >= group_sample[4*i+1]) ? group_sample[4*i] : group_sample[4*i+1];
+      low_a  = (group_sample[4*i] >= group_sample[4*i+1]) ? group_sample[4*i+1] : group_sample[4*i];
+      high_b = (group_sample[4*i+2] >= group_sample[4*i+3]) ? group_sample[4*i+2] : group_sample[4*i+3];
+      low_b  = (group_sample[4*i+2] >= group_sample[4*i+3]) ? group_sample[4*i+3] : group_sample[4*i+2];
+      sum    = 10'(group_sample[4*i]) + 10'(group_sample[4*i+1]) + 10'(group_sample[4*i+2]) + 10'(group_sample[4*i+3]);
       if (format == FORMAT_PEAK) begin
         quad_outputs[16*i +: 16] = {(high_a >= high_b) ? high_a : high_b, (low_a <= low_b) ? low_a : low_b};
       end else begin

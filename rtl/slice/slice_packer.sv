@@ -26,6 +26,7 @@ module slice_packer
   logic         lane_store;
   logic [3:0]   slot;
   logic [7:0]   word_addr;
+  logic [23:0]  sum_held;
   logic [15:0]  scaled_sum;
   logic [15:0]  group_value;
   logic [127:0] source;
@@ -57,8 +58,9 @@ module slice_packer
     end
   end
 
-  // Scale group results above sixteen samples
-  assign scaled_sum = 16'({decimated[23:0], 8'd0} >> ratio);
+  // Scale group results above sixteen samples, with the shifter held still in other formats
+  assign sum_held   = decimated[23:0] & {24{(format == FORMAT_HIRES) & (ratio > 5'd4)}};
+  assign scaled_sum = 16'({sum_held, 8'd0} >> ratio);
 
   // Select the group output
   always_comb begin

@@ -33,6 +33,7 @@ module trig_unit
   logic        fall_enable;
   logic        glitch_enable;
   logic        width_enable;
+  logic [15:0] pulse_change;
   logic [14:1] width_ok;
   logic [15:2] pulse_end;
   logic [15:0] first_onehot;
@@ -101,6 +102,9 @@ module trig_unit
   assign glitch_enable = unit_config.kind == TYPE_GLITCH;
   assign width_enable  = unit_config.kind == TYPE_WIDTH;
 
+  // Hold the pulse finder still unless the type measures pulses
+  assign pulse_change = change & {16{glitch_enable | width_enable}};
+
   // Judge every width a pulse inside one word can have
   for (genvar w = 1; w < 15; w++) begin : g_width
     assign width_ok[w] = (glitch_enable & (unit_config.width_a > 16'(w)))
@@ -112,12 +116,12 @@ module trig_unit
     logic [b-1:1] start;
     for (genvar a = 1; a < b; a++) begin : g_start
       if (a + 1 < b) begin : g_gap
-        assign start[a] = change[a] & ~(|change[b-1:a+1]) & width_ok[b-a];
+        assign start[a] = pulse_change[a] & ~(|pulse_change[b-1:a+1]) & width_ok[b-a];
       end else begin : g_adjacent
-        assign start[a] = change[a] & width_ok[b-a];
+        assign start[a] = pulse_change[a] & width_ok[b-a];
       end
     end
-    assign pulse_end[b] = (|start) & change[b] & (local_state[b] == unit_config.polarity);
+    assign pulse_end[b] = (|start) & pulse_change[b] & (local_state[b] == unit_config.polarity);
   end
 
   // Collect the hits the word decides alone
