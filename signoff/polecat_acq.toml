@@ -91,11 +91,6 @@ reason = "scan flops and chains are inserted and stitched after placement, and t
 [power]
 workload = "test=workload"
 
-# The kit's extra rules take over 11 minutes on the top's die; a release leaves them out
-# at this size too, so the top's runs judge the main rules only.
-[decks]
-extra_rules = false
-
 # The clock gating bench: ABORT, invalid clocks and a unit turned on by APPLY around the gates
 [[extra_bench]]
 top = "polecat_acq_gating_tb"

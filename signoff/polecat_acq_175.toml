@@ -91,8 +91,8 @@ reason = "scan flops and chains are inserted and stitched after placement, and t
 [power]
 workload = "test=workload"
 
-# The kit's extra rules take over 11 minutes on the top's die; a release leaves them out
-# at this size too, so the top's runs judge the main rules only.
+# The kit's extra rules run in the standard grade's configuration, which reads the same GDS,
+# so this one leaves them out to save their time.
 [decks]
 extra_rules = false
 
