@@ -452,10 +452,26 @@ proc level_cut_lines {} {
   return $lines
 }
 
+# List the clock gates, cells of the kit's gate with its pins CLK, GATE, SCE and GCLK, in name order
+proc clock_gates {} {
+  return [find_macros $::env(CLOCK_GATE_CELL)]
+}
+
+proc clock_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)}]
+}
+
 # List the clock nets above the leaf buffers: each clock net that feeds a buffer, an inverter, a
-# clock gate or a clock pin of one of the given blocks, even where it also clocks registers
+# clock gate or a clock pin of one of the given blocks, even where it also clocks registers, and
+# the output net of every clock gate, which the tree step leaves driving tree cells alone
 proc clock_trunk_nets {{blocks {}}} {
   set trunks {}
+  foreach gate [clock_gates] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend trunks $net
+    }
+  }
   foreach net [sta::find_all_clk_nets] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -465,7 +481,7 @@ proc clock_trunk_nets {{blocks {}}} {
       set master [$inst getMaster]
       if {[$master isBlock]} {
         set tree [expr {[$master getName] in $blocks}]
-      } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      } elseif {[clock_gate $inst]} {
         set tree 1
       } else {
         set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
@@ -477,7 +493,7 @@ proc clock_trunk_nets {{blocks {}}} {
       }
     }
   }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks]
+  return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks]
 }
 
 # Read the metal patches of the routed nets from a DEF, since the wire paths leave them out. Give
@@ -521,7 +537,7 @@ proc tree_cell {inst} {
   if {[$master isBlock]} {
     return [expr {[$master getName] ne $::env(SRAM_MASTER)}]
   }
-  if {[$inst findITerm GCLK] ne "NULL"} {
+  if {[clock_gate $inst]} {
     return 1
   }
   set lib_cell [lindex [get_lib_cells */[$master getName]] 0]

@@ -61,8 +61,95 @@ buffer_ports
 # clock too. The trunk rule below takes the place of the tree builder's own rules.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none \
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) {*}$::env(CTS_ARGS)
+
+# Give each clock gate one tree cell to drive, a buffer beside it where the tree builder left it
+# registers or several cells
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gates [clock_gates]
+set buffered 0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [tree_cell [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set box [$gate getBBox]
+  insert_buffer -buffer_cell $::env(CLOCK_GATE_BUFFER) -net [$net getName] -buffer_name clock_gate_buffer \
+    -net_name clock_gate_net -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  incr buffered
+}
+puts "4_cts: $buffered of [llength $gates] clock gates given a buffer of their own"
+
+# Move each gate, with that cell, beside the tree cell that drives it, so that the gate stands at
+# the root of its own subtree and the wire out to its registers stops with it. The tree builder
+# leaves a gate among its registers, up to 300 um from its tap.
+proc tap_distance {gate} {
+  set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$tap eq "NULL"} {
+    return 0.0
+  }
+  lassign [[$tap getInst] getLocation] tap_x tap_y
+  lassign [$gate getLocation] x y
+  return [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $::dbu}]
+}
+set moved 0
+set before 0.0
+foreach gate $gates {
+  set distance [tap_distance $gate]
+  set before [expr {$before + $distance}]
+  if {$distance <= $::env(CLOCK_GATE_REACH)} {
+    continue
+  }
+  set tap_box [[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] getBBox]
+  set root [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+  $gate setLocation [$tap_box xMax] [$tap_box yMin]
+  $root setLocation [expr {[$tap_box xMax] + [[$gate getMaster] getWidth]}] [$tap_box yMin]
+  incr moved
+}
+detailed_placement
+set after [tcl::mathop::+ 0.0 {*}[lmap gate $gates {tap_distance $gate}]]
+puts "4_cts: $moved clock gates moved beside their taps, [format %.0f $before] um from the taps in all before\
+  and [format %.0f $after] um after"
+
 file mkdir $build/reports
 report_cts -out_file $build/reports/4_cts_tree.rpt
+
+# Report each gate's tap and subtree
+proc subtree_size {net} {
+  set cells 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![tree_cell $inst]} {
+      incr sinks
+      continue
+    }
+    incr cells
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lassign [subtree_size [$pin getNet]] below_cells below_sinks
+        incr cells $below_cells
+        incr sinks $below_sinks
+      }
+    }
+  }
+  return [list $cells $sinks]
+}
+foreach gate $gates {
+  set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
+  lassign [$gate getLocation] x y
+  set tap_text port
+  if {$tap ne "NULL"} {
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    set tap_text "[[[$tap getInst] getMaster] getName] [format %.0f [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]] um away"
+  }
+  lassign [subtree_size [[$gate findITerm GCLK] getNet]] cells sinks
+  puts "4_cts: gate [$gate getName] at ([format %.0f [expr {double($x) / $dbu}]], [format %.0f [expr {double($y) / $dbu}]]),\
+    tap $tap_text, $cells tree cells and $sinks registers below it"
+}
 
 # Report the trunk from the clock port to each block's clock pin
 foreach inst [find_macros $::env(SLICE_MASTER)] {
