@@ -25,9 +25,24 @@ all: place
 synth floorplan pdn scan place cts route eco final gds images:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || exit 1; done
 
-# Check every level, and fail at the end if any failed
+# Check every level, then see the clock gate check fail on a slice whose first trigger unit gate
+# has its test input on scan_en, and fail at the end if anything failed
 check-floorplan:
-	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || status=1; done; exit $$status
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || status=1; done; \
+	$(MAKE) --no-print-directory check-floorplan-case || status=1; exit $$status
+
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	@mkdir -p build/checks
+	@python3 tests/cases/def_gate_test_input.py build/acq_slice/3_place.def build/checks/gate_test_input.def \
+	  'g_unit*.u_gate.u_cell' scan_en > build/checks/gate_test_input.log 2>&1 || { cat build/checks/gate_test_input.log; exit 1; }
+	@if $(MAKE) --no-print-directory LEVEL=acq_slice level-check-floorplan CHECK_DEF=build/checks/gate_test_input.def \
+	    >> build/checks/gate_test_input.log 2>&1; then \
+	  echo "check-floorplan: the clock gate check passed a gate on the wrong test input"; exit 1; \
+	fi
+	@grep -E '^def_gate_test_input|FAIL' build/checks/gate_test_input.log
+	@grep -q 'FAIL  gate .* test input (port scan_en, expected port test_mode)' build/checks/gate_test_input.log
+	@echo "check-floorplan: the clock gate check fails on a gate tied to the wrong test input, as it must"
 
 abstract:
 	@$(MAKE) --no-print-directory LEVEL=acq_slice level-abstract
@@ -218,7 +233,7 @@ $(B)/3_scan.odb: $(B)/stamps/scan.md5
 
 # Placement
 PLACE_VARS := PLACE_DENSITY DONT_USE_CELLS SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_GROUPS
-export $(PLACE_VARS) PLACED_UTILIZATION_TOLERANCE DIE_AREA_MAX SCAN_ENABLE_FANOUT_MAX
+export $(PLACE_VARS) PLACED_UTILIZATION_TOLERANCE DIE_AREA_MAX SCAN_ENABLE_FANOUT_MAX TEST_MODE_GATES
 $(B)/stamps/place.md5: FORCE $(B)/3_scan.odb
 	$(call stamp,$(B)/3_scan.odb flow/place.tcl $(COMMON_INPUTS),$(foreach v,$(PLACE_VARS),$($(v))))
 

@@ -27,6 +27,10 @@ PINS_SOUTH := smp_data* smp_valid
 PINS_NORTH := cfg_valid cfg_addr* cfg_data* ctl_* tu_valid tu_hits* tu_first_* tu_second_* tu_last_* \
               ring_* rdo_* rst_n scan_en test_mode scan_in* scan_out*
 
+# Clock gates of release 1.0, with their count, whose test input stays on test_mode. Every other
+# gate takes scan_en.
+TEST_MODE_GATES := g_unit*.u_unit.u_gate.u_cell:5
+
 # Spare cell groups of six, as in release 1.1
 SPARE_GROUPS := 44
 

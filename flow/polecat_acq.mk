@@ -27,6 +27,10 @@ PINS_EAST           := scan_en test_mode scan_in* scan_out*
 # Pin places of release 1.1, which every later layout keeps
 PIN_PLACES          := flow/polecat_acq_pins.txt
 
+# Clock gates of release 1.0, with their count, whose test input stays on test_mode: the
+# configuration copy and every shadow register. Every other gate takes scan_en.
+TEST_MODE_GATES := u_config.u_cfg_sample.u_copy_gate.u_cell:1 u_config.u_reg_block.*.u_gate.u_cell:64
+
 # Spare cell groups of six, as in release 1.1
 SPARE_GROUPS := 139
 

@@ -559,5 +559,64 @@ set direct [llength [$enable getITerms]]
 check [expr {$direct <= $::env(SCAN_ENABLE_FANOUT_MAX)}] "scan_en buffer tree" \
   "$direct loads on the port net, at most $::env(SCAN_ENABLE_FANOUT_MAX)"
 
+# Give the port that drives a net through buffers and pairs of inverters, or the cell pin that
+# drives it otherwise
+proc net_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {$net eq "NULL"} {
+      return "nothing"
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return "[expr {$inverted ? {inverted port} : {port}}] [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "nothing"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+      return "$master [$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+    set net [$input getNet]
+  }
+  return "a chain of over 40 cells"
+}
+
+# Hold each clock gate's test input to its port: test_mode on the release 1.0 gates, which
+# TEST_MODE_GATES lists by name with their count, and scan_en on every other gate
+set gates [lmap inst $cells {expr {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL) ? $inst : [continue]}}]
+puts "check_floorplan: [llength $gates] clock gates ($::env(CLOCK_GATE_CELL))"
+set matched [dict create]
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set name [$gate getName]
+  set expected scan_en
+  foreach entry $::env(TEST_MODE_GATES) {
+    set pattern [lindex [split $entry :] 0]
+    if {[string match $pattern $name]} {
+      set expected test_mode
+      dict lappend matched $entry $name
+      break
+    }
+  }
+  set test_net [[$gate findITerm SCE] getNet]
+  set enable_net [[$gate findITerm GATE] getNet]
+  set test_source [net_source $test_net]
+  set enable_source [expr {$enable_net eq "NULL" ? "nothing" : [net_source $enable_net]}]
+  puts "check_floorplan: gate $name, test input [expr {$test_net eq "NULL" ? "open" : [$test_net getName]}] from\
+    $test_source, enable [expr {$enable_net eq "NULL" ? "open" : [$enable_net getName]}] from $enable_source"
+  check [expr {$test_source eq "port $expected"}] "gate $name test input" "$test_source, expected port $expected"
+  check [expr {$enable_net ne "NULL" && $enable_source ne "nothing" && ![string match "sg13g2_tie*" $enable_source]}] \
+    "gate $name enable" "from $enable_source"
+}
+foreach entry $::env(TEST_MODE_GATES) {
+  lassign [split $entry :] pattern count
+  set found [expr {[dict exists $matched $entry] ? [llength [dict get $matched $entry]] : 0}]
+  check [expr {$found == $count}] "release 1.0 gates $pattern" "$found found, $count listed"
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
