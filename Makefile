@@ -515,7 +515,23 @@ check-trunks:
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	  grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
 	done; \
+	$(MAKE) --no-print-directory check-trunks-case || status=1; \
 	$(call tally,$(LEVELS:%=build/checks/trunks_%.log)); exit $$status
+
+# See the trunk check fail on a routed slice whose first gate's output net has lost its rule and
+# whose second gate's output net lies on Metal2 and Metal3
+.PHONY: check-trunks-case
+check-trunks-case:
+	@mkdir -p build/checks
+	@python3 tests/cases/def_gate_trunk.py build/acq_slice/6_final.def build/checks/gate_trunk.def \
+	  > build/checks/gate_trunk.log 2>&1 || { cat build/checks/gate_trunk.log; exit 1; }
+	@if $(MAKE) --no-print-directory LEVEL=acq_slice level-check-trunks TRUNK_DEF=build/checks/gate_trunk.def \
+	    >> build/checks/gate_trunk.log 2>&1; then \
+	  echo "check-trunks: the trunk check passed gate output nets off the rule"; exit 1; \
+	fi
+	@grep -E '^def_gate_trunk|FAIL  gate' build/checks/gate_trunk.log
+	@grep -q 'FAIL  gate .* as a trunk .*rule none' build/checks/gate_trunk.log
+	@echo "check-trunks: the trunk check fails on gate output nets off the trunk rule, as it must"
 
 # Measure the skew of both levels flat, one session a corner
 check-skew: flat-parasitics

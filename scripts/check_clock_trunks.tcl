@@ -117,15 +117,20 @@ set layer_totals [dict create]
 set total_low 0
 set total_stray 0
 set longest_low 0
+set net_faults [dict create]
 foreach net $trunks {
   set name [$net getName]
   set net_rule [$net getNonDefaultRule]
   set rule_name [expr {$net_rule eq "NULL" ? "none" : [$net_rule getName]}]
   check [expr {$rule_name eq $clock_ndr_name}] "$name rule" "$rule_name"
+  if {$rule_name ne $clock_ndr_name} {
+    dict lappend net_faults $name "rule $rule_name"
+  }
 
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     check 0 "$name layers" "no routed wire"
+    dict lappend net_faults $name "no routed wire"
     continue
   }
   set measure [trunk_wire $net [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]]
@@ -149,6 +154,43 @@ foreach net $trunks {
   check [expr {$stray == 0 && $joined == 0 && $loose == 0}] "$name layers" $detail
   check [expr {$narrow == 0}] "$name width" "$narrow segments on Metal4 and above narrower than the rule beyond pin access,\
     $tapered tapers at pins"
+  if {$stray > 0 || $joined > 0 || $loose > 0} {
+    dict lappend net_faults $name "[um $stray] um below Metal4 beyond pin access"
+  }
+  if {$narrow > 0} {
+    dict lappend net_faults $name "$narrow narrow segments"
+  }
+}
+
+# List each clock gate with its output net, which drives tree cells alone and is a trunk
+set gates [clock_gates]
+puts "check_trunks: [llength $gates] clock gates ($::env(CLOCK_GATE_CELL))"
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    check 0 "gate [$gate getName] output" "open"
+    continue
+  }
+  set name [$net getName]
+  set loads {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[[$iterm getInst] getMaster] getName]
+      if {![tree_cell [$iterm getInst]]} {
+        incr registers
+      }
+    }
+  }
+  set faults [expr {[dict exists $net_faults $name] ? [dict get $net_faults $name] : {}}]
+  if {$registers > 0} {
+    lappend faults "$registers registers on the net"
+  }
+  if {$net ni $trunks} {
+    lappend faults "not among the trunks"
+  }
+  check [expr {[llength $faults] == 0}] "gate [$gate getName] output $name as a trunk" \
+    "[llength $loads] loads ([join [lsort -unique $loads] { }])[expr {[llength $faults] ? ", [join $faults {, }]" : ", rule, layers and width kept"}]"
 }
 
 set layer_figures {}
