@@ -245,7 +245,7 @@ $(B)/3_place.def: $(B)/3_place.odb
 
 # Clock tree
 CTS_VARS := CLOCK_PORTS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SINK_SLEW CTS_ARGS HOLD_MARGIN HOLD_CELLS SETUP_MARGIN SLEW_MARGIN \
-  CLOCK_GATE_CELL CLOCK_GATE_BUFFER CLOCK_GATE_REACH
+  CLOCK_GATE_CELL CLOCK_GATE_BUFFER
 export $(CTS_VARS) GRADE_TCL
 $(B)/stamps/cts.md5: FORCE $(B)/3_place.odb $(GRADE_TCL)
 	$(call stamp,$(B)/3_place.odb $(GRADE_TCL) flow/cts.tcl $(COMMON_INPUTS),$(foreach v,$(CTS_VARS),$($(v))))

@@ -63,7 +63,9 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr n
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) {*}$::env(CTS_ARGS)
 
 # Give each clock gate one tree cell to drive, a buffer beside it where the tree builder left it
-# registers or several cells
+# registers or several cells, so that the gate's output net is a trunk. The gates stay where the
+# tree builder put them, among their registers. Moved beside their taps after the tree, they
+# saved only the tap wire and took the slices' north pin skew from 0.34 to 0.39 ns.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set gates [clock_gates]
 set buffered 0
@@ -79,37 +81,6 @@ foreach gate $gates {
   incr buffered
 }
 puts "4_cts: $buffered of [llength $gates] clock gates given a buffer of their own"
-
-# Move each gate, with that cell, beside the tree cell that drives it, so that the gate stands at
-# the root of its own subtree and the wire out to its registers stops with it. The tree builder
-# leaves a gate among its registers, up to 300 um from its tap.
-proc tap_distance {gate} {
-  set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
-  if {$tap eq "NULL"} {
-    return 0.0
-  }
-  lassign [[$tap getInst] getLocation] tap_x tap_y
-  lassign [$gate getLocation] x y
-  return [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $::dbu}]
-}
-set moved 0
-set before 0.0
-foreach gate $gates {
-  set distance [tap_distance $gate]
-  set before [expr {$before + $distance}]
-  if {$distance <= $::env(CLOCK_GATE_REACH)} {
-    continue
-  }
-  set tap_box [[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] getBBox]
-  set root [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
-  $gate setLocation [$tap_box xMax] [$tap_box yMin]
-  $root setLocation [expr {[$tap_box xMax] + [[$gate getMaster] getWidth]}] [$tap_box yMin]
-  incr moved
-}
-detailed_placement
-set after [tcl::mathop::+ 0.0 {*}[lmap gate $gates {tap_distance $gate}]]
-puts "4_cts: $moved clock gates moved beside their taps, [format %.0f $before] um from the taps in all before\
-  and [format %.0f $after] um after"
 
 file mkdir $build/reports
 report_cts -out_file $build/reports/4_cts_tree.rpt

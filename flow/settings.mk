@@ -96,11 +96,9 @@ CTS_ARGS         :=
 HOLD_MARGIN      := 0.1
 HOLD_CELLS       := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
-# Clock gates, each given one buffer of its own where the tree builder leaves it registers, and
-# moved beside its tap on the tree when it stands further than CLOCK_GATE_REACH um from it
+# Clock gates, each given one buffer of its own where the tree builder leaves it registers
 CLOCK_GATE_CELL   := sg13g2_slgcp_1
 CLOCK_GATE_BUFFER := sg13g2_buf_4
-CLOCK_GATE_REACH  := 20
 
 # Routing
 ROUTE_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15 TopMetal2:0.15
