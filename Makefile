@@ -547,26 +547,33 @@ check-skew: flat-parasitics
 	done; \
 	$(call tally,build/checks/$(subst -,_,$@)_slow.log build/checks/$(subst -,_,$@)_fast.log); exit $$status
 
-# Time both levels flat in every mode, one session a corner and mode, each after a session
-# that times the top on the slice's views
-FLAT_MODES := func shift capture
+# Time both levels flat in every mode at both grades, one session a grade, corner and mode, each
+# after a session that times the top on the slice's views
+FLAT_MODES  := func shift capture
+FLAT_GRADES ?= standard fast
 flat-timing: flat-parasitics
 	@mkdir -p build/checks build/flat_timing; status=0; \
-	for corner in slow fast; do \
-	  libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
-	  test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
-	  for mode in $(FLAT_MODES); do \
-	    export FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)"; \
-	    rm -f build/flat_timing/hier_$${mode}_$$corner.tcl; \
-	    sta -threads $(THREADS) -no_splash -exit scripts/hier_timing.tcl > build/flat_timing/hier_$${mode}_$$corner.log 2>&1; \
-	    grep '^hier_timing' build/flat_timing/hier_$${mode}_$$corner.log; \
-	    log=build/checks/flat_timing_$${mode}_$$corner.log; \
-	    sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $$log; \
-	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	    grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
+	for grade in $(FLAT_GRADES); do \
+	  design=$(call grade_design,polecat_acq,standard); \
+	  test $$grade = fast && design=$(call grade_design,polecat_acq,fast); \
+	  for corner in slow fast; do \
+	    libs="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)"; \
+	    test $$corner = fast && libs="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"; \
+	    for mode in $(FLAT_MODES); do \
+	      export GRADE_DESIGN=$$design FLAT_GRADE=$$grade FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
+	        FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL); \
+	      rm -f build/flat_timing/hier_$${grade}_$${mode}_$$corner.tcl; \
+	      sta -threads $(THREADS) -no_splash -exit scripts/hier_timing.tcl > build/flat_timing/hier_$${grade}_$${mode}_$$corner.log 2>&1; \
+	      grep '^hier_timing' build/flat_timing/hier_$${grade}_$${mode}_$$corner.log; \
+	      log=build/checks/flat_timing_$${grade}_$${mode}_$$corner.log; \
+	      sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $$log; \
+	      test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	      grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "0 passed, 1 failed" >> $$log; \
+	    done; \
 	  done; \
 	done; \
-	$(call tally,$(foreach corner,slow fast,$(FLAT_MODES:%=build/checks/flat_timing_%_$(corner).log))); exit $$status
+	$(call tally,$(foreach grade,$(FLAT_GRADES),$(foreach corner,slow fast,$(FLAT_MODES:%=build/checks/flat_timing_$(grade)_%_$(corner).log)))); \
+	exit $$status
 
 flat-parasitics:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-flat-parasitics || exit 1; done

@@ -14,6 +14,7 @@ set top_build [setting FLAT_TOP_BUILD build/polecat_acq]
 set sdc_root [setting FLAT_SDC_ROOT .]
 set top_signoff [setting FLAT_TOP_SIGNOFF polecat_acq]
 set flat_dir [setting FLAT_DIR build/flat_timing]
+set grade [setting FLAT_GRADE fast]
 proc level_build {level} {
   return [expr {$level eq "polecat_acq" ? $::top_build : "build/$level"}]
 }
@@ -180,7 +181,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_root/constraints/polecat_acq/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$hierarchical} {
-  puts "$::script_name: $corner corner, $mode mode, propagated clocks, slices as their timing view"
+  puts "$::script_name: $corner corner, $mode mode, $grade grade ($::env(GRADE_DESIGN)), propagated clocks, slices as their timing view"
   return
 }
 
@@ -192,4 +193,4 @@ foreach slice $slices {
   set_multicycle_path -setup 2 -from $ring_memories -to $ring_captures
   set_multicycle_path -hold 1 -from $ring_memories -to $ring_captures
 }
-puts "$::script_name: $corner corner, $mode mode, propagated clocks"
+puts "$::script_name: $corner corner, $mode mode, $grade grade ($::env(GRADE_DESIGN)), propagated clocks"

@@ -78,6 +78,43 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 3
 check [expr {$setup >= 0}] "setup across the hierarchy" "wns [ns $setup] ns"
 check [expr {$hold >= 0}] "hold across the hierarchy" "wns [ns $hold] ns"
 
+# Time each clock gate's enable against the gate's own clock pin, setup and hold. The gate's
+# clock arrives earlier than that of its registers, so this check binds before theirs does.
+set gates [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
+foreach {kind delay} {setup max hold min} {
+  set untimed {}
+  set other {}
+  set worst {}
+  foreach gate $gates {
+    set pin [get_pins [get_full_name $gate]/GATE]
+    set path_end [find_timing_paths -to $pin -path_delay $delay]
+    if {$path_end eq "" || [get_property $path_end slack] eq "INF"} {
+      lappend untimed [get_full_name $gate]
+      continue
+    }
+    set check_pin [get_full_name [get_property $path_end endpoint]]
+    if {$check_pin ne [get_full_name $pin]} {
+      lappend other "[get_full_name $gate] ($check_pin)"
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if {$worst eq {} || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name $pin]]
+    }
+  }
+  set timed [expr {[llength $gates] - [llength $untimed] - [llength $other]}]
+  puts "flat_timing: clock gate enables, $kind, $timed of [llength $gates] gates timed at GATE against CLK,\
+    worst [expr {$worst eq {} ? {none} : "[ns [lindex $worst 0]] ns at [lindex $worst 1]"}]"
+  foreach item [lrange [concat $untimed $other] 0 9] {
+    puts "flat_timing:   not timed: $item"
+  }
+  if {$worst ne {}} {
+    report_checks -to [lindex $worst 1] -path_delay $delay -digits 3
+  }
+  check [expr {[llength $gates] > 0 && $timed == [llength $gates] && [lindex $worst 0] >= 0}] "clock gate enables, $kind" \
+    "$timed of [llength $gates] gates timed[expr {$worst eq {} ? {} : ", worst slack [ns [lindex $worst 0]] ns"}]"
+}
+
 # Time the paths that cross a slice boundary, one way and the other
 set boundaries [dict create \
   "slice north registers to the top" [get_pins "[join [lmap slice $slices {string cat $slice /tu_* " " $slice /ring_*}]]"] \
@@ -110,7 +147,7 @@ dict for {name pins} $boundaries {
 # slack of a set is held to 20 ps and each item to 100 ps.
 set margin 0.020
 set item_margin 0.100
-set figures_file $flat_dir/hier_${mode}_$corner.tcl
+set figures_file $flat_dir/hier_${grade}_${mode}_$corner.tcl
 if {![file exists $figures_file] || [file mtime $figures_file] < [file mtime build/acq_slice/abstract/acq_slice_$corner.lib]} {
   check 0 "hierarchical figures" "$figures_file is missing or older than the slice's view"
 } else {

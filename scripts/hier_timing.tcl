@@ -27,7 +27,7 @@ foreach {kind delay} {setup max hold min} {
 }
 
 # Write the figures for the flat session to compare
-set figures_file $flat_dir/hier_${mode}_$corner.tcl
+set figures_file $flat_dir/hier_${grade}_${mode}_$corner.tcl
 set channel [open $figures_file.partial w]
 puts $channel [list set hier_figures $figures]
 close $channel
