@@ -9,20 +9,23 @@ mkdir -p "$out"
 caught=0
 missed=0
 
-# Each line names a patch and the runs that must fail with it, or none for a control
+# Each line names a patch and the runs that must fail with it, or none for a control. The name
+# clean stands for the RTL as it is, with no patch.
 while read -r name expected; do
   case "$name" in ''|'#'*) continue ;; esac
   copy="$out/$name"
   rm -rf "$copy"
   mkdir -p "$copy"
   cp -r rtl "$copy/"
-  if ! patch -s -d "$copy" -p1 < "tests/cases/$name.patch"; then
+  if [ "$name" = clean ]; then
+    echo "control clean: the RTL with no patch"
+  elif ! patch -s -F 0 -d "$copy" -p1 < "tests/cases/$name.patch"; then
     echo "FAIL $name: the patch does not apply"
     missed=$(( missed + 1 ))
     continue
+  else
+    echo "fault $name: $(head -1 "tests/cases/$name.patch")"
   fi
-
-  echo "fault $name: $(head -1 "tests/cases/$name.patch")"
 
   # Run with the inner checks and without them, as the sign-off bench runs
   for inner in 1 0; do
