@@ -81,6 +81,12 @@ bench-gating:
 bench-gating-faults:
 	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) bash tests/gating/faults.sh
 
+# The bench on RTL copies with each assertion fault of tests/cases/assertion_faults.txt, each of
+# which must make its own assertion fire
+.PHONY: assertion-faults
+assertion-faults:
+	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) bash tests/assertion_faults.sh
+
 # Long records, outside CI
 bench-long:
 	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
