@@ -172,6 +172,13 @@ all. The ports, the registers and their protocols are the same at both
 grades, and so is every latency counted in ``clk_sample`` cycles. ``clk_reg``
 runs at 20 ns at both grades.
 
+From release 2.1 on, parts of both levels are clock gated to save power. The
+gating is not visible at the ports or in the registers: every port, register,
+reset and cycle given here is the same as in release 2.0, in every mode and
+state, and so is every cycle at the slice's pins. In scan shift every gate is
+open. In scan capture the gates added in release 2.1 follow their functional
+enables, which scan loads like any other register.
+
 
 Ports of acq_slice
 ==================

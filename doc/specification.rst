@@ -69,7 +69,7 @@ There are no generated clocks. The block is timed in three modes.
      - 0
      - 1
 
-``test_mode`` forces the clock gates open, makes both reset synchronizers pass
+``test_mode`` forces the release 1.0 clock gates open (see *Clock gating*), makes both reset synchronizers pass
 their reset port straight through, and selects the reset port at each slice's
 reset root. Capture runs at the functional periods of the grade (at-speed
 capture). Shift runs at 40 ns at both grades.
@@ -1123,8 +1123,96 @@ hierarchy stays within 0.7 ns. The slice's north flops must be within 0.35 ns
 of the north band's flops. ``clk_reg`` enters on the west edge and has a small
 tree of its own.
 
-Clock gates stand behind ``clock_gate`` (``sg13g2_slgcp_1``). No clock gate
-stands between an SRAM's clock and the flops that capture its output.
+Clock gating
+------------
+
+Every clock gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``), and every
+enable comes from a register. A gate whose enable is low holds its registers,
+so a gated group behaves as a group of registers with a load enable. The gates
+save power on the clocks where their registers would only reload their own
+value. The gates are listed below with what opens them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 20 20
+
+   * - Gate
+     - Open while
+     - Registers
+     - Test input
+   * - slice ``g_unit[u].u_unit.u_gate``
+     - a valid word is in stages 3 to 5 (release 1.0)
+     - the unit's word state and summary
+     - ``test_mode``
+   * - slice ``u_config.u_config_gate``
+     - a configuration bus write is registered
+     - the ring and unit settings
+     - ``scan_en``
+   * - slice ``u_record_gate``
+     - from the registered ARM until the slice's own ``ring_stopped`` is 1
+     - the decimator pipeline and the ring write data
+     - ``scan_en``
+   * - top ``u_config.u_cfg_sample.u_copy_gate``, ``reg_shadow`` gates
+     - an apply is taken, or a shadow register is written (release 1.0)
+     - the active configuration, the shadow registers
+     - ``test_mode``
+   * - top ``u_config.u_cfg_sample.u_clamp_gate``, ``u_combiner.u_settings_gate``
+     - the configuration is loaded into the slices after an apply or a reset
+     - the clamped configuration, the combiner's per-lane settings
+     - ``scan_en``
+   * - top ``u_config.u_cfg_sample.u_loader.u_word_gate``
+     - the loader sends configuration words
+     - the word being sent
+     - ``scan_en``
+   * - top ``u_seg_table.u_request_gate``
+     - the segment table is written or read
+     - the SRAM address and write data registers
+     - ``scan_en``
+   * - top ``u_readout.u_clock_gate``
+     - the sequencer is in READOUT, which it leaves only after the last beat
+       is taken
+     - the readout engine and the output stage's control
+     - ``scan_en``
+   * - top ``u_readout.u_reorder.u_buffer_gate``, ``u_readout.u_output.g_entry[i].u_entry_gate``
+     - the reorder buffer takes slice words, or the readout runs and the
+       output queue's write pointer names entry *i*
+     - the reorder buffer, each output queue entry
+     - ``scan_en``
+
+The recording gate opens on the ``ctl_arm`` pin register, in the same clock
+as the ring's own arm request, because the first stored word loads at the
+gate's first edge, three clocks after the ARM. It stays open until the slice's
+own ``ring_stopped`` is 1. The ring's control (``armed``, address, count,
+``wrapped``, freezing, ``halt``, its tags and ``ring_stopped``) and the
+packer's ``word_ready`` and ``write_enable`` run on the free-running clock,
+so that an ABORT stops the ring exactly as in release 2.0.
+
+Some logic must run on every valid clock in every state, because the
+specification takes each unit's state and run length entering a word from the
+last valid clock, however long ago, and a unit of type off still reports its
+state for use after the next APPLY. The input capture, the crossbar, the slice
+input register, every unit's level comparisons and state summary, and the
+combiner's stage 6 therefore stay on the free-running clock. So do the
+combiner's stages 7 and 8, acceptance, sequencing, the timestamp and the
+trigger-out registers: a gate that followed the sequencer state would leave
+them holding a word from before an ABORT, which the next ARM would take.
+
+Logic that no stored word uses is held still without a gate. The decimator's
+sample selection sees the input register only while the recording gate is
+open, its pair and quad reductions only in the high-resolution and peak
+formats, the packer's scaling shifter only at high resolution above a ratio of
+4, and each unit's pulse finder only for the glitch and width types.
+
+Registers that capture an SRAM's DOUT (the ring's read data and the segment
+table's ``read_entry`` and ``read_timestamp``) keep their load enables and no
+gate, because their two-cycle reads need the load off on the edge after the
+access in every mode. No clock gate stands between an SRAM's clock and the
+flops that capture its output.
+
+The release 1.0 gates take ``test_mode`` on their test input and are open in
+both scan modes. The gates added in release 2.1 take ``scan_en``, so they are
+open while shifting and follow their enables in capture, where scan loads the
+enables' registers and a stuck enable is seen by a pattern.
 
 
 Timing budgets
