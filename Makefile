@@ -104,8 +104,11 @@ signoff: gds
 	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || { status=1; failed="$$failed sign-off:$$level"; }; \
 	done; \
 	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench bench-long equivalence \
-	  equivalence-final; do \
+	  equivalence-final proof-output assertion-faults bench-gating-faults power-states; do \
 	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	for grade in fast standard; do \
+	  $(MAKE) --no-print-directory GRADE=$$grade power-breakdown || { status=1; failed="$$failed power-breakdown:$$grade"; }; \
 	done; \
 	python3 scripts/check_flow.py || { status=1; failed="$$failed flow-results"; }; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every level and check passed"; else echo "make signoff: failed:$$failed"; fi; \
@@ -279,8 +282,20 @@ export WIRE_CAP_SCALE
 $(B)/stamps/eco.md5: FORCE $(B)/5_route.odb
 	$(call stamp,$(B)/5_route.odb flow/eco.tcl $(COMMON_INPUTS),$(foreach v,$(ROUTE_VARS) $(CTS_VARS) DONT_USE_CELLS WIRE_CAP_SCALE,$($(v))))
 
+# Repeat the ECO on its own result, at most twice, while the extracted wires still break the slew
+# or capacitance limit: the router's detours on rewired nets can exceed the estimate that repair used
 $(B)/5_eco.odb: $(B)/stamps/eco.md5
 	$(call run_stage,eco,5_eco)
+	@rm -f $(B)/logs/5_eco_2.log $(B)/logs/5_eco_3.log; \
+	log=$(B)/logs/5_eco.log; \
+	for round in 2 3; do \
+	  grep -q '^5_eco: after: .* 0 slew, 0 capacitance' $$log && break; \
+	  grep '^5_eco: after:' $$log; \
+	  echo "$(LEVEL): eco round $$round started"; \
+	  log=$(B)/logs/5_eco_$$round.log; \
+	  ECO_INPUT=5_eco $(PNR_RUN) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; \
+	grep '^5_eco: after:' $$log
 
 $(B)/5_eco.def: $(B)/5_eco.odb
 	@test -f $@ && touch $@

@@ -4,7 +4,8 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 set corners {slow fast}
-open_stage 5_route $corners
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+open_stage $input_stage $corners
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

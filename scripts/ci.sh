@@ -97,6 +97,8 @@ step "four-state reset" make --no-print-directory THREADS="$threads" fourstate
 step "scan shift" make --no-print-directory THREADS="$threads" SCAN_NETLIST=6_final scan-sim
 step "bench with bound checks, fault run and clock gating bench" make --no-print-directory THREADS="$threads" bench
 step "clock gating bench on its faults" make --no-print-directory THREADS="$threads" bench-gating-faults
+step "output stage proof and its faults" make --no-print-directory proof-output proof-output-faults
+step "power breakdown on its cases" make --no-print-directory power-cases
 
 # Constraints and taps on each placed level, at both grades, the four side by side
 early_steps=()
