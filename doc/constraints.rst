@@ -161,6 +161,17 @@ The slice routes up to Metal5, so its trunks use the first two rows.
 ``clock_ndr_width`` and ``clock_ndr_spacing`` (layer and value pairs, as
 ``create_ndr`` takes them).
 
+Each clock gate drives its registers through a subtree of its own, so every
+buffer below a gate stops with it. The tree builder places a gate among its
+registers and taps it high on the tree, ahead of its registers by the delay of
+the gate and its subtree. After the tree is built, the flow gives a gate
+that drives registers, or more than one cell, a buffer of its own beside it.
+The gate's output net then feeds exactly one tree cell and takes the trunk
+rule like any other net above the leaf buffers. The flow finds the gates by
+their cell, ``sg13g2_slgcp_1``, and not by name. ``make check-trunks`` lists
+every gate with its output net and fails where that net drives a register,
+lacks the rule, or runs below Metal4 beyond the pin access.
+
 
 Register to register
 ====================
@@ -208,6 +219,82 @@ while ``scan_en`` is high) and ``capture_spacing`` (no capture on the edge
 after an access) stand beside the spacing assertions of both modules. The scan
 shift simulation checks that every memory enable of both netlists stays low on
 every shift edge.
+
+
+Clock gates
+===========
+
+Every clock gate is the kit's integrated gate ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper. Its Liberty gives the enable (GATE) and the test input
+(SCE) a setup and a hold check against the rising edge of the gate's own clock
+pin (CLK), and the timer reports them as clock gating checks at GATE. The tree
+reaches a gate's clock pin earlier than its registers, by the delay of the gate
+and its subtree, so an enable has less time than a register path of the same
+length. No constraint names the gates, and no exception covers their enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - test input
+     - shift
+     - capture
+   * - release 1.0: ``trig_unit``, the configuration copy in ``cfg_sample``, every ``reg_shadow``
+     - ``test_mode``
+     - open
+     - open
+   * - every later gate
+     - ``scan_en``
+     - open
+     - follows its enable
+
+Holding the test input at 1 in shift and capture turns neither check off, so
+the enable checks are timed in every mode. ``make flat-timing`` finds every
+gate of both levels by its cell, reports the worst path into each GATE pin for
+setup and for hold, and fails unless each gate has a timed check with no
+negative slack. It does this in func, shift and capture, at the slow and the
+fast corner, at both grades.
+
+On a build of both levels at the fast grade's layout, every one of the 85
+gates (five in each slice, 65 at the top) has both checks timed in every mode.
+The worst enable slack of each run is given below, setup at the slow corner and
+hold at the fast corner. The worst setup is the configuration copy gate, whose
+enable is decoded from the sequencer state, and whose clock pin sees the edge
+1.19 ns before the sequencer register that launches the enable. The worst hold
+is a trigger shadow register gate at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - func setup
+     - shift setup
+     - capture setup
+     - hold, every mode
+   * - standard (6.45 ns)
+     - 2.247 ns
+     - 18.757 ns
+     - 2.247 ns
+     - 0.333 ns
+   * - fast (5.714 ns)
+     - 1.511 ns
+     - 18.757 ns
+     - 1.511 ns
+     - 0.333 ns
+
+You can see a single check with ``report_checks -to`` on a gate's ``GATE``
+pin, for example ``u_config.u_cfg_sample.u_copy_gate.u_cell/GATE``, which the
+timer reports as a clock gating check with the library setup time of the cell.
+
+``make check-floorplan`` lists every gate with the nets on its test input and
+enable, follows the test input through buffers and pairs of inverters to its
+port, and fails unless the release 1.0 gates reach ``test_mode`` and every
+other gate reaches ``scan_en``. ``TEST_MODE_GATES`` in each level's settings
+lists the release 1.0 gates by name, with their count (5 in the slice, 65 at
+the top). Each run of ``make check-floorplan`` also checks a copy of the placed
+slice whose first trigger unit gate has its test input moved to ``scan_en``
+(``tests/cases/def_gate_test_input.py``), and fails unless the check fails
+there.
 
 
 Port budgets
