@@ -92,7 +92,8 @@ reason = "scan flops and chains are inserted and stitched after placement, and t
 workload = "test=workload"
 
 # The kit's extra rules run in the standard grade's configuration, which reads the same GDS,
-# so this one leaves them out to save their time.
+# so this one leaves them out to save their time. With them the top's drc run took 5,321 s,
+# most of it in one of their decks on a single core.
 [decks]
 extra_rules = false
 
