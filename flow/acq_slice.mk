@@ -8,7 +8,9 @@ CLOCK_PORTS := clk_sample
 # placement adds, as a share of the synthesized cell area (11% at the first placement).
 CORE_UTILIZATION     := 62
 REPAIR_ALLOWANCE     := 11
-DIE_SIZE             :=
+# Release 1.1's outline, held so that the four slices keep their places and the top its die and
+# pins. With DIE_SIZE empty, flow/outline_slice.tcl derives the outline from the netlist instead.
+DIE_SIZE             := 714.72 926.10
 MAX_ROUTING_LAYER    := Metal5
 MACRO_HALO           := 2.0
 # Keep the first row's NWell off the memories' NWell along their top and bottom edges (rule NW.b1)
