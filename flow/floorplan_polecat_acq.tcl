@@ -103,8 +103,29 @@ foreach port $::env(CLOCK_PORTS) {
   # wire out of a pin at the default width, and on the crossing layer that wire ran 5 um along
   # the edge to the root buffer. Blocked there, the trunk climbs out on the port's own layer.
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $crossing] {*}$strip
+
+  # Keep the routing layers below the port's off a narrower strip beside it as well. With the gated
+  # top's tree, the router's trunk repair jogged along the edge on Metal3 and Metal2 beside the
+  # port in every round, below the trunk rule.
+  set narrow [expr {round(5.0 * $dbu)}]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    set below_strip [list [expr {$x - $narrow}] $low [expr {$x + $narrow}] [expr {$low + $depth}]]
+  } else {
+    set below_strip [list $low [expr {$y - $narrow}] [expr {$low + $depth}] [expr {$y + $narrow}]]
+  }
+  set port_level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+  set low_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set kept_off {}
+  foreach tech_layer [[ord::get_db_tech] getLayers] {
+    set level [$tech_layer getRoutingLevel]
+    if {[$tech_layer getType] eq "ROUTING" && $level >= $low_level && $level < $port_level} {
+      odb::dbObstruction_create $block $tech_layer {*}$below_strip
+      lappend kept_off [$tech_layer getName]
+    }
+  }
   puts "floorplan: clock port $port on $layer at [format %.2f [expr {double($x) / $dbu}]],\
-    [format %.2f [expr {double($y) / $dbu}]] um, $crossing kept off [expr {2 * $span / $dbu}] um of the edge beside it"
+    [format %.2f [expr {double($y) / $dbu}]] um, $crossing kept off [expr {2 * $span / $dbu}] um of the edge beside it,\
+    [join $kept_off {, }] off [expr {2 * $narrow / $dbu}] um"
 }
 
 set unplaced [ordered_ports *]
