@@ -625,8 +625,12 @@ workload. Findings P1 to P3 are that review's.
      - locked bench ABORT runs with the slice pin checks;
        ``+test=abort_gap`` of ``make bench-gating``; RTL assertion that a
        stopped ring stays stopped until the next ARM; the gating bench's
-       fault runs with the gate loaded a stage late and with no hold until
-       ``ring_stopped``
+       fault runs with the gate's enable one stage late, and with the gate
+       closing on the halt and the packer's ``word_ready`` and
+       ``write_enable`` under it (``make bench-gating-faults``). A gate that
+       only closes early on the halt, with the packer's controls on the
+       free-running clock, changes nothing at the pins or in the records, so
+       no run sees it; only its power would show.
    * - P3
      - With ``test_mode`` on every new gate, the gates are open through
        capture. A gate on the segment table's ``read_entry`` and

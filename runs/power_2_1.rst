@@ -279,4 +279,154 @@ Note these limits of the figures:
   ``clock`` case above).
 * The power of each sequencer state was not measured. Only the clock counts
   are given.
-* ``make power-cases`` is not part of ``make ci``.
+* ``make power-cases`` runs in CI.
+
+
+Changes and their gains
+-----------------------
+
+Each change below was measured on a layout of its own at the fast grade
+(``signoff run signoff/acq_slice_175.toml --only power`` on the routed slice
+of that step). Figures are in mW. Layouts of the same RTL vary by about
+0.4 mW from one build to the next, so a step's figure carries that much
+noise.
+
+The slice
+~~~~~~~~~
+
+The breakdown put 6.4 mW in the decimator and its clock tree, 2.9 mW in the
+configuration registers and their tree, and 1.5 mW in the packer, all of it
+clocked on every edge, while the workload stores words on only 19% of its
+clocks and writes the configuration on 1.4%. The trigger units' pulse
+finders and the decimator's reductions switched with the input although the
+workload uses neither.
+
+======================================================  =====  ==========  =============  =====  =====
+Step                                                    Total  Sequential  Combinational  Clock  Macro
+======================================================  =====  ==========  =============  =====  =====
+release 2.0's RTL, rebuilt                              28.25  13.42       5.60           3.54   5.68
+(e) configuration words on a gate opened by bus writes  26.30  11.40       6.21           3.01   5.68
+(c) recording gate on the decimator and write data      22.10   8.23       5.59           2.60   5.68
+(a), (b) unused logic held still                        21.20   7.97       4.80           2.74   5.68
+======================================================  =====  ==========  =============  =====  =====
+
+* The 270 configuration flops load only on a registered bus write, so they
+  sit behind ``u_config.u_config_gate`` and their hold multiplexer is gone.
+  Their flop power fell from 2.32 to 0.35 mW.
+* The decimator's 384 flops and the 128 write data flops sit behind
+  ``u_record_gate``, whose enable is the ``ctl_arm`` pin register, the ring's
+  stage-4 arm, or ``ring_stopped`` low. Decimator flops fell from 3.80 to
+  1.21 mW and packer flops from 1.05 to 0.45 mW.
+* Logic that no stored word uses is held still. The decimator's sample
+  selection sees the input register only while the recording gate is open,
+  its pair and quad reductions only in the high-resolution and peak formats,
+  the packer's shifter only at high resolution above a ratio of 4, and each
+  unit's pulse finder only for the glitch and width types. Two more points,
+  the octet reduction and the stage-6 accumulator, lay on the decimator's
+  near-critical paths and were left as they were.
+
+The top
+~~~~~~~
+
+The readout engine, reorder buffer and output stage (2,089 flops, 14.2 mW
+with their tree and logic) ran on every clock, although the workload spends
+37% of its clocks outside READOUT, and the reorder buffer and queue entries
+load on one clock in five. The combiner's per-lane settings, the clamped
+configuration, the configuration words sent to the slices and the segment
+table's request registers load only after an apply or on an access.
+
+Flop power of the top's own logic by change, release 2.0 against the first
+gated layout of the top:
+
+==================================================  ========  ========
+Group                                               2.0       gated
+==================================================  ========  ========
+readout: engine, reorder buffer, output queue       8.69      4.02
+combiner settings copies                            2.76      0.08
+configuration words sent to the slices              1.01      0.03
+clamped configuration                               0.28      0.01
+segment table address and write data                0.50      0.01
+clock tree of the top                               10.10     7.80
+combinational cells                                 13.61     14.30
+==================================================  ========  ========
+
+The top's own power fell from 60.74 to 50.05 mW on that layout. The
+combinational cells rose by 0.7 mW with about 2,200 more buffers and
+inverters and 127 more hold delay cells. Every output port and ``rd_ready``
+was traced on each clock of all twelve bench runs, and the traces of the
+gated RTL equal those of release 2.0's.
+
+Nothing on the paths that P1 names was gated: the input capture, crossbar,
+combiner stages 6 to 8, acceptance, sequencing, timestamp and trigger-out
+run on every clock, as do the slices' input registers and every unit's
+comparisons and state summary.
+
+Clock gates in the workload after the change
+--------------------------------------------
+
+``make power-states`` on the gated RTL counts 102 gates, seven in each
+slice and 74 at the top. The new gates and the clocks at which each was
+open, of 4,905:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 10 12 8
+
+   * - Gate
+     - Enable
+     - Flops
+     - Open
+     - Test input
+   * - slice ``u_config.u_config_gate``
+     - registered configuration bus write
+     - 270
+     - 68
+     - ``scan_en``
+   * - slice ``u_record_gate``
+     - ``ctl_arm`` pin register, stage-4 arm, or ``ring_stopped`` low
+     - 512
+     - 930
+     - ``scan_en``
+   * - top ``u_readout.u_clock_gate``
+     - ``readout_run``, high in READOUT
+     - 285
+     - 3,109
+     - ``scan_en``
+   * - top ``u_readout.u_reorder.u_buffer_gate``
+     - the buffer captures slice words
+     - 512
+     - 796
+     - ``scan_en``
+   * - top ``u_readout.u_output.g_entry[i].u_entry_gate``, three gates
+     - readout running and the write pointer at entry *i*
+     - 130 each
+     - 1,034 to 1,039
+     - ``scan_en``
+   * - top ``u_combiner.u_settings_gate``
+     - configuration load after an apply or a reset
+     - 371
+     - 76
+     - ``scan_en``
+   * - top ``u_config.u_cfg_sample.u_clamp_gate``
+     - the same load
+     - 40
+     - 76
+     - ``scan_en``
+   * - top ``u_config.u_cfg_sample.u_loader.u_word_gate``
+     - the loader sends words
+     - 134
+     - 68
+     - ``scan_en``
+   * - top ``u_seg_table.u_request_gate``
+     - a table write or read
+     - 72
+     - 74
+     - ``scan_en``
+
+The release 1.0 gates are unchanged: the trigger units' gates were open
+4,891 clocks, the configuration copy 4, and the register block's 64 gates 6
+to 9 of 1,402 ``clk_reg`` clocks. Registers that capture an SRAM's DOUT (the
+ring's read data and the segment table's ``read_entry`` and
+``read_timestamp``) have no gate. The reorder buffer's gate stands on
+registers that take the slices' ``rdo_data`` register outputs, not an SRAM's
+DOUT, and no multicycle exception covers them.
