@@ -430,3 +430,76 @@ ring's read data and the segment table's ``read_entry`` and
 ``read_timestamp``) have no gate. The reorder buffer's gate stands on
 registers that take the slices' ``rdo_data`` register outputs, not an SRAM's
 DOUT, and no multicycle exception covers them.
+
+Layout
+------
+
+Both levels were built again from the gated RTL with the same floorplan,
+power grid and flow as release 2.0, and with these changes, each made for a
+cause that the first gated builds showed:
+
+* **Outline held.** The slice's outline script sizes the core from the
+  synthesized area. The gates, the hold-still logic and their buffers added
+  4,631 um\ :sup:`2`, so the first gated slice came out at 718.56 x
+  933.66 um, the slices stood 3.84 um further apart, and the top's floorplan
+  check found 808 of its 815 pins off release 1.1's places. The slice's
+  ``DIE_SIZE`` now holds release 1.1's outline, 714.72 x 926.10 um, and the
+  floorplan check passes with every pin on the list. The placed slice fills
+  63.8% of its core (planned 62% +/- 3%).
+* **Post-route ECO in rounds.** On the first gated slice the ECO's repair
+  saw no slew violation on its estimated wires, but the extracted wires of
+  the rewired write data nets broke the 0.8 ns limit on 10 pins (worst
+  1.58 ns, a ``sg13g2_buf_1`` driving 210 um to a hold delay cell in front
+  of the memories). The write data flops now run on the recording gate's
+  subtree, which reaches them about 47 ps before the memories' clock, so the
+  memories' 0.316 ns hold time took delay cells on those nets. The ECO stage
+  now runs again on its own result, up to three rounds, while the extracted
+  wires break the slew or capacitance limit. That build took 10, then 2,
+  then 0 violations. On the final layout the first round left none.
+* **Gate buffers and trunks.** Each gate drives its registers through a tree
+  cell of its own, so its output net is a trunk (1 of the top's 74 gates
+  needed a buffer after the tree; none of the slice's 7).
+  ``make check-trunks`` and ``make check-floorplan`` list every gate, its
+  output net as a trunk, and its test input, and fail on the committed bad
+  cases (a gate output off the rule, a gate tied to the wrong test input).
+* **Clock ports.** On the gated top the trunk repair left ``clk_sample``'s
+  port net with 4.7 um of Metal3 and Metal2 along the die edge beside the
+  port in every round. The floorplan now keeps Metal2 and Metal3 (and Metal4
+  beside ``clk_reg``) off 10 um of the edge at each clock port, as it already
+  kept the crossing layer off 20 um.
+
+Trunk faults left open
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the final top, 2 of its 386 trunk nets keep 5.74 um of wire below Metal4
+beyond pin access, and ``make check-trunks`` fails on them:
+
+* ``_01791_``, from the register block's gate
+  ``u_config.u_reg_block.g_channel[0].g_unit[3].u_trigger.u_gate`` to the
+  inverter at the root of its subtree, 3.86 um on Metal2 and Metal3. The two
+  cells abut, their pins stand 1.3 um apart, and no via stack of the rule's
+  width to Metal4 fits between them.
+* ``clknet_1_0_0_clk_sample``, 1.88 um of Metal3 out of the input pin of
+  ``clkbuf_2_0__f_clk_sample`` and two narrow Metal5 pieces where a via met
+  the trunk.
+
+The router's trunk repair (six rounds in routing and six in the ECO) put the
+same wire back in every round. Three attempts followed, each from a cause:
+
+==  ==========================================================  ===========================================
+#   Change                                                      Result at routing
+==  ==========================================================  ===========================================
+1   Metal2 and Metal3 kept off the edge beside each clock port  the port net's jog gone; the two faults above
+                                                                appeared instead (kept, this layout)
+2   attempt 1, and each tree cell moved 8 um clear of the pin   ``_01791_`` gone (58 cells moved); the
+    that drives it when the two pins stand within 4 um          ``clk_sample`` port net again, a 3.35 um
+                                                                Metal4 wire of the default width beside the
+                                                                port
+3   attempt 2, and the port's own layer kept off both sides     ``clk_sample`` at the port and ``clk_reg``
+    of the pin for 4 um from the edge                           climbing to TopMetal1 and TopMetal2 beside
+                                                                its port
+==  ==========================================================  ===========================================
+
+Attempts 2 and 3 were not kept: each traded the fault for another, and the
+sign-off build had started on attempt 1's layout. The item stands open in
+``signoff/pending`` with these figures.
