@@ -686,7 +686,7 @@ endif
 
 # Power of each level's signed-off layout by group, kind and unit, at the grade (fast unless
 # GRADE=standard), from the sign-off runs and netlists under POWER_BUILD
-.PHONY: power-breakdown power-states power-cases
+.PHONY: power-breakdown power-states power-windows power-cases
 POWER_BUILD  ?= build
 POWER_SUFFIX  = $(if $(filter fast,$(GRADE)),_175)
 POWER_SCRIPT  = python3 scripts/power_breakdown.py $(POWER_FLAGS) --liberty $(CELL_LIB_TYP) --liberty $(SRAM_LIB_TYP)
@@ -701,7 +701,18 @@ power-breakdown:
 power-states:
 	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) OUT=build/tb_power RUNS=tests/power/workload.runs \
 	  BENCH_EXTRA=tests/power/state_monitor.sv bash tests/run_bench.sh
-	python3 tests/power/state_table.py "build/tb_power/logs/test=workload.log" $(GRADE_DESIGN)
+	python3 tests/power/state_table.py "build/tb_power/logs/test=workload.log" $(GRADE_DESIGN) \
+	  --windows build/tb_power/windows_$(GRADE).json
+
+# Power of the workload's first acquisition in each sequencer state, by the sign-off's power check
+# with a window, on the layouts of POWER_ROOT's build folder (this tree by default)
+POWER_ROOT ?= .
+POWER_JOBS ?= 4
+power-windows: power-states
+	python3 scripts/power_windows.py --windows build/tb_power/windows_$(GRADE).json --root $(POWER_ROOT) \
+	  --slice signoff/acq_slice$(POWER_SUFFIX).toml --top signoff/polecat_acq$(POWER_SUFFIX).toml \
+	  --jobs $(POWER_JOBS) --out build/power_windows/$(notdir $(abspath $(POWER_ROOT)))_$(GRADE) \
+	  --json build/power_windows/$(notdir $(abspath $(POWER_ROOT)))_$(GRADE).json
 
 # The breakdown on a small sound case, which must pass, and on one case for each fault, which must fail
 POWER_FAULTS = column field instance file total clock

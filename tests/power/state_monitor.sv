@@ -16,21 +16,31 @@ module sequencer_state_count #(
 
   initial foreach (clocks[value]) clocks[value] = 0;
 
-  // Count each clock by the state it leaves
+  // Count each clock by the state it leaves, and print the time of the first clock of each
+  // stretch of one state, so that a power window can be set on a stretch
+  int last_label = -2;
   always @(posedge clk_sample) begin
+    int label;
+    label = rst_n ? int'(state) : -1;
     if (!rst_n) reset_clocks++;
     else clocks[state]++;
+    if (label != last_label) $display("- power: stretch %s from_ns %0.3f", name_of(label), $realtime / 1ns);
+    last_label = label;
   end
+
+  function automatic string name_of(int label);
+    if (label < 0) return "reset";
+    return (label == IDLE) ? "IDLE" : (label == WAIT) ? "WAIT" : (label == POST) ? "POST"
+         : (label == READOUT) ? "READOUT" : $sformatf("state_%0d", label);
+  endfunction
 
   // Lines start with "- " so that the bench's pass check reads past them
   final begin
     $display("- power: clocks reset %0d", reset_clocks);
+    $display("- power: end_ns %0.3f", $realtime / 1ns);
     for (int value = 0; value < 8; value++) begin
-      string name;
-      name = (value == IDLE) ? "IDLE" : (value == WAIT) ? "WAIT" : (value == POST) ? "POST"
-           : (value == READOUT) ? "READOUT" : $sformatf("state_%0d", value);
       if (clocks[value] > 0 || value inside {IDLE, WAIT, POST, READOUT}) begin
-        $display("- power: clocks %s %0d", name, clocks[value]);
+        $display("- power: clocks %s %0d", name_of(value), clocks[value]);
       end
     end
   end

@@ -8,6 +8,8 @@ import sys
 
 STATE_LINE = re.compile(r"- power: clocks (\S+) (\d+)$")
 GATE_LINE = re.compile(r"- power: gate (\S+) period_ns ([\d.]+) edges (\d+) open (\d+)$")
+STRETCH_LINE = re.compile(r"- power: stretch (\S+) from_ns ([\d.]+)$")
+END_LINE = re.compile(r"- power: end_ns ([\d.]+)$")
 
 
 def fail(message):
@@ -32,6 +34,8 @@ parser = argparse.ArgumentParser(description="Clocks of the workload by sequence
 parser.add_argument("log", help="bench log of +test=workload with tests/power/state_monitor.sv bound in")
 parser.add_argument("design", help="design description with the clock periods of the grade")
 parser.add_argument("--rst", action="store_true", help="print reStructuredText tables, gates grouped by name")
+parser.add_argument("--windows", help="write the stretches of the first acquisition after reset (IDLE, WAIT, "
+                    "POST, READOUT) to this JSON file, as power windows")
 arguments = parser.parse_args()
 
 # Clock names by period
@@ -50,12 +54,22 @@ if "BENCH PASS" not in lines:
     fail(f"{arguments.log}: the run did not pass")
 states = {}
 gates = {}
+stretches = []
+end_ns = None
 for number, line in enumerate(lines, start=1):
     if not line.startswith("- power:"):
         continue
     match = STATE_LINE.match(line)
     if match:
         states[match.group(1)] = int(match.group(2))
+        continue
+    match = STRETCH_LINE.match(line)
+    if match:
+        stretches.append((match.group(1), float(match.group(2))))
+        continue
+    match = END_LINE.match(line)
+    if match:
+        end_ns = float(match.group(1))
         continue
     match = GATE_LINE.match(line)
     if match:
@@ -71,6 +85,8 @@ if not states:
     fail(f"{arguments.log}: no sequencer state counts, so the monitor was not bound")
 if not gates:
     fail(f"{arguments.log}: no clock gate counts, so the monitor was not bound")
+if not stretches or end_ns is None:
+    fail(f"{arguments.log}: no state stretches or end time, so the monitor is an older one")
 
 # Sequencer states
 total = sum(states.values())
@@ -79,6 +95,27 @@ rows = [[state, count, f"{100 * count / total:.1f}"] for state, count in states.
 rows.append(["total", total, "100.0"])
 print(table(rows, ["state", "clocks", "share %"], arguments.rst))
 print()
+
+# Stretches of one state, and the first acquisition after reset as power windows
+print(f"Stretches of one state: {len(stretches)}, the run ends at {end_ns:.3f} ns")
+for state in states:
+    count = sum(1 for name, _ in stretches if name == state)
+    print(f"  {state}: {count} stretches")
+order = ["IDLE", "WAIT", "POST", "READOUT", "IDLE"]
+names = [name for name, _ in stretches]
+first = next((index for index in range(len(names) - 4) if names[index:index + 5] == order), None)
+if first is None:
+    fail(f"{arguments.log}: no IDLE, WAIT, POST, READOUT, IDLE sequence in the stretches")
+windows = [{"state": stretches[first + step][0], "from_ns": stretches[first + step][1],
+            "to_ns": stretches[first + step + 1][1]} for step in range(4)]
+print("First acquisition after reset:")
+for window in windows:
+    print(f"  {window['state']:8s} {window['from_ns']:10.3f} to {window['to_ns']:10.3f} ns "
+          f"({window['to_ns'] - window['from_ns']:.3f} ns)")
+print()
+if arguments.windows:
+    with open(arguments.windows, "w") as handle:
+        json.dump({"log": arguments.log, "end_ns": end_ns, "windows": windows}, handle, indent=1)
 
 # Clock gates
 print(f"Clocks with each gate's enable or test_enable high, {len(gates)} gates")
