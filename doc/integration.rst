@@ -281,9 +281,13 @@ from your test controller.
 
 Functional mode and capture run ``clk_sample`` at the period of the part's
 grade, and shift runs at 40 ns at both grades. In shift and capture
-``test_mode`` opens the clock gates and routes the reset ports straight to the
-flops. Shifting never resets a slice, because the reset distribution flops are
-off the chains.
+``test_mode`` opens the clock gates of release 1.0 (the trigger units', the
+configuration copy's and the register block's) and routes the reset ports
+straight to the flops. The gates added in release 2.1 take ``scan_en`` on
+their test input instead: they are open while the chains shift and follow
+their own enables in capture, so that capture runs the real enables.
+Shifting never resets a slice, because the reset distribution flops are off
+the chains.
 
 The memories are never enabled while ``scan_en`` is 1, and a memory read is
 captured on the second edge after the one that launches it. A capture
