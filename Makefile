@@ -109,6 +109,7 @@ signoff: gds
 	done; \
 	for grade in fast standard; do \
 	  $(MAKE) --no-print-directory GRADE=$$grade power-breakdown || { status=1; failed="$$failed power-breakdown:$$grade"; }; \
+	  $(MAKE) --no-print-directory GRADE=$$grade power-windows || { status=1; failed="$$failed power-windows:$$grade"; }; \
 	done; \
 	python3 scripts/check_flow.py || { status=1; failed="$$failed flow-results"; }; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every level and check passed"; else echo "make signoff: failed:$$failed"; fi; \
