@@ -28,9 +28,9 @@ module rd_output #(
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
   localparam int GROUPS        = 17;
 
-  logic [127:0]             queue_data [DEPTH];
-  logic                     queue_last [DEPTH];
-  logic                     queue_final [DEPTH];
+  wire  [DEPTH-1:0][127:0]  queue_data;
+  wire  [DEPTH-1:0]         queue_last;
+  wire  [DEPTH-1:0]         queue_final;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
@@ -51,9 +51,14 @@ module rd_output #(
   // Move a queued beat to the output when the output is empty or taken
   assign advance = (count != '0) & (~rd_valid | rd_ready);
 
-  // Store pushed beats, each entry on its own gate that opens while the write pointer names it
+  // Store pushed beats, each entry on its own gate that opens while the write pointer names it.
+  // Each entry's registers stand in its own generate block, since an array written under three
+  // clocks reads as a memory with three write clocks, which no register mapping takes.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [127:0] data;
+    logic         last;
+    logic         final_beat;
 
     clock_gate u_entry_gate (
       .clk         (clk_sample),
@@ -64,11 +69,15 @@ module rd_output #(
 
     always_ff @(posedge entry_clk) begin
       if (push & (write_pointer == POINTER_WIDTH'(i))) begin
-        queue_data[i]  <= push_data;
-        queue_last[i]  <= push_last;
-        queue_final[i] <= push_final;
+        data       <= push_data;
+        last       <= push_last;
+        final_beat <= push_final;
       end
     end
+
+    assign queue_data[i]  = data;
+    assign queue_last[i]  = last;
+    assign queue_final[i] = final_beat;
   end
 
   // Track the queue fill
