@@ -92,20 +92,26 @@ bench-long:
 	BENCH_BUILD="$(BENCH_BUILD)" DESIGN=$(GRADE_DESIGN) JOBS=$(THREADS) OUT=build/tb_long RUNS=tests/cases/bench_long.runs bash tests/run_bench.sh
 
 # Every level from the sources to GDS, then the sign-off command on each level at both grades,
-# which records its figures in runs/signoff.csv, and the project's own checks
+# which records its figures in runs/signoff.csv, and the project's own checks. The sign-off runs
+# go one after another in the background while the own checks run, since those read only the
+# build; the power breakdown and windows read the sign-off runs and come after both.
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LEVELS := acq_slice acq_slice_175 polecat_acq polecat_acq_175
+OWN_CHECKS := check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench bench-long equivalence \
+  equivalence-final proof-output assertion-faults bench-gating-faults power-states
 signoff: gds
 	@mkdir -p build/signoff_runs; status=0; \
+	( for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff_runs/$$level > build/signoff_runs/$$level.log 2>&1; \
+	  done ) & runs=$$!; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	wait $$runs; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff_runs/$$level > build/signoff_runs/$$level.log 2>&1; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' build/signoff_runs/$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_runs/$$level.log || { status=1; failed="$$failed sign-off:$$level"; }; \
-	done; \
-	for check in check-floorplan fourstate scan-sim check-trunks check-skew flat-timing bench bench-long equivalence \
-	  equivalence-final proof-output assertion-faults bench-gating-faults power-states; do \
-	  $(MAKE) --no-print-directory SCAN_NETLIST=6_final $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	for grade in fast standard; do \
 	  $(MAKE) --no-print-directory GRADE=$$grade power-breakdown || { status=1; failed="$$failed power-breakdown:$$grade"; }; \
