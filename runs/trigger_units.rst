@@ -10,15 +10,15 @@ flow SDC and the same synthesis settings as the build.
 Counts
 ------
 
-=============  ==========================  =========  =========  ==============  =================
-Trigger units  Logic without buffers/ties  All cells  Registers  Cell area (um2)  With memories (um2)
-=============  ==========================  =========  =========  ==============  =================
-1              5,713                       5,877      1,042      96,091          294,045
-2              6,687                       7,015      1,157      112,210         310,164
-3              7,905                       8,308      1,272      128,779         326,733
-4              8,927                       9,505      1,387      145,074         343,028
-5              10,002                      10,657     1,502      161,982         359,936
-=============  ==========================  =========  =========  ==============  =================
+=============  ==========================  =========  =========  ===============  ===================
+Trigger units  Logic without buffers/ties  All cells  Registers  Cell area (um2)   With memories (um2)
+=============  ==========================  =========  =========  ===============  ===================
+1              5,713                       5,877      1,042      96,091           294,045
+2              6,687                       7,015      1,157      112,210          310,164
+3              7,905                       8,308      1,272      128,779          326,733
+4              8,927                       9,505      1,387      145,074          343,028
+5              10,002                      10,657     1,502      161,982          359,936
+=============  ==========================  =========  =========  ===============  ===================
 
 "All cells" counts standard cells without the four ring memories, and logic
 counts inverters. Each unit adds about 1,150 cells, 115 registers and
