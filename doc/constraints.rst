@@ -255,13 +255,14 @@ setup and for hold, and fails unless each gate has a timed check with no
 negative slack. It does this in func, shift and capture, at the slow and the
 fast corner, at both grades.
 
-On a build of both levels at the fast grade's layout, every one of the 85
-gates (five in each slice, 65 at the top) has both checks timed in every mode.
-The worst enable slack of each run is given below, setup at the slow corner and
-hold at the fast corner. The worst setup is the configuration copy gate, whose
-enable is decoded from the sequencer state, and whose clock pin sees the edge
-1.19 ns before the sequencer register that launches the enable. The worst hold
-is a trigger shadow register gate at the top.
+On the layouts of release 2.1 (``make signoff`` from a clean checkout of
+``ca2a64c``), every one of the 102 gates (seven in each slice, 74 at the
+top) has both checks timed in every mode. The worst enable slack of each run
+is given below, setup at the slow corner and hold at the fast corner. The
+worst setup is the configuration copy gate, whose enable is decoded from the
+sequencer state, and whose clock pin sees the edge earlier than the
+sequencer register that launches the enable. The worst hold is a trigger
+shadow register gate at the top, on ``clk_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -272,15 +273,15 @@ is a trigger shadow register gate at the top.
      - capture setup
      - hold, every mode
    * - standard (6.45 ns)
-     - 2.247 ns
-     - 18.757 ns
-     - 2.247 ns
-     - 0.333 ns
+     - 1.633 ns
+     - 19.122 ns
+     - 1.633 ns
+     - 0.379 ns
    * - fast (5.714 ns)
-     - 1.511 ns
-     - 18.757 ns
-     - 1.511 ns
-     - 0.333 ns
+     - 0.897 ns
+     - 19.122 ns
+     - 0.897 ns
+     - 0.379 ns
 
 You can see a single check with ``report_checks -to`` on a gate's ``GATE``
 pin, for example ``u_config.u_cfg_sample.u_copy_gate.u_cell/GATE``, which the
@@ -291,8 +292,9 @@ enable, follows the test input through buffers and pairs of inverters to its
 port, and fails unless the release 1.0 gates reach ``test_mode`` and every
 other gate reaches ``scan_en``. ``TEST_MODE_GATES`` in each level's settings
 lists the release 1.0 gates by name, with their count (5 in the slice, 65 at
-the top). Each run of ``make check-floorplan`` also checks a copy of the placed
-slice whose first trigger unit gate has its test input moved to ``scan_en``
+the top); the other 2 slice gates and 9 top gates must reach ``scan_en``.
+Each run of ``make check-floorplan`` also checks a copy of the placed slice
+whose first trigger unit gate has its test input moved to ``scan_en``
 (``tests/cases/def_gate_test_input.py``), and fails unless the check fails
 there.
 
