@@ -10,12 +10,16 @@ west edge. Scan and test ports are on the east edge. Its function, ports and
 registers are given in *polecat-acq specification* and *polecat-acq
 interface*.
 
-This guide covers release 2.0, a new mask set of the same block. It is sold in
-two speed grades on one layout, which differ only in the period of
-``clk_sample`` (*polecat-acq specification*, section *Speed grades*). The
-outline and every top pin are those of release 1.1, so the block drops into
-your floorplan where releases 1.1 and 1.2 stood. The function and registers
-are those of release 1.2.
+This guide covers release 2.1, a new layout of release 2.0's block with clock
+gates that lower its power (*polecat-acq specification*, section *Clock
+gating*). It is sold in two speed grades on one layout, which differ only in
+the period of ``clk_sample`` (*polecat-acq specification*, section *Speed
+grades*). The outline and every top pin are those of release 1.1, so the
+block drops into your floorplan where releases 1.1, 1.2 and 2.0 stood. The
+function, registers and port cycles are those of release 2.0, which are
+release 1.2's (*polecat-acq interface*). The top of this release is not
+signed off: one net breaks the antenna rule at a slice input pin
+(*polecat-acq hand-off*).
 
 
 Outline and pins
@@ -60,8 +64,8 @@ The slice's four SRAMs occupy its west column from 62.7 um below its north
 edge down to 283.5 um above its south edge, and the top's two SRAMs stand
 over the SRAM columns of slices 1 and 2.
 
-Release 2.0 keeps release 1.1's die and puts every top signal pin at its
-release 1.1 place and on its release 1.1 layer. The places stand in a list,
+Release 2.1, like release 2.0, keeps release 1.1's die and puts every top
+signal pin at its release 1.1 place and on its release 1.1 layer. The places stand in a list,
 ``flow/polecat_acq_pins.txt``, that ``scripts/pin_places.tcl`` wrote from
 release 1.1's routed database. The floorplan check fails on any pin or die
 edge off that list, and the hand-off compares the delivered LEF with it. The
@@ -360,8 +364,9 @@ The standard-cell area is the core less the memories and, at the top, the
 slices. Each slice carries its own 264 spares. A change inside the slice is
 made on the slice's own database and reaches all four slices.
 
-Release 2.0 is a new layout, and the function that release 1.2 added in metal
-is part of its RTL. Every spare of both levels is therefore free.
+Releases 2.0 and 2.1 are new layouts, and the function that release 1.2
+added in metal is part of their RTL. Every spare of both levels is therefore
+free.
 
 Finding a spare
 ---------------
@@ -430,6 +435,39 @@ The block uses every routing layer up to TopMetal2, so route nothing of your
 own across it. Static IR drop inside the block is held to 3% per rail, 1.5% in
 each slice and 1.5% in the top's grid. The drop in your grid up to the block's
 pins comes on top of that and belongs to your budget.
+
+Power
+-----
+
+The block's power on the one-channel workload of the bench, at the typical
+corner with extracted wires, from the sign-off runs of release 2.1. The top's
+figure includes its four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard grade, 6.45 ns
+     - Fast grade, 5.714 ns
+     - Release 2.0, standard and fast
+   * - ``acq_slice``
+     - 18.4 mW
+     - 20.6 mW
+     - 25.2 and 28.2 mW
+   * - ``polecat_acq``
+     - 119.1 mW
+     - 133.5 mW
+     - 154.7 and 173.7 mW
+
+The power depends on what the block does. While a segment records, the ring
+memories are written on every clock and the block draws about
+210 mW at the standard grade and 237 mW at the fast grade; in
+READOUT it draws 117 and 132 mW, and idle between acquisitions
+55 and 62 mW (the first acquisition of the workload, measured with
+the power check's time window). Size your supply for the recording figure,
+and your thermal budget for the mix of states of your application. No
+clock gate changes a port's behaviour: the gates stop registers whose value
+does not change while they are stopped.
 
 
 Views delivered
