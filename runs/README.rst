@@ -14,8 +14,10 @@ fix, ``scan_order`` with the striped chains, ``pin_channels`` and
 ``register_fence`` before theirs), and the ``clock_trunks`` rows show the
 build as it stands. The ``speed_grade_2_0`` routing rows are the first
 build at 5.714 ns, before its fixes, and its sign-off rows give each level
-at each grade on the same layouts. Where the WNS is positive, it is the
-worst slack.
+at each grade on the same layouts, as do the ``power_2_1`` rows for the
+gated layouts (whose top fails sign-off on one antenna violation, which
+the DRC column does not count). Where the WNS is positive, it is the worst
+slack.
 
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 Record                      Level              Reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
@@ -62,6 +64,10 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `speed_grade_2_0`_          acq_slice_175      sign-off   +0.289    0          +0.104     0         0      227,375 cells
 `speed_grade_2_0`_          polecat_acq        sign-off   +1.035    0          +0.116     0         0      742,883 cells
 `speed_grade_2_0`_          polecat_acq_175    sign-off   +0.299    0          +0.116     0         0      742,883 cells
+`power_2_1`_                acq_slice          sign-off   +0.530    0          +0.135     0         0      235,743 cells
+`power_2_1`_                acq_slice_175      sign-off   +0.236    0          +0.135     0         0      235,743 cells
+`power_2_1`_                polecat_acq        sign-off   +0.921    0          +0.111     0         0      762,835 cells
+`power_2_1`_                polecat_acq_175    sign-off   +0.185    0          +0.111     0         0      762,835 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -75,6 +81,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _release_1_1: release_1_1.rst
 .. _eco_1_2: eco_1_2.rst
 .. _speed_grade_2_0: speed_grade_2_0.rst
+.. _power_2_1: power_2_1.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst
@@ -108,6 +115,11 @@ synthesizes the slice alone at each trigger unit count, and
 ``make LEVEL=acq_slice level-check-floorplan CHECK_DEF=FILE`` checks another
 DEF of one level. Each stage keeps its log
 in ``build/<level>/logs`` and its timing report in ``build/<level>/reports``.
-``make eco-change`` makes the release 1.2 change on the top's final database
-and keeps its logs in ``build/polecat_acq_eco/logs``, with the plan of spares
-and nets in ``build/polecat_acq_eco/eco_plan.txt``.
+``make power-breakdown``, ``make power-states`` and ``make power-windows``
+give the power figures of ``power_2_1`` on the build's sign-off runs
+(``GRADE=standard`` for the standard grade, ``POWER_ROOT`` for another
+checkout's layouts). In a checkout of release 1.2 (``c0d85cb``), ``make
+eco-change`` makes that release's change on the top's final database and
+keeps its logs in ``build/polecat_acq_eco/logs``, with the plan of spares
+and nets in ``build/polecat_acq_eco/eco_plan.txt``; the target is not in
+later commits.
