@@ -4,14 +4,22 @@ polecat-acq hand-off
 
 You receive two hardened levels: ``polecat_acq``, the block that you place on
 the chip, with its four ``acq_slice`` instances inside, and ``acq_slice``
-alone, for its own timing and layout views. This is release 2.0, a new mask
-set sold at two speed grades, standard with ``clk_sample`` at 6.45 ns
-(155 MHz) and fast at 5.714 ns (175 MHz). One layout of each level serves
-both grades. Every figure below comes from ``make signoff`` run from a clean
-checkout of commit ``d00bba8``, and the timing figures were read again from
-the hand-off views alone by ``make handoff`` in fresh timing sessions. Timing
-is at the slow corner (1.08 V, 125 C) with 5% OCV and the 6% aging derate for
-setup, and at the fast corner (1.32 V, -40 C) for hold.
+alone, for its own timing and layout views. This is release 2.1, a new
+layout of release 2.0's block with clock gates that lower its power, sold at
+two speed grades, standard with ``clk_sample`` at 6.45 ns (155 MHz) and fast
+at 5.714 ns (175 MHz). One layout of each level serves both grades. The
+function, registers, ports and port cycles are release 2.0's, and the
+outline and every pin release 1.1's. Every figure below comes from ``make
+signoff`` run from a clean checkout of commit ``ca2a64c``, and the timing
+figures were read again from the hand-off views alone by ``make handoff`` in
+fresh timing sessions. Timing is at the slow corner (1.08 V, 125 C) with 5%
+OCV and the 6% aging derate for setup, and at the fast corner (1.32 V,
+-40 C) for hold.
+
+The top of this release is not signed off. One net breaks the kit's antenna
+rule where the top joins slice 1's ``smp_data[92]`` (cumulative Metal3 area
+ratio 205.16 against 200), and both top sign-off runs fail on it and on
+nothing else. The slice is signed off at both grades.
 
 Timing
 ======
@@ -27,30 +35,34 @@ Timing
      - Worst path at the fast grade
    * - ``acq_slice``
      - setup
-     - +0.512 ns
-     - +0.289 ns
-     - ``samples[42]`` to ``u_decimator.early[16]/D``, func and capture
+     - +0.530 ns
+     - +0.236 ns
+     - ``rst_n`` to ``u_packer.write_data[109]/RESET_B`` (recovery), func
+       and capture
    * - ``acq_slice``
      - hold
-     - +0.104 ns
-     - +0.104 ns
-     - ``cfg_addr[2]`` to ``u_config.write_addr[2]/D``, every mode
+     - +0.135 ns
+     - +0.135 ns
+     - ``u_packer.write_addr[7]`` to the ring memory's ``A_ADDR[7]``, func
+       and capture
    * - ``polecat_acq``
      - setup
-     - +1.035 ns
-     - +0.299 ns
-     - slice 3's ``tu_last_value`` to ``u_combiner.stage6_entry_run[115]/D``,
+     - +0.921 ns
+     - +0.185 ns
+     - slice 0's ``rdo_data[6]`` to ``u_readout.u_reorder.buffer[6]/D``,
        func and capture
    * - ``polecat_acq``
      - hold
-     - +0.116 ns
-     - +0.116 ns
-     - ``u_reset_dist.stage1[2]`` to ``u_reset_dist.stage2[2]/D``, every mode
+     - +0.111 ns
+     - +0.111 ns
+     - ``u_reset_dist.stage1[3]`` to ``u_reset_dist.stage2[3]/D``, every mode
 
 The top is timed with the slice's Liberty views. Paths inside a slice are in
-the slice's figures. The flat check of both levels together at the fast grade
-met setup by +0.290 ns and hold by +0.116 ns, and agreed with the views
-within 11 ps on every path across a slice boundary (``make flat-timing``).
+the slice's figures. The flat check of both levels together met setup by
++0.203 ns at the fast grade and +0.939 ns at the standard grade, and hold by
++0.111 ns, and its worst figures agreed with the views within 17 ps, and
+within 25 ps on every path across a slice boundary (``make flat-timing``,
+run on the top's own extraction).
 At the standard grade the standard-grade SDC gives 0.736 ns more period to
 every ``clk_sample`` path, and the port budgets outside the block are the
 same in ns at both grades.
@@ -69,23 +81,23 @@ Transitions
      - Limit
    * - ``acq_slice``
      - data
-     - ``net6447`` (``load_slew6451/A``)
-     - 0.727 ns
+     - ``net5435`` (``rebuffer2884/A``)
+     - 0.669 ns
      - 0.8 ns
    * - ``acq_slice``
      - clock
-     - ``clknet_5_10__f_clk_sample`` (``clkbuf_leaf_57_clk_sample/A``)
-     - 0.251 ns
+     - ``clknet_1_0_0_clk_sample`` (``clkbuf_3_5__f_clk_sample/A``)
+     - 0.183 ns
      - 0.4 ns
    * - ``polecat_acq``
      - data
-     - ``net9859`` (``_40366_/B1``)
-     - 0.672 ns
+     - ``net3846`` (``rebuffer3847/A``)
+     - 0.685 ns
      - 0.8 ns
    * - ``polecat_acq``
      - clock
-     - ``clknet_2_1_0_clk_sample`` (``clkbuf_3_3_0_clk_sample/A``)
-     - 0.260 ns
+     - ``clknet_4_0_0_clk_sample`` (``clkbuf_5_0_0_clk_sample/A``)
+     - 0.358 ns
      - 0.4 ns
 
 Transitions are those of the slow corner, the worst, and are the same at
@@ -95,8 +107,9 @@ Clock trunks
 ============
 
 Every clock net that feeds a buffer, an inverter, a clock gate or a slice
-clock pin is a trunk, and it must lie on Metal4 or above at twice the minimum
-width and spacing. Wire below Metal4 is allowed only as pin access, within
+clock pin is a trunk, and so is each clock gate's output net, which drives
+one tree cell of the gate's own subtree. A trunk must lie on Metal4 or above
+at twice the minimum width and spacing. Wire below Metal4 is allowed only as pin access, within
 1.54 um of a pin and in pieces of at most 4.77 um, and every such piece was
 (``make check-trunks``).
 
@@ -112,22 +125,22 @@ width and spacing. Wire below Metal4 is allowed only as pin access, within
      - Metal4 (um)
      - Metal5 (um)
    * - ``acq_slice``
-     - 58
-     - 177 passed
-     - 165.46
-     - 228.66
-     - 7,959.12
-     - 6,341.57
+     - 65
+     - 205 passed
+     - 171.22
+     - 239.22
+     - 9,624.42
+     - 7,008.60
    * - ``polecat_acq``
-     - 273
-     - 822 passed
-     - 780.77
-     - 1,062.78
-     - 37,139.26
-     - 50,747.46
+     - 394
+     - 1,259 passed
+     - 931.62
+     - 1,030.59
+     - 41,997.02
+     - 67,041.04
 
-Sample-clock skew across the hierarchy is 0.415 ns at the slow corner and
-0.185 ns at the fast corner (limit 0.7 ns). The tree does not depend on the
+Sample-clock skew across the hierarchy is 0.485 ns at the slow corner and
+0.255 ns at the fast corner (limit 0.7 ns). The tree does not depend on the
 grade.
 
 Power, outline and pins
@@ -142,16 +155,19 @@ Power, outline and pins
      - Power, fast
      - Static IR drop, standard and fast
    * - ``acq_slice``
-     - 25.2 mW
-     - 28.2 mW (goal 30.5 mW)
-     - 0.10% and 0.11%
+     - 18.4 mW (goal 22.6 mW; release 2.0: 25.2 mW)
+     - 20.6 mW (goal 25.4 mW; release 2.0: 28.2 mW)
+     - 0.09% and 0.10%
    * - ``polecat_acq``
-     - 154.7 mW
-     - 173.7 mW (goal 185 mW)
-     - 0.17% and 0.19%
+     - 119.1 mW (goal 139.2 mW; release 2.0: 154.7 mW)
+     - 133.5 mW (goal 156.3 mW; release 2.0: 173.7 mW)
+     - 0.18% and 0.20%
 
 Power is that of the one-channel workload, and the top's includes its four
-slices. The drop is that of each level's own grid with ideal supplies on its
+slices. It depends on the sequencer's state: in the workload's first
+acquisition the block draws 210 and 237 mW while a segment records, 117
+and 132 mW in READOUT and 55 and 62 mW idle, at the standard and the fast
+grade (*polecat-acq integration*, section *Power*). The drop is that of each level's own grid with ideal supplies on its
 pins. Your grid's drop up to the block's TopMetal2 pins comes on top of it.
 
 .. list-table::
@@ -176,8 +192,9 @@ pins. Your grid's drop up to the block's TopMetal2 pins comes on top of it.
 The die and every signal pin of the top stand where release 1.1 put them, in
 place and layer. The floorplan check and the hand-off compare them with a
 list written from release 1.1's database (``flow/polecat_acq_pins.txt``), and
-the top's LEF matched it in its outline and all 815 signal pins. The part therefore drops into the
-chip's floorplan where releases 1.1 and 1.2 stood.
+the top's LEF matched it in its outline and all 815 signal pins. The part
+therefore drops into the chip's floorplan where releases 1.1, 1.2 and 2.0
+stood.
 
 Each slice carries 264 spare cells in 44 groups and the top 834 in 139
 groups, inverters, buffers, NAND, NOR, multiplexer and flop cells with their
