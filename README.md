@@ -13,115 +13,150 @@ slow corner (1.08 V, 125 C) with 5% OCV and a 6% aging derate on late delays.
 
 ![Routed top level](doc/images/polecat_acq_routed.png)
 
-Release 2.0 is a new mask set of the same block, sold in two speed grades:
-the standard grade with the sample clock at 155 MHz (6.45 ns, 9.92 GS/s in
-one-channel mode), as in every earlier release, and the fast grade at
-175 MHz (5.714 ns, 11.2 GS/s). Each level has one layout, built with the fast
-grade's constraints, and both grades are signed off on it. The die
+Release 2.1 is a new layout of release 2.0's block that uses less power.
+Clock gates stop the registers that the one-channel workload does not load:
+the decimator and the ring's write data outside recording, the readout
+engine outside READOUT, and registers that load only after a configuration
+apply or an access. Logic that no stored word uses is held still. Function,
+registers and every port cycle are release 2.0's, and the die
 (3,059.04 x 1,530.90 um), every top pin and the slice outline are release
-1.1's, and the function, registers and port cycles are release 1.2's
-(STATUS[5] `gap`, ID 0x50430205), now written in the RTL.
+1.1's. As in release 2.0 the block is sold in two speed grades, the standard
+grade with the sample clock at 155 MHz (6.45 ns, 9.92 GS/s in one-channel
+mode) and the fast grade at 175 MHz (5.714 ns, 11.2 GS/s); each level has one
+layout, built with the fast grade's constraints, and both grades are judged
+on it.
 
-All four sign-off configurations, `acq_slice` and `polecat_acq` at the
-standard grade and `acq_slice_175` and `polecat_acq_175` at the fast grade,
-give **SIGNOFF PASS** in the whole sign-off runs of `make signoff` from a
-clean checkout, every own check of that run passes, and `signoff/pending`
-lists nothing.
+In the whole sign-off runs of `make signoff` from a clean checkout, the
+slice gives **SIGNOFF PASS** at both grades (`acq_slice`, `acq_slice_175`).
+The top (`polecat_acq`, `polecat_acq_175`) passes every check but one: one
+net breaks the antenna rule at a slice input pin (cumulative Metal3 ratio
+205.16 against 200), so the top is **not signed off**, and the item stands
+open in `signoff/pending`. Every own check of that run passes, and the
+power goals are met at both levels and grades.
 
 ## Targets and results
 
 Figures come from `make signoff` run from a clean checkout of commit
-`d00bba8` (record `runs/speed_grade_2_0.rst`): the whole sign-off runs of
-each level at each grade, at the slow corner with the grade's derates and
+`ca2a64c` (record `runs/power_2_1.rst`): the whole sign-off runs of each
+level at each grade, at the slow corner with the grade's derates and
 extracted parasitics, and the project's own checks, unless the row names
 another source. Both grades time the same layouts.
 
 | Target | Requirement | Standard grade, 155 MHz | Fast grade, 175 MHz | Source |
 |---|---|---|---|---|
+| Power, one-channel workload | release 2.1 goals: standard at most 22.6 mW a slice and 139.2 mW in all, fast at most 25.4 mW and 156.3 mW | 18.4 mW a slice, 119.1 mW in all (release 2.0: 25.2 and 154.7) | 20.6 mW a slice, 133.5 mW in all (release 2.0: 28.2 and 173.7) | sign-off `power`, `goals` |
+| Power while recording and outside it | no bar; the first acquisition of the workload | block 210.2 mW in WAIT and POST (release 2.0: 229.7 and 230.2), 54.6 mW in IDLE (91.8), 117.2 mW in READOUT (160.0) | block 237.0 and 237.2 mW in WAIT and POST (release 2.0: 259.1 and 259.8), 61.7 mW in IDLE (103.7), 132.3 mW in READOUT (180.6) | `make power-windows` |
 | Sample clock | standard 155 MHz, fast 175 MHz | 6.45 ns | 5.714 ns | design descriptions, sign-off `sdc` |
 | Sample rate, one-channel mode | 64 samples per clock | 64 per clock, 9.92 GS/s | 64 per clock, 11.20 GS/s | bench `workload`, sign-off goals |
 | Converter input to trigger-out | at most 9 cycles, the same in every mode | 9, spread 0 | 9, spread 0 | sign-off goals |
-| Setup, slice | no negative slack, every mode and corner | +0.512 ns | +0.289 ns | sign-off `slack` |
-| Setup, top | no negative slack, every mode and corner | +1.035 ns | +0.299 ns | sign-off `slack` |
-| Hold, slice and top | no negative slack, slow and fast corners | +0.104 ns slice, +0.116 ns top | the same | sign-off `slack` |
+| Setup, slice | no negative slack, every mode and corner | +0.530 ns | +0.236 ns | sign-off `slack` |
+| Setup, top | no negative slack, every mode and corner | +0.921 ns | +0.185 ns | sign-off `slack` |
+| Hold, slice and top | no negative slack, slow and fast corners | +0.135 ns slice, +0.111 ns top | +0.135 ns slice, +0.111 ns top | sign-off `slack` |
+| Clock gate enables | setup and hold at each gate's clock pin, every mode | 102 gates timed in every mode; worst setup +1.633 ns, hold +0.379 ns | 102 gates timed in every mode; worst setup +0.897 ns, hold +0.379 ns | `make flat-timing` |
 | Crossing and reset-port bound | one functional sample period in every mode | 6.45 ns | 5.714 ns | sign-off `sdc`, `constrained` |
-| Port budgets outside the block | 2.6, 3.2, 2.9 and 10 ns at both grades | met | met, `rd_ready` with 0.498 ns left of 2.614 ns inside | sign-off `slack`, `make path-report` |
-| Setup and hold across the hierarchy | no negative slack, views within 20 ps of flat | not run at this grade | 64 items pass; setup +0.290 ns and hold +0.116 ns flat; views against flat within 11 ps on every boundary item | `make flat-timing` (fast grade) |
-| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.415 ns slow, 0.185 ns fast; slice north flops to the north band 0.340 ns (plan 0.35) | the same | `make check-skew` |
-| Data and clock transition | 0.8 ns and 0.4 ns | data 0.727 ns slice, 0.672 ns top; clock 0.251 ns slice, 0.260 ns top (slow corner, the worst) | the same | sign-off `electrical`, `make handoff` |
-| Static IR drop | 1.5% per rail at each level | 0.10% slice, 0.17% top | 0.11% slice, 0.19% top | sign-off `ir` |
-| Power, one-channel workload | fast grade at most 30.5 mW a slice and 185 mW in all | 25.2 mW a slice, 154.7 mW in all | 28.2 mW a slice, 173.7 mW in all | sign-off `power`, `goals` |
-| Die and pins | release 1.1's die and pin places; fast grade at most 4,683,100 um2 | 3,059.04 x 1,530.90 um, 4.683 mm2, 815 pins at their release 1.1 places | the same | sign-off `goals`, `make check-floorplan`, `make handoff` |
+| Setup and hold across the hierarchy | no negative slack; the views' worst within 20 ps of flat, each boundary item within 100 ps | 152 items pass over both grades; setup +0.939 ns and hold +0.111 ns flat; views against flat within 17 ps worst, 25 ps on any item | setup +0.203 ns and hold +0.111 ns flat | `make flat-timing` |
+| Sample-clock skew across the hierarchy | at most 0.7 ns | 0.485 ns slow, 0.255 ns fast; slice north flops to the north band 0.349 ns (plan 0.35) | the same | `make check-skew` |
+| Data and clock transition | 0.8 ns and 0.4 ns | data 0.669 ns slice, 0.685 ns top; clock 0.183 ns slice, 0.358 ns top (slow corner, the worst) | the same | sign-off `electrical`, `make handoff` |
+| Static IR drop | 1.5% per rail at each level | 0.09% slice, 0.18% top | 0.10% slice, 0.20% top | sign-off `ir` |
+| Die and pins | release 1.1's die and pin places | 3,059.04 x 1,530.90 um, 4.683 mm2, 815 pins at their release 1.1 places | the same | sign-off `goals`, `make check-floorplan`, `make handoff` |
 | Slice outline | 714.72 x 926.10 um, at most 667,100 um2 | 714.72 x 926.10 um, 661,902 um2 | the same | sign-off `goals` |
-| Slice utilization | 62% at RTL freeze | 65.5% routed | the same | sign-off `placement` |
+| Slice utilization | 62% at RTL freeze | 66.8% routed | the same | sign-off `placement` |
 | Channels between slices | at most 40 um | 39.84 um | the same | floorplan check |
-| DRC and LVS | clean, no waiver | clean at both levels (top: main rules) | the same | sign-off `drc`, `lvs` |
-| Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database | 999 items pass: 58 slice and 273 top trunks, every piece below Metal4 is pin access | the same | `make check-trunks` |
+| Antennas | the kit's antenna rules at each level | slice clean; top: 1 net over, 205.16 against 200 on Metal3 at slice 1's `smp_data[92]` (open) | the same | sign-off `antenna` |
+| DRC and LVS | clean, no waiver | clean at both levels; the top's extra rules in `polecat_acq` (3,578 s) | clean, main rules at the top | sign-off `drc`, `lvs` |
+| Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database, gate outputs included | 1,464 items pass: 65 slice and 394 top trunks, with the outputs of the 7 slice and 74 top gates; every piece below Metal4 is pin access | the same | `make check-trunks` |
 | Equivalence | every netlist proved | synthesized and routed netlists of both levels proved with every x of the RTL free | the same | `make equivalence`, `make equivalence-final` |
-| Bench, mutants, coverage | every run passes; mutant bars | 12 runs and the fault run pass; mutants 96.7% killed at each level (control 80% slice, 95% top); lines 100% slice, 99.7% top; branches 99.3% slice, 99.4% top | the same | sign-off `bench`, `mutants`, `coverage` |
+| Bench, mutants, coverage | every run passes; mutant bars | 12 runs, the fault run and the clock gating bench pass; mutants 96.7% killed at each level (control 85% slice, 85% top); lines 100% slice, 99.7% top; branches 99.3% slice, 99.3% top | the same | sign-off `bench`, `mutants`, `coverage` |
 | Spare cells | 44 groups of six per slice, 139 at the top | 264 per slice, 834 at the top, all free | the same | floorplan check |
-| Cells | about 132,000 as placed | 106,377 placed (15,644 per slice, 43,801 top); 68,885 logic cells | the same | sign-off `placement`, `size` |
-| CI | aims at 30 minutes | 22 min 20 s (1,340 s) on a clean clone of `8c14b88` with an empty HOME on a quiet machine, 15 steps passed, with the early and function checks side by side (1,706 s one after another on `7cd8262`) | the same run | `.ci/run` on a clean clone |
+| Cells | about 132,000 as placed | 111,167 placed (16,377 per slice, 45,659 top); synthesized 11,664 per slice and 27,446 top | the same | sign-off `placement`, `size` |
+| CI | aims at 30 minutes | 29 min 38 s (1,778 s) on a clean clone of `ca2a64c` with an empty HOME, beside `make signoff`, 18 steps passed (1,709 s on `785a1e6`) | the same run | `.ci/run` on a clean clone |
 
 ## Closed and open
 
-Closed in release 2.0 (`runs/speed_grade_2_0.rst`):
-- release 1.2's change folded into the RTL, bench and four-state bench; the
-  change's own stage and configuration are gone, and release 1.2 is rebuilt
-  from its commit;
-- one set of constraints per level and mode, with the sample period read from
-  the grade's design description (`constraints/sample_grade.sdc`), the
-  crossings and reset ports bounded to one functional sample period of the
-  grade in every mode, and port budgets in ns at both grades;
-- a sign-off configuration and design description per level and grade, each
-  top naming its own grade's slice run;
-- the first fast build's paths by register group, the paths under 0.74 ns at
-  155 MHz, and the port paths against the fast budgets (`make path-report`);
-- the combiner's selected settings held per lane, and `rd_ready` reaching each
-  output byte through one gate; the decimator and the floorplan were left as
-  they were, because no path asked for a change;
-- exactly 44 spare groups per slice and 139 at the top, and slew mended after
-  the post-route hold repair;
-- the die and every top pin at release 1.1's places, checked against a list
-  written from release 1.1's database (`flow/polecat_acq_pins.txt`) by the
-  floorplan check and in the hand-off;
-- sign-off of both levels at both grades, the release bars, and the hand-off
-  with a standalone SDC per mode and grade.
+Closed in release 2.1 (`runs/power_2_1.rst`):
+- the locked power goals taken into the four limits files, and where release
+  2.0's power went, by sign-off group, kind and unit at both levels and
+  grades (`make power-breakdown`, which fails unless the sums meet the
+  report), with the workload's clocks in each sequencer state;
+- the clock gates and the logic held still, each with its measured gain:
+  the slice's configuration words, recording gate and unused reductions,
+  and the top's readout, reorder buffer, output queue entries, settings
+  copies, clamped configuration, configuration words and segment table
+  requests; 102 gates in the block, every new one on `scan_en`;
+- the capture paths, the crossbar, every unit's comparisons and state,
+  combiner stages 6 to 8 with acceptance, sequencing and trigger-out left on
+  the free-running clock;
+- RTL assertions on the apply state, the per-lane settings, the output
+  queue, the pretrigger count and the stopped ring, each seen to fire on a
+  forced fault (`make assertion-faults`), and the output stage's induction
+  proof (`make proof-output`);
+- a clock gating bench on the locked bench's drivers, model and scoreboard,
+  with ABORT, invalid-clock and APPLY cases, seen to catch four gating
+  faults (`make bench-gating`, `make bench-gating-faults`);
+- flat timing at both grades with every gate's enable timed at its clock
+  pin, the gates' test inputs checked by the floorplan check, and each
+  gate's output net held to the trunk rule;
+- the die, every top pin and the slice outline held at release 1.1's, and
+  the post-route ECO repeated while extracted wires break the slew limit;
+- the kit's extra DRC rules run at the top in `polecat_acq`;
+- every clock trunk, each gate's output net included, on Metal4 and above at
+  both levels (`make check-trunks`);
+- the workload's power in each sequencer state, measured with the power
+  check's time window before and after (`make power-windows`).
 
-Closed in earlier releases: the specification, interface, constraints notes,
+Closed in earlier releases: the speed grades, with one layout per level
+signed off at both (2.0); the metal-only gap flag change (1.2); the
+4.683 mm2 die (1.1); the specification, interface, constraints notes,
 integration notes, hand-off note and review table; the RTL at full size with
 five trigger units per slice; the reference model and self-checking bench
 with bound checks, a forced-fault run and long records; synthesis, floorplan,
 power grid, scan, placement, clock tree with trunks on Metal4 and Metal5,
-routing, post-route ECO, fill and GDS at both levels; the release 1.1 outline;
-equivalence of every netlist with x free, flat timing against the slice
-views, and the hand-off views.
+routing, post-route ECO, fill and GDS at both levels; equivalence of every
+netlist with x free, flat timing against the slice views, and the hand-off
+views.
 
-Open: nothing is listed in `signoff/pending`. Known weaknesses are given in
-the record. At the fast grade the slice's worst path is the decimator's adder
-from the input register (+0.289 ns), and the top's is the combiner's stage 6
-from slice 3's trigger summaries (+0.299 ns); `rd_ready` keeps 0.498 ns of
-its 2.614 ns inside the block. Hold is +0.104 ns at the slice (the
-`cfg_addr` input into the configuration block) and +0.116 ns at the top. The
-per-lane settings and the output stage's load terms rely on two rules that
-the bench exercises but no proof in the repository covers: an apply is taken
-only while the sequencer is idle, and the readout engine never pushes into a
-full output queue.
+Open (`signoff/pending`): `polecat_acq*:antenna`. On the top, the net
+`u_crossbar.smp_data[220]` reaches slice 1's `smp_data[92]` with about
+100 um of Metal3, and the diode beside that pin joins the net only through
+Metal4; the cumulative Metal3 area ratio at the pin is 205.16 against 200.
+The router's own antenna check saw no violation there. Both top sign-off
+runs fail on this one item, and nothing else. It was found in the last
+sign-off build of this release and not yet mended (`runs/power_2_1.rst`).
 
-## Release 2.0
+The first sign-off build of release 2.1 (commit `785a1e6`) failed the top's
+`rtl` check, whose RTL reading took the output queue, written under three
+entry gates, for a memory with three write clocks; the queue entries now
+stand in generate blocks of their own, and the layouts were built again.
+That build also left 5.74 um of two top trunk nets below Metal4, which
+three attempts did not clear; the rebuilt top passes the trunk check.
 
-Release 2.0 is the commit that adds this section. Its figures come from the
-layouts that `make signoff` built from a clean checkout of commit `d00bba8`;
-the later commits add documents, records, pictures and the recorded figures,
-mend the loop of `make handoff-timing` over the grades and run CI's sign-off
-checks side by side; none changes a layout. `signoff run --release` on each of the
-four configurations gave SIGNOFF PASS on the same layouts, with the figures
-of `runs/signoff.csv` (`runs/speed_grade_2_0.rst`: 644 s, 587 s, 1,195 s and 1,094 s). `make handoff` on the same build wrote
-each level's views, with a standalone SDC per mode and grade
-(`<name>_<mode>.sdc`, `<name>` being the configuration), and timed each level
-from those files alone at both grades (`doc/handoff.rst`).
+Known weaknesses are given in the record: recording itself saves only 9%,
+because the ring memories are written on every clock then; lever (g), the
+size of repair and hold buffering, was measured but not changed, and the
+gated top holds 2,938 hold cells against release 2.0's 1,101; the slice's
+write data hold needs delay cells because the recording gate's subtree
+reaches those flops about 47 ps before the memories' clock; two new mutant
+survivors at the top (a head selection term of the output queue, and the
+recording gate's enable held open, which changes only power) have no better
+test yet; the top's worst clock transition rose from 0.260 to 0.358 ns
+(limit 0.4 ns).
 
-To rebuild release 2.0, check out its commit, link `build/` to an empty
+## Release 2.1
+
+Release 2.1 is the commit that adds this section, and its top is not
+signed off: the antenna item above is open. Its figures come from the
+layouts that `make signoff` built from a clean checkout of commit
+`ca2a64c`, in 8,499 s; the later commits add documents, records, pictures,
+the recorded figures and the open item, and change no layout.
+`signoff run --release` gave SIGNOFF PASS for `acq_slice_175` (804 s) and
+`acq_slice` (672 s) on the same layouts, and SIGNOFF FAIL for
+`polecat_acq_175` (30 passed, failed: antenna; 1,076 s) and
+`polecat_acq` (30 passed, failed: antenna; 1,042 s), since the release bars allow no open item. `make
+handoff` on the same build wrote each level's views with a standalone SDC
+per mode and grade, and timed each level from those files alone at both
+grades (`doc/handoff.rst`).
+
+To rebuild release 2.1, check out its commit, link `build/` to an empty
 folder and run `make signoff`, then `make handoff`.
 
 ## Earlier releases
@@ -131,6 +166,7 @@ Each earlier release is rebuilt from its own commit. Check it out, link
 
 | Release | Commit | Figures from | Record |
 |---|---|---|---|
+| 2.0, the 175 MHz grade on one layout | `7cd8262` | `make signoff` of `d00bba8` | `runs/speed_grade_2_0.rst` |
 | 1.2, metal-only change of the top (gap flag, ID 0x02) | `c0d85cb` | `make signoff` of `2c6b331` | `runs/eco_1_2.rst` |
 | 1.1, the 4.683 mm2 die | `71cf292` | `make signoff` of `0584ccc` | `runs/release_1_1.rst` |
 | 1.0 | `7b61f16` | `make signoff` of `d4c1124` | `runs/release_1_0.rst` |
@@ -153,15 +189,22 @@ The IHP SG13G2 kit must be installed at `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through routing, ECO and GDS, flow result and floorplan checks (pin places included), equivalence proofs, four-state and scan shift simulations, the bench with its bound checks and fault run at the fast grade, early sign-off of all four configurations, and sign-off of lock, design, bench, coverage and mutants at the fast grade |
+| `make ci` | the test command: flow through routing, ECO and GDS, flow result and floorplan checks (pin places and gate test inputs included), equivalence proofs, four-state and scan shift simulations, the bench with its bound checks, fault run and clock gating bench at the fast grade, the gating bench on its faults, the output stage proof and its faults, the power breakdown's cases, early sign-off of all four configurations, and sign-off of lock, design, bench, coverage and mutants at the fast grade. The whole sign-off of all four configurations, flat timing, skew, trunks, the long bench, assertion faults, power breakdown and state counts run in `make signoff` only |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, fill and GDS of both levels |
-| `make signoff` | builds every level to GDS, runs the whole sign-off of `acq_slice`, `acq_slice_175`, `polecat_acq` and `polecat_acq_175` with `--record`, then the project's own checks, and names every failed one |
+| `make signoff` | builds every level to GDS, runs the whole sign-off of `acq_slice`, `acq_slice_175`, `polecat_acq` (with the kit's extra DRC rules) and `polecat_acq_175` with `--record`, then the project's own checks, the power breakdown and the power of each state window at both grades, and names every failed one |
 | `make equivalence`, `make equivalence-final` | prove the synthesized or routed netlists equal to the RTL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
-| `make bench` | builds the testbench with the simulator and its bound checks, runs every bench run, then the fault run |
+| `make bench` | builds the testbench with the simulator and its bound checks, runs every bench run, then the fault run and the clock gating bench |
+| `make bench-gating`, `make bench-gating-faults` | the clock gating bench (ABORT, invalid clocks, a unit turned on by APPLY) on the locked bench's drivers, model and scoreboard, and the same bench on RTL copies with each gating fault, each of which it must catch |
+| `make assertion-faults` | the bench on RTL copies with each assertion fault of `tests/cases/assertion_faults.txt`, each of which must make its own assertion fire |
+| `make proof-output`, `make proof-output-faults` | the induction proof of the readout's output stage (no push into a full queue, each byte's load equal to the advance), and the proof on faulty copies, which must fail |
+| `make power-breakdown [GRADE=standard]` | sums each level's sign-off power by group, kind and unit, and fails unless the sums meet the report |
+| `make power-states [GRADE=standard]` | the workload's clocks in each sequencer state and each gate's open clocks, and the state windows of its first acquisition |
+| `make power-windows [GRADE=standard] [POWER_ROOT=<checkout>]` | the sign-off's power check on each state window at both levels, on this tree's layouts or another checkout's |
+| `make power-cases` | the power breakdown on small good and faulty cases |
 | `make bench-long` | the long records, d = 16 over 32 segments and with the largest pretrigger, and slice ratios 13, 15 and 16 |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro places, spare groups, scan chains, and at the top the die and every pin against release 1.1's places (`flow/polecat_acq_pins.txt`) |
-| `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk, skew and flat timing checks on the routed levels; flat timing also times the top on the slice's views in every mode |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro places, spare groups, scan chains, each clock gate's test input, and at the top the die and every pin against release 1.1's places (`flow/polecat_acq_pins.txt`) |
+| `make check-trunks`, `make check-skew`, `make flat-timing` | the clock trunk (gate output nets included), skew and flat timing checks on the routed levels; flat timing runs at both grades, times the top on the slice's views in every mode and every clock gate's enable at its clock pin |
 | `make LEVEL=<level> path-report` | the worst path of each register group and the port paths against their budgets, on a placed or routed level (`PATH_STAGE`, `PATH_BUILD`, `PATH_THRESHOLD`) |
 | `make LEVEL=<level> level-cut-lines` | counts the nets across each cut line of a placed level against the router's capacity there |
 | `make handoff` | writes each level's GDS, LEF, Liberty, netlists, SPEF, a standalone SDC per mode and grade and a manifest into `build/handoff/<level>/`, times each level from those files alone at both grades, and compares the top's LEF with release 1.1's die and pin places |
