@@ -16,13 +16,13 @@ GRADE_DESIGN = $(call grade_design,$(or $(LEVEL),polecat_acq),$(GRADE))
 export GRADE_DESIGN
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco final gds abstract images check-floorplan equivalence equivalence-final early ci clean \
+.PHONY: all synth floorplan pdn scan place cts route eco antenna final gds abstract images check-floorplan equivalence equivalence-final early ci clean \
   trigger-units FORCE
 
 all: place
 
 # Run a target at every level in turn
-synth floorplan pdn scan place cts route eco final gds images:
+synth floorplan pdn scan place cts route eco antenna final gds images:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-$@ || exit 1; done
 
 # Check every level, then see the clock gate check fail on a slice whose first trigger unit gate
@@ -307,11 +307,36 @@ $(B)/5_eco.odb: $(B)/stamps/eco.md5
 $(B)/5_eco.def: $(B)/5_eco.odb
 	@test -f $@ && touch $@
 
+# Antenna check of the routed level with OpenROAD's rule, which reads the antenna figures of the
+# blocks' pins (the router's own check missed a fault at a slice pin), and repair of each net it
+# names; the level fails where a net still breaks the rule after the repair
+define antenna_check
+	@ANTENNA_DEF=$(B)/$(1).def ANTENNA_REPORT=$(B)/reports/antenna_$(1).rpt ANTENNA_NETS=$(B)/reports/antenna_$(1)_nets.txt \
+	  openroad -threads $(THREADS) -no_splash -exit flow/antenna_check.tcl > $(B)/logs/antenna_$(1).log 2>&1 \
+	  || { tail -20 $(B)/logs/antenna_$(1).log; exit 1; }; \
+	grep '^antenna check:' $(B)/logs/antenna_$(1).log
+endef
+
+$(B)/stamps/antenna.md5: FORCE $(B)/5_eco.odb
+	$(call stamp,$(B)/5_eco.odb flow/antenna.tcl flow/antenna_check.tcl $(COMMON_INPUTS),$(foreach v,$(ROUTE_VARS) DONT_USE_CELLS WIRE_CAP_SCALE,$($(v))))
+
+$(B)/5_antenna.odb: $(B)/stamps/antenna.md5 | $(B)/5_eco.def
+	@mkdir -p $(B)/reports $(B)/logs
+	$(call antenna_check,5_eco)
+	$(call run_stage,antenna,5_antenna)
+	$(call antenna_check,5_antenna)
+	@if [ -s $(B)/reports/antenna_5_antenna_nets.txt ]; then \
+	  echo "$(LEVEL): nets still break the antenna rule after the repair:"; cat $(B)/reports/antenna_5_antenna_nets.txt; \
+	  rm -f $@; exit 1; fi
+
+$(B)/5_antenna.def: $(B)/5_antenna.odb
+	@test -f $@ && touch $@
+
 # Fill and final netlist
 FINAL_VARS := FILL_CELLS
 export $(FINAL_VARS)
-$(B)/stamps/final.md5: FORCE $(B)/5_eco.odb
-	$(call stamp,$(B)/5_eco.odb flow/final.tcl $(COMMON_INPUTS),$(foreach v,$(FINAL_VARS) $(ROUTE_VARS),$($(v))))
+$(B)/stamps/final.md5: FORCE $(B)/5_antenna.odb
+	$(call stamp,$(B)/5_antenna.odb flow/final.tcl $(COMMON_INPUTS),$(foreach v,$(FINAL_VARS) $(ROUTE_VARS),$($(v))))
 
 $(B)/6_final.odb: $(B)/stamps/final.md5
 	$(call run_stage,final,6_final)
@@ -403,6 +428,7 @@ level-place: $(B)/3_place.odb $(B)/3_place.def
 level-cts: $(B)/4_cts.odb $(B)/4_cts.def
 level-route: $(B)/5_route.odb $(B)/5_route.def
 level-eco: $(B)/5_eco.odb $(B)/5_eco.def
+level-antenna: $(B)/5_antenna.odb $(B)/5_antenna.def
 level-final: $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v
 level-gds: $(B)/6_final.gds
 level-abstract: $(B)/abstract/acq_slice.lef

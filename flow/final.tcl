@@ -3,7 +3,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_eco {slow fast}
+open_stage 5_antenna {slow fast}
 set_propagated_clock [all_clocks]
 
 # Fill the rows, with plain fill cells alone since the kit's decap cells break rule M1.b

@@ -103,9 +103,10 @@ How to repeat a run
 -------------------
 
 ``make place`` builds both levels through placement, and ``make cts``,
-``make route``, ``make eco``, ``make final`` and ``make gds`` take them on
-through the clock tree, routing, the post-route repair, fill with the final
-netlist, and the merged layout.
+``make route``, ``make eco``, ``make antenna``, ``make final`` and
+``make gds`` take them on through the clock tree, routing, the post-route
+repair, the antenna check with OpenROAD's rule and the repair of each net it
+names, fill with the final netlist, and the merged layout.
 The top's floorplan needs the slice's views, so any of these builds the
 slice through fill first. ``make check-floorplan``
 holds the placed levels to the floorplan and scan plan, ``make equivalence``

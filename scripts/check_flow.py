@@ -38,6 +38,20 @@ def check_level(level, logs, pending):
         results.append((f"{level}: router violations", count == 0 or waived, f"{match[1]} router, {match[2]} antenna"
                         + (" (listed as pending)" if count and waived else "")))
 
+    # Nets that break OpenROAD's antenna rule after the antenna repair, and before it
+    counts = {}
+    for stage in ("5_eco", "5_antenna"):
+        path = logs / f"antenna_{stage}.log"
+        match = re.search(r"^antenna check: \S+: (\d+) nets break the antenna rule", path.read_text(errors="replace"),
+                          re.M) if path.is_file() else None
+        counts[stage] = int(match[1]) if match else None
+    if counts["5_antenna"] is None:
+        results.append((f"{level}: antenna rule", False, "no count in the antenna check's log after the repair"))
+    else:
+        before = "no count" if counts["5_eco"] is None else counts["5_eco"]
+        results.append((f"{level}: antenna rule", counts["5_antenna"] == 0,
+                        f"{counts['5_antenna']} nets after the repair, {before} before"))
+
     # Setup and hold at each corner of the final database
     corners = re.findall(r"^6_final: (\w+) corner: setup wns (-?[\d.]+) ns, tns (-?[\d.]+) ns, hold wns (-?[\d.]+) ns", final_text, re.M)
     if len(corners) < 2:
