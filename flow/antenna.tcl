@@ -1,10 +1,4 @@
-# Antenna repair of the routed level
-#
-# The nets come from OpenROAD's check of the routed DEF (flow/antenna_check.tcl). Each one is
-# routed again on Metal4 and Metal5 alone, so that no long wire on a lower layer reaches a gate
-# before the net's diode joins it: the faults seen were Metal3 wires between a slice's input pin
-# and the diode beside it, which the router had joined only through Metal4. With no net listed
-# the stage copies the routed level unchanged.
+# Antenna repair
 
 source flow/common.tcl
 
@@ -13,7 +7,7 @@ set channel [open $reports/antenna_5_eco_nets.txt]
 set names [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
 
-# With no net listed, keep the routed level byte for byte
+# Keep the routed level byte for byte when no net breaks the rule
 if {[llength $names] == 0} {
   puts "5_antenna: no net breaks the antenna rule, the routed level is kept"
   file copy -force $build/5_eco.odb $build/5_antenna.odb.partial
@@ -42,7 +36,9 @@ foreach name $names {
   lappend nets $net
 }
 
-# Route on the layers and with the room of the routing stage, trunks and the listed nets held
+# Route on the layers and with the room of the routing stage, trunks held to Metal4 and Metal5.
+# Hold each listed net there too, so that no long wire below Metal4 reaches a gate before the
+# net's diode joins it: the faults seen were Metal3 wires between a slice pin and its diode.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set upper_layers Metal4-Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $upper_layers

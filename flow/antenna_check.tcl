@@ -1,11 +1,10 @@
-# Antenna check of a routed level with OpenROAD's own rule, which reads the antenna figures of the
-# blocks' pins: the router's check_antennas missed a wire at a slice pin that breaks this rule.
-# Writes the report and the list of nets that break the rule, one name a line.
+# Antenna check of a routed level
 
 set def_file $::env(ANTENNA_DEF)
 set report $::env(ANTENNA_REPORT)
 set list_file $::env(ANTENNA_NETS)
 
+# Read the views and the routed level
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
@@ -15,7 +14,7 @@ if {![file exists $def_file]} {
 }
 read_def $def_file
 
-# With no wires the check would judge global routes, and a level without them is not routed
+# Refuse a level with no wires, where the check would judge global routes
 set wired 0
 foreach net [[ord::get_db_block] getNets] {
   incr wired [expr {[$net getWire] ne "NULL"}]
@@ -25,6 +24,8 @@ if {$wired == 0} {
   exit 1
 }
 
+# Use OpenROAD's check_antennas, which reads the antenna figures of the slices' pins, because
+# the router's own check passed a net that breaks the rule at a slice pin
 set_thread_count $::env(THREADS)
 file delete $report
 set count [check_antennas -report_file $report]
@@ -33,8 +34,7 @@ if {![file exists $report]} {
   exit 1
 }
 
-# Each net in the report starts with a 'Net:' line; a net breaks the rule where a line of its own
-# says VIOLATED
+# List each net whose report section has a VIOLATED line
 set channel [open $report]
 set nets {}
 set net ""
@@ -56,6 +56,8 @@ if {[llength $nets] != $count} {
   puts "antenna check: check_antennas counted $count nets, the report names [llength $nets]"
   exit 1
 }
+
+# Write the list, one net a line
 set channel [open $list_file.partial w]
 foreach net $nets {
   puts $channel $net
