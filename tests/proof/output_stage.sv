@@ -43,7 +43,7 @@ module output_stage_proof (
   // rule, because a push into a full queue wraps the count. Every clock gate is the kit cell's
   // latch and AND (sg13g2_slgcp_1.sv), and run and scan_en are free, so the readout clock can
   // stop in any cycle and scan can hold any gate open. The buffer and queue entry gates clock
-  // only data that neither rule reads, so the proof drops them.
+  // only data that no rule reads, so the proof drops them.
   readout_engine engine (
     .clk_sample(clk),
     .*
@@ -89,6 +89,13 @@ module output_stage_proof (
     queued_rule: assert (engine.u_output.queued == {GROUPS{engine.u_output.count != '0}});
     idle_rule: assert (engine.u_output.queued_idle
                        == {GROUPS{(engine.u_output.count != '0) & ~rd_valid}});
+  end
+
+  // Check that each queue pointer names an entry. Only a scan load can put one past the last
+  // entry, where a push writes nothing and the head reads as 0.
+  always_comb begin
+    read_rule: assert (engine.u_output.read_pointer < engine.QUEUE_DEPTH);
+    write_rule: assert (engine.u_output.write_pointer < engine.QUEUE_DEPTH);
   end
 
 endmodule

@@ -42,7 +42,7 @@ seconds=$(( $(date +%s) - start ))
 # proof that did not finish.
 verdict=$(awk '{print $1; exit}' "$work/output_stage/status" 2>/dev/null)
 if [ "$sby_status" -eq 0 ] && [ "$verdict" = PASS ]; then
-  echo "proof-output: PASS, both rules and the two copy checks proved by induction in $seconds s"
+  echo "proof-output: PASS, the push, load and pointer rules and the two copy checks proved by induction in $seconds s"
   exit 0
 fi
 echo "proof-output: ${verdict:-no verdict} (exit $sby_status) after $seconds s, see $work/sby.log"
