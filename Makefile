@@ -328,6 +328,7 @@ $(B)/5_antenna.odb: $(B)/stamps/antenna.md5 | $(B)/5_eco.def
 	@if [ -s $(B)/reports/antenna_5_antenna_nets.txt ]; then \
 	  echo "$(LEVEL): nets still break the antenna rule after the repair:"; cat $(B)/reports/antenna_5_antenna_nets.txt; \
 	  rm -f $@; exit 1; fi
+	@touch $@
 
 $(B)/5_antenna.def: $(B)/5_antenna.odb
 	@test -f $@ && touch $@

@@ -197,7 +197,7 @@ The IHP SG13G2 kit must be installed at `$PDK_ROOT`.
 | `make bench` | builds the testbench with the simulator and its bound checks, runs every bench run, then the fault run and the clock gating bench |
 | `make bench-gating`, `make bench-gating-faults` | the clock gating bench (ABORT, invalid clocks, a unit turned on by APPLY) on the locked bench's drivers, model and scoreboard, and the same bench on RTL copies with each gating fault, each of which it must catch |
 | `make assertion-faults` | the bench on RTL copies with each assertion fault of `tests/cases/assertion_faults.txt`, each of which must make its own assertion fire |
-| `make proof-output`, `make proof-output-faults` | the induction proof of the readout's output stage (no push into a full queue, each byte's load equal to the advance), and the proof on faulty copies, which must fail |
+| `make proof-output`, `make proof-output-faults` | the induction proof of the readout's output stage (no push into a full queue, each byte's load equal to the advance, both queue pointers on an entry), and the proof on faulty copies, which must fail |
 | `make power-breakdown [GRADE=standard]` | sums each level's sign-off power by group, kind and unit, and fails unless the sums meet the report |
 | `make power-states [GRADE=standard]` | the workload's clocks in each sequencer state and each gate's open clocks, and the state windows of its first acquisition |
 | `make power-windows [GRADE=standard] [POWER_ROOT=<checkout>]` | the sign-off's power check on each state window at both levels, on this tree's layouts or another checkout's |
