@@ -10,9 +10,15 @@ caught=0
 missed=0
 
 # Each line names a patch and the runs that must fail with it, or none for a control. The name
-# clean stands for the RTL as it is, with no patch.
-while read -r name expected; do
+# clean stands for the RTL as it is, with no patch. A third word, inner, marks a fault that leaves
+# the pins as they are, such as a clock gate left open. Only the inner checks can catch it, so the
+# run without them must pass as a control does.
+while read -r name expected scope; do
   case "$name" in ''|'#'*) continue ;; esac
+  case "$scope" in
+    ''|inner) ;;
+    *) echo "FAIL $name: unknown scope $scope"; missed=$(( missed + 1 )); continue ;;
+  esac
   copy="$out/$name"
   rm -rf "$copy"
   mkdir -p "$copy"
@@ -48,6 +54,14 @@ while read -r name expected; do
         caught=$(( caught + 1 ))
       else
         echo "FAIL $label: the control fails ${failing:-to run}"
+        missed=$(( missed + 1 ))
+      fi
+    elif [ "$inner" = 0 ] && [ "$scope" = inner ]; then
+      if [ -z "$failing" ] && grep -q '^[1-9][0-9]* passed, 0 failed$' "$log"; then
+        echo "PASS $label: every run passes, as the fault leaves the pins as they are"
+        caught=$(( caught + 1 ))
+      else
+        echo "FAIL $label: the list marks the fault inner, but it fails ${failing:-to run}"
         missed=$(( missed + 1 ))
       fi
     else

@@ -67,3 +67,52 @@ module ring_stop_watch
 endmodule
 
 bind acq_slice ring_stop_watch u_ring_stop_watch (.*);
+
+module record_gate_watch
+  import acq_tb_pkg::*;
+  import gating_tests_pkg::*;
+(
+  input logic clk_sample,
+  input logic rst_n,
+  input logic scan_en,
+  input logic ctl_arm,
+  input logic ring_stopped,
+  input logic record_clk
+);
+
+  // ctl_arm at the last two falling edges, which the ring holds in arm_request and arm_start
+  logic [1:0] arm_pending = '0;
+
+  // Whether the next rising edge must leave record_clk low, and whether the gate has opened since
+  // it last closed
+  bit due_closed = 1'b0;
+  bit opened = 1'b0;
+  int edges = 0;
+
+  // Count the recording clock's rising edges
+  always @(posedge record_clk) edges++;
+
+  // Judge each cycle from the falling edge, half a cycle clear of both rising edges. The gate
+  // latches its enable while clk_sample is low, so ring_stopped as seen here and the arms of the
+  // two falling edges before decide the next rising edge.
+  always @(negedge clk_sample) begin
+    if (due_closed) begin
+      record_gate_cycles_checked++;
+      if (edges != 0) fail($sformatf("%m: record_clk rose with ring_stopped high and no ctl_arm in the two cycles before"));
+    end else if (edges != 0 && rst_n) begin
+      opened = 1'b1;
+    end
+    edges = 0;
+
+    // Decide the next cycle
+    due_closed = rst_n && !scan_en && ring_stopped && arm_pending == '0;
+    if (due_closed && opened) begin
+      record_gate_closes[$sformatf("%m")]++;
+      opened = 1'b0;
+    end
+    arm_pending = {arm_pending[0], ctl_arm};
+  end
+
+endmodule
+
+bind acq_slice record_gate_watch u_record_gate_watch (.*);

@@ -9,13 +9,16 @@ package gating_tests_pkg;
   import acq_scoreboard_pkg::*;
   import acq_tests_pkg::*;
 
-  // ABORT arrivals at the sequencer and ring stop cycles, from the inner watch when it is built in
+  // ABORT arrivals at the sequencer, ring stop cycles and recording gate cycles, from the inner
+  // watches when they are built in
   bit              inner_watched;
   int              abort_arrivals;
   longint unsigned abort_arrival_cycle;
   int              abort_arrival_state;
   bit              abort_arrival_event;
   int              stopped_cycles_checked;
+  int              record_gate_cycles_checked;
+  int              record_gate_closes [string];
 
   // Run outcome
   int first_triggers_checked;
@@ -389,6 +392,7 @@ package gating_tests_pkg;
       logic [31:0] result;
       int pulses;
       int checked;
+      int gate_checked;
       int phase;
       int phases [int];
       ready_mode = READY_HIGH;
@@ -405,6 +409,7 @@ package gating_tests_pkg;
 
         // Start the invalid clocks as soon as the ABORT has been acknowledged
         checked = stopped_cycles_checked;
+        gate_checked = record_gate_cycles_checked;
         registers.write(REG_COMMAND, CMD_ABORT);
         push_gap_frames(80, (pass % 3 == 2) ? pass % 4 : -1);
         registers.read(REG_RESULT, result);
@@ -422,6 +427,10 @@ package gating_tests_pkg;
         if (inner_watched && stopped_cycles_checked - checked < 4 * 80) begin
           fail($sformatf("ring_stopped watched for %0d slice cycles after the ABORT, at least %0d expected",
                          stopped_cycles_checked - checked, 4 * 80));
+        end
+        if (inner_watched && record_gate_cycles_checked - gate_checked < 4 * 80) begin
+          fail($sformatf("recording gate watched closed for %0d slice cycles after the ABORT, at least %0d expected",
+                         record_gate_cycles_checked - gate_checked, 4 * 80));
         end
         record_placed(settings, (eff.pretrigger + 2) * eff.clocks_per_word);
         expect_gap("after the next record", 0, STATE_IDLE);
@@ -525,6 +534,12 @@ package gating_tests_pkg;
         "off_unit": test_off_unit();
         default: fail($sformatf("unknown test %s", name));
       endcase
+
+      // Require each slice's recording gate to have been seen closing after a recording
+      if (inner_watched && record_gate_closes.size() < 4) begin
+        fail($sformatf("recording gates of %0d slices seen closing after a recording, over %0d slice cycles, four expected",
+                       record_gate_closes.size(), record_gate_cycles_checked));
+      end
     endtask
 
   endclass

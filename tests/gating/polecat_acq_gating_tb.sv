@@ -175,6 +175,10 @@ module polecat_acq_gating_tb;
                    first_triggers_checked, exact_arms_checked));
     if (inner_watched) note($sformatf("%0d ABORT arrivals, %0d slice cycles of a halted ring watched",
                                       abort_arrivals, stopped_cycles_checked));
+    if (inner_watched) begin
+      foreach (record_gate_closes[path]) note($sformatf("%s: recording gate closed %0d times", path, record_gate_closes[path]));
+      note($sformatf("%0d slice cycles of a closed recording gate watched", record_gate_cycles_checked));
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
