@@ -256,7 +256,7 @@ negative slack. It does this in func, shift and capture, at the slow and the
 fast corner, at both grades.
 
 On the layouts of release 2.1 (``make signoff`` from a clean checkout of
-``ca2a64c``), every one of the 102 gates (seven in each slice, 74 at the
+``f6bcb6c``), every one of the 102 gates (seven in each slice, 74 at the
 top) has both checks timed in every mode. The worst enable slack of each run
 is given below, setup at the slow corner and hold at the fast corner. The
 worst setup is the configuration copy gate, whose enable is decoded from the

@@ -10,16 +10,15 @@ two speed grades, standard with ``clk_sample`` at 6.45 ns (155 MHz) and fast
 at 5.714 ns (175 MHz). One layout of each level serves both grades. The
 function, registers, ports and port cycles are release 2.0's, and the
 outline and every pin release 1.1's. Every figure below comes from ``make
-signoff`` run from a clean checkout of commit ``ca2a64c``, and the timing
+signoff`` run from a clean checkout of commit ``f6bcb6c``, and the timing
 figures were read again from the hand-off views alone by ``make handoff`` in
 fresh timing sessions. Timing is at the slow corner (1.08 V, 125 C) with 5%
 OCV and the 6% aging derate for setup, and at the fast corner (1.32 V,
 -40 C) for hold.
 
-The top of this release is not signed off. One net breaks the kit's antenna
-rule where the top joins slice 1's ``smp_data[92]`` (cumulative Metal3 area
-ratio 205.16 against 200), and both top sign-off runs fail on it and on
-nothing else. The slice is signed off at both grades.
+Both levels are signed off at both grades. Every net of both levels meets
+the kit's antenna rules as sign-off counts them, with the antenna figures of
+the slice's pins added to the top's wire on each pin.
 
 Timing
 ======

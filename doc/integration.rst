@@ -17,9 +17,7 @@ the period of ``clk_sample`` (*polecat-acq specification*, section *Speed
 grades*). The outline and every top pin are those of release 1.1, so the
 block drops into your floorplan where releases 1.1, 1.2 and 2.0 stood. The
 function, registers and port cycles are those of release 2.0, which are
-release 1.2's (*polecat-acq interface*). The top of this release is not
-signed off: one net breaks the antenna rule at a slice input pin
-(*polecat-acq hand-off*).
+release 1.2's (*polecat-acq interface*).
 
 
 Outline and pins

@@ -15,9 +15,8 @@ fix, ``scan_order`` with the striped chains, ``pin_channels`` and
 build as it stands. The ``speed_grade_2_0`` routing rows are the first
 build at 5.714 ns, before its fixes, and its sign-off rows give each level
 at each grade on the same layouts, as do the ``power_2_1`` rows for the
-gated layouts (whose top fails sign-off on one antenna violation, which
-the DRC column does not count). Where the WNS is positive, it is the worst
-slack.
+gated layouts after the antenna repair. Where the WNS is positive, it is
+the worst slack.
 
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 Record                      Level              Reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)

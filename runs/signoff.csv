@@ -40,13 +40,13 @@ polecat_acq,hold_slack_ns,0.110677
 polecat_acq,max_delays_ns,6.45
 polecat_acq,multicycles,3
 polecat_acq,period_ns,6.45
-polecat_acq,power_mw,119.106
+polecat_acq,power_mw,119.108
 polecat_acq,sample_rate_gsps,9.92248
-polecat_acq,setup_slack_ns,0.921347
+polecat_acq,setup_slack_ns,0.921309
 polecat_acq,synth_cells,27446
 polecat_acq,timed_endpoints,51897
 polecat_acq,trigger_latency_spread_cycles,0
-polecat_acq,wire_length_um,4.23202e+06
+polecat_acq,wire_length_um,4.23203e+06
 polecat_acq_175,bench_samples_per_cycle,64
 polecat_acq_175,bench_trigger_latency_cycles,9
 polecat_acq_175,cell_area_um2,762835
@@ -58,10 +58,10 @@ polecat_acq_175,hold_slack_ns,0.110677
 polecat_acq_175,max_delays_ns,5.714
 polecat_acq_175,multicycles,3
 polecat_acq_175,period_ns,5.714
-polecat_acq_175,power_mw,133.538
+polecat_acq_175,power_mw,133.54
 polecat_acq_175,sample_rate_gsps,11.2006
-polecat_acq_175,setup_slack_ns,0.185348
+polecat_acq_175,setup_slack_ns,0.18531
 polecat_acq_175,synth_cells,27446
 polecat_acq_175,timed_endpoints,51897
 polecat_acq_175,trigger_latency_spread_cycles,0
-polecat_acq_175,wire_length_um,4.23202e+06
+polecat_acq_175,wire_length_um,4.23203e+06

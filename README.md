@@ -26,18 +26,16 @@ mode) and the fast grade at 175 MHz (5.714 ns, 11.2 GS/s); each level has one
 layout, built with the fast grade's constraints, and both grades are judged
 on it.
 
-In the whole sign-off runs of `make signoff` from a clean checkout, the
-slice gives **SIGNOFF PASS** at both grades (`acq_slice`, `acq_slice_175`).
-The top (`polecat_acq`, `polecat_acq_175`) passes every check but one: one
-net breaks the antenna rule at a slice input pin (cumulative Metal3 ratio
-205.16 against 200), so the top is **not signed off**, and the item stands
-open in `signoff/pending`. Every own check of that run passes, and the
-power goals are met at both levels and grades.
+In the whole sign-off runs of `make signoff` from a clean checkout, both
+levels give **SIGNOFF PASS** at both grades (`acq_slice`, `acq_slice_175`,
+`polecat_acq`, `polecat_acq_175`), every own check of that run passes, and
+the power goals are met at both levels and grades. `signoff/pending` holds
+no item.
 
 ## Targets and results
 
 Figures come from `make signoff` run from a clean checkout of commit
-`ca2a64c` (record `runs/power_2_1.rst`): the whole sign-off runs of each
+`f6bcb6c` (record `runs/power_2_1.rst`): the whole sign-off runs of each
 level at each grade, at the slow corner with the grade's derates and
 extracted parasitics, and the project's own checks, unless the row names
 another source. Both grades time the same layouts.
@@ -62,11 +60,11 @@ another source. Both grades time the same layouts.
 | Slice outline | 714.72 x 926.10 um, at most 667,100 um2 | 714.72 x 926.10 um, 661,902 um2 | the same | sign-off `goals` |
 | Slice utilization | 62% at RTL freeze | 66.8% routed | the same | sign-off `placement` |
 | Channels between slices | at most 40 um | 39.84 um | the same | floorplan check |
-| Antennas | the kit's antenna rules at each level | slice clean; top: 1 net over, 205.16 against 200 on Metal3 at slice 1's `smp_data[92]` (open) | the same | sign-off `antenna` |
-| DRC and LVS | clean, no waiver | clean at both levels; the top's extra rules in `polecat_acq` (3,578 s) | clean, main rules at the top | sign-off `drc`, `lvs` |
+| Antennas | the kit's antenna rules at each level | clean at both levels; the flow's antenna stage rerouted the top's one net over the rule (205.16 against 200 on Metal3 at slice 1's `smp_data[92]` before, 2.39 after) | the same | sign-off `antenna`, `make antenna` |
+| DRC and LVS | clean, no waiver | clean at both levels; the top's extra rules in `polecat_acq` (4,670 s) | clean, main rules at the top | sign-off `drc`, `lvs` |
 | Clock nets above the leaves on Metal4+ at double width and spacing | on the routed database, gate outputs included | 1,464 items pass: 65 slice and 394 top trunks, with the outputs of the 7 slice and 74 top gates; every piece below Metal4 is pin access | the same | `make check-trunks` |
 | Equivalence | every netlist proved | synthesized and routed netlists of both levels proved with every x of the RTL free | the same | `make equivalence`, `make equivalence-final` |
-| Bench, mutants, coverage | every run passes; mutant bars | 12 runs, the fault run and the clock gating bench pass; mutants 96.7% killed at each level (control 85% slice, 85% top); lines 100% slice, 99.7% top; branches 99.3% slice, 99.3% top | the same | sign-off `bench`, `mutants`, `coverage` |
+| Bench, mutants, coverage | every run passes; mutant bars | 12 runs, the fault run and the clock gating bench pass; mutants 96.7% killed at each level (control 85% slice, 85% top), the top's survivors 101 and 103 answered by the output stage proof and the gating bench; lines 100% slice, 99.7% top; branches 99.3% slice, 99.3% top | the same | sign-off `bench`, `mutants`, `coverage` |
 | Spare cells | 44 groups of six per slice, 139 at the top | 264 per slice, 834 at the top, all free | the same | floorplan check |
 | Cells | about 132,000 as placed | 111,167 placed (16,377 per slice, 45,659 top); synthesized 11,664 per slice and 27,446 top | the same | sign-off `placement`, `size` |
 | CI | aims at 30 minutes | 18 min 51 s (1,131 s) on a clean clone of `f4c2727` with an empty HOME on a quiet machine, 18 steps passed; 1,778 s on `ca2a64c` beside `make signoff` | the same run | `.ci/run` on a clean clone |
@@ -89,10 +87,12 @@ Closed in release 2.1 (`runs/power_2_1.rst`):
 - RTL assertions on the apply state, the per-lane settings, the output
   queue, the pretrigger count and the stopped ring, each seen to fire on a
   forced fault (`make assertion-faults`), and the output stage's induction
-  proof (`make proof-output`);
+  proof (`make proof-output`), which also shows that both queue pointers
+  always name an entry;
 - a clock gating bench on the locked bench's drivers, model and scoreboard,
-  with ABORT, invalid-clock and APPLY cases, seen to catch four gating
-  faults (`make bench-gating`, `make bench-gating-faults`);
+  with ABORT, invalid-clock and APPLY cases and a watch of each slice's
+  recording clock, seen to catch five gating faults (`make bench-gating`,
+  `make bench-gating-faults`);
 - flat timing at both grades with every gate's enable timed at its clock
   pin, the gates' test inputs checked by the floorplan check, and each
   gate's output net held to the trunk rule;
@@ -102,7 +102,12 @@ Closed in release 2.1 (`runs/power_2_1.rst`):
 - every clock trunk, each gate's output net included, on Metal4 and above at
   both levels (`make check-trunks`);
 - the workload's power in each sequencer state, measured with the power
-  check's time window before and after (`make power-windows`).
+  check's time window before and after (`make power-windows`);
+- an antenna check of each routed level with OpenROAD's rule, which counts
+  the slices' pins, and a stage that reroutes each net it names on Metal4
+  and Metal5 (`make antenna`). The router's own check had passed a net at
+  slice 1's `smp_data[92]` that broke the rule (cumulative Metal3 ratio
+  205.16 against 200), and both top sign-off runs of `ca2a64c` failed on it.
 
 Closed in earlier releases: the speed grades, with one layout per level
 signed off at both (2.0); the metal-only gap flag change (1.2); the
@@ -115,13 +120,7 @@ routing, post-route ECO, fill and GDS at both levels; equivalence of every
 netlist with x free, flat timing against the slice views, and the hand-off
 views.
 
-Open (`signoff/pending`): `polecat_acq*:antenna`. On the top, the net
-`u_crossbar.smp_data[220]` reaches slice 1's `smp_data[92]` with about
-100 um of Metal3, and the diode beside that pin joins the net only through
-Metal4; the cumulative Metal3 area ratio at the pin is 205.16 against 200.
-The router's own antenna check saw no violation there. Both top sign-off
-runs fail on this one item, and nothing else. It was found in the last
-sign-off build of this release and not yet mended (`runs/power_2_1.rst`).
+Open: nothing; `signoff/pending` lists no item.
 
 The first sign-off build of release 2.1 (commit `785a1e6`) failed the top's
 `rtl` check, whose RTL reading took the output queue, written under three
@@ -135,26 +134,27 @@ because the ring memories are written on every clock then; lever (g), the
 size of repair and hold buffering, was measured but not changed, and the
 gated top holds 2,938 hold cells against release 2.0's 1,101; the slice's
 write data hold needs delay cells because the recording gate's subtree
-reaches those flops about 47 ps before the memories' clock; two new mutant
-survivors at the top (a head selection term of the output queue, and the
-recording gate's enable held open, which changes only power) have no better
-test yet; the top's worst clock transition rose from 0.260 to 0.358 ns
-(limit 0.4 ns).
+reaches those flops about 47 ps before the memories' clock; sign-off's
+mutant run still counts the top's survivors 101 (a head selection term of
+the output queue) and 103 (the recording gate's enable held open, which
+changes only power), because its bench is the locked one, which sees only
+the pins, and the proof and the gating bench's watch that answer them are
+the project's own; the top's worst clock transition rose from 0.260 to
+0.358 ns (limit 0.4 ns).
 
 ## Release 2.1
 
-Release 2.1 is the commit that adds this section, and its top is not
-signed off: the antenna item above is open. Its figures come from the
+Release 2.1 is the commit that adds this section. Its figures come from the
 layouts that `make signoff` built from a clean checkout of commit
-`ca2a64c`, in 8,499 s; the later commits add documents, records, pictures,
-the recorded figures and the open item, and change no layout.
-`signoff run --release` gave SIGNOFF PASS for `acq_slice_175` (804 s) and
-`acq_slice` (672 s) on the same layouts, and SIGNOFF FAIL for
-`polecat_acq_175` (30 passed, failed: antenna; 1,076 s) and
-`polecat_acq` (30 passed, failed: antenna; 1,042 s), since the release bars allow no open item. `make
-handoff` on the same build wrote each level's views with a standalone SDC
-per mode and grade, and timed each level from those files alone at both
-grades (`doc/handoff.rst`).
+`f6bcb6c`, in 9,140 s, with SIGNOFF PASS for all four configurations. The
+later commits add the output stage's pointer rules, the gating bench's
+watch of the recording clocks, documents, records, the top's routed
+picture and the recorded figures, and change no layout. `signoff run
+--release` gave SIGNOFF PASS on the same layouts for `acq_slice_175`
+(518 s), `acq_slice` (525 s), `polecat_acq_175` (1,003 s) and
+`polecat_acq` (987 s). `make handoff` on the same build (942 s) wrote each
+level's views with a standalone SDC per mode and grade, and timed each
+level from those files alone at both grades (`doc/handoff.rst`).
 
 To rebuild release 2.1, check out its commit, link `build/` to an empty
 folder and run `make signoff`, then `make handoff`.
@@ -190,7 +190,7 @@ The IHP SG13G2 kit must be installed at `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: flow through routing, ECO and GDS, flow result and floorplan checks (pin places and gate test inputs included), equivalence proofs, four-state and scan shift simulations, the bench with its bound checks, fault run and clock gating bench at the fast grade, the gating bench on its faults, the output stage proof and its faults, the power breakdown's cases, early sign-off of all four configurations, and sign-off of lock, design, bench, coverage and mutants at the fast grade. The whole sign-off of all four configurations, flat timing, skew, trunks, the long bench, assertion faults, power breakdown and state counts run in `make signoff` only |
-| `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, fill and GDS of both levels |
+| `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, the antenna check and repair, fill and GDS of both levels |
 | `make signoff` | builds every level to GDS, runs the whole sign-off of `acq_slice`, `acq_slice_175`, `polecat_acq` (with the kit's extra DRC rules) and `polecat_acq_175` with `--record`, then the project's own checks, the power breakdown and the power of each state window at both grades, and names every failed one |
 | `make equivalence`, `make equivalence-final` | prove the synthesized or routed netlists equal to the RTL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
