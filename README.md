@@ -67,7 +67,7 @@ another source. Both grades time the same layouts.
 | Bench, mutants, coverage | every run passes; mutant bars | 12 runs, the fault run and the clock gating bench pass; mutants 96.7% killed at each level (control 85% slice, 85% top), the top's survivors 101 and 103 answered by the output stage proof and the gating bench; lines 100% slice, 99.7% top; branches 99.3% slice, 99.3% top | the same | sign-off `bench`, `mutants`, `coverage` |
 | Spare cells | 44 groups of six per slice, 139 at the top | 264 per slice, 834 at the top, all free | the same | floorplan check |
 | Cells | about 132,000 as placed | 111,167 placed (16,377 per slice, 45,659 top); synthesized 11,664 per slice and 27,446 top | the same | sign-off `placement`, `size` |
-| CI | aims at 30 minutes | 18 min 51 s (1,131 s) on a clean clone of `f4c2727` with an empty HOME on a quiet machine, 18 steps passed; 1,778 s on `ca2a64c` beside `make signoff` | the same run | `.ci/run` on a clean clone |
+| CI | aims at 30 minutes | 25 min 15 s (1,515 s) on a clean clone of `1a6fce8` with an empty HOME on a quiet machine, 18 steps passed; 1,539 s on `8a5f4a2` beside `make signoff` | the same run | `.ci/run` on a clean clone |
 
 ## Closed and open
 
@@ -144,16 +144,16 @@ the project's own; the top's worst clock transition rose from 0.260 to
 
 ## Release 2.1
 
-Release 2.1 is the commit that adds this section. Its figures come from the
-layouts that `make signoff` built from a clean checkout of commit
-`f6bcb6c`, in 9,140 s, with SIGNOFF PASS for all four configurations. The
-later commits add the output stage's pointer rules, the gating bench's
-watch of the recording clocks, documents, records, the top's routed
-picture and the recorded figures, and change no layout. `signoff run
---release` gave SIGNOFF PASS on the same layouts for `acq_slice_175`
-(518 s), `acq_slice` (525 s), `polecat_acq_175` (1,003 s) and
-`polecat_acq` (987 s). `make handoff` on the same build (942 s) wrote each
-level's views with a standalone SDC per mode and grade, and timed each
+Release 2.1 is the commit that gave this section its present text. Its
+figures come from the layouts that `make signoff` built from a clean
+checkout of commit `f6bcb6c`, in 9,140 s, with SIGNOFF PASS for all four
+configurations. The later commits add the output stage's pointer rules, the
+gating bench's watch of the recording clocks, documents, records, the top's
+routed picture and the recorded figures, and change no layout.
+`signoff run --release` gave SIGNOFF PASS on the same layouts for
+`acq_slice_175` (518 s), `acq_slice` (525 s), `polecat_acq_175` (1,003 s)
+and `polecat_acq` (987 s). `make handoff` on the same build (942 s) wrote
+each level's views with a standalone SDC per mode and grade, and timed each
 level from those files alone at both grades (`doc/handoff.rst`).
 
 To rebuild release 2.1, check out its commit, link `build/` to an empty
