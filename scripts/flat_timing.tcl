@@ -68,6 +68,74 @@ if {$mode in {func capture}} {
   }
 }
 
+# In shift mode, where scan_en and test_mode are free, check that the two controls reach every
+# scan enable pin (SCE) of the scan flops and clock gates at both levels, time each such pin
+# against its own register's clock, and give the longest delay from each port to those pins
+if {$mode eq "shift"} {
+  set gate_cell $::env(CLOCK_GATE_CELL)
+  set enable_pins [get_pins -hierarchical */SCE]
+  set reached [dict create]
+  foreach control {scan_en test_mode} {
+    set worst_setup {}
+    set worst_hold {}
+    set longest {0.0 {}}
+    set gate_pins 0
+    set flop_pins 0
+    foreach delay {max min} {
+      set ends [find_timing_paths -from [get_ports $control] -path_delay $delay -group_path_count 1000000 \
+        -endpoint_path_count 4]
+      foreach path_end $ends {
+        set end [get_property $path_end endpoint]
+        if {[get_property $end lib_pin_name] ne "SCE"} {
+          continue
+        }
+        # Keep the path launched by the budget of the register's own clock
+        if {[get_full_name [get_property $path_end startpoint_clock]] ne [get_full_name [get_property $path_end endpoint_clock]]} {
+          continue
+        }
+        set name [get_full_name $end]
+        set slack [get_property $path_end slack]
+        if {$delay eq "max"} {
+          if {![dict exists $reached $name]} {
+            if {[get_property [get_cells -of_objects $end] ref_name] eq $gate_cell} {
+              incr gate_pins
+            } else {
+              incr flop_pins
+            }
+          }
+          dict set reached $name $control
+          if {$worst_setup eq {} || $slack < [lindex $worst_setup 0]} {
+            set worst_setup [list $slack $name]
+          }
+          set points [get_property $path_end points]
+          set settle [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          if {$settle > [lindex $longest 0]} {
+            set longest [list $settle $name]
+          }
+        } elseif {$worst_hold eq {} || $slack < [lindex $worst_hold 0]} {
+          set worst_hold [list $slack $name]
+        }
+      }
+    }
+    if {$worst_setup eq {} || $worst_hold eq {}} {
+      check 0 "$control to the scan enable pins, shift" "no timed path from the port to an SCE pin"
+      continue
+    }
+    puts "flat_timing: $control reaches $flop_pins scan flop and $gate_pins clock gate enable pins;\
+      longest delay from the port [ns [lindex $longest 0]] ns to [lindex $longest 1]"
+    puts "flat_timing: $control worst setup [ns [lindex $worst_setup 0]] ns at [lindex $worst_setup 1],\
+      worst hold [ns [lindex $worst_hold 0]] ns at [lindex $worst_hold 1]"
+    check [expr {[lindex $worst_setup 0] >= 0 && [lindex $worst_hold 0] >= 0}] "$control to the scan enable pins, shift" \
+      "setup [ns [lindex $worst_setup 0]] ns, hold [ns [lindex $worst_hold 0]] ns, settled [ns [lindex $longest 0]] ns after the port"
+  }
+  set missed [lmap pin $enable_pins {expr {[dict exists $reached [get_full_name $pin]] ? [continue] : [get_full_name $pin]}}]
+  foreach name [lrange $missed 0 9] {
+    puts "flat_timing:   not reached: $name"
+  }
+  check [expr {[dict size $reached] == [llength $enable_pins]}] "scan enable pins reached by scan_en or test_mode, shift" \
+    "[dict size $reached] of [llength $enable_pins] SCE pins"
+}
+
 # Time setup and hold across the hierarchy
 set setup [worst_slack -max]
 set hold [worst_slack -min]

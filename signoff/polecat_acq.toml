@@ -49,8 +49,8 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_sync_sample.stage2*", "u_reset_sync_reg.stage2*"]
-modes = ["func"]
-reason = "each domain's synchronized reset clears a reset synchronizer of the other domain, which releases it on its own clock"
+modes = ["func", "shift"]
+reason = "each domain's synchronized reset clears a reset synchronizer of the other domain, which releases it on its own clock; shift leaves test_mode free, so the synchronized path is timed there too"
 
 # Configuration handshakes between clk_reg and clk_sample
 [[crossing]]

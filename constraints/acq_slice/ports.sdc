@@ -43,3 +43,8 @@ port_budget output $sample_arrival $bus_delay [get_ports {rdo_data*}]
 set scan_delay [expr {$timing_mode eq "shift" ? 10.0 : $bus_delay}]
 port_budget input $sample_arrival $scan_delay [get_ports {scan_in*}]
 port_budget output $sample_arrival $scan_delay [get_ports {scan_out*}]
+
+# Give scan_en and test_mode the same quarter while shifting, the one mode that leaves them free
+if {$timing_mode eq "shift"} {
+    port_budget input $sample_arrival 10.0 [get_ports {scan_en test_mode}]
+}
