@@ -404,7 +404,8 @@ and ``rdo_data`` holds that word from cycle *n* + 4 until the data of the next
 read arrives. ``rdo_read`` must not be high in two consecutive cycles. The
 slice allows no access to its ring on the clock edge after a read, so the
 second of two such reads would be lost. A read while the ring is armed is
-ignored, and ``rdo_data`` keeps its last word.
+ignored, and ``rdo_data`` keeps its last word. After a reset ``rdo_data`` is
+free until the data of the first read arrives.
 
 
 Converter buses
@@ -436,8 +437,10 @@ A beat moves at a rising edge of ``clk_sample`` at which ``rd_valid`` and
 ``rd_ready`` are both high. Once ``rd_valid`` is high it stays high, with the
 same ``rd_data`` and ``rd_last``, until the beat is taken. Only a sample domain
 reset ends a beat early. ``rd_valid`` is low outside READOUT. The first beat of
-a readout is valid 14 cycles after the sequencer enters READOUT, and from then
-on the stream delivers one beat in every cycle in which ``rd_ready`` is high.
+a readout is valid in cycle *e* + 25, where *e* is the last segment's last
+record clock at the converter pins, 15 cycles after the sequencer enters
+READOUT, and from then on the stream delivers one beat in every cycle in which
+``rd_ready`` is high.
 You may hold ``rd_ready`` low for any time, and nothing is lost, because
 acquisition is stopped during readout.
 
@@ -476,7 +479,9 @@ an acknowledge in the cycle after the request first appears.
      - ``reg_ack`` delay
    * - read
      - 1
-   * - read in the first cycle after a register domain reset
+   * - read in the first cycle after the register logic's release, two
+       ``clk_reg`` edges after ``rst_reg_n`` rises; a request raised before
+       the release counts from it
      - 2
    * - read of STATUS, EFFECTIVE or CLAMPS after a register domain reset
      - until the first fresh snapshot, about 6
@@ -489,10 +494,10 @@ an acknowledge in the cycle after the request first appears.
      - 1
    * - COMMAND write while STATUS[16] is set
      - 1, with RESULT = 0x00010000
-   * - COMMAND write without APPLY
-     - 11 to 17
-   * - COMMAND write with APPLY
+   * - COMMAND write with an APPLY that is taken
      - 14 to 23, growing with ``TRIGGER_UNITS``
+   * - any other COMMAND write
+     - 11 to 17
 
 Register map
 ============
@@ -686,7 +691,8 @@ channels 0 and 1.
      - [3]
      - loaded
      - 0
-     - the active configuration is in the slices
+     - set when the first load after a sample domain reset has ended, and kept
+       during later loads
    * - STATUS
      - [4]
      - out of step
@@ -702,7 +708,10 @@ channels 0 and 1.
      - [13:8]
      - segments
      - 0
-     - segments completed since the last ARM
+     - segments completed since the last ARM, each counted when its rings
+       have stopped, as the next segment is armed or READOUT begins. A
+       segment ended by ABORT is not counted, also when its trigger meets the
+       ABORT.
    * - STATUS
      - [16]
      - in reset
@@ -949,14 +958,18 @@ A reset of the sample domain alone has these effects at the ports:
   middle of a beat, and the readout ends without a last beat.
 - ``trig_valid``, ``trig_position`` and ``trig_timestamp`` are 0.
 - The converter buses are ignored until the slices leave reset, two
-  ``clk_sample`` cycles after the top's sample logic.
+  ``clk_sample`` cycles after the top's sample logic. The first converter
+  clock that counts is the one at the pins in the cycle in which the
+  timestamp is 0.
 - The register port keeps working. STATUS[16] is set, and a COMMAND write is
   acknowledged at once with RESULT = 0x00010000.
 - The register domain sees the reset through synchronizers: two or three
   ``clk_reg`` edges after the reset asserts, and later after it ends, because
-  the sample domain's own release comes first. In the testbench's sweep of
-  reset lengths STATUS[16] read 1 from the third ``clk_reg`` edge after
-  ``rst_sample_n`` fell until the sixth edge after it rose. STATUS[16] and
+  the sample domain's own release comes first. A read whose acknowledge cycle
+  begins at or after the fourth ``clk_reg`` edge after ``rst_sample_n`` falls
+  returns STATUS[16] = 1, up to the fifth or sixth edge after it rises, by the
+  phase of ``clk_sample``. A synchronizer that resolves late moves either end
+  one edge later. STATUS[16] and
   the in-reset values of STATUS, EFFECTIVE and CLAMPS take effect in the same
   ``clk_reg`` cycle (release 1.1 and earlier set STATUS[16] one cycle before
   the other bits changed). A reset that ends before the register domain has

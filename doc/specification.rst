@@ -321,7 +321,9 @@ pulse that starts at a definite change *a* and ends at a later definite change
 *b* inside the word, judged on *w* = *b* - *a*. The edge at *p1* and the
 pulses that end at *p1* or *p2* are left to the top. A unit of type off
 reports no hits but still reports the other fields, because the top needs its
-state. On an invalid clock all ``tu_*`` fields are 0.
+state. On an invalid clock all ``tu_*`` fields are 0. A position or value is
+free when its valid bit is 0 (``tu_first_valid`` for the first and last
+fields, ``tu_second_valid`` for the second).
 
 Resolution at the top
 ---------------------
@@ -330,7 +332,11 @@ Stage 6 forms, for each slice *k* and unit *u*, the state *s_in* and run
 length *r_in* entering the slice's word. In four-channel mode they come from
 the same slice's last valid word. In one- and two-channel modes they come from
 the previous slice of the channel in the same clock, and for the first slice of
-a channel from the channel's last slice in the last valid clock. With
+a channel from the channel's last slice in the last valid clock. Stage 6 keeps
+the state and run length of each channel and unit. After a change of
+``chan_mode`` a channel starts from its own values at its last valid clock,
+held while a mode lacked the channel (the reset values if it has had none).
+With
 ``sat(x) = min(x, 65535)``, the state and run length at the end of a word are:
 
 - (*s_in*, ``sat(r_in + 16)``) if the word has no *det*,
@@ -513,8 +519,10 @@ For each valid clock *t* the slice gives a ring tag at stage 5, beside
 segment. ``ring_addr`` is the address of the word that clock *t*'s outputs go
 to, ``ring_count`` is the number of valid clocks of that word before clock *t*
 (0 to 65535), and ``ring_wrapped`` says that the segment had wrapped before
-that word. On an invalid clock the tag is 0. ``ring_stopped`` is a level that
-is 1 while the ring is not armed and has no word left to write.
+that word. On an invalid clock the tag is 0. While ``ring_armed`` is 0,
+``ring_addr``, ``ring_count`` and ``ring_wrapped`` are free. ``ring_stopped``
+is a level that is 1 while the ring is not armed and has no word left to
+write.
 
 Ring lag
 --------
@@ -631,9 +639,12 @@ until LOADING ends.
 When a trigger for clock *t* is accepted, the sequencer writes the segment
 table entry, sends ``ctl_freeze`` with ``ctl_last_offset`` =
 (offset(*t*) + *P*) mod *W*, and enters POST. offset(*t*) is
-``ring_addr`` mod *W* from the tag of clock *t*. Two cycles after the last of
-the four ``ring_stopped`` rises, the sequencer arms the next segment and
-returns to WAIT, or after the last segment enters READOUT. It returns to IDLE
+``ring_addr`` mod *W* from the tag of clock *t*. ``ring_stopped`` rises at the
+north pins in cycle *e* + 8, where *e* is the segment's last record clock at the
+converter pins. Two cycles after the last of the four ``ring_stopped`` rises,
+the sequencer arms the next segment and returns to WAIT, or after the last
+segment enters READOUT. The next segment records from the first valid clock at
+or after *e* + 8. It returns to IDLE
 two cycles after the final beat of the readout is taken.
 
 ABORT is taken in WAIT and POST only. It sends ``ctl_halt`` and returns to
