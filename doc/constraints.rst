@@ -34,8 +34,8 @@ flow reads ``flow.sdc``.
    * - ``shift.sdc``
      - 40 ns
      - 40 ns
-     - 1
-     - 1
+     - timed, 10 ns
+     - timed, 10 ns
    * - ``flow.sdc``
      - grade period
      - 20 ns
@@ -55,8 +55,9 @@ that is launched on one clock from being timed against the other.
 The top's flow SDC also gives ``scan_en``, ``test_mode`` and every
 ``scan_in`` port a multicycle of six sample periods for setup (five for
 hold). These ports change only in shift mode, whose clocks run at 40 ns, more
-than six sample periods, and sign-off times them there at that period and
-holds the controls constant in func and capture. Timed at one sample period,
+than six sample periods. Sign-off times them in shift from the ports at that
+period, the controls with the same 10 ns budget as the chains, and holds the
+controls constant in func and capture. Timed at one sample period,
 the path from ``scan_en`` on the east edge to the scan-enable network inside
 ``u_slice_1`` missed by 0.32 ns on the narrower die, and repair would have
 sized a tree for a timing that never occurs. The exception is in the flow SDC
@@ -96,7 +97,7 @@ the grade given by ``GRADE``. The default is ``GRADE=fast``, and
 ``make GRADE=standard`` selects the standard grade. Every layout is built at
 the fast grade, so the layout stages run with the default. Each sign-off
 configuration sets ``GRADE_DESIGN`` in the ``vars`` of each of its three
-modes, to its own grade's description. Both grades are therefore signed off
+modes, to its own grade's description. Both grades are therefore judged
 on the same databases, with the standard grade timing them at 6.45 ns.
 
 
@@ -369,6 +370,20 @@ In shift mode every other port takes 40% of the 40 ns period. Scan chains 0 to
 ``clk_sample``. Chain 19 is the top's chain on ``clk_reg``, and its ports are
 timed against that clock.
 
+``scan_en`` and ``test_mode`` are free in shift mode and take the scan chains'
+10 ns budget, so that their paths to every scan multiplexer, clock gate test
+input, memory enable and reset multiplexer of both levels are timed with the
+extracted wires at every corner. At the top both controls reach registers of
+both clocks, so each has the budget against ``clk_sample`` and against
+``clk_reg``, and two false paths keep a control's budget on one clock from
+being timed at the other clock's registers, as in the flow SDC. Sign-off's
+``constrained`` check counts those cut paths as crossings without a bound, and
+its ``exceptions`` check finds no path for the two false paths, which the
+timer applies; both stand open in ``signoff/pending``. ``make flat-timing``
+checks in shift mode that the two controls reach all scan enable pins of both
+levels, times each pin against its own clock, and gives each control's longest
+delay from its port.
+
 In func and capture mode the top cuts the scan inputs of chains 0 to 15 from
 the slices' ``scan_in`` pins, with ``set_false_path -from`` the ports
 ``scan_in[0]`` to ``scan_in[15]`` ``-to u_slice_*/scan_in*``. With
@@ -556,7 +571,7 @@ has the slice registers among them.
 
 The views are written from ``flow.sdc``, with ``scan_en`` and ``test_mode``
 free, so each view holds the slice's paths of every mode at once. They are
-written from the layout of the fast grade, and the top is signed off on the
+written from the layout of the fast grade, and the top is judged on the
 same views at both grades.
 
 

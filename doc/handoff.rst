@@ -10,13 +10,22 @@ two speed grades, standard with ``clk_sample`` at 6.45 ns (155 MHz) and fast
 at 5.714 ns (175 MHz). One layout of each level serves both grades. The
 function, registers, ports and port cycles are release 2.0's, and the
 outline and every pin release 1.1's. Every figure below comes from ``make
-signoff`` run from a clean checkout of commit ``f6bcb6c``, and the timing
+signoff`` run from a clean checkout of commit ``e07df23``, whose layouts
+give the same figures as those of ``f6bcb6c``, and the timing
 figures were read again from the hand-off views alone by ``make handoff`` in
 fresh timing sessions. Timing is at the slow corner (1.08 V, 125 C) with 5%
 OCV and the 6% aging derate for setup, and at the fast corner (1.32 V,
 -40 C) for hold.
 
-Both levels are signed off at both grades. Every net of both levels meets
+``acq_slice`` is signed off at both grades. ``polecat_acq`` is not: its
+sign-off runs at both grades end SIGNOFF OPEN, with every check passed but
+two of shift mode, where ``scan_en`` and ``test_mode`` are timed from their
+pins with a 10 ns budget against each clock. ``constrained`` counts the paths
+cut between one clock's budget and the other clock's registers as crossings
+without a bound, and ``exceptions`` finds no path for the two false paths
+that cut them, which the timer applies. Both stand open in
+``signoff/pending`` as faults of the sign-off command; each register is timed
+against its own clock's budget, with positive setup and hold. Every net of both levels meets
 the kit's antenna rules as sign-off counts them, with the antenna figures of
 the slice's pins added to the top's wire on each pin.
 

@@ -94,7 +94,7 @@ Clocks
      - 40 ns (25 MHz)
      - Both clocks at the shift period while ``scan_en`` is 1.
 
-Both grades are signed off on the same layout, and a part that passes the
+Both grades are judged on the same layout, and a part that passes the
 fast grade may be sold at either grade. ``clk_reg`` and the shift clock are
 the same at both.
 
@@ -294,7 +294,12 @@ the chains.
 The memories are never enabled while ``scan_en`` is 1, and a memory read is
 captured on the second edge after the one that launches it. A capture
 sequence therefore needs no gap after the last shift edge beyond the time
-that ``scan_en`` takes to settle. The memory contents and outputs are on no
+that ``scan_en`` takes to settle: at most 8.12 ns from its pin to the last
+scan multiplexer and clock gate test input, at the slow corner with the
+long-life derates (3.28 ns at the fast corner). ``test_mode`` settles at every
+clock gate test input within 3.61 ns. Both figures come from the flat timing
+of both levels in the sign-off of commit ``e07df23``, where each control is
+timed in shift mode with a 10 ns budget against each clock. The memory contents and outputs are on no
 chain, so a value that a chain takes from a memory is unknown to the tester.
 
 
