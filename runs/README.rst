@@ -15,8 +15,9 @@ fix, ``scan_order`` with the striped chains, ``pin_channels`` and
 build as it stands. The ``speed_grade_2_0`` routing rows are the first
 build at 5.714 ns, before its fixes, and its sign-off rows give each level
 at each grade on the same layouts, as do the ``power_2_1`` rows for the
-gated layouts after the antenna repair. Where the WNS is positive, it is
-the worst slack.
+gated layouts after the antenna repair, and the ``scan_enable`` rows for the
+same layouts with ``scan_en`` and ``test_mode`` timed in shift mode (the top
+SIGNOFF OPEN). Where the WNS is positive, it is the worst slack.
 
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 Record                      Level              Reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
@@ -67,6 +68,10 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 `power_2_1`_                acq_slice_175      sign-off   +0.236    0          +0.135     0         0      235,743 cells
 `power_2_1`_                polecat_acq        sign-off   +0.921    0          +0.111     0         0      762,835 cells
 `power_2_1`_                polecat_acq_175    sign-off   +0.185    0          +0.111     0         0      762,835 cells
+`scan_enable`_              acq_slice          sign-off   +0.530    0          +0.135     0         0      235,743 cells
+`scan_enable`_              acq_slice_175      sign-off   +0.236    0          +0.135     0         0      235,743 cells
+`scan_enable`_              polecat_acq        sign-off   +0.921    0          +0.111     0         0      762,835 cells
+`scan_enable`_              polecat_acq_175    sign-off   +0.185    0          +0.111     0         0      762,835 cells
 ==========================  =================  =========  ========  =========  =========  ========  =====  ===============
 
 .. _flow_bringup: flow_bringup.rst
@@ -81,6 +86,7 @@ Record                      Level              Reached    WNS (ns)  TNS (ns)   H
 .. _eco_1_2: eco_1_2.rst
 .. _speed_grade_2_0: speed_grade_2_0.rst
 .. _power_2_1: power_2_1.rst
+.. _scan_enable: scan_enable.rst
 .. _routed_checks: routed_checks.rst
 .. _timing_views: timing_views.rst
 .. _handoff_views: handoff_views.rst
