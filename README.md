@@ -147,6 +147,7 @@ top is not signed off (`runs/scan_enable.rst` gives four attempts):
 - `exceptions`, item paths: sign-off reports that those two false paths
   match no path, while the timer applies them (1,437 endpoints from
   `clk_sample` to `clk_reg` before them, 53 after).
+
 `make flat-timing` stands in for both. Sign-off's early run does not read
 `signoff/pending`, so CI leaves out the top's early runs, which fail on the
 same two items; `make signoff` runs the top's whole sign-off.
