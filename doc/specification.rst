@@ -644,8 +644,8 @@ north pins in cycle *e* + 8, where *e* is the segment's last record clock at the
 converter pins. Two cycles after the last of the four ``ring_stopped`` rises,
 the sequencer arms the next segment and returns to WAIT, or after the last
 segment enters READOUT. The next segment records from the first valid clock at
-or after *e* + 8. It returns to IDLE
-two cycles after the final beat of the readout is taken.
+or after *e* + 8. The sequencer returns to IDLE two cycles after the final beat
+of the readout is taken.
 
 ABORT is taken in WAIT and POST only. It sends ``ctl_halt`` and returns to
 IDLE, and nothing is read out. An ABORT wins over a trigger or a stop of the
