@@ -100,12 +100,10 @@ step "clock gating bench on its faults" make --no-print-directory THREADS="$thre
 step "output stage proof and its faults" make --no-print-directory proof-output proof-output-faults
 step "power breakdown on its cases" make --no-print-directory power-cases
 
-# Constraints and taps on the placed slice, at both grades, side by side. The top's early runs
-# are left out: an early run does not read signoff/pending, and it fails the top on the two open
-# items there (constrained and exceptions in shift mode), which the whole sign-off of make
-# signoff runs on the routed top and reads as open.
+# Constraints and taps on the placed levels, at both grades, side by side. An early run reads
+# only the rows of signoff/pending keyed early/, which list the top's two open shift-mode items.
 early_steps=()
-for level in acq_slice; do
+for level in acq_slice polecat_acq; do
   for name in "$level" "${level}_175"; do
     start_step "early $name" signoff_step "$name" "build/ci/early_$name" --early "build/$level/3_place.def"
     early_steps+=("early $name")

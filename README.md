@@ -148,9 +148,9 @@ top is not signed off (`runs/scan_enable.rst` gives four attempts):
   match no path, while the timer applies them (1,437 endpoints from
   `clk_sample` to `clk_reg` before them, 53 after).
 
-`make flat-timing` stands in for both. Sign-off's early run does not read
-`signoff/pending`, so CI leaves out the top's early runs, which fail on the
-same two items; `make signoff` runs the top's whole sign-off.
+`make flat-timing` stands in for both. The early runs on the placed top, in
+CI, fail on the same two items, which `signoff/pending` lists again under
+keys beginning `early/`, the only rows an early run reads.
 `signoff run --release`, which admits no open item, was not run.
 
 The first sign-off build of release 2.1 (commit `785a1e6`) failed the top's
@@ -233,7 +233,7 @@ The IHP SG13G2 kit must be installed at `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through routing, ECO and GDS, flow result and floorplan checks (pin places and gate test inputs included), equivalence proofs, four-state and scan shift simulations, the bench with its bound checks, fault run and clock gating bench at the fast grade, the gating bench on its faults, the output stage proof and its faults, the power breakdown's cases, early sign-off of both slice configurations (the top's early runs are left out, see *Closed and open*), and sign-off of lock, design, bench, coverage and mutants at the fast grade. The whole sign-off of all four configurations, flat timing, skew, trunks, the long bench, assertion faults, power breakdown and state counts run in `make signoff` only |
+| `make ci` | the test command: flow through routing, ECO and GDS, flow result and floorplan checks (pin places and gate test inputs included), equivalence proofs, four-state and scan shift simulations, the bench with its bound checks, fault run and clock gating bench at the fast grade, the gating bench on its faults, the output stage proof and its faults, the power breakdown's cases, early sign-off of all four configurations on the placed DEF (the top's two open items listed under `early/` keys), and sign-off of lock, design, bench, coverage and mutants at the fast grade. The whole sign-off of all four configurations, flat timing, skew, trunks, the long bench, assertion faults, power breakdown and state counts run in `make signoff` only |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, the antenna check and repair, fill and GDS of both levels |
 | `make signoff` | builds every level to GDS, runs the whole sign-off of `acq_slice`, `acq_slice_175`, `polecat_acq` (with the kit's extra DRC rules) and `polecat_acq_175` with `--record`, then the project's own checks, the power breakdown and the power of each state window at both grades, and names every failed one |
 | `make equivalence`, `make equivalence-final` | prove the synthesized or routed netlists equal to the RTL |
