@@ -136,5 +136,28 @@ grades; at the top, shift mode gave setup +1.937 ns (standard, slow corner)
 and hold +0.111 ns (fast corner), the worst paths being those of the reset
 distribution, not of the controls.
 
+Early sign-off
+--------------
+
+The early run reads only the rows of ``signoff/pending`` whose key begins
+with ``early/``. On the top placed from ``a602b3c`` the early runs of
+``polecat_acq`` and ``polecat_acq_175`` failed the same two items as the
+whole run and passed ``lock`` and ``sdc``::
+
+    FAIL  constrained  25 of 26 items passed, 32 s
+            fail crossings/shift: clk_sample to clk_reg: no bound on the paths to
+            u_config.u_cmd_ack_sync.q$_DFF_P_/SCE, ... and 1382 more; clk_reg to
+            clk_sample: no bound on the paths to ... and 8420 more
+    FAIL  exceptions   2 of 3 items passed, 32 s
+            fail paths: 2 of 24 exceptions match no path in any mode:
+            set_false_path at constraints/polecat_acq/shift.sdc:26, ...:27
+
+With the two items listed again under ``early/polecat_acq*`` keys, both runs
+end SIGNOFF PARTIAL with the items OPEN, and CI runs the early sign-off of
+all four configurations again. On a clean clone of ``21790ac`` with an empty
+HOME, CI passed 18 steps in 836 s, the top's early runs in 41 s each. A run
+of ``lock``, ``constrained`` and ``exceptions`` on the routed top still reads
+the whole run's rows and ends SIGNOFF PARTIAL.
+
 Not run: ``signoff run --release``, which admits no open item and so cannot
 pass the top while the two items stand.

@@ -74,7 +74,7 @@ another source. Both grades time the same layouts.
 | Bench, mutants, coverage | every run passes; mutant bars | 12 runs, the fault run and the clock gating bench pass; mutants 96.7% killed at each level (control 85% slice, 85% top), the top's survivors 101 and 103 answered by the output stage proof and the gating bench; lines 100% slice, 99.7% top; branches 99.3% slice, 99.3% top | the same | sign-off `bench`, `mutants`, `coverage` |
 | Spare cells | 44 groups of six per slice, 139 at the top | 264 per slice, 834 at the top, all free | the same | floorplan check |
 | Cells | about 132,000 as placed | 111,167 placed (16,377 per slice, 45,659 top); synthesized 11,664 per slice and 27,446 top | the same | sign-off `placement`, `size` |
-| CI | aims at 30 minutes | 11 min 38 s (698 s) on a clean clone of `30563c7` with an empty HOME, beside `make handoff`, 16 steps passed | the same run | `.ci/run` on a clean clone |
+| CI | aims at 30 minutes | 13 min 56 s (836 s) on a clean clone of `21790ac` with an empty HOME, 18 steps passed | the same run | `.ci/run` on a clean clone |
 
 ## Closed and open
 
